@@ -1,0 +1,1032 @@
+======================================
+Snoop filter slice specification
+======================================
+
+Overview
+========
+
+gerbil-sf is the snoop filter slice of a 128-core server processor on ASAP7 at
+1.05 GHz. The processor has 32 slices, one at each mesh stop. A slice tracks which
+of the 16 core clusters may hold each line in its share of the address space, so
+that a request is snooped only at the clusters that may hold the line. A cluster is
+eight cores (cluster = ``core[6:3]``).
+
+The slice holds up to 16,384 lines in four banks of 256 sets by 16 ways. It answers
+two lookup streams from its mesh stop, and it back-invalidates each line that it
+evicts while a cluster may still hold it. The slices together cover about half the
+lines that the cores' L2 caches can hold, so the replacement policy decides how many
+live lines are back-invalidated. Replacement is static RRIP with a 2-bit
+re-reference prediction value (RRPV) for each way. A new line gets its RRPV from a
+signature-based predictor of 3-bit counters that is trained on sampled sets.
+
+The reference documents delivered with the requirements describe FFT processors and
+define neither insertion nor training. This specification therefore states each
+replacement and training rule itself. It follows two published policies, "High
+Performance Cache Replacement Using Re-Reference Interval Prediction (RRIP)" for
+aging and victim choice, and "SHiP: Signature-based Hit Predictor for High
+Performance Caching" for signatures, sampling and training. Where this
+specification and those papers differ, the RTL and the testbenches follow this
+specification.
+
+Every port is on the west edge, which faces the mesh stop. The LLC data slice is to
+the north. The ports, registers and results seen from outside are given in the
+companion document *Snoop filter slice ports and registers*, and what the mesh stop
+and the chip integration must provide in *Snoop filter slice integration notes*.
+
+::
+
+                  west edge (mesh stop)
+   req0, req1 -> port registers, decode,  ->  8 bank queues -> u_bank0 (north)
+                 address check, hash         (4 entries)       u_bank1
+                      |                                        u_bank2
+                      v                                        u_bank3 (south)
+                   u_pred  <-------------- training -----------  |
+                      |                                          |
+   rsp0, rsp1 <- response arbiters and queues <-- results ------+
+   bi         <- back-invalidation queue, credits <-- victims ---+
+
+A request is registered at the west edge, decoded and checked, and hashed into a
+signature that reads the predictor. It then waits in the queue of its port and bank.
+The bank's arbiter issues at most one request a cycle. The bank reads the set from
+its 16 tag ways, corrects and compares, ages and picks a victim where the request
+allocates, writes the new state, and returns a response, at most one
+back-invalidation and at most one training event. The response goes back west to the
+response queue of the request's port.
+
+.. list-table:: Names
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Name
+   * - Top level (module and sign-off name)
+     - ``sf_slice``
+   * - Bank partition, four copies
+     - ``sf_bank``, instances ``u_bank0`` to ``u_bank3``
+   * - Predictor partition, one copy
+     - ``sf_pred``, instance ``u_pred``
+   * - Clock and reset
+     - ``clk`` (1.05 GHz), ``rst_n`` (active low, synchronous to ``clk``)
+   * - Modes
+     - ``func`` (0.952 ns), ``capture`` (0.952 ns, ``test_mode`` = 1,
+       ``scan_en`` = 0), ``shift`` (10 ns, ``test_mode`` = 1, ``scan_en`` = 1)
+   * - Sizing parameter
+     - ``WAYS`` in the RTL package, 16 as built, 6 to 16 accepted
+
+At six ways the slice loses over a third of its cells and 40 of its 76 macros. The
+parameter stays at 16 unless a level cannot be signed off at that size.
+
+Address mapping
+===============
+
+A request carries a 46-bit line address ``addr[45:0]``, which is physical address
+bits 51:6. The implemented physical address has 46 bits, so ``addr[45:40]`` must be
+zero. A lookup with any of those bits set is answered with an address error and
+never reaches a bank.
+
+.. list-table:: Fields taken from a request
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Field
+     - Bits
+     - Use
+   * - Bank
+     - XOR of the twenty groups ``addr[2i+1:2i]``, i = 0 to 19
+     - selects one of four banks
+   * - Set
+     - ``addr[7:0]``
+     - one of 256 sets in the bank
+   * - Tag
+     - ``addr[37:8]``
+     - 30 bits, stored in the way
+   * - ``addr[39:38]``
+     - bank XOR the XOR of the 19 groups of ``addr[37:0]``
+     - not stored, recovered from the bank
+   * - Cluster
+     - ``core[6:3]``
+     - presence bit ``16'b1 << cluster``
+   * - Page
+     - ``addr[45:6]``
+     - 40 bits, a 4 KB page, feeds the signature
+
+Bank, set and tag together identify the line, because the bank bits give back
+``addr[39:38]``. The back-invalidation port rebuilds the full line address this way.
+
+The signature is 12 bits::
+
+    sig = page[11:0] ^ page[23:12] ^ page[35:24] ^ {8'h00, page[39:36]}
+        ^ {core[6:0], 5'b0} ^ {8'h00, opcode[3:0]}
+
+The opcode is part of the signature, so a shared and a unique read of one page by one
+core train different counters.
+
+.. list-table:: Example (line address 0x00AB_CDEF_0123, core 37, READ_SHARED)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Field
+     - Value
+   * - Bank
+     - 1
+   * - Set, tag
+     - 0x23, 0x2BCD_EF01
+   * - ``addr[39:38]``
+     - 2 (the 19 low groups XOR to 3, and 3 XOR 1 = 2)
+   * - Cluster, presence bit
+     - 4, 16'h0010
+   * - Page, signature
+     - 0x2_AF37_BC04, 0x970
+   * - Sampled
+     - when SAMPLE_SELECT is 3
+
+Operations
+==========
+
+Each lookup makes one pass through its bank. The pass reads the set from the 16 tag
+ways, the RRPV array and the sampler. It corrects each way's word, compares the tags,
+resolves a hit against the ways and the bank's victim buffer, and, for an allocating
+miss, ages the set and picks a victim. It then writes the new entry, the RRPVs and
+the sampler row, and returns its results.
+
+A way holds one entry in one of four states.
+
+.. list-table:: Entry states
+   :header-rows: 1
+   :widths: 15 10 75
+
+   * - State
+     - Code
+     - Meaning
+   * - INVALID
+     - 0
+     - free; the way is taken first by an allocation
+   * - SHARED
+     - 1
+     - the clusters in the presence field may hold the line, possibly more than one
+   * - EXCLUSIVE
+     - 2
+     - exactly the cluster in the presence field may hold the line and may have
+       written it (after a poisoned-set allocation, all 16)
+   * - POISONED
+     - 3
+     - the word was found uncorrectable; never matched and never a victim
+
+An entry matches a lookup when its way is enabled, its state is SHARED or EXCLUSIVE
+and its corrected tag equals the request's tag. A line is allocated only on a miss,
+so at most one way matches. The victim buffer holds each evicted line whose presence
+was not zero until the credit of its back-invalidation returns. A lookup whose set
+and tag equal those of a held victim sees that victim's presence, written ``vp``
+below, and adds it to its snoop targets. A line is therefore never reported absent
+while a cluster may still hold it.
+
+The five lookup opcodes are READ_SHARED (0) and READ_UNIQUE (1), which allocate on a
+miss, and EVICT (2), QUERY (3) and INVALIDATE (4), which never allocate. Opcode 15 is
+a configuration packet. The outcome of each opcode, the state it leaves and every
+response field are given in *Snoop filter slice ports and registers*, section
+Outcomes.
+
+A hit by a cluster that is already present, which changes neither presence nor
+state, on a line whose sampler entry needs no change, writes no tag way and no
+sampler row. Its RRPV still goes to 0 where the opcode promotes. Such hits take no
+write slot, which keeps a stream of repeated reads at one lookup a cycle.
+
+Replacement
+===========
+
+Replacement is static RRIP over the candidate ways of the set. The candidates are the
+enabled ways that are not POISONED.
+
+Allocation takes the lowest-numbered INVALID candidate if there is one, and ages
+nothing. Otherwise let *m* be the largest RRPV among the candidates. Every candidate's
+RRPV is raised by 3 - *m* (aging), and the victim is the lowest-numbered candidate
+whose RRPV is then 3. The new line gets the insertion value as its RRPV. A set with
+no candidate at all allocates nothing, and the response is still given as for a
+poisoned set.
+
+A hit by READ_SHARED or READ_UNIQUE sets the way's RRPV to 0. Nothing else changes an
+RRPV. In particular QUERY and EVICT hits leave it as it was, and a freed way keeps
+its old RRPV, which does not matter because an INVALID way is taken before any aging.
+
+.. list-table:: Aging examples (four candidates, ways 0 to 3)
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - RRPVs before
+     - after aging
+     - victim
+   * - 2, 0, 3, 1
+     - 2, 0, 3, 1
+     - way 2
+   * - 1, 0, 2, 1
+     - 2, 1, 3, 2
+     - way 2
+   * - 0, 1, 1, 0
+     - 2, 3, 3, 2
+     - way 1
+
+The insertion value comes from the predictor counter *c* of the request's signature
+and two 4-bit thresholds, distant *d* and near *n*, in the THRESHOLDS register::
+
+    rrpv = (c < d) ? 3 : (c >= n) ? 1 : 2
+
+After reset *d* = 1 and *n* = 15, so a line is inserted at 3 when its counter is 0
+and at 2 otherwise. *d* = 8 inserts every line at 3 whatever the predictor says,
+which is the configuration in which the slice testbench checks exact results.
+*d* = 0 with *n* = 15 inserts every line at 2, which is plain SRRIP.
+
+Each bank keeps the RRPVs in a 128 x 64 array with two sets in a row. Set *s* is in
+row ``s[7:1]``, and way *w* of it is at bits ``32*s[0] + 2*w +: 2``. A write covers
+one set under its write mask, so the other set of the row is never disturbed, and
+RRPV writes use the array's own write port and take no issue slot.
+
+Prediction and training
+=======================
+
+The predictor holds 4,096 3-bit saturating counters indexed by the signature, in two
+identical copies, one for each request port. A lookup reads the copy of its port.
+Training writes both copies, so the two ports see the same counters. After reset and
+after a clear every counter is 1. Predictions are hints. They choose an RRPV and
+never affect coherence.
+
+Each copy is two 128 x 64 macros split by ``sig[11]`` (``u_ctr0_lo``, ``u_ctr0_hi``
+for port 0, ``u_ctr1_lo``, ``u_ctr1_hi`` for port 1). The counter is in row
+``sig[10:4]``, slot ``sig[3:0]``, at bits ``4*slot +: 3``. Bit ``4*slot+3`` is zero.
+
+Training follows SHiP on sampled sets. A set is sampled when ``set[1:0]`` equals
+SAMPLE_SELECT (0 after reset), which gives 64 sampled sets in each bank. The
+sampler keeps one 256-bit row for each sampled set, at row ``set[7:2]``. Way *w* of
+the row is at bits ``14*w+13 : 14*w`` as {valid, re-referenced, ``sig[11:0]``}, and
+bits 255:224 are zero.
+
+.. list-table:: Training rules in a sampled set
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Event at way *w*
+     - Action
+   * - READ_SHARED or READ_UNIQUE hit, sampler entry valid, re-referenced 0
+     - train up with the stored signature, set re-referenced to 1
+   * - same hit, re-referenced already 1
+     - nothing
+   * - allocation into way *w*, old entry valid, re-referenced 0
+     - train down with the stored signature, then store {1, 0, request signature}
+   * - allocation into way *w*, otherwise
+     - store {1, 0, request signature}
+   * - entry freed by EVICT or INVALIDATE
+     - clear valid, no training
+   * - any lookup in a set that is not sampled
+     - nothing
+
+A lookup emits at most one training event. Each bank sends its events to the
+predictor's own input (bank *b* on ``trn<b>_``), so up to four events arrive in a
+cycle. The events of one cycle are applied in the order of bank 0 to bank 3, each
+saturating on its own (up to at most 7, down to at least 0), and later cycles after
+earlier ones. Events that hit one counter or one row in the same cycle are merged
+before the write.
+
+The events of one cycle that fall in one row form one row update. Each half of the
+predictor (``sig[11]``) queues up to four row updates, which wait for a macro read
+port that the lookups leave free, and then write both copies under the write mask.
+An event that is not dropped is visible to every lookup presented to the predictor
+8 or more cycles after the event reached it. A lookup inside that window may see the
+old or the new value. The predictor takes four events each cycle and never stalls.
+A row update that finds its half's queue full is dropped with its events, and events
+that arrive during a clear or the reset sweep are dropped too.
+
+The top reads the counter for a request at E1, right after it is accepted, and turns
+it into an insertion value with the thresholds. The bank gets that value on
+``pred_rrpv`` one cycle behind the request, also when the request waited in its
+queue.
+
+Error handling
+==============
+
+The slice answers bad requests with an error status and changes no state for them.
+Tag words are protected by SEC-DED, and errors that it finds are counted in each
+bank.
+
+.. list-table:: Errors
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Error
+     - Handling
+   * - Lookup with ``addr[45:40]`` not zero
+     - ADDR_ERROR; hit, presence and snoop 0; no state change; never reaches a bank
+   * - Opcode 5 to 14, or 15 on port 1
+     - OPCODE_ERROR; as above
+   * - Single-bit error in a way's word
+     - the corrected word is used, status bit 4 is set, the bank's corrected count
+       goes up by one for each corrected word, and the corrected word is written back
+       through the write queue
+   * - Double-bit error in a way's word
+     - the uncorrectable count goes up by one, the way is rewritten as POISONED with
+       tag and presence zero and good check bits, and status bit 5 is set; this
+       lookup, if it misses, and every later miss in the set get the poisoned-set
+       answer
+   * - Configuration packet refused or naming no register
+     - CFG_REFUSED or CFG_BAD_REGISTER, no change (section Configuration)
+
+A tag word is 64 bits, ``{9'b0, check[6:0], data[47:0]}``, where the data is
+``{state[1:0], tag[29:0], presence[15:0]}`` and the seven check bits cover the 48
+data bits. The top nine bits are written zero and ignored on read.
+
+A poisoned way has lost the address and presence of the line it held, and any
+cluster may still hold that line. A miss in a poisoned set is therefore answered with
+every cluster as a snoop target, and an allocating miss there allocates with every
+cluster present and state EXCLUSIVE. The lookup that finds the double error gives
+that answer itself, so the lost line is never reported absent, even once. A hit in
+a poisoned set is answered normally, because a line occupies one way only.
+
+Both counts are 16 bits wide, saturate at 0xFFFF, clear only at reset, and are read
+through ERR_COUNT0 to ERR_COUNT3. Results follow the rule of one lookup at a time
+(section Ordering and consistency rules), so a corrected word is counted once, by the
+lookup that first reads it, even when a later lookup read the macro before the
+write-back landed.
+
+For test, an ERR_INJECT write arms one way of one bank. The next tag write to that
+way by a lookup issued after the packet stores the word with bit 0 flipped, or bits
+0 and 1 for a double error, and the arm is then used up. A second ERR_INJECT to the
+same bank replaces an arm that has not been used. An arm on a disabled way never
+fires.
+
+Configuration
+=============
+
+Configuration packets arrive in-band on request port 0 with opcode 15. They set the
+way-disable masks, the sampled sets and the insertion thresholds, clear the
+predictor, read the error counts and arm error injection. The packet format and the
+register map are in *Snoop filter slice ports and registers*, section Configuration.
+
+A packet is applied only when everything accepted before it has finished, so that
+no lookup sees half a change. While the packet is at the head of port 0 it holds
+``req1_ready`` low and stops the issue of anything accepted after it, including a
+port 1 request accepted at the same edge. Port 0 keeps accepting requests into its
+queues, but they are issued only after the packet has been answered. Once every bank
+queue ahead of the packet, each bank pipeline and write queue (``cfg_idle``) and the
+training path to the predictor are empty, the packet is applied and answered on
+response port 0, and port 1 reopens. With responses accepted at once and credits
+available, the drain takes about 25 cycles and the answer leaves at most 48 cycles
+after the packet was accepted. A PRED_CLEAR write is answered when its sweep of 128
+rows has ended, at most 180 cycles after it was accepted.
+
+The way-disable masks and SAMPLE_SELECT can be written only before the first lookup
+after reset. The first lookup is the first accepted request that is not a
+configuration packet, including one answered with an error status. A later write,
+or a mask that disables every way, is refused with CFG_REFUSED. This keeps each
+tracked line in an enabled way and each sampler row consistent with its set.
+
+Reset and initialization
+========================
+
+The slice has one clock domain, ``clk``, and one reset, ``rst_n``. A reset of that
+domain is a reset of the whole slice. No partition can be reset alone. ``rst_n`` is
+synchronous and active low. The top registers it twice and sends it to the
+partitions, and each partition registers it once more before use. Hold it low for at
+least four cycles so that every level sees it.
+
+A reset empties the bank queues, the in-flight FIFOs, the response and
+back-invalidation queues, the victim buffers and the write queues, and drops every
+request in flight without a response. It restores 8 back-invalidation credits and the
+reset values of the configuration registers (no way disabled, SAMPLE_SELECT 0,
+distant threshold 1, near threshold 15), clears the error counts and disarms
+injection. When ``rst_n`` rises, each bank writes an INVALID entry with good check
+bits to every way of all 256 sets, RRPV 3 to every way and zero to every sampler row,
+and the predictor writes 1 to every counter of both copies. This takes about 260
+cycles, 256 for the sets and a few for the reset pipeline.
+
+No port accepts a transfer while the logic behind it is in reset or initializing.
+Until every bank reports ``cfg_init_done`` and the predictor is no longer busy,
+``req0_ready`` and ``req1_ready`` stay low, no response or back-invalidation leaves,
+``bi_credit`` is ignored, and the top sends no request to a bank and no lookup to the
+predictor.
+
+The first request accepted in the first ready cycle is served normally and sees an
+empty filter. A READ_SHARED then misses with presence and snoop zero and status OK,
+and allocates the lowest enabled way with state EXCLUSIVE, the requester's presence
+bit and an RRPV of 2 (counter 1 under the reset thresholds). In a sampled set its
+sampler entry becomes {1, 0, signature}, and no training event is sent.
+
+The filter forgets every line at reset. The mesh stop shares this reset, and a reset
+of the slice is legal only together with a reset or flush of every cache that it
+covers. A testbench resets its model of the clusters with it.
+
+Ordering and consistency rules
+==============================
+
+These rules hold at the ports whatever the timing inside the slice.
+
+- A bank serves its lookups one at a time in issue order. Each response,
+  back-invalidation, training event, status bit and error count equals that of the
+  same lookups applied one after another in that order, whatever their spacing.
+  Forwarding and the write queue are never visible at the ports.
+- Requests from one port to one line are answered in the order in which they were
+  accepted.
+- Two requests to one line from different ports are served in the bank's
+  arbitration order, and the second sees the first's update. That order is free,
+  also for two requests accepted at the same edge. The one exception is a
+  configuration packet, which is ordered ahead of a port 1 request accepted at the
+  same edge.
+- Responses on one port may leave out of order across banks, and the requester
+  matches them by transaction ID. Responses of one bank to one port leave in issue
+  order.
+- Address and opcode errors take no bank slot, and their responses may leave ahead
+  of earlier responses on their port.
+- A back-invalidation from bank *b* leaves only after every response that bank *b*
+  produced before it has left, so a back-invalidation never overtakes the response
+  that granted the line. Its order against the response produced in the same cycle,
+  and against later responses for the same line, is free.
+- Back-invalidations from one bank leave in the order in which they were produced.
+  Credits return in send order.
+- A victim's presence is added to the answers for its line until its credit returns.
+  The mesh stop returns a credit only after every cluster named in the
+  back-invalidation has invalidated the line.
+- Inclusion: each cluster that holds a line, or has a fill in flight for it, is in
+  the presence of the line's entry or of a held victim of that line. A cluster
+  enters at the response that grants the line and leaves at its own EVICT or at
+  the credit of a back-invalidation that named it.
+- A configuration packet takes effect after everything accepted before it and before
+  everything accepted at its edge or after it.
+
+The message protocol and the bank pipeline are model-checked at the smallest size at
+which requests collide (2 ports, 2 clusters, one set of 2 ways, one credit). The
+document *Protocol and pipeline model checking* gives the models, what they leave
+out, what they found and the tests that their counterexamples became.
+
+Pipeline and latency
+====================
+
+Edges are counted from the edge at which the request is accepted (E0). A response
+leaves when ``rsp*_valid`` is first high.
+
+.. list-table:: Pipeline
+   :header-rows: 1
+   :widths: 10 10 80
+
+   * - Edge
+     - Level
+     - Stage
+   * - E0
+     - top
+     - port register
+   * - E1
+     - top
+     - decoded and written to its bank queue; signature presented, predictor macros
+       read
+   * - E2
+     - top
+     - issued into the bank launch register; predictor output register
+   * - E3
+     - bank
+     - B0, input register at the bank's west pins; the insertion value follows on
+       ``pred_rrpv`` one cycle behind its request
+   * - E4
+     - bank
+     - B1, set index driven east to the 18 macros, which read at this edge
+   * - E5
+     - bank
+     - B2, read data captured beside each macro
+   * - E6
+     - bank
+     - B3, SEC-DED correction and tag compare for each way, beside its macro
+   * - E7
+     - bank
+     - B4, forwarding patch, hit resolve, aging, victim and insertion value
+   * - E8
+     - bank
+     - B5, writes queued; response, back-invalidation and training launched west
+   * - E9
+     - top
+     - response return register
+   * - E10
+     - top
+     - response arbitration and output register
+
+A lookup's response leaves 10 cycles after it was accepted, at every bank, without
+contention. That is one cycle inside the bound of 11, and the predictor read of a
+miss falls inside it. The spare cycle is kept for a flop stage that the floorplan may
+need on the long top-level routes. At the bank's pins the latency is fixed at 6
+cycles: a request at the pins in cycle *k* is captured in B0 at edge *k* + 1, and its
+registered results are high in cycle *k* + 6.
+
+B4 is a one-cycle loop. The next request to the same set enters B4 one cycle later
+and takes the updated tags, presence, RRPVs and sampler row by forwarding, so
+age-and-victim for one set and the forward to the next request take one cycle. Tag
+and sampler writes wait in the write queue for a free macro slot. A forwarding
+history holds each update from B4 until three cycles after its macro write, which
+covers each lookup that read the macros before that write. The sampler row, which
+has no write mask, is part of the loop and the history, so a write-back from stale
+data never clears a re-referenced bit.
+
+Peak throughput is two accepted requests a cycle, one on each port, and a bank issues
+at most one lookup a cycle. A bank whose lookups all write takes one lookup in two
+cycles, because each write needs a free macro slot. On hashed addresses the slice
+sustains 1.5 lookups a cycle. A queue model of 2 ports, 4 banks and 4-entry queues at
+that write rate gives 1.75 a cycle. The back-invalidation port carries one message a
+cycle, which also limits lookups that evict a present line to one a cycle.
+
+Queues and flow control
+=======================
+
+Banks never stall. The top issues a request to a bank only when every resource that
+the request will need on its way out has been reserved, and it leaves the bank a
+free slot for each tag or sampler write.
+
+.. list-table:: Queues
+   :header-rows: 1
+   :widths: 24 16 10 50
+
+   * - Queue
+     - Where
+     - Depth
+     - Rule
+   * - Bank queue, one for each port and bank pair (8)
+     - top
+     - 4
+     - requests wait here for issue
+   * - In-flight FIFO, one for each bank
+     - top
+     - pipeline
+     - port, transaction ID and core of each request in the bank's pipeline; a bank
+       answers in issue order
+   * - Response queue, one for each port
+     - top
+     - 12
+     - a slot is reserved at issue and used when the result returns
+   * - Back-invalidation queue
+     - top
+     - 12
+     - a slot is reserved at the issue of an allocating request
+   * - Credit counter
+     - top
+     - 8
+     - one credit for each back-invalidation sent and not yet returned
+   * - Victim buffer, one for each bank
+     - bank
+     - 8
+     - victims held until their credit returns
+   * - Write queue, one for each bank
+     - bank
+     - 6
+     - tag and sampler writes waiting for a macro slot
+   * - Training queue, one for each half (``sig[11]``)
+     - predictor
+     - 4
+     - row updates waiting for a macro read port that lookups leave free
+
+Each bank's arbiter chooses between the heads of its two queues, alternating when
+both hold a request, and issues at most one request a cycle. It issues a request only
+when all of these hold:
+
+- a slot in the response queue of the request's port is reserved for it;
+- for an allocating opcode, a slot in the back-invalidation queue is reserved and
+  the bank's victim reservations plus its held victims are fewer than 8;
+- the bank is owed no write slot (below);
+- no configuration packet accepted earlier is waiting to be applied.
+
+Reservations last from issue until the result reaches the top, about 8 cycles. The
+response queues of 12 and the back-invalidation queue of 12 cover that at the full
+issue rate with room to spare.
+
+The write-due contract keeps the write queue bounded. The bank pulses
+``req_write_due`` once for each write-queue entry that it creates, in the cycle of
+that lookup's B5. The top registers the pulse once and keeps a count of owed slots.
+In a cycle in which the owed count plus the registered pulse is not zero, the top
+sends that bank no request, and the count drops by one. A cycle with no request at
+the bank's pins also lets the bank write. Up to seven requests can reach the bank
+between the lookup that creates the first entry and the first free slot that it
+earns, and the entries that they create drain one a cycle from then on. The queue
+peaks at four entries under the contract, and it is sized at six
+(``WRITE_QUEUE_DEPTH``) for margin. The bank asserts that it never overflows. A
+queue of two entries, as first planned, overflows on consecutive misses.
+
+A bank writes an evicted line with a non-zero presence into its victim buffer in the
+same cycle as it sends the back-invalidation. The entry stays there until the top
+pulses ``bi_release``, which releases the oldest. The top keeps the bank number of
+each back-invalidation that it sends, and when a credit returns it releases the
+oldest victim of the bank whose back-invalidation that credit belongs to. This works
+because credits return in send order. The slice starts with 8 credits, sends a
+back-invalidation only with a credit, and gets one credit back in each cycle in which
+``bi_credit`` is high.
+
+Partitions
+==========
+
+The slice is built in two levels. The banks and the predictor are hardened
+partitions, and the top places them and holds the logic between them.
+
+.. list-table:: Partitions
+   :header-rows: 1
+   :widths: 16 18 36 10 10 10
+
+   * - Partition
+     - Instances
+     - Content
+     - Cells
+     - Macros
+     - Chains
+   * - ``sf_slice``
+     - top
+     - port registers, decode, address check, signature hash, configuration unit,
+       crossbar with 8 bank queues, in-flight FIFOs, response arbiters and queues,
+       back-invalidation queue and credits, training path, reset pipeline
+     - 35,000
+     - none
+     - 4
+   * - ``sf_bank``
+     - ``u_bank0`` to ``u_bank3``
+     - 16 tag ways, RRPV array, sampler, B0 to B5, write queue, forwarding
+       history, victim buffer, error counts, initialization sweep
+     - 60,000 each
+     - 18 each
+     - 8 each
+   * - ``sf_pred``
+     - ``u_pred``
+     - 4,096 counters in two copies, two lookups a cycle, training merge, clear
+       and reset sweeps
+     - 10,000
+     - 4
+     - 4
+
+The cell counts are the planned figures, about 285,000 in all. Each partition has
+every pin on its own west edge. The bank's port prefixes are ``req_``, ``pred_``,
+``rsp_``, ``bi_``, ``trn_`` and ``cfg_``. The predictor's are ``lkp0_``,
+``lkp1_``, ``prd0_``, ``prd1_``, ``trn0_`` to ``trn3_`` and ``cfg_``. Both have
+``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``. The
+partition port lists and their cycle contracts are in *Snoop filter slice ports and
+registers*, section Partition ports.
+
+Memories
+========
+
+.. list-table:: Macros
+   :header-rows: 1
+   :widths: 34 12 20 16 8 10
+
+   * - Use
+     - Count
+     - Kit macro
+     - Size (um)
+     - Ports
+     - Wrapper
+   * - Tag way, 256 sets x 64 bits
+     - 16 a bank
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 1RW
+     - ``sf_sram_256x64``
+   * - RRPV, two sets a row, write mask
+     - 1 a bank
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 1R1W
+     - ``sf_rf_128x64``
+   * - Sampler, 64 sampled sets
+     - 1 a bank
+     - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 1RW
+     - ``sf_sram_64x256``
+   * - Predictor counters
+     - 4
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 1R1W
+     - ``sf_rf_128x64``
+
+That is 76 macros at 16 ways and 36 at 6. Each macro sits behind a wrapper with a
+simulation model written for the project, because the kit ships stubs or models
+with other pins. All signal pins of each macro are on its left edge on M4. The
+Liberty of each macro has one typical view (218 ps clock to output, 50 ps setup and
+hold), so macro instances are timed with a 10% derate, and each figure that rests on
+them is an estimate. With ``test_mode`` high each macro's enables are held low. The
+memories are not scanned, and their contents and outputs stay still in test.
+
+The word layouts are given with the units that use them: the tag word in section
+Error handling, the RRPV row in section Replacement, the sampler and predictor rows
+in section Prediction and training.
+
+Floorplan
+=========
+
+The outline is a rectangle of 1.4:1 with its short edge west, where every port
+faces the mesh stop. The four banks are stacked north to south, bank 0 at the north
+edge next to the LLC data slice, and a strip along the west edge holds the predictor
+and the top logic. The sizes below are first estimates from the planned cell
+counts at about 0.115 um\ :sup:`2` a cell. They are derived again from the first
+synthesis of each level.
+
+.. list-table:: Area
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Item
+     - Bank
+     - Predictor
+     - Top
+   * - Macros (um\ :sup:`2`)
+     - 16 x 702.2 + 280.9 + 1,556.1 = 13,073
+     - 4 x 280.9 = 1,124
+     - none
+   * - Cells (um\ :sup:`2`)
+     - 60,000 x 0.115 = 6,900
+     - 10,000 x 0.115 = 1,150
+     - 35,000 x 0.115 = 4,025
+   * - Utilization
+     - 62% (stated)
+     - 64% (stated)
+     - about 60% (chosen)
+   * - Area needed (um\ :sup:`2`)
+     - 19,973 / 0.62 = 32,214
+     - 2,274 / 0.64 = 3,552
+     - 6,708
+
+The west strip holds the top logic at about 60%, the predictor, and a bus band of
+10 um along the bank column. Spread over the slice height of 327 um, the top logic
+and the predictor take (6,708 + 3,552) / 327 = 31.4 um, so the strip is 42 um wide
+with the band.
+
+The bank height *h* follows from the 1.4:1 outline. With four banks, three channels
+of 4 um and a margin of 1.5 um at the north and south edges, the height is
+4 *h* + 15. The width is the strip plus the bank length, 42 + 32,214 / *h*. Setting
+the width to 1.4 times the height gives 5.6 *h*\ :sup:`2` - 21 *h* - 32,214 = 0, so
+*h* = 77.7 um, rounded to 78 um. The bank length is then 32,214 / 78 = 413 um,
+rounded up to 415 um for the macro row.
+
+.. list-table:: Main sizes (first estimates)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Size (um)
+     - Derivation
+   * - Slice outline
+     - 457 x 327
+     - 42 + 415 wide; 4 x 78 + 3 x 4 + 3 high; 1.398:1
+   * - Bank
+     - 415 x 78
+     - 62% of macros and cells
+   * - Channels between banks
+     - 4
+     - at most 12
+   * - West strip
+     - 42
+     - top logic, predictor, 10 um bus band
+   * - Predictor
+     - about 28 x 127
+     - 3,552 um\ :sup:`2`, at mid-height
+   * - Port register column
+     - about 4
+     - along the west edge, between the pins and the predictor
+
+The bank's macro row is along its long edge. The 16 tag macros stand in 8 facing
+pairs, MY on the left of a pair and R0 on the right, so that both turn their pins
+into a channel of about 8 um between them. The pairs take 8 x (16.72 + 8 + 16.72) =
+331.5 um. The RRPV and sampler macros sit at the middle of the row, above the age
+and victim logic, and take another 41.6 um. With halos of 2 um that leaves about
+24 um at the west end for the request input logic, on a length of 415 um. Under the
+42.0 um tag macros the logic band is about 34 um high, and under the 46.8 um sampler
+about 29 um. Capture registers, correction and compare for each way are placed in
+the band beside its pair.
+
+Banks 1 and 3 are placed MX, so the logic bands of banks 0 and 1 face each other
+across their channel, and so do those of banks 2 and 3. Each bank's 253 signal pins
+are on its own west edge. On M4 at four tracks (0.192 um) they take 49 um of the
+78 um edge. No top-level bus crosses a partition, and the top routes over partitions
+only on M7.
+
+The predictor is placed against the west edge at mid-height, behind the column of
+port registers, beside the request port registers that feed it. It covers no bank's
+pin edge, because the 10 um bus band runs between the strip and the whole bank
+column. The band carries the buses of the outer banks past the inner ones. At the
+height of bank 1 it holds bank 0's 253 signals and some of bank 1's, on about 640
+vertical tracks (M3, M5 and M7 over 10 um) less the supply straps, so it runs at
+about half its capacity.
+
+The farthest tag macro is about 420 um east of its bank's pins. B1 carries the set
+index there in one cycle, and B5 brings the results back.
+
+Clocking
+========
+
+One clock tree runs from the slice clock pin on the west edge at mid-height to every
+flop and SRAM clock pin at both levels. The SRAM clock pins are on the register tree,
+not on a tree of their own. Clock gates are ICG cells behind ``sf_clock_gate``, with
+the test enable on ``scan_en``.
+
+The slice's limits at the slow corner (SS, 0.63 V, 100 C) are these:
+
+- insertion from the slice clock pin to every sink at most 650 ps, and skew at most
+  120 ps;
+- the mean insertion to the slice's registers targeted at 600 ps and kept within
+  560 to 650 ps.
+
+The mean gives the mesh stop a figure to time its ports against. An upper limit
+alone would allow a slice tree of 300 ps against a mesh stop balanced to 650 ps, and
+the 350 ps between them would fall on the port paths as hold risk. The mean at the
+fast corner is measured after the first clock tree of the top and stated in
+*Snoop filter slice integration notes*, section Clock. The project's flat timing
+checks port setup and hold against the neighbour's clock arrival.
+
+.. list-table:: Clock budgets at the slow corner
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Segment
+     - Range (ps)
+     - Also
+   * - Top tree, slice clock pin to each partition clock pin
+     - 250 to 270
+     - partition pins within 20 ps of each other
+   * - Bank, clock pin to every sink
+     - 280 to 330
+     - mean of its sinks at least 310 ps, internal skew at most 50 ps
+   * - Predictor, clock pin to every sink
+     - mean within 20 ps of the bank mean
+     -
+   * - Top registers, port registers included
+     - slice mean +/- 20
+     -
+   * - Bank port registers
+     - bank mean +/- 30
+     -
+
+The lower limits set the floor of the mean at 250 + 310 = 560 ps. At the plan's
+ceilings of 270 ps and 330 ps no bank sink passes 600 ps, so the mean lies between
+560 and 600 ps and reaches its target when each tree is built to the top of its
+range. Where a tree comes in below its range, delay is added at its root rather than
+in its branches, so skew does not grow.
+
+Across a partition boundary the two registers of a path differ by at most 100 ps: a
+top register is within 20 ps of the slice mean, a bank's mean within 50 ps of the
+slice mean, and the bank's port register within 30 ps of its own mean. The
+port-register rule of sign-off (30 ps on ASAP7) holds at each level, because the top
+keeps its port registers within 20 ps and each bank within 30 ps of its own mean. An
+earlier split, with top registers at up to 60 ps from the mean, gave 130 ps across
+the boundary and failed that rule.
+
+Power
+=====
+
+Each partition has rails on M1 and M2, M5 straps over macros and logic, and M6
+straps that are its supply pins. The top routes signals on M1 to M7 and has a mesh on
+M8 and M9, fed from the chip's bumps, with vias through M7 onto the partitions' M6
+straps.
+
+Static IR drop may be at most 3% of the supply, and the drops of the two levels add,
+so the limit is shared out between them.
+
+.. list-table:: IR-drop split (typical corner, 0.70 V)
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Level
+     - Share
+     - Drop
+   * - Inside each partition
+     - 0.8%
+     - 5.6 mV
+   * - Top, bumps to partition pins
+     - 2.2%
+     - 15.4 mV
+   * - Slice
+     - 3.0%
+     - 21.0 mV
+
+The analysis adds each macro's power at full access rate: 1.8 mW for a 256x64,
+2.5 mW for a 64x256 and 1.5 mW for a 128x64. That is 16 x 1.8 + 2.5 + 1.5 =
+32.8 mW in each bank, 6.0 mW in the predictor and 137.2 mW for the slice, about
+196 mA at 0.70 V before the cells' own power from the workload run. The bump sites
+for the top's supply are in *Snoop filter slice integration notes*, section Power.
+
+Test
+====
+
+The slice has full scan with SDFH flops, stitched by placement after a first global
+placement. Shift runs at 100 MHz and capture at speed. There is one clock, so no
+lockup latches are needed.
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 16 16 16 16 36
+
+   * - Mode
+     - Period
+     - ``test_mode``
+     - ``scan_en``
+     - Port budgets
+   * - ``func``
+     - 0.952 ns
+     - 0
+     - 0
+     - inputs 380 ps, outputs 430 ps
+   * - ``capture``
+     - 0.952 ns
+     - 1
+     - 0
+     - inputs 380 ps, outputs 430 ps
+   * - ``shift``
+     - 10 ns
+     - 1
+     - 1
+     - 3 ns at the scan ports
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Chains
+     - Partition
+     - Pins
+   * - 0 to 7
+     - ``u_bank0``
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+   * - 8 to 15
+     - ``u_bank1``
+     - ``scan_in[15:8]``, ``scan_out[15:8]``
+   * - 16 to 23
+     - ``u_bank2``
+     - ``scan_in[23:16]``, ``scan_out[23:16]``
+   * - 24 to 31
+     - ``u_bank3``
+     - ``scan_in[31:24]``, ``scan_out[31:24]``
+   * - 32 to 35
+     - ``u_pred``
+     - ``scan_in[35:32]``, ``scan_out[35:32]``
+   * - 36 to 39
+     - top
+     - ``scan_in[39:36]``, ``scan_out[39:36]``
+
+The RTL ties every ``scan_out`` to 0. Flops are swapped for scan flops and stitched
+in layout, where each partition's chains are balanced in length. The ASAP7 scan flops
+have only an inverted output, so a chain may invert, and the scan shift simulation
+takes that into account. Clock gates are transparent while ``scan_en`` is high.
+
+Verification plan
+=================
+
+The specification and the reference models come before the RTL, and each
+self-checking testbench is written from this specification by an engineer other
+than the RTL's author. Every bench builds with the simulator and with Verilator
+(``--binary --timing``), takes its clock period from ``+period_ns`` (0.952 by
+default), runs each test under a watchdog, prints its progress, and ends with
+``BENCH PASS`` as its last line.
+
+.. list-table:: Testbenches
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Bench
+     - Level
+     - Checks
+   * - ``sf_bank_tb``
+     - ``sf_bank``
+     - every response, back-invalidation and training event exactly against the
+       bank model, RRPVs and victims through victim choice, the write-due contract
+       as the top drives it
+   * - ``sf_pred_tb``
+     - ``sf_pred``
+     - two lookups a cycle, four training events a cycle with merges, saturation,
+       clear and reset sweeps, the 8-cycle visibility window, the drop rule
+   * - ``sf_slice_tb``
+     - ``sf_slice``
+     - exact results with the distant threshold at 8, inclusion in every run,
+       ordering of back-invalidations against responses, holders tracked for each
+       core, the figures below
+
+The runs of each bench, with the findings that each one covers, are listed in
+*Snoop filter slice design review*.
+
+The slice bench prints these lines, which the sign-off goals read:
+
+.. list-table:: Figures
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Line
+     - Goal
+     - Run
+   * - ``FIGURE sustained_lookups_per_cycle X``
+     - at least 1.5
+     - workload
+   * - ``FIGURE peak_lookups_per_cycle X``
+     - at least 2.0
+     - hits spread over the four banks, best 32-cycle window
+   * - ``FIGURE bank0_latency_cycles N`` to ``bank3_latency_cycles``
+     - at most 11 each
+     - largest acceptance-to-response count at each bank without contention
+
+The workload run offers hashed addresses on both ports every cycle, half reads and
+half eviction notices of lines that the requesting cluster holds, with responses
+always accepted and each credit returned 4 cycles after its back-invalidation. It
+counts over at least 4,096 cycles after 16,384 allocations have filled the filter,
+gives the activity for power, and prints no latency figure.
+
+Each reset is tested alone, in mid-traffic, and with an access in the first cycle
+after initialization ends. The protocol and pipeline models run outside CI (``make
+model``). The project's own scripts cover a scan shift simulation through every
+chain, a short four-state simulation in which no control output is unknown after
+reset, flat timing across both levels with extracted parasitics, clock insertion and
+skew across both levels, and the floorplan and scan targets of the placed design.
+The sign-off command checks each level (``sf_bank``, ``sf_pred`` and ``sf_slice``).
