@@ -1,0 +1,72 @@
+# Bank macro placement
+
+source $::env(FLOW_SCRIPTS_DIR)/floorplan_util.tcl
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_llx [dbu_to_um [$core xMin]]
+set core_urx [dbu_to_um [$core xMax]]
+set core_ury [dbu_to_um [$core yMax]]
+
+# Find the macros by master and instance name
+set tags [dict create]
+foreach inst [find_insts_of_master fakeram_256x64] {
+  if { ![regexp {g_way\\?\[([0-9]+)\\?\][./]u_tag[./]u_macro$} [$inst getName] -> way] } {
+    utl::error FLW 901 "Tag macro [$inst getName] has no way index in its name."
+  }
+  dict set tags $way $inst
+}
+set ways [lsort -integer [dict keys $tags]]
+if { [llength $ways] % 2 != 0 } {
+  utl::error FLW 902 "Found [llength $ways] tag macros; the pairs need an even number."
+}
+set rrpv [find_one_inst fakeregfile_128x64 {u_rrpv[./]u_macro$}]
+set sampler [find_one_inst fakeram7_64x256 {u_sampler[./]u_macro$}]
+
+# Row geometry
+set channel $::env(BANK_PIN_CHANNEL)
+set tag_width [inst_width [dict get $tags [lindex $ways 0]]]
+set pair_width [expr { 2 * $tag_width + $channel }]
+set middle_width [expr { [inst_width $rrpv] + $channel + [inst_width $sampler] }]
+set pair_count [expr { [llength $ways] / 2 }]
+set row_width [expr { $pair_count * $pair_width + $middle_width }]
+set row_llx [expr { $core_urx - $row_width }]
+if { $row_llx - $core_llx < $::env(BANK_WEST_LOGIC_MIN) } {
+  utl::error FLW 903 [format "The macro row (%.1f um) leaves %.1f um at the west end." \
+    $row_width [expr { $row_llx - $core_llx }]]
+}
+utl::info FLW 904 [format "Macro row %.2f um wide, %.2f um left for request logic." \
+  $row_width [expr { $row_llx - $core_llx }]]
+
+# Place a macro flush with the north edge of the core and return its east edge
+# Macros of neighbouring pairs abut, so x stays as computed; y snaps to the
+# rows so that the rows below stop a whole row short of the macro.
+proc place_north { inst x orient top } {
+  set x [expr { round($x * 1000) / 1000.0 }]
+  set y [snap_row_down [expr { $top - [inst_height $inst] }]]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  return [expr { $x + [inst_width $inst] }]
+}
+
+# Place the tag pairs west of the middle, the middle group, then the rest
+# Each pair faces its pin channel: the west macro is mirrored (MY) so that
+# its pins, which are on the macro's left edge, turn east into the channel.
+set x $row_llx
+set middle_pair [expr { $pair_count / 2 }]
+for { set pair 0 } { $pair < $pair_count } { incr pair } {
+  if { $pair == $middle_pair } {
+    set x [place_north $rrpv $x MY $core_ury]
+    set x [place_north $sampler [expr { $x + $channel }] R0 $core_ury]
+  }
+  set west [dict get $tags [lindex $ways [expr { 2 * $pair }]]]
+  set east [dict get $tags [lindex $ways [expr { 2 * $pair + 1 }]]]
+  set x [place_north $west $x MY $core_ury]
+  set x [place_north $east [expr { $x + $channel }] R0 $core_ury]
+}
+
+if { $x > $core_urx + 0.001 } {
+  utl::error FLW 905 [format "The macro row ends at %.3f um, east of the core." $x]
+}
+
+report_macro_locations

@@ -1,0 +1,168 @@
+# Floorplan helpers
+
+proc dbu_to_um { value } {
+  return [expr { double($value) / [[ord::get_db_block] getDbUnitsPerMicron] }]
+}
+
+proc um_to_dbu { value } {
+  return [expr { round($value * [[ord::get_db_block] getDbUnitsPerMicron]) }]
+}
+
+proc find_insts_of_master { master_name } {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] eq $master_name } {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc find_one_inst { master_name pattern } {
+  set found {}
+  foreach inst [find_insts_of_master $master_name] {
+    if { [regexp $pattern [$inst getName]] } {
+      lappend found $inst
+    }
+  }
+  if { [llength $found] != 1 } {
+    utl::error FLW 900 "Expected one $master_name matching $pattern, found [llength $found]."
+  }
+  return [lindex $found 0]
+}
+
+proc inst_width { inst } {
+  return [dbu_to_um [[$inst getMaster] getWidth]]
+}
+
+proc inst_height { inst } {
+  return [dbu_to_um [[$inst getMaster] getHeight]]
+}
+
+proc first_row { } {
+  return [lindex [[ord::get_db_block] getRows] 0]
+}
+
+proc site_width { } {
+  return [dbu_to_um [[[first_row] getSite] getWidth]]
+}
+
+proc row_height { } {
+  return [dbu_to_um [[[first_row] getSite] getHeight]]
+}
+
+proc core_origin { } {
+  set core [[ord::get_db_block] getCoreArea]
+  return [list [dbu_to_um [$core xMin]] [dbu_to_um [$core yMin]]]
+}
+
+# Snap to the site and row grid of the core
+proc snap_site_down { x } {
+  set origin [lindex [core_origin] 0]
+  set pitch [site_width]
+  return [expr { $origin + floor(($x - $origin) / $pitch + 1e-6) * $pitch }]
+}
+
+proc snap_site_up { x } {
+  set origin [lindex [core_origin] 0]
+  set pitch [site_width]
+  return [expr { $origin + ceil(($x - $origin) / $pitch - 1e-6) * $pitch }]
+}
+
+proc snap_row_down { y } {
+  set origin [lindex [core_origin] 1]
+  set pitch [row_height]
+  return [expr { $origin + floor(($y - $origin) / $pitch + 1e-6) * $pitch }]
+}
+
+proc snap_row_up { y } {
+  set origin [lindex [core_origin] 1]
+  set pitch [row_height]
+  return [expr { $origin + ceil(($y - $origin) / $pitch - 1e-6) * $pitch }]
+}
+
+proc report_macro_locations { } {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    utl::info FLW 910 [format "%-40s %-20s %-4s %9.3f %9.3f %9.3f %9.3f" [$inst getName] \
+      [[$inst getMaster] getName] [$inst getOrient] [dbu_to_um [$box xMin]] \
+      [dbu_to_um [$box yMin]] [dbu_to_um [$box xMax]] [dbu_to_um [$box yMax]]]
+  }
+}
+
+# Place the ports that match each pattern of groups, in that order, along one
+# edge of the die between the fractions begin and end of its length
+proc place_edge_pins { edge layer groups begin end } {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set gap 4
+
+  set ordered {}
+  set slots 0
+  foreach pattern $groups {
+    set names {}
+    foreach bterm [$block getBTerms] {
+      set name [$bterm getName]
+      if { [$bterm getSigType] in {POWER GROUND} || [regexp $pattern $name] == 0 } {
+        continue
+      }
+      if { [lsearch -exact $ordered $name] < 0 && [lsearch -exact $names $name] < 0 } {
+        lappend names $name
+      }
+    }
+    if { [llength $names] == 0 } {
+      utl::warn FLW 920 "No port matches $pattern."
+      continue
+    }
+    if { $slots > 0 } {
+      incr slots $gap
+    }
+    foreach name [lsort -dictionary $names] {
+      lappend ordered [list $name $slots]
+      incr slots
+    }
+  }
+
+  if { $edge in {west east} } {
+    set low [dbu_to_um [$die yMin]]
+    set length [dbu_to_um [$die dy]]
+  } else {
+    set low [dbu_to_um [$die xMin]]
+    set length [dbu_to_um [$die dx]]
+  }
+  set first [expr { $low + $begin * $length }]
+  set pitch [expr { ($end - $begin) * $length / max($slots, 1) }]
+  foreach entry $ordered {
+    lassign $entry name slot
+    set along [expr { $first + ($slot + 0.5) * $pitch }]
+    switch $edge {
+      west { set location [list [dbu_to_um [$die xMin]] $along] }
+      east { set location [list [dbu_to_um [$die xMax]] $along] }
+      south { set location [list $along [dbu_to_um [$die yMin]]] }
+      north { set location [list $along [dbu_to_um [$die yMax]]] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+  }
+  utl::info FLW 921 [format "Placed %d pins on the %s edge at %.3f um apart." \
+    [llength $ordered] $edge $pitch]
+  return [llength $ordered]
+}
+
+# Fail when a signal port is left without a pin shape
+proc check_pins_placed { } {
+  set missing {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if { [$bterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    if { [llength [$bterm getBPins]] == 0 } {
+      lappend missing [$bterm getName]
+    }
+  }
+  if { [llength $missing] > 0 } {
+    utl::error FLW 922 "Ports without a pin: [lrange $missing 0 20]"
+  }
+}
