@@ -1,0 +1,186 @@
+==================================
+Snoop filter slice design review
+==================================
+
+The plan of the slice was reviewed before design work, by reviewers who had no part
+in it and worked from the requirements and the plan alone. They worked concrete
+cases through it and reported only faults that they could show with a failing case.
+The plan was then fixed. A second round reviewed the changed plan in the same way.
+The tables keep each finding, its fix and the test or run that covers it.
+
+Runs of a testbench are named as ``bench +test=NAME``. The message and pipeline
+models are those of *Protocol and pipeline model checking*.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Both ports stream misses to one bank. Each cycle issues a lookup, no slot is
+       left for the tag writes, and the write queue and forwarding history grow
+       without bound.
+     - high
+     - Each queued write earns an empty issue slot (write-due contract). All-miss
+       traffic to one bank runs at 0.5 a cycle.
+     - ``sf_bank_tb +test=misses``; slice bench, stream of misses to one bank
+   * - R2
+     - A same-set lookup that read the macros in the cycles before an earlier
+       update was written reaches B4 after the update has left the forwarding
+       history, and uses stale tags and RRPVs. The sampler row, written back from
+       stale data, clears a re-referenced bit.
+     - high
+     - The history holds each update until three cycles after its macro write, and
+       the sampler row joins the one-cycle loop.
+     - pipeline model; ``sf_bank_tb +test=collide`` (same-set gaps of 0 to 8
+       cycles) and ``+test=random``
+   * - R3
+     - Lookup A evicts line Y, held by cluster 3. Request R reads Y before the
+       back-invalidation of Y has left and gets a miss with no snoop target.
+     - high
+     - The bank keeps its victims, and a lookup that matches one adds the victim's
+       presence to its snoop targets.
+     - message model; ``sf_bank_tb +test=victims``; slice bench, credits withheld
+       and victims requested again
+   * - R4
+     - All-read traffic after the fill evicts a present line on every miss, so one
+       back-invalidation a cycle limits lookups to 1.0. Reservations of about 7
+       cycles against a queue of 8 limit issue to 1.14 a cycle.
+     - high
+     - The workload is half reads and half eviction notices, measured after the
+       fill. Back-invalidation queue of 12, response queues of 12. Lookups that
+       evict a present line are limited to one a cycle.
+     - slice bench workload run (``sustained_lookups_per_cycle``, at least 1.5);
+       slice bench, credits stalled
+   * - R5
+     - Port 1 streams every cycle, the pipelines are never empty, and an error
+       count read on port 0 never completes. A way-disable packet loses to a port 1
+       lookup accepted at the same edge.
+     - medium
+     - A packet at the head of port 0 holds ``req1_ready`` low and stops later
+       issue, drains, is applied and answered, and then port 1 reopens. It is
+       ordered ahead of port 1 at the same edge.
+     - slice bench, configuration under full port 1 traffic with a check of the
+       drain bound (48 cycles)
+   * - R6
+     - Three hits by a cluster already present leave the line at RRPV 2, and the
+       next aging evicts it.
+     - medium
+     - Every READ_SHARED or READ_UNIQUE hit writes RRPV 0 through the RRPV array's
+       own write port.
+     - ``sf_bank_tb +test=promotion``
+   * - R7
+     - The slice is reset in mid-traffic and forgets line L, which cluster 3 holds.
+       A later read by cluster 7 snoops nobody.
+     - medium
+     - A slice reset is legal only together with a reset or flush of every cache
+       that it covers. The testbench resets its cluster model with it.
+     - ``sf_bank_tb +test=reset``; slice bench, reset in mid-traffic and an access
+       in the first ready cycle
+   * - R8
+     - Two flipped bits lose the address of line Y. Later reads of Y miss and
+       snoop nobody while cluster 2 holds Y. Single-bit errors are never written
+       back.
+     - medium
+     - The way is poisoned (never matched, never a victim), and later misses in the
+       set snoop and allocate every cluster. Corrected words are written back.
+     - ``sf_bank_tb +test=errors``; slice bench, ERR_INJECT with single and double
+       errors, ERR_COUNT reads, status and snoop targets
+   * - R9
+     - A top register at the mean + 60 ps against a bank input register 50 ps early
+       gives 130 ps across the boundary. An output register at the mean + 55 ps
+       fails the 30 ps port-register rule of sign-off.
+     - medium
+     - Top and port registers within 20 ps of the mean, bank port registers within
+       30 ps of the bank's mean.
+     - project script for clock insertion and skew across both levels, run after
+       clock tree synthesis at each level
+   * - R10
+     - A predictor of 3,550 um\ :sup:`2` at mid-height against the bank column
+       covers 42 to 69 um of the 78 um pin edges of banks 1 and 2, leaving their
+       signals 2 um of channel.
+     - medium
+     - The predictor is placed against the west edge beside the request ports, and
+       a 10 um bus band runs along the whole bank column.
+     - project floorplan check (pin sides, keep-outs, channel widths); congestion
+       map of the first placed top
+   * - R11
+     - A way-disable mask that disables every way leaves a miss nowhere to
+       allocate.
+     - low
+     - Such a write is refused with CFG_REFUSED.
+     - slice bench, refused way-disable masks (every way disabled, write after the
+       first lookup)
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - Consecutive misses to one bank. Seven more requests reach the bank before
+       the first write's free slot, and a write queue of two entries overflows and
+       loses a tag write.
+     - high
+     - One empty issue slot for each queued write, and a queue sized for the loop
+       delay (``WRITE_QUEUE_DEPTH`` = 6). The bank asserts that it never
+       overflows.
+     - ``sf_bank_tb +test=misses`` with the overflow assertion; pipeline model,
+       least depth under the contract
+   * - S2
+     - The bank forgets a victim once its back-invalidation has left the slice. A
+       request for that line while the back-invalidation is still in transit
+       misses and snoops nobody, while the cluster still holds the line.
+     - high
+     - The victim is kept until its credit returns, and the mesh stop returns
+       credits in send order, after every target cluster has invalidated the line.
+     - message model, which fails with the fix removed; ``sf_bank_tb
+       +test=victims``; slice bench, credits delayed and victims requested again
+   * - S3
+     - The response that grants line L to cluster 2 waits in a full response
+       queue while a later back-invalidation of L leaves. Cluster 2 has nothing to
+       invalidate and returns the credit, then takes the grant, and holds L while
+       the filter no longer tracks it.
+     - high
+     - A back-invalidation from a bank leaves only after every response that the
+       bank produced before it has left.
+     - message model, which fails with the fix removed; slice bench ordering check
+       in every run
+   * - S4
+     - Two cores of one cluster share line L. One of them sends EVICT, the cluster's
+       presence bit is cleared, and the other core holds L untracked.
+     - high
+     - EVICT is legal only when no core of the cluster holds the line or has a fill
+       pending. The testbench tracks holders for each core.
+     - message model, which fails with the rule removed; slice bench core model
+       and inclusion check in every run
+   * - S5
+     - Clock insertion has an upper limit only. A slice tree of 300 ps against a
+       mesh stop balanced to 650 ps puts 350 ps of skew on the port paths.
+     - medium
+     - The slice's mean insertion is targeted at 600 ps, within 560 to 650 ps at
+       the slow corner. The mesh stop times its ports against that figure.
+     - project flat timing of port setup and hold against the neighbour's arrival;
+       project script for clock insertion and skew
+   * - S6
+     - The lookup that finds a word uncorrectable answers from what is left and
+       reports the line that the word held as absent, with no snoop target.
+     - high
+     - The all-cluster answer of a poisoned set applies to the lookup that finds
+       the error too.
+     - ``sf_bank_tb +test=errors`` (double error, then a lookup of the lost line);
+       slice bench error injection run
