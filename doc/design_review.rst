@@ -30,7 +30,7 @@ First review
      - high
      - Each queued write earns an empty issue slot (write-due contract). All-miss
        traffic to one bank runs at 0.5 a cycle.
-     - ``sf_bank_tb +test=misses``; slice bench, stream of misses to one bank
+     - ``sf_bank_tb +test=misses``, slice bench, stream of misses to one bank
    * - R2
      - A same-set lookup that read the macros in the cycles before an earlier
        update was written reaches B4 after the update has left the forwarding
@@ -39,7 +39,7 @@ First review
      - high
      - The history holds each update until three cycles after its macro write, and
        the sampler row joins the one-cycle loop.
-     - pipeline model; ``sf_bank_tb +test=collide`` (same-set gaps of 0 to 8
+     - pipeline model, ``sf_bank_tb +test=collide`` (same-set gaps of 0 to 8
        cycles) and ``+test=random``
    * - R3
      - Lookup A evicts line Y, held by cluster 3. Request R reads Y before the
@@ -47,7 +47,7 @@ First review
      - high
      - The bank keeps its victims, and a lookup that matches one adds the victim's
        presence to its snoop targets.
-     - message model; ``sf_bank_tb +test=victims``; slice bench, credits withheld
+     - message model, ``sf_bank_tb +test=victims``, slice bench, credits withheld
        and victims requested again
    * - R4
      - All-read traffic after the fill evicts a present line on every miss, so one
@@ -57,7 +57,7 @@ First review
      - The workload is half reads and half eviction notices, measured after the
        fill. Back-invalidation queue of 12, response queues of 12. Lookups that
        evict a present line are limited to one a cycle.
-     - slice bench workload run (``sustained_lookups_per_cycle``, at least 1.5);
+     - slice bench workload run (``sustained_lookups_per_cycle``, at least 1.5),
        slice bench, credits stalled
    * - R5
      - Port 1 streams every cycle, the pipelines are never empty, and an error
@@ -82,7 +82,7 @@ First review
      - medium
      - A slice reset is legal only together with a reset or flush of every cache
        that it covers. The testbench resets its cluster model with it.
-     - ``sf_bank_tb +test=reset``; slice bench, reset in mid-traffic and an access
+     - ``sf_bank_tb +test=reset``, slice bench, reset in mid-traffic and an access
        in the first ready cycle
    * - R8
      - Two flipped bits lose the address of line Y. Later reads of Y miss and
@@ -91,7 +91,7 @@ First review
      - medium
      - The way is poisoned (never matched, never a victim), and later misses in the
        set snoop and allocate every cluster. Corrected words are written back.
-     - ``sf_bank_tb +test=errors``; slice bench, ERR_INJECT with single and double
+     - ``sf_bank_tb +test=errors``, slice bench, ERR_INJECT with single and double
        errors, ERR_COUNT reads, status and snoop targets
    * - R9
      - A top register at the mean + 60 ps against a bank input register 50 ps early
@@ -109,7 +109,7 @@ First review
      - medium
      - The predictor is placed against the west edge beside the request ports, and
        a 10 um bus band runs along the whole bank column.
-     - project floorplan check (pin sides, keep-outs, channel widths); congestion
+     - project floorplan check (pin sides, keep-outs, channel widths) and congestion
        map of the first placed top
    * - R11
      - A way-disable mask that disables every way leaves a miss nowhere to
@@ -139,7 +139,7 @@ Second review
      - One empty issue slot for each queued write, and a queue sized for the loop
        delay (``WRITE_QUEUE_DEPTH`` = 6). The bank asserts that it never
        overflows.
-     - ``sf_bank_tb +test=misses`` with the overflow assertion; pipeline model,
+     - ``sf_bank_tb +test=misses`` with the overflow assertion, pipeline model,
        least depth under the contract
    * - S2
      - The bank forgets a victim once its back-invalidation has left the slice. A
@@ -148,8 +148,8 @@ Second review
      - high
      - The victim is kept until its credit returns, and the mesh stop returns
        credits in send order, after every target cluster has invalidated the line.
-     - message model, which fails with the fix removed; ``sf_bank_tb
-       +test=victims``; slice bench, credits delayed and victims requested again
+     - message model, which fails with the fix removed, ``sf_bank_tb
+       +test=victims``, slice bench, credits delayed and victims requested again
    * - S3
      - The response that grants line L to cluster 2 waits in a full response
        queue while a later back-invalidation of L leaves. Cluster 2 has nothing to
@@ -158,7 +158,7 @@ Second review
      - high
      - A back-invalidation from a bank leaves only after every response that the
        bank produced before it has left.
-     - message model, which fails with the fix removed; slice bench ordering check
+     - message model, which fails with the fix removed, slice bench ordering check
        in every run
    * - S4
      - Two cores of one cluster share line L. One of them sends EVICT, the cluster's
@@ -166,7 +166,7 @@ Second review
      - high
      - EVICT is legal only when no core of the cluster holds the line or has a fill
        pending. The testbench tracks holders for each core.
-     - message model, which fails with the rule removed; slice bench core model
+     - message model, which fails with the rule removed, slice bench core model
        and inclusion check in every run
    * - S5
      - Clock insertion has an upper limit only. A slice tree of 300 ps against a
@@ -174,7 +174,7 @@ Second review
      - medium
      - The slice's mean insertion is targeted at 600 ps, within 560 to 650 ps at
        the slow corner. The mesh stop times its ports against that figure.
-     - project flat timing of port setup and hold against the neighbour's arrival;
+     - project flat timing of port setup and hold against the neighbour's arrival,
        project script for clock insertion and skew
    * - S6
      - The lookup that finds a word uncorrectable answers from what is left and
@@ -182,5 +182,5 @@ Second review
      - high
      - The all-cluster answer of a poisoned set applies to the lookup that finds
        the error too.
-     - ``sf_bank_tb +test=errors`` (double error, then a lookup of the lost line);
+     - ``sf_bank_tb +test=errors`` (double error, then a lookup of the lost line),
        slice bench error injection run

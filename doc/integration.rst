@@ -2,15 +2,11 @@
 Snoop filter slice integration notes
 ========================================
 
-The slice is placed at its mesh stop with its west edge, which carries every port,
-facing the mesh stop, and with the LLC data slice to its north. It is a two-level
-block: four hardened bank partitions and one predictor partition inside a top level
-that holds the ports, the crossbar and the queues. This document gives what you need
-to place and time the slice at the chip level: its outline and pin order, the
-budgets of its ports and of its partitions, the clock figures that the mesh stop
-must time against, the power hookup, and what the mesh stop must do for the
-protocol to hold. The ports themselves are described in *Snoop filter slice ports
-and registers*.
+The slice is placed at its mesh stop with its west edge, which carries all ports,
+facing the mesh stop, and with the LLC data slice to its north. It is built in two
+levels, with four hardened bank partitions and one predictor partition inside a top
+level that holds the ports, the crossbar and the queues. The ports themselves are
+described in *Snoop filter slice ports and registers*.
 
 Outline and pins
 ================
@@ -167,11 +163,11 @@ slice specification*, section Clocking).
      - within 20 ps of the slice mean
      - not yet measured
    * - ``sf_bank``, clock pin to every sink
-     - 280 to 330 ps, mean at least 310 ps, skew at most 50 ps; port registers
+     - 280 to 330 ps, mean at least 310 ps, skew at most 50 ps, port registers
        within 30 ps of the bank's mean
      - not yet measured
    * - ``sf_pred``, clock pin to every sink
-     - mean within 20 ps of the bank's mean; port registers within 30 ps of its own
+     - mean within 20 ps of the bank's mean, port registers within 30 ps of its own
        mean
      - not yet measured
 
@@ -270,8 +266,8 @@ Power
 =====
 
 Static IR drop is at most 3% of the supply for the whole slice. The drops of the two
-levels add, so the limit is shared out: 0.8% inside each partition, from its M6
-supply pins to its cells and macros, and 2.2% at the top, from the bumps to the
+levels add, so the limit is shared out. Each partition may drop 0.8% from its M6
+supply pins to its cells and macros, and the top 2.2% from the bumps to the
 partitions' M6 straps and the top's own cells. At the typical corner (0.70 V) that
 is 5.6 mV and 15.4 mV. The analysis adds each macro at full access rate (1.8 mW for
 a 256x64, 2.5 mW for a 64x256, 1.5 mW for a 128x64).

@@ -2,12 +2,12 @@
 Snoop filter slice ports and registers
 ======================================
 
-The slice talks to its mesh stop through five ports on its west edge: two request
+The slice talks to its mesh stop through five ports on its west edge, two request
 ports, two response ports and a back-invalidation port. All of them are synchronous
-to ``clk`` and transfer at its rising edge. This document gives what you see at those
-ports and at the configuration registers, and the ports and cycle contracts of the
-two partitions, so that you can check the slice and each partition from outside.
-How the slice works inside is in *Snoop filter slice specification*.
+to ``clk`` and transfer at its rising edge. What is seen at these ports, at the
+configuration registers and at the ports of the two partitions is enough to check
+the slice and each partition from outside. How the slice works inside is in *Snoop
+filter slice specification*.
 
 Slice ports
 ===========
@@ -31,7 +31,7 @@ Slice ports
    * - ``req0_valid``, ``req0_ready``
      - in, out
      - 1, 1
-     - request port 0 handshake; port 0 also carries configuration packets
+     - request port 0 handshake (port 0 also carries configuration packets)
    * - ``req0_addr``
      - in
      - 46
@@ -43,7 +43,7 @@ Slice ports
    * - ``req0_core``
      - in
      - 7
-     - requesting core; the cluster is ``core[6:3]``
+     - requesting core (the cluster is ``core[6:3]``)
    * - ``req0_txn``
      - in
      - 23
@@ -63,11 +63,11 @@ Slice ports
    * - ``rsp0_presence``
      - out
      - 16
-     - clusters that may hold the line; data bits 31:16 of a configuration read
+     - clusters that may hold the line, or data bits 31:16 of a configuration read
    * - ``rsp0_snoop``
      - out
      - 16
-     - clusters that must be snooped; data bits 15:0 of a configuration read
+     - clusters that must be snooped, or data bits 15:0 of a configuration read
    * - ``rsp0_txn``
      - out
      - 23
@@ -83,7 +83,7 @@ Slice ports
    * - ``bi_valid``
      - out
      - 1
-     - a back-invalidation leaves; no ready, one credit used
+     - a back-invalidation leaves and uses one credit (no ready)
    * - ``bi_addr``
      - out
      - 46
@@ -95,8 +95,8 @@ Slice ports
    * - ``bi_reason``
      - out
      - 2
-     - 0 the victim was SHARED, 1 the victim was EXCLUSIVE (a holder may have to
-       write back); 2 and 3 are never sent
+     - 0 when the victim was SHARED, 1 when it was EXCLUSIVE and a holder may have
+       to write back (2 and 3 are never sent)
    * - ``bi_credit``
      - in
      - 1
@@ -197,7 +197,8 @@ Responses
      - 1 when the line has an entry in an enabled way
    * - ``presence``
      - the entry's presence as the lookup found it, before its own update, OR the
-       presence of every held victim of the line (``vp``); on a miss, ``vp`` alone
+       presence of the held victims of the line (``vp``), and ``vp`` alone on a
+       miss
    * - ``snoop``
      - the clusters to snoop, by opcode (section Outcomes)
    * - ``txn``
@@ -220,10 +221,10 @@ Status
      - the request was served
    * -
      - 1 ADDR_ERROR
-     - a lookup with ``addr[45:40]`` not zero; nothing changed
+     - a lookup with ``addr[45:40]`` not zero, nothing changed
    * -
      - 2 OPCODE_ERROR
-     - opcode 5 to 14, or 15 on port 1; nothing changed
+     - opcode 5 to 14, or 15 on port 1, nothing changed
    * -
      - 3 CFG_REFUSED
      - the configuration write is not allowed now (section Configuration)
@@ -261,7 +262,7 @@ named in an expression it is the entry's presence before the lookup.
      - RRPV
    * - READ_SHARED
      - (state is E ? presence & ~bit : 0) | (vp & ~bit)
-     - presence | bit; E if that is bit alone, else S
+     - presence | bit, in E if that is bit alone, else in S
      - 0
    * - READ_UNIQUE
      - (presence & ~bit) | (vp & ~bit)
@@ -269,7 +270,7 @@ named in an expression it is the entry's presence before the lookup.
      - 0
    * - EVICT
      - 0
-     - presence & ~bit; freed (INVALID) when that is 0
+     - presence & ~bit, freed (INVALID) when that is 0
      - unchanged
    * - QUERY
      - (state is E ? presence : 0) | vp
@@ -289,8 +290,8 @@ named in an expression it is the entry's presence before the lookup.
      - Effect
    * - READ_SHARED, READ_UNIQUE
      - vp & ~bit
-     - allocate with presence = bit, state E, RRPV = insertion value; a victim with
-       a non-zero presence leaves as a back-invalidation
+     - allocate with presence = bit, state E and RRPV = insertion value (a victim
+       with a non-zero presence leaves as a back-invalidation)
    * - EVICT
      - 0
      - none
@@ -307,13 +308,13 @@ named in an expression it is the entry's presence before the lookup.
      - Effect
    * - READ_SHARED, READ_UNIQUE
      - 16'hFFFF
-     - allocate with presence 16'hFFFF, state E; status bit 5
+     - allocate with presence 16'hFFFF and state E, status bit 5
    * - QUERY, INVALIDATE
      - 16'hFFFF
-     - none; status bit 5
+     - none, status bit 5
    * - EVICT
      - 0
-     - none; status bit 5
+     - none, status bit 5
 
 ``presence`` is the entry's presence before the lookup, OR ``vp``, for every opcode.
 A miss in a poisoned set reports only ``vp`` in ``presence``, and its snoop targets
@@ -325,7 +326,7 @@ Replacement states. A victim whose presence is not zero is sent as a
 back-invalidation, and its line stays visible as ``vp`` until the credit of that
 back-invalidation returns.
 
-Example: cluster 2 holds line L alone (state E). A READ_SHARED by core 41
+For example, cluster 2 holds line L alone (state E). A READ_SHARED by core 41
 (cluster 5) hits, returns presence 16'h0004 and snoop 16'h0004, and leaves presence
 16'h0024 in state S. A READ_UNIQUE by cluster 2 then returns presence 16'h0024 and
 snoop 16'h0020, and leaves presence 16'h0004 in state E.
@@ -390,24 +391,24 @@ bits 15:0 in ``snoop``, and a status code. A write returns zero data.
    * - 0x00 to 0x03
      - WAY_DISABLE0 to 3
      - read, write before the first lookup
-     - ``[WAYS-1:0]`` ways disabled in bank 0 to 3; reset 0
+     - ``[WAYS-1:0]`` ways disabled in bank 0 to 3, reset 0
    * - 0x04
      - SAMPLE_SELECT
      - read, write before the first lookup
-     - ``[1:0]`` sets with ``set[1:0]`` equal to it are sampled; reset 0
+     - ``[1:0]`` sets with ``set[1:0]`` equal to it are sampled, reset 0
    * - 0x05
      - THRESHOLDS
      - read, write
-     - ``[3:0]`` distant, reset 1; ``[7:4]`` near, reset 15
+     - ``[3:0]`` distant (reset 1), ``[7:4]`` near (reset 15)
    * - 0x06
      - PRED_CLEAR
      - write, reads 0
-     - any write sets every counter to 1; answered when the sweep ends
+     - any write sets all counters to 1, answered when the sweep ends
    * - 0x08 to 0x0B
      - ERR_COUNT0 to 3
      - read
-     - ``[15:0]`` corrected, ``[31:16]`` uncorrectable, in bank 0 to 3;
-       saturating, cleared only by reset
+     - ``[15:0]`` corrected, ``[31:16]`` uncorrectable, in bank 0 to 3,
+       saturating and cleared only by reset
    * - 0x0C
      - ERR_INJECT
      - write, reads 0
@@ -417,10 +418,10 @@ Unlisted bits read as zero, and writing them has no effect. A packet that names 
 other register gets CFG_BAD_REGISTER. These writes get CFG_REFUSED and change
 nothing:
 
-- a write to ERR_COUNT0 to 3;
+- a write to ERR_COUNT0 to 3,
 - a write to WAY_DISABLE0 to 3 or SAMPLE_SELECT after the first lookup, that is after
   any accepted request that is not a configuration packet, one answered with an
-  error status included;
+  error status included,
 - a WAY_DISABLE write that sets all ``WAYS`` bits.
 
 ERR_INJECT arms the named way of the named bank. The next tag write to that way by a
@@ -490,17 +491,17 @@ and the results must equal those of one of the orders applied one after another.
    * - One port, several requests to one line
      - answered in the order accepted, each seeing the earlier ones' updates
    * - One line from both ports at one edge
-     - served in the bank's arbitration order, which is free; the second sees the
-       first's update. Example: line L absent, READ_UNIQUE by cluster 2 on port 0 and
-       READ_SHARED by cluster 5 on port 1. Either port 0 misses and allocates
-       {2} in E, then port 1 hits, snoops 16'h0004 and leaves {2, 5} in S; or port 1
-       misses and allocates {5} in E, then port 0 hits, snoops 16'h0020 and leaves
-       {2} in E.
+     - served in the bank's arbitration order, which is free, and the second sees
+       the first's update. Take line L absent, a READ_UNIQUE by cluster 2 on port 0
+       and a READ_SHARED by cluster 5 on port 1. Either port 0 misses and allocates
+       {2} in E, and then port 1 hits, snoops 16'h0004 and leaves {2, 5} in S. Or
+       port 1 misses and allocates {5} in E, and then port 0 hits, snoops 16'h0020
+       and leaves {2} in E.
    * - One line from both ports at different edges
-     - the same, as long as both wait in their queues together; otherwise in the
-       order issued
+     - the same while both wait in their queues together, and otherwise the order
+       of issue
    * - Responses of different banks on one port
-     - may leave in any order; match them by ``txn``
+     - may leave in any order, matched by ``txn``
    * - An error response and earlier responses on its port
      - the error response may leave first
    * - A request and a pending back-invalidation of its line
@@ -527,14 +528,14 @@ and the results must equal those of one of the orders applied one after another.
    * - A THRESHOLDS write or a PRED_CLEAR and requests accepted on port 0 while it
        drains
      - those requests read the predictor right after acceptance, so they may use the
-       old thresholds or counters or the new ones; predictions are hints and the
-       order is free
+       old thresholds or counters or the new ones (predictions are hints, and the
+       order is free)
    * - A way-disable or sample-select write and the first lookup
-     - a lookup accepted at an earlier edge makes the write refused; a port 1 lookup
-       at the same edge does not
+     - a lookup accepted at an earlier edge makes the write refused, and a port 1
+       lookup at the same edge does not
    * - Training and a lookup on one predictor counter or row
      - a lookup presented 8 or more cycles after the event reached the predictor sees
-       it; one presented earlier sees the old or the new value
+       it, and one presented earlier sees the old or the new value
    * - A tag or sampler write waiting in the write queue and a lookup of the same set
      - the lookup sees the write, as if the lookups had run one after another in
        issue order

@@ -28,7 +28,7 @@ Performance Caching" for signatures, sampling and training. Where this
 specification and those papers differ, the RTL and the testbenches follow this
 specification.
 
-Every port is on the west edge, which faces the mesh stop. The LLC data slice is to
+All ports are on the west edge, which faces the mesh stop. The LLC data slice is to
 the north. The ports, registers and results seen from outside are given in the
 companion document *Snoop filter slice ports and registers*, and what the mesh stop
 and the chip integration must provide in *Snoop filter slice integration notes*.
@@ -160,7 +160,7 @@ A way holds one entry in one of four states.
      - Meaning
    * - INVALID
      - 0
-     - free; the way is taken first by an allocation
+     - free, and taken first by an allocation
    * - SHARED
      - 1
      - the clusters in the presence field may hold the line, possibly more than one
@@ -170,7 +170,8 @@ A way holds one entry in one of four states.
        written it (after a poisoned-set allocation, all 16)
    * - POISONED
      - 3
-     - the word was found uncorrectable; never matched and never a victim
+     - the word was found uncorrectable, and the way is never matched and never a
+       victim
 
 An entry matches a lookup when its way is enabled, its state is SHARED or EXCLUSIVE
 and its corrected tag equals the request's tag. A line is allocated only on a miss,
@@ -182,8 +183,8 @@ while a cluster may still hold it.
 
 The five lookup opcodes are READ_SHARED (0) and READ_UNIQUE (1), which allocate on a
 miss, and EVICT (2), QUERY (3) and INVALIDATE (4), which never allocate. Opcode 15 is
-a configuration packet. The outcome of each opcode, the state it leaves and every
-response field are given in *Snoop filter slice ports and registers*, section
+a configuration packet. The outcome of each opcode, the state it leaves and the
+response fields are given in *Snoop filter slice ports and registers*, section
 Outcomes.
 
 A hit by a cluster that is already present, which changes neither presence nor
@@ -231,9 +232,9 @@ and two 4-bit thresholds, distant *d* and near *n*, in the THRESHOLDS register::
     rrpv = (c < d) ? 3 : (c >= n) ? 1 : 2
 
 After reset *d* = 1 and *n* = 15, so a line is inserted at 3 when its counter is 0
-and at 2 otherwise. *d* = 8 inserts every line at 3 whatever the predictor says,
+and at 2 otherwise. *d* = 8 inserts all lines at 3 whatever the predictor says,
 which is the configuration in which the slice testbench checks exact results.
-*d* = 0 with *n* = 15 inserts every line at 2, which is plain SRRIP.
+*d* = 0 with *n* = 15 inserts all lines at 2, which is plain SRRIP.
 
 Each bank keeps the RRPVs in a 128 x 64 array with two sets in a row. Set *s* is in
 row ``s[7:1]``, and way *w* of it is at bits ``32*s[0] + 2*w +: 2``. A write covers
@@ -246,7 +247,7 @@ Prediction and training
 The predictor holds 4,096 3-bit saturating counters indexed by the signature, in two
 identical copies, one for each request port. A lookup reads the copy of its port.
 Training writes both copies, so the two ports see the same counters. After reset and
-after a clear every counter is 1. Predictions are hints. They choose an RRPV and
+after a clear all counters are 1. Predictions are hints. They choose an RRPV and
 never affect coherence.
 
 Each copy is two 128 x 64 macros split by ``sig[11]`` (``u_ctr0_lo``, ``u_ctr0_hi``
@@ -313,18 +314,19 @@ bank.
    * - Error
      - Handling
    * - Lookup with ``addr[45:40]`` not zero
-     - ADDR_ERROR; hit, presence and snoop 0; no state change; never reaches a bank
+     - ADDR_ERROR with hit, presence and snoop 0. No state changes, and the request
+       never reaches a bank.
    * - Opcode 5 to 14, or 15 on port 1
-     - OPCODE_ERROR; as above
+     - OPCODE_ERROR, handled as above
    * - Single-bit error in a way's word
      - the corrected word is used, status bit 4 is set, the bank's corrected count
        goes up by one for each corrected word, and the corrected word is written back
        through the write queue
    * - Double-bit error in a way's word
-     - the uncorrectable count goes up by one, the way is rewritten as POISONED with
-       tag and presence zero and good check bits, and status bit 5 is set; this
-       lookup, if it misses, and every later miss in the set get the poisoned-set
-       answer
+     - the uncorrectable count goes up by one, and the way is rewritten as POISONED
+       with tag and presence zero and good check bits. This lookup, if it misses,
+       and each later miss in the set get the poisoned-set answer with status
+       bit 5.
    * - Configuration packet refused or naming no register
      - CFG_REFUSED or CFG_BAD_REGISTER, no change (section Configuration)
 
@@ -334,8 +336,8 @@ data bits. The top nine bits are written zero and ignored on read.
 
 A poisoned way has lost the address and presence of the line it held, and any
 cluster may still hold that line. A miss in a poisoned set is therefore answered with
-every cluster as a snoop target, and an allocating miss there allocates with every
-cluster present and state EXCLUSIVE. The lookup that finds the double error gives
+all 16 clusters as snoop targets, and an allocating miss there allocates with all
+clusters present and state EXCLUSIVE. The lookup that finds the double error gives
 that answer itself, so the lost line is never reported absent, even once. A hit in
 a poisoned set is answered normally, because a line occupies one way only.
 
@@ -363,7 +365,7 @@ A packet is applied only when everything accepted before it has finished, so tha
 no lookup sees half a change. While the packet is at the head of port 0 it holds
 ``req1_ready`` low and stops the issue of anything accepted after it, including a
 port 1 request accepted at the same edge. Port 0 keeps accepting requests into its
-queues, but they are issued only after the packet has been answered. Once every bank
+queues, but they are issued only after the packet has been answered. Once each bank
 queue ahead of the packet, each bank pipeline and write queue (``cfg_idle``) and the
 training path to the predictor are empty, the packet is applied and answered on
 response port 0, and port 1 reopens. With responses accepted at once and credits
@@ -374,7 +376,7 @@ rows has ended, at most 180 cycles after it was accepted.
 The way-disable masks and SAMPLE_SELECT can be written only before the first lookup
 after reset. The first lookup is the first accepted request that is not a
 configuration packet, including one answered with an error status. A later write,
-or a mask that disables every way, is refused with CFG_REFUSED. This keeps each
+or a mask that disables all ways, is refused with CFG_REFUSED. This keeps each
 tracked line in an enabled way and each sampler row consistent with its set.
 
 Reset and initialization
@@ -384,7 +386,7 @@ The slice has one clock domain, ``clk``, and one reset, ``rst_n``. A reset of th
 domain is a reset of the whole slice. No partition can be reset alone. ``rst_n`` is
 synchronous and active low. The top registers it twice and sends it to the
 partitions, and each partition registers it once more before use. Hold it low for at
-least four cycles so that every level sees it.
+least four cycles so that each level sees it.
 
 A reset empties the bank queues, the in-flight FIFOs, the response and
 back-invalidation queues, the victim buffers and the write queues, and drops every
@@ -392,12 +394,12 @@ request in flight without a response. It restores 8 back-invalidation credits an
 reset values of the configuration registers (no way disabled, SAMPLE_SELECT 0,
 distant threshold 1, near threshold 15), clears the error counts and disarms
 injection. When ``rst_n`` rises, each bank writes an INVALID entry with good check
-bits to every way of all 256 sets, RRPV 3 to every way and zero to every sampler row,
-and the predictor writes 1 to every counter of both copies. This takes about 260
+bits to each way of all 256 sets, RRPV 3 to each way and zero to each sampler row,
+and the predictor writes 1 to all counters of both copies. This takes about 260
 cycles, 256 for the sets and a few for the reset pipeline.
 
 No port accepts a transfer while the logic behind it is in reset or initializing.
-Until every bank reports ``cfg_init_done`` and the predictor is no longer busy,
+Until all four banks report ``cfg_init_done`` and the predictor is no longer busy,
 ``req0_ready`` and ``req1_ready`` stay low, no response or back-invalidation leaves,
 ``bi_credit`` is ignored, and the top sends no request to a bank and no lookup to the
 predictor.
@@ -408,7 +410,7 @@ and allocates the lowest enabled way with state EXCLUSIVE, the requester's prese
 bit and an RRPV of 2 (counter 1 under the reset thresholds). In a sampled set its
 sampler entry becomes {1, 0, signature}, and no training event is sent.
 
-The filter forgets every line at reset. The mesh stop shares this reset, and a reset
+The filter forgets all lines at reset. The mesh stop shares this reset, and a reset
 of the slice is legal only together with a reset or flush of every cache that it
 covers. A testbench resets its model of the clusters with it.
 
@@ -442,7 +444,7 @@ These rules hold at the ports whatever the timing inside the slice.
 - A victim's presence is added to the answers for its line until its credit returns.
   The mesh stop returns a credit only after every cluster named in the
   back-invalidation has invalidated the line.
-- Inclusion: each cluster that holds a line, or has a fill in flight for it, is in
+- Inclusion holds. Each cluster that holds a line, or has a fill in flight for it, is in
   the presence of the line's entry or of a held victim of that line. A cluster
   enters at the response that grants the line and leaves at its own EVICT or at
   the credit of a back-invalidation that named it.
@@ -472,15 +474,15 @@ leaves when ``rsp*_valid`` is first high.
      - port register
    * - E1
      - top
-     - decoded and written to its bank queue; signature presented, predictor macros
+     - decoded and written to its bank queue, signature presented, predictor macros
        read
    * - E2
      - top
-     - issued into the bank launch register; predictor output register
+     - issued into the bank launch register, predictor output register
    * - E3
      - bank
-     - B0, input register at the bank's west pins; the insertion value follows on
-       ``pred_rrpv`` one cycle behind its request
+     - B0, input register at the bank's west pins (the insertion value follows on
+       ``pred_rrpv`` one cycle behind its request)
    * - E4
      - bank
      - B1, set index driven east to the 18 macros, which read at this edge
@@ -495,7 +497,7 @@ leaves when ``rsp*_valid`` is first high.
      - B4, forwarding patch, hit resolve, aging, victim and insertion value
    * - E8
      - bank
-     - B5, writes queued; response, back-invalidation and training launched west
+     - B5, writes queued, and response, back-invalidation and training launched west
    * - E9
      - top
      - response return register
@@ -503,11 +505,11 @@ leaves when ``rsp*_valid`` is first high.
      - top
      - response arbitration and output register
 
-A lookup's response leaves 10 cycles after it was accepted, at every bank, without
+A lookup's response leaves 10 cycles after it was accepted, at each bank, without
 contention. That is one cycle inside the bound of 11, and the predictor read of a
 miss falls inside it. The spare cycle is kept for a flop stage that the floorplan may
 need on the long top-level routes. At the bank's pins the latency is fixed at 6
-cycles: a request at the pins in cycle *k* is captured in B0 at edge *k* + 1, and its
+cycles. A request at the pins in cycle *k* is captured in B0 at edge *k* + 1, and its
 registered results are high in cycle *k* + 6.
 
 B4 is a one-cycle loop. The next request to the same set enters B4 one cycle later
@@ -529,7 +531,7 @@ cycle, which also limits lookups that evict a present line to one a cycle.
 Queues and flow control
 =======================
 
-Banks never stall. The top issues a request to a bank only when every resource that
+Banks never stall. The top issues a request to a bank only when each resource that
 the request will need on its way out has been reserved, and it leaves the bank a
 free slot for each tag or sampler write.
 
@@ -548,7 +550,7 @@ free slot for each tag or sampler write.
    * - In-flight FIFO, one for each bank
      - top
      - pipeline
-     - port, transaction ID and core of each request in the bank's pipeline; a bank
+     - port, transaction ID and core of each request in the bank's pipeline, which
        answers in issue order
    * - Response queue, one for each port
      - top
@@ -579,10 +581,10 @@ Each bank's arbiter chooses between the heads of its two queues, alternating whe
 both hold a request, and issues at most one request a cycle. It issues a request only
 when all of these hold:
 
-- a slot in the response queue of the request's port is reserved for it;
+- a slot in the response queue of the request's port is reserved for it,
 - for an allocating opcode, a slot in the back-invalidation queue is reserved and
-  the bank's victim reservations plus its held victims are fewer than 8;
-- the bank is owed no write slot (below);
+  the bank's victim reservations plus its held victims are fewer than 8,
+- the bank is owed no write slot (see below),
 - no configuration packet accepted earlier is waiting to be applied.
 
 Reservations last from issue until the result reaches the top, about 8 cycles. The
@@ -650,7 +652,7 @@ partitions, and the top places them and holds the logic between them.
      - 4
 
 The cell counts are the planned figures, about 285,000 in all. Each partition has
-every pin on its own west edge. The bank's port prefixes are ``req_``, ``pred_``,
+all its pins on its west edge. The bank's port prefixes are ``req_``, ``pred_``,
 ``rsp_``, ``bi_``, ``trn_`` and ``cfg_``. The predictor's are ``lkp0_``,
 ``lkp1_``, ``prd0_``, ``prd1_``, ``trn0_`` to ``trn3_`` and ``cfg_``. Both have
 ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``. The
@@ -703,15 +705,14 @@ hold), so macro instances are timed with a 10% derate, and each figure that rest
 them is an estimate. With ``test_mode`` high each macro's enables are held low. The
 memories are not scanned, and their contents and outputs stay still in test.
 
-The word layouts are given with the units that use them: the tag word in section
-Error handling, the RRPV row in section Replacement, the sampler and predictor rows
-in section Prediction and training.
+The tag word is given in section Error handling, the RRPV row in section
+Replacement, and the sampler and predictor rows in section Prediction and training.
 
 Floorplan
 =========
 
-The outline is a rectangle of 1.4:1 with its short edge west, where every port
-faces the mesh stop. The four banks are stacked north to south, bank 0 at the north
+The outline is a rectangle of 1.4:1 with its short edge west, where all ports
+face the mesh stop. The four banks are stacked north to south, bank 0 at the north
 edge next to the LLC data slice, and a strip along the west edge holds the predictor
 and the top logic. The sizes below are first estimates from the planned cell
 counts at about 0.115 um\ :sup:`2` a cell. They are derived again from the first
@@ -763,7 +764,7 @@ rounded up to 415 um for the macro row.
      - Derivation
    * - Slice outline
      - 457 x 327
-     - 42 + 415 wide; 4 x 78 + 3 x 4 + 3 high; 1.398:1
+     - 42 + 415 wide, 4 x 78 + 3 x 4 + 3 high, 1.398:1
    * - Bank
      - 415 x 78
      - 62% of macros and cells
@@ -810,15 +811,15 @@ index there in one cycle, and B5 brings the results back.
 Clocking
 ========
 
-One clock tree runs from the slice clock pin on the west edge at mid-height to every
+One clock tree runs from the slice clock pin on the west edge at mid-height to each
 flop and SRAM clock pin at both levels. The SRAM clock pins are on the register tree,
 not on a tree of their own. Clock gates are ICG cells behind ``sf_clock_gate``, with
 the test enable on ``scan_en``.
 
 The slice's limits at the slow corner (SS, 0.63 V, 100 C) are these:
 
-- insertion from the slice clock pin to every sink at most 650 ps, and skew at most
-  120 ps;
+- insertion from the slice clock pin to each sink at most 650 ps, and skew at most
+  120 ps,
 - the mean insertion to the slice's registers targeted at 600 ps and kept within
   560 to 650 ps.
 
@@ -858,9 +859,9 @@ ceilings of 270 ps and 330 ps no bank sink passes 600 ps, so the mean lies betwe
 range. Where a tree comes in below its range, delay is added at its root rather than
 in its branches, so skew does not grow.
 
-Across a partition boundary the two registers of a path differ by at most 100 ps: a
-top register is within 20 ps of the slice mean, a bank's mean within 50 ps of the
-slice mean, and the bank's port register within 30 ps of its own mean. The
+Across a partition boundary the two registers of a path differ by at most 100 ps,
+because a top register is within 20 ps of the slice mean, a bank's mean within 50 ps
+of the slice mean, and the bank's port register within 30 ps of its own mean. The
 port-register rule of sign-off (30 ps on ASAP7) holds at each level, because the top
 keeps its port registers within 20 ps and each bank within 30 ps of its own mean. An
 earlier split, with top registers at up to 60 ps from the mean, gave 130 ps across
@@ -894,8 +895,8 @@ so the limit is shared out between them.
      - 3.0%
      - 21.0 mV
 
-The analysis adds each macro's power at full access rate: 1.8 mW for a 256x64,
-2.5 mW for a 64x256 and 1.5 mW for a 128x64. That is 16 x 1.8 + 2.5 + 1.5 =
+The analysis adds each macro's power at full access rate (1.8 mW for a 256x64,
+2.5 mW for a 64x256 and 1.5 mW for a 128x64). That is 16 x 1.8 + 2.5 + 1.5 =
 32.8 mW in each bank, 6.0 mW in the predictor and 137.2 mW for the slice, about
 196 mA at 0.70 V before the cells' own power from the workload run. The bump sites
 for the top's supply are in *Snoop filter slice integration notes*, section Power.
@@ -958,7 +959,7 @@ lockup latches are needed.
      - top
      - ``scan_in[39:36]``, ``scan_out[39:36]``
 
-The RTL ties every ``scan_out`` to 0. Flops are swapped for scan flops and stitched
+The RTL ties each ``scan_out`` to 0. Flops are swapped for scan flops and stitched
 in layout, where each partition's chains are balanced in length. The ASAP7 scan flops
 have only an inverted output, so a chain may invert, and the scan shift simulation
 takes that into account. Clock gates are transparent while ``scan_en`` is high.
@@ -968,7 +969,7 @@ Verification plan
 
 The specification and the reference models come before the RTL, and each
 self-checking testbench is written from this specification by an engineer other
-than the RTL's author. Every bench builds with the simulator and with Verilator
+than the RTL's author. Each bench builds with the simulator and with Verilator
 (``--binary --timing``), takes its clock period from ``+period_ns`` (0.952 by
 default), runs each test under a watchdog, prints its progress, and ends with
 ``BENCH PASS`` as its last line.
