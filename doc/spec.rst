@@ -320,8 +320,8 @@ bank.
      - OPCODE_ERROR, handled as above
    * - Single-bit error in a way's word
      - the corrected word is used, status bit 4 is set, the bank's corrected count
-       goes up by one for each corrected word, and the corrected word is written back
-       through the write queue
+       goes up by one, and the corrected word is written back through the write
+       queue
    * - Double-bit error in a way's word
      - the uncorrectable count goes up by one, and the way is rewritten as POISONED
        with tag and presence zero and good check bits. This lookup, if it misses,
@@ -341,8 +341,10 @@ clusters present and state EXCLUSIVE. The lookup that finds the double error giv
 that answer itself, so the lost line is never reported absent, even once. A hit in
 a poisoned set is answered normally, because a line occupies one way only.
 
-Both counts are 16 bits wide, saturate at 0xFFFF, clear only at reset, and are read
-through ERR_COUNT0 to ERR_COUNT3. Results follow the rule of one lookup at a time
+Each count goes up by one for each lookup that meets that kind of error, however
+many of the set's words it corrects or poisons. Both counts are 16 bits wide,
+saturate at 0xFFFF, clear only at reset, and are read through ERR_COUNT0 to
+ERR_COUNT3. Results follow the rule of one lookup at a time
 (section Ordering and consistency rules), so a corrected word is counted once, by the
 lookup that first reads it, even when a later lookup read the macro before the
 write-back landed.
@@ -444,10 +446,12 @@ These rules hold at the ports whatever the timing inside the slice.
 - A victim's presence is added to the answers for its line until its credit returns.
   The mesh stop returns a credit only after every cluster named in the
   back-invalidation has invalidated the line.
-- Inclusion holds. Each cluster that holds a line, or has a fill in flight for it, is in
-  the presence of the line's entry or of a held victim of that line. A cluster
-  enters at the response that grants the line and leaves at its own EVICT or at
-  the credit of a back-invalidation that named it.
+- Inclusion holds. Each cluster that holds a line, or has a fill in flight for it,
+  is in the presence of the line's entry or of a held victim of that line. A
+  cluster enters at the response that grants the line. It leaves at its own EVICT,
+  at a READ_UNIQUE or INVALIDATE response that names it as a snoop target (the mesh
+  stop then invalidates its copy), or at the credit of a back-invalidation that
+  named it.
 - A configuration packet takes effect after everything accepted before it and before
   everything accepted at its edge or after it.
 
