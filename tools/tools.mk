@@ -1,0 +1,116 @@
+# Tool commands, options and recipes
+
+GATESYN = gatesyn
+LAYPNR = /usr/local/bin/laypnr
+POPPY = poppy
+EQCHECK = eqcheck
+
+# Kit files read by synthesis and equivalence
+ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB_DIR = $(ASAP7_DIR)/lib/NLDM
+ASAP7_TECH_LEF = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef
+vt_tag = $(patsubst %VT,%,$(1))
+
+# Slow-corner cells, first flavor first, since the first library sets the units
+SLOW_CELL_LIBS = $(foreach vt,$(VT_FLAVORS), \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+CELL_LEFS = $(foreach vt,$(VT_FLAVORS),$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+FIRST_VT_TAG = $(call vt_tag,$(firstword $(VT_FLAVORS)))
+
+# Views of a level's macros and, at the top, of its hardened partitions
+macro_libs = $(foreach macro,$(MACROS_$(1)),$(ASAP7_LIB_DIR)/$(macro).lib)
+macro_lefs = $(foreach macro,$(MACROS_$(1)),$(ASAP7_DIR)/lef/$(macro).lef)
+block_lefs = $(foreach block,$(BLOCKS_$(1)),build/$(block)/final/$(block).lef)
+
+# Synthesis settings; the top keeps its partitions as black boxes, so that its
+# netlist does not follow their layout
+SYNTH_EFFORT = medium
+SYNTH_CLOCK_GATE = ICGx1_ASAP7_75t_$(FIRST_VT_TAG)
+SYNTH_DONT_USE = $(filter-out ICG%,$(DONT_USE_CELLS))
+synth_inputs = tools/synth.tcl designs/$(1).f $(call sources,$(1)) $(wildcard constraints/$(1)/*.sdc) \
+  $(call macro_libs,$(1))
+
+# synthesize LEVEL: netlist, reports and equivalence stages in build/LEVEL/synth
+define synthesize
+	rm -rf build/$(1)/synth
+	mkdir -p build/$(1)/synth
+	@echo "synthesis of $(1): log in build/$(1)/synth/synth.log"
+	@SYNTH_TOP=$(1) \
+	SYNTH_OUT=build/$(1)/synth \
+	SYNTH_THREADS=$(THREADS) \
+	SYNTH_FILE_LIST=designs/$(1).f \
+	SYNTH_SDC=constraints/$(1)/func.sdc \
+	SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_CELL_LIBS='$(SLOW_CELL_LIBS)' \
+	SYNTH_MACRO_LIBS='$(call macro_libs,$(1))' \
+	SYNTH_TECH_LEF=$(ASAP7_TECH_LEF) \
+	SYNTH_LEFS='$(CELL_LEFS) $(call macro_lefs,$(1))' \
+	SYNTH_RC_TCL=$(ASAP7_DIR)/setRC.tcl \
+	SYNTH_BLACKBOXES='$(BLOCKS_$(1))' \
+	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+	SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) \
+	SYNTH_TIE_HIGH='TIEHIx1_ASAP7_75t_$(FIRST_VT_TAG) H' \
+	SYNTH_TIE_LOW='TIELOx1_ASAP7_75t_$(FIRST_VT_TAG) L' \
+	SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	$(GATESYN) --run-record build/$(1)/synth/run.json tools/synth.tcl > build/$(1)/synth/synth.log 2>&1 \
+	  || { grep -E '^(ERROR|Warning)' build/$(1)/synth/synth.log | tail -20; exit 1; }
+	@grep -E '\[(FLOW-04[012]|PROOF-001)\]' build/$(1)/synth/synth.log
+	@{ sed -n -e 's/.*\[FLOW-040\].* met with \([0-9.]*\) ps to spare.*/layout_estimate \1/p' \
+	     -e 's/.*\[FLOW-040\].* missed by \([0-9.]*\) ps.*/layout_estimate -\1/p' build/$(1)/synth/synth.log; \
+	   sed -n -e 's/^worst slack \([-0-9.]*\)$$/ideal_clocks \1/p' build/$(1)/synth/results.txt; } > build/$(1)/synth/slack.txt
+	@$(PYTHON) scripts/cell_summary.py build/$(1)/synth/$(1).v --slack build/$(1)/synth/slack.txt \
+	  | tee build/$(1)/synth/summary.txt
+endef
+
+# Place and route: the flow runs on the router's own binary, which reads the synthesized netlist
+flow_tool_vars = OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(abspath build/$(1)/synth/$(1).v)
+
+# write_layout LEVEL ODB FOLDER: DEF and Verilog of a stage, for checks and equivalence
+define write_layout
+	mkdir -p $(3)
+	LAYOUT_ODB=$(2) LAYOUT_OUT=$(3)/$(1) \
+	$(LAYPNR) -exit -no_init scripts/write_layout.tcl > $(3)/write_layout.log 2>&1 \
+	  || { tail -20 $(3)/write_layout.log; exit 1; }
+endef
+
+# prove LEVEL NETLIST: equivalence of a netlist with the level's RTL, in build/LEVEL/equiv
+define prove
+	@echo "equivalence of $(2) with the RTL of $(1)"
+	@EQUIV_TOP=$(1) \
+	EQUIV_NETLIST=$(2) \
+	EQUIV_FILE_LIST=designs/$(1).f \
+	EQUIV_STAGES=build/$(1)/synth/stages \
+	EQUIV_WORK=build/$(1)/equiv \
+	EQUIV_LIBS='$(SLOW_CELL_LIBS) $(call macro_libs,$(1))' \
+	EQUIV_BLACKBOXES='$(BLOCKS_$(1))' \
+	EQUIV_THREADS=$(THREADS) \
+	EQUIV_WALL_S=$(EQUIV_WALL_S) \
+	tclsh tools/equiv.tcl
+endef
+EQUIV_WALL_S = 3600
+
+# simulate LEVEL: every run of the level's bench, a log each, in build/LEVEL/sim
+define simulate
+	rm -rf build/$(1)/sim
+	mkdir -p build/$(1)/sim
+	$(PYTHON) scripts/bench_runs.py $(1) build/$(1)/sim
+	failed=0; number=0; \
+	while IFS= read -r plusargs; do \
+	  number=$$((number + 1)); \
+	  log=build/$(1)/sim/run$$number.log; \
+	  echo "run $$number: $$plusargs"; \
+	  $(POPPY) sim -f build/$(1)/sim/files.f --top $$(cat build/$(1)/sim/top.txt) --seed 1 $$plusargs > $$log 2>&1 \
+	    || { echo "  simulator exit $$?, see $$log"; failed=1; continue; }; \
+	  if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "  passed"; \
+	  else \
+	    echo "  failed, see $$log"; failed=1; \
+	  fi; \
+	done < build/$(1)/sim/runs.txt; \
+	[ $$number -gt 0 ] || { echo "no run in the bench of $(1)"; failed=1; }; \
+	exit $$failed
+endef
