@@ -1,0 +1,211 @@
+# gerbil-sf build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.SUFFIXES:
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+THREADS ?= 3
+
+PARTITIONS = sf_bank sf_pred
+TOP = sf_slice
+LEVELS = $(PARTITIONS) $(TOP)
+STAGES = floorplan place cts route final
+
+# Threshold flavors for synthesis and layout, the first giving flops and clock buffers
+VT_FLAVORS = LVT SLVT
+SLVT_MAX_SHARE = 0.25
+
+# Bar the kit's weakest cells, scan cells until scan is inserted, clock gates
+# outside synthesis, and flops without a rising-edge scan twin
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQ*
+
+# Macros and hardened partitions of each level
+MACROS_sf_bank = fakeram_256x64 fakeregfile_128x64 fakeram7_64x256
+MACROS_sf_pred = fakeregfile_128x64
+MACROS_sf_slice =
+BLOCKS_sf_bank =
+BLOCKS_sf_pred =
+BLOCKS_sf_slice = sf_bank sf_pred
+
+# Floorplan and scan targets held by the floorplan check
+UTILIZATION_sf_bank = 62
+UTILIZATION_sf_pred = 64
+SCAN_CHAINS_sf_bank = 8
+SCAN_CHAINS_sf_pred = 4
+SCAN_CHAINS_sf_slice = 4
+TOP_LAYER_sf_bank = M6
+TOP_LAYER_sf_pred = M6
+TOP_LAYER_sf_slice = M7
+
+# Sources of a level, in the order of its file list
+sources = $(shell sed -e 's://.*::' designs/$(1).f)
+
+include tools/tools.mk
+
+.PHONY: all synth help
+all: $(foreach level,$(LEVELS),final-$(level))
+synth: $(foreach level,$(LEVELS),synth-$(level))
+
+help:
+	@echo "synth-LEVEL floorplan-LEVEL place-LEVEL cts-LEVEL route-LEVEL final-LEVEL, LEVEL one of $(LEVELS)"
+	@echo "equiv-LEVEL checks-LEVEL early-LEVEL sim-LEVEL model signoff clean"
+
+# Rewrite a stamp only when the content of its inputs or its settings change
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1) < /dev/null; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+# Layout flow of a level, on the floorplan, scan and layout settings of flow/LEVEL
+results = $(abspath build/$(1)/orfs)/results/asap7/$(1)/base
+flow_files = $(shell find flow/scripts flow/$(1) -type f 2>/dev/null | sort)
+stage_names_final = final finish
+stage_names = $(or $(stage_names_$(1)),$(1))
+stage_files = $(filter-out $(foreach stage,$(STAGES),$(foreach name,$(call stage_names,$(stage)),%/$(name)%)), \
+  $(call flow_files,$(1))) $(filter $(foreach name,$(call stage_names,$(2)),%/$(name)%),$(call flow_files,$(1)))
+flow_settings = $(THREADS)
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
+  WORK_HOME=$(abspath build/$(1)/orfs) \
+  DESIGN_NICKNAME=$(1) \
+  FLOW_VARIANT=base \
+  NUM_CORES=$(THREADS) \
+  $(call flow_tool_vars,$(1)) \
+  -o $(call results,$(1))/1_2_yosys.v \
+  -o $(call results,$(1))/1_2_yosys.sdc
+partition_views = build/$(1)/final/$(1).lef build/$(1)/final/$(1).gds build/$(1)/final/$(1)_slow.lib build/$(1)/final/$(1)_fast.lib
+block_views = $(foreach block,$(BLOCKS_$(1)),$(call partition_views,$(block)))
+
+# The netlist after the last stage that has run
+last_netlist = $(or $(lastword $(wildcard build/$(1)/route/$(1).v build/$(1)/final/$(1).v)),build/$(1)/synth/$(1).v)
+
+# Remove a stage's results and those after it, so that the flow redoes them
+clear_from = rm -f $(foreach number,$(wordlist $(1),6,1 2 3 4 5 6),$(call results,$(2))/$(number)_*)
+
+define level_rules
+
+.PHONY: synth-$(1) $(foreach stage,$(STAGES),$(stage)-$(1)) equiv-$(1) checks-$(1) early-$(1) sim-$(1)
+
+synth-$(1): build/$(1)/synth/$(1).v
+build/$(1)/stamps/synth: FORCE
+	$$(call stamp,$$(call synth_inputs,$(1)) tools/tools.mk,$$(VT_FLAVORS) $$(DONT_USE_CELLS) $$(SYNTH_EFFORT))
+build/$(1)/synth/$(1).v: build/$(1)/stamps/synth
+	$$(call synthesize,$(1))
+
+floorplan-$(1): build/$(1)/floorplan/$(1).def
+build/$(1)/stamps/floorplan: build/$(1)/synth/$(1).v $(call block_views,$(1)) FORCE
+	$$(call stamp,$$< $(call block_views,$(1)) $$(wildcard constraints/$(1)/*.sdc) tools/tools.mk \
+	  $$(call stage_files,$(1),floorplan),$$(flow_settings))
+build/$(1)/floorplan/$(1).def: build/$(1)/stamps/floorplan
+	$$(call clear_from,1,$(1))
+	mkdir -p $$(call results,$(1))
+	cp build/$(1)/synth/$(1).v $$(call results,$(1))/1_2_yosys.v
+	echo "source $$(abspath constraints/$(1)/flow.sdc)" > $$(call results,$(1))/1_2_yosys.sdc
+	$$(call orfs,$(1)) floorplan
+	$$(call write_layout,$(1),$$(call results,$(1))/2_floorplan.odb,build/$(1)/floorplan)
+
+place-$(1): build/$(1)/place/$(1).def
+build/$(1)/stamps/place: build/$(1)/floorplan/$(1).def FORCE
+	$$(call stamp,$$(call results,$(1))/2_floorplan.odb $$(call stage_files,$(1),place),$$(flow_settings))
+build/$(1)/place/$(1).def: build/$(1)/stamps/place
+	$$(call clear_from,3,$(1))
+	$$(call orfs,$(1)) place
+	$$(call write_layout,$(1),$$(call results,$(1))/3_place.odb,build/$(1)/place)
+
+cts-$(1): build/$(1)/cts/$(1).def
+build/$(1)/stamps/cts: build/$(1)/place/$(1).def FORCE
+	$$(call stamp,$$(call results,$(1))/3_place.odb $$(call stage_files,$(1),cts),$$(flow_settings))
+build/$(1)/cts/$(1).def: build/$(1)/stamps/cts
+	$$(call clear_from,4,$(1))
+	$$(call orfs,$(1)) cts
+	$$(call write_layout,$(1),$$(call results,$(1))/4_cts.odb,build/$(1)/cts)
+
+route-$(1): build/$(1)/route/$(1).def
+build/$(1)/stamps/route: build/$(1)/cts/$(1).def FORCE
+	$$(call stamp,$$(call results,$(1))/4_cts.odb $$(call stage_files,$(1),route),$$(flow_settings))
+build/$(1)/route/$(1).def: build/$(1)/stamps/route
+	$$(call clear_from,5,$(1))
+	$$(call orfs,$(1)) route
+	$$(call write_layout,$(1),$$(call results,$(1))/5_route.odb,build/$(1)/route)
+
+final-$(1): build/$(1)/final/$(1).def
+build/$(1)/stamps/final: build/$(1)/route/$(1).def FORCE
+	$$(call stamp,$$(call results,$(1))/5_route.odb $$(call stage_files,$(1),final),$$(flow_settings))
+build/$(1)/final/$(1).def: build/$(1)/stamps/final
+	$$(call clear_from,6,$(1))
+	rm -rf build/$(1)/final
+	$$(call orfs,$(1)) finish
+	mkdir -p build/$(1)/final
+	$(if $(filter $(1),$(PARTITIONS)),$$(call abstracts,$(1)))
+	for kind in odb v sdc spef gds def; do cp $$(call results,$(1))/6_final.$$$$kind build/$(1)/final/$(1).$$$$kind; done
+
+$(if $(filter $(1),$(PARTITIONS)),$(call partition_views,$(1)): build/$(1)/final/$(1).def ;)
+
+equiv-$(1): $$(call last_netlist,$(1))
+	$$(call prove,$(1),$$<)
+
+sim-$(1):
+	$$(call simulate,$(1))
+
+early-$(1): $$(or $$(wildcard build/$(1)/place/$(1).def),build/$(1)/synth/$(1).v)
+	signoff run signoff/$(1).toml --early $$< --out build/$(1)/signoff-early -j $$(THREADS)
+
+checks-$(1): build/$(1)/synth/$(1).v build/$(1)/floorplan/$(1).def build/$(1)/place/$(1).def
+	$$(PYTHON) scripts/cell_summary.py $$< --max-share SLVT=$$(SLVT_MAX_SHARE)
+	$$(call check_floorplan,$(1))
+
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# A partition's timing views, one corner a session, from an SDC without the
+# port driver, which the views would otherwise count into every arc
+define abstracts
+	cp $(call results,$(1))/6_final.sdc $(call results,$(1))/6_final.sdc.full
+	grep -v '^set_driving_cell' $(call results,$(1))/6_final.sdc.full > $(call results,$(1))/6_final.sdc
+	$(call orfs,$(1)) do-generate_abstract CORNERS=slow
+	$(call orfs,$(1)) do-generate_abstract CORNERS=fast
+	mv $(call results,$(1))/6_final.sdc.full $(call results,$(1))/6_final.sdc
+	cp $(call results,$(1))/$(1).lef $(call results,$(1))/$(1)_slow.lib $(call results,$(1))/$(1)_fast.lib build/$(1)/final/
+endef
+
+# Floorplan and scan targets on the floorplan and the placed layout
+flow_variable = $(shell $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath build/$(1)/orfs) print-$(2) | sed -n -e 's/^$(2): //p')
+define check_floorplan
+	openroad -python -exit scripts/check_floorplan.py \
+	  --level $(1) \
+	  --netlist build/$(1)/synth/$(1).v \
+	  --floorplan build/$(1)/floorplan/$(1).def \
+	  --placed build/$(1)/place/$(1).def \
+	  --lef $(ASAP7_TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(1)) $(call block_lefs,$(1)) \
+	  --utilization '$(UTILIZATION_$(1))' \
+	  --scan-chains $(SCAN_CHAINS_$(1)) \
+	  --top-layer $(TOP_LAYER_$(1)) \
+	  --flow-top-layer '$(call flow_variable,$(1),MAX_ROUTING_LAYER)' \
+	  --halo '$(call flow_variable,$(1),MACRO_PLACE_HALO)'
+endef
+
+.PHONY: model signoff clean
+model:
+	$(MAKE) -C model/murphi all
+
+# Every level from a clean build to GDS, then sign-off and the project's own checks
+signoff:
+	@test -z "$$(git status --porcelain --untracked-files=no)" || { echo "commit or stash the changes first"; git status --short; exit 1; }
+	rm -rf $(foreach level,$(LEVELS),build/$(level)) build/signoff
+	$(MAKE) $(foreach level,$(LEVELS),final-$(level))
+	failed=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --out build/signoff/$$level -j $(THREADS) || failed=1; \
+	  $(MAKE) checks-$$level equiv-$$level || failed=1; \
+	done; \
+	exit $$failed
+
+clean:
+	rm -rf $(foreach level,$(LEVELS),build/$(level)) build/signoff
