@@ -8,8 +8,8 @@ export DESIGN_NAME = sf_bank
 export DESIGN_NICKNAME = sf_bank
 export FLOW_SCRIPTS_DIR = $(FLOW_DIR)/scripts
 
-export FLOW_SDC = $(PROJECT_DIR)/constraints/sf_bank/flow.sdc
-export SDC_FILE = $(FLOW_SCRIPTS_DIR)/flow.sdc
+export SDC_FILE = $(PROJECT_DIR)/constraints/sf_bank/flow.sdc
+export FLOW_SDC = $(SDC_FILE)
 
 # Libraries: slow corner, LVT first, with the three memories
 export CORNER = WC

@@ -1,0 +1,52 @@
+# Predictor partition
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = sf_pred
+export DESIGN_NICKNAME = sf_pred
+export FLOW_SCRIPTS_DIR = $(FLOW_DIR)/scripts
+
+export SDC_FILE = $(PROJECT_DIR)/constraints/sf_pred/flow.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# Libraries: slow corner, LVT first, with the counter memories
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG*
+
+# Floorplan: 64% of the core from synthesized cells and macros, tall enough
+# that a copy's two macros and their channel span the width
+export CORE_UTILIZATION = 64
+export CORE_ASPECT_RATIO = 3.6
+export CORE_MARGIN = 0.54
+export IO_CONSTRAINTS = $(FLOW_SCRIPTS_DIR)/pred_pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS_DIR)/scan_swap.tcl
+
+# Macros: one facing pair for each copy, copy 0 north and copy 1 south
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS_DIR)/pred_macros.tcl
+export PRED_PIN_CHANNEL = 8.0
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# Taps and grid
+export TAPCELL_TCL = $(FLOW_SCRIPTS_DIR)/tapcell.tcl
+export TAP_DISTANCE = 25
+export TAP_ROW_MIN_WIDTH = 14
+export PDN_TCL = $(FLOW_SCRIPTS_DIR)/partition_pdn.tcl
+export PDN_M5_PITCH = 5.4
+export PDN_M6_PITCH = 5.4
+
+# Layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Placement and scan
+export PLACE_DENSITY = 0.64
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS_DIR)/scan_stitch.tcl
+export SCAN_CHAIN_BITS = 0 1 2 3
