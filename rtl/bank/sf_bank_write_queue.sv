@@ -1,0 +1,180 @@
+// Write queue and forwarding history
+
+module sf_bank_write_queue
+  import sf_pkg::*;
+#(
+  parameter int SLOTS = WRITE_QUEUE_DEPTH
+) (
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic                              scan_en,
+  input  logic                              test_mode,
+
+  // New entry from B5
+  input  logic                              enqueue,
+  input  logic [SET_W-1:0]                  in_set,
+  input  logic [WAYS-1:0]                   in_primary,
+  input  logic [ENTRY_W-1:0]                in_primary_word,
+  input  logic [WAYS-1:0]                   in_scrub,
+  input  logic [ENTRY_W-1:0]                in_scrub_word,
+  input  logic [WAYS-1:0]                   in_poison,
+  input  logic                              in_sampler,
+  input  logic [255:0]                      in_row,
+  input  logic                              in_inject,
+  input  logic [WAY_W-1:0]                  in_inject_way,
+  input  logic                              in_inject_double,
+
+  // Tag write at the next edge
+  input  logic                              slot_free,
+  output logic                              write_valid,
+  output logic [SET_W-1:0]                  write_set,
+  output logic [WAYS-1:0]                   write_primary,
+  output logic [ENTRY_W-1:0]                write_primary_word,
+  output logic [WAYS-1:0]                   write_scrub,
+  output logic [ENTRY_W-1:0]                write_scrub_word,
+  output logic [WAYS-1:0]                   write_poison,
+  output logic                              write_inject,
+  output logic [WAY_W-1:0]                  write_inject_way,
+  output logic                              write_inject_double,
+
+  // Sampler row write, two edges after its tag write
+  output logic                              sampler_write_valid,
+  output logic [5:0]                        sampler_write_address,
+  output logic [255:0]                      sampler_write_row,
+
+  // Every stored entry, newest at slot 0
+  output logic [SLOTS-1:0]                  slot_alive,
+  output logic [SLOTS-1:0][SET_W-1:0]       slot_set,
+  output logic [SLOTS-1:0][WAYS-1:0]        slot_primary,
+  output logic [SLOTS-1:0][ENTRY_W-1:0]     slot_primary_word,
+  output logic [SLOTS-1:0][WAYS-1:0]        slot_scrub,
+  output logic [SLOTS-1:0][ENTRY_W-1:0]     slot_scrub_word,
+  output logic [SLOTS-1:0][WAYS-1:0]        slot_poison,
+  output logic [SLOTS-1:0]                  slot_sampler,
+  output logic [SLOTS-1:0][255:0]           slot_row,
+  output logic [SLOTS-1:0]                  slot_inject,
+  output logic [SLOTS-1:0][WAY_W-1:0]       slot_inject_way,
+  output logic [SLOTS-1:0]                  slot_inject_double,
+
+  output logic                              empty,
+  output logic                              last_enqueue_sampler
+);
+
+  localparam int COUNT_W = $clog2(SLOTS + 1);
+  localparam int INDEX_W = $clog2(SLOTS);
+
+  logic               entry_clk;
+  logic [COUNT_W-1:0] count;
+  logic [1:0]         written;
+  logic [COUNT_W-1:0] waiting;
+  logic [INDEX_W-1:0] head;
+  logic [2:0]         written_after_issue;
+  logic               drop;
+  logic [COUNT_W-1:0] count_after_drop;
+  logic               sampler_first_valid;
+  logic [INDEX_W-1:0] sampler_first_slot;
+  logic               sampler_second_valid;
+  logic [INDEX_W-1:0] sampler_second_slot;
+
+  // Store entries in a shift register that moves on every enqueue
+  sf_clock_gate u_entry_gate (
+    .clk        (clk),
+    .enable     (enqueue),
+    .test_enable(scan_en),
+    .gated_clk  (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    slot_set[0] <= in_set;
+    slot_primary[0] <= in_primary;
+    slot_primary_word[0] <= in_primary_word;
+    slot_scrub[0] <= in_scrub;
+    slot_scrub_word[0] <= in_scrub_word;
+    slot_poison[0] <= in_poison;
+    slot_sampler[0] <= in_sampler;
+    slot_row[0] <= in_row;
+    slot_inject[0] <= in_inject;
+    slot_inject_way[0] <= in_inject_way;
+    slot_inject_double[0] <= in_inject_double;
+    for (int index = 1; index < SLOTS; index++) begin
+      slot_set[index] <= slot_set[index - 1];
+      slot_primary[index] <= slot_primary[index - 1];
+      slot_primary_word[index] <= slot_primary_word[index - 1];
+      slot_scrub[index] <= slot_scrub[index - 1];
+      slot_scrub_word[index] <= slot_scrub_word[index - 1];
+      slot_poison[index] <= slot_poison[index - 1];
+      slot_sampler[index] <= slot_sampler[index - 1];
+      slot_row[index] <= slot_row[index - 1];
+      slot_inject[index] <= slot_inject[index - 1];
+      slot_inject_way[index] <= slot_inject_way[index - 1];
+      slot_inject_double[index] <= slot_inject_double[index - 1];
+    end
+  end
+
+  // Split the stored entries into waiting and written ones
+  assign waiting = count - COUNT_W'(written);
+  assign head = INDEX_W'(waiting - COUNT_W'(1));
+  assign write_valid = (waiting != '0) && slot_free;
+
+  // Keep the two newest written entries for forwarding
+  assign written_after_issue = {1'b0, written} + {2'b00, write_valid};
+  assign drop = written_after_issue == 3'd3;
+  assign count_after_drop = count - COUNT_W'(drop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+      written <= '0;
+      last_enqueue_sampler <= 1'b0;
+    end else begin
+      count <= count_after_drop + COUNT_W'(enqueue);
+      written <= drop ? 2'd2 : written_after_issue[1:0];
+      last_enqueue_sampler <= enqueue & in_sampler;
+    end
+  end
+
+  // Check the write slot contract
+  always_ff @(posedge clk) begin
+    if (rst_n && !test_mode) begin
+      assert (!(enqueue && (count_after_drop == COUNT_W'(SLOTS))));
+    end
+  end
+
+  for (genvar index = 0; index < SLOTS; index++) begin : g_alive
+    assign slot_alive[index] = COUNT_W'(index) < count;
+  end
+
+  // Read the head entry for its tag write
+  assign write_set = slot_set[head];
+  assign write_primary = slot_primary[head];
+  assign write_primary_word = slot_primary_word[head];
+  assign write_scrub = slot_scrub[head];
+  assign write_scrub_word = slot_scrub_word[head];
+  assign write_poison = slot_poison[head];
+  assign write_inject = slot_inject[head];
+  assign write_inject_way = slot_inject_way[head];
+  assign write_inject_double = slot_inject_double[head];
+
+  // Follow the entry to its sampler write two edges later
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sampler_first_valid <= 1'b0;
+      sampler_second_valid <= 1'b0;
+    end else begin
+      sampler_first_valid <= write_valid & slot_sampler[head];
+      sampler_second_valid <= sampler_first_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sampler_first_slot <= head + INDEX_W'(enqueue);
+    sampler_second_slot <= sampler_first_slot + INDEX_W'(enqueue);
+  end
+
+  assign sampler_write_valid = sampler_second_valid;
+  assign sampler_write_address = slot_set[sampler_second_slot][SET_W-1:2];
+  assign sampler_write_row = slot_row[sampler_second_slot];
+
+  assign empty = (waiting == '0) && !sampler_first_valid && !sampler_second_valid;
+
+endmodule
