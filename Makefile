@@ -107,6 +107,7 @@ build/$(1)/floorplan/$(1).def: build/$(1)/stamps/floorplan
 	cp build/$(1)/synth/$(1).v $$(call results,$(1))/1_2_yosys.v
 	echo "source $$(abspath constraints/$(1)/flow.sdc)" > $$(call results,$(1))/1_2_yosys.sdc
 	$$(call orfs,$(1)) floorplan
+	$$(call write_layout,$(1),$$(call results,$(1))/2_1_floorplan.odb,build/$(1)/floorplan/initial)
 	$$(call write_layout,$(1),$$(call results,$(1))/2_floorplan.odb,build/$(1)/floorplan)
 
 place-$(1): build/$(1)/place/$(1).def
@@ -174,14 +175,14 @@ define abstracts
 	cp $(call results,$(1))/$(1).lef $(call results,$(1))/$(1)_slow.lib $(call results,$(1))/$(1)_fast.lib build/$(1)/final/
 endef
 
-# Floorplan and scan targets on the floorplan and the placed layout
+# Floorplan and scan targets, on the core before macros cut its rows and on the placed layout
 flow_variable = $(shell $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$(abspath build/$(1)/orfs) print-$(2) | sed -n -e 's/^$(2): //p')
 define check_floorplan
 	openroad -python -exit scripts/check_floorplan.py \
 	  --level $(1) \
 	  --netlist build/$(1)/synth/$(1).v \
-	  --floorplan build/$(1)/floorplan/$(1).def \
+	  --floorplan build/$(1)/floorplan/initial/$(1).def \
 	  --placed build/$(1)/place/$(1).def \
 	  --lef $(ASAP7_TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(1)) $(call block_lefs,$(1)) \
 	  --utilization '$(UTILIZATION_$(1))' \

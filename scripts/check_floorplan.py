@@ -29,7 +29,7 @@ def read_layout(lefs, def_file):
         if database.getTech() is None or (lef != lefs[0] and library is None):
             raise SystemExit(f"FAIL: cannot read {lef}")
     chip = odb.read_def(database.getTech(), def_file)
-    if chip is None:
+    if chip is None or chip.getBlock() is None:
         raise SystemExit(f"FAIL: cannot read {def_file}")
     return database, chip.getBlock()
 
@@ -192,8 +192,41 @@ def check_slice_partitions(block):
                 f"bus band of {band:.2f} um between the predictor and the bank pins, at least {BUS_BAND_UM:g}")
 
 
+PASS_THROUGH = ("BUF", "INV", "HB", "DLL", "DHL")
+
+
+def next_link(net):
+    """The next scan flop, partition or scan output behind a net, through buffers, inverters and latches."""
+    frontier = [net]
+    seen = set()
+    for depth in range(8):
+        following = []
+        for current in frontier:
+            if current is None or current.getName() in seen:
+                continue
+            seen.add(current.getName())
+            if any(term.getName().startswith("scan_out") for term in current.getBTerms()):
+                return "end", None, None
+            for pin in current.getITerms():
+                if not pin.isInputSignal():
+                    continue
+                inst = pin.getInst()
+                name = pin.getMTerm().getName()
+                outputs = [term for term in inst.getITerms() if term.isOutputSignal()]
+                if inst.getMaster().isBlock() and name.startswith("scan_in"):
+                    index = name[len("scan_in"):]
+                    outputs = [term for term in outputs if term.getMTerm().getName() == "scan_out" + index]
+                    return "partition", inst, outputs[0].getNet() if len(outputs) == 1 else None
+                if name == "SI":
+                    return "flop", inst, outputs[0].getNet() if len(outputs) == 1 else None
+                if inst.getMaster().getName().startswith(PASS_THROUGH) and len(outputs) == 1:
+                    following.append(outputs[0].getNet())
+        frontier = following
+    return "lost", None, None
+
+
 def count_chains(block):
-    """Trace each scan input port through scan inputs, buffers, inverters and lockup latches."""
+    """Trace each scan input port to a scan output port."""
     starts = [term for term in block.getBTerms() if term.getName().startswith("scan_in")]
     starts.sort(key=lambda term: [int(number) for number in re.findall(r"\d+", term.getName())])
     own_chains = 0
@@ -202,44 +235,27 @@ def count_chains(block):
     for start in starts:
         net = start.getNet()
         flops = 0
-        ended = False
         crossed = False
-        seen = set()
-        while net is not None and net.getName() not in seen:
-            seen.add(net.getName())
-            if any(term.getName().startswith("scan_out") for term in net.getBTerms()):
-                ended = True
-                break
-            following = None
-            for pin in net.getITerms():
-                if not pin.isInputSignal():
-                    continue
-                inst = pin.getInst()
-                master = inst.getMaster()
-                name = pin.getMTerm().getName()
-                outputs = [term for term in inst.getITerms() if term.isOutputSignal()]
-                if master.isBlock() and name.startswith("scan_in"):
-                    index = name[len("scan_in"):]
-                    outputs = [term for term in outputs if term.getMTerm().getName() == "scan_out" + index]
-                    crossed = True
-                elif name == "SI":
-                    flops += 1
-                    on_chain.add(inst.getName())
-                elif master.getName().startswith(("BUF", "INV", "HB", "DLL", "DHL")) and len(outputs) == 1:
-                    pass
-                else:
-                    continue
-                if len(outputs) == 1:
-                    following = outputs[0].getNet()
+        kind = "lost"
+        for step in range(200000):
+            kind, inst, net = next_link(net)
+            if kind == "flop":
+                if inst.getName() in on_chain:
+                    kind = "loop"
                     break
-            net = following
-        if ended and crossed:
+                flops += 1
+                on_chain.add(inst.getName())
+            elif kind == "partition":
+                crossed = True
+            else:
+                break
+        if kind == "end" and crossed:
             through_partitions += 1
-        elif ended and flops:
+        elif kind == "end" and flops:
             own_chains += 1
             print(f"  chain from {start.getName()}: {flops} flops")
         else:
-            print(f"  {start.getName()} reaches no scan output ({flops} flops on the way)")
+            print(f"  {start.getName()} reaches no scan output ({flops} flops on the way, {kind})")
     plain = [inst.getName() for inst in block.getInsts() if inst.getMaster().getName().startswith("DFF")]
     loose = [inst.getName() for inst in block.getInsts()
              if inst.getMaster().getName().startswith("SDF") and inst.getName() not in on_chain]
@@ -293,7 +309,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True)
     parser.add_argument("--netlist", required=True, help="synthesized netlist")
-    parser.add_argument("--floorplan", required=True, help="DEF after the floorplan")
+    parser.add_argument("--floorplan", required=True, help="DEF of the core, before macro placement cuts its rows")
     parser.add_argument("--placed", required=True, help="DEF after placement, with chains stitched")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first")
     parser.add_argument("--utilization", default="", help="target in percent; empty where none")
