@@ -31,7 +31,7 @@ set middle_width [expr { [inst_width $rrpv] + $channel + [inst_width $sampler] }
 set pair_count [expr { [llength $ways] / 2 }]
 set row_width [expr { $pair_count * $pair_width + $middle_width }]
 set row_llx [expr { $core_urx - $row_width }]
-if { $row_llx - $core_llx < $::env(BANK_WEST_LOGIC_MIN) } {
+if { $row_llx - $core_llx < $::env(BANK_WEST_STRIP) - 0.1 } {
   utl::error FLW 903 [format "The macro row (%.1f um) leaves %.1f um at the west end." \
     $row_width [expr { $row_llx - $core_llx }]]
 }

@@ -166,3 +166,35 @@ proc check_pins_placed { } {
     utl::error FLW 922 "Ports without a pin: [lrange $missing 0 20]"
   }
 }
+
+# Sum the area of every instance, macros included
+proc design_area { } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr { $area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu) }]
+  }
+  return $area
+}
+
+# Set the core to a given width and to the height that gives the utilization,
+# with the die a margin larger all round
+proc set_core_width { width utilization margin } {
+  set site [dbu_to_um [[[first_row] getSite] getWidth]]
+  set row [row_height]
+  set width [expr { ceil($width / $site - 1e-6) * $site }]
+  set height [expr { [design_area] / ($utilization / 100.0) / $width }]
+  set height [expr { ceil($height / $row - 1e-6) * $row }]
+  set core [list $margin $margin [expr { $margin + $width }] [expr { $margin + $height }]]
+  set die [list 0 0 [expr { 2 * $margin + $width }] [expr { 2 * $margin + $height }]]
+  initialize_floorplan -die_area $die -core_area $core -site [[[first_row] getSite] getName]
+  source $::env(MAKE_TRACKS)
+  utl::info FLW 907 [format "Core %.3f x %.3f um at %.1f%% of %.1f um2, die %.3f x %.3f um." \
+    $width $height $utilization [design_area] [lindex $die 2] [lindex $die 3]]
+}
+
+proc core_height { } {
+  return [dbu_to_um [[[ord::get_db_block] getCoreArea] dy]]
+}

@@ -23,17 +23,18 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
 export GDS_ALLOW_EMPTY = fake.*
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG*
 
-# Floorplan: 62% of the core from synthesized cells and macros, 78:415 outline
+# Floorplan: the macro row and request strip set the width, 62% of the core
+# from synthesized cells and macros the height; the first outline is redrawn
 export CORE_UTILIZATION = 62
-export CORE_ASPECT_RATIO = 0.188
+export CORE_ASPECT_RATIO = 0.19
 export CORE_MARGIN = 0.54
+export BANK_WEST_STRIP = 32
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS_DIR)/bank_floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS_DIR)/bank_pins.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS_DIR)/scan_swap.tcl
 
 # Macros: eight facing tag pairs and the middle group along the north edge
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS_DIR)/bank_macros.tcl
 export BANK_PIN_CHANNEL = 8.0
-export BANK_WEST_LOGIC_MIN = 20.0
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2

@@ -19,13 +19,13 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export GDS_ALLOW_EMPTY = fake.*
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG*
 
-# Floorplan: 64% of the core from synthesized cells and macros, tall enough
-# that a copy's two macros and their channel span the width
+# Floorplan: a counter pair and its halos set the width, 64% of the core
+# from synthesized cells and macros the height; the first outline is redrawn
 export CORE_UTILIZATION = 64
 export CORE_ASPECT_RATIO = 3.6
 export CORE_MARGIN = 0.54
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS_DIR)/pred_floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS_DIR)/pred_pins.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS_DIR)/scan_swap.tcl
 
 # Macros: one facing pair for each copy, copy 0 north and copy 1 south
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS_DIR)/pred_macros.tcl
