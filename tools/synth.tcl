@@ -43,6 +43,9 @@ set_clock_gating -auto -cells $::env(SYNTH_CLOCK_GATE)
 # Tie constants with the first flavor's cells
 set_tie_cells -high $::env(SYNTH_TIE_HIGH) -low $::env(SYNTH_TIE_LOW)
 
+# Leave room for what layout loses, on top of the constraints' own derates
+set_layout_estimate -figures [list derate $::env(SYNTH_MARGIN)]
+
 # Read the functional constraints
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 

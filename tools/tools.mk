@@ -29,6 +29,7 @@ block_lefs = $(foreach block,$(BLOCKS_$(1)),build/$(block)/final/$(block).lef)
 # Synthesis settings; the top keeps its partitions as black boxes, so that its
 # netlist does not follow their layout
 SYNTH_EFFORT = medium
+SYNTH_MARGIN = 0.05
 SYNTH_CLOCK_GATE = ICGx1_ASAP7_75t_$(FIRST_VT_TAG)
 SYNTH_DONT_USE = $(filter-out ICG%,$(DONT_USE_CELLS))
 synth_inputs = tools/synth.tcl designs/$(1).f $(call sources,$(1)) $(wildcard constraints/$(1)/*.sdc) \
@@ -56,6 +57,7 @@ define synthesize
 	SYNTH_TIE_HIGH='TIEHIx1_ASAP7_75t_$(FIRST_VT_TAG) H' \
 	SYNTH_TIE_LOW='TIELOx1_ASAP7_75t_$(FIRST_VT_TAG) L' \
 	SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	SYNTH_MARGIN=$(SYNTH_MARGIN) \
 	$(GATESYN) --run-record build/$(1)/synth/run.json tools/synth.tcl > build/$(1)/synth/synth.log 2>&1 \
 	  || { grep -E '^(ERROR|Warning)' build/$(1)/synth/synth.log | tail -20; exit 1; }
 	@grep -E '\[(FLOW-04[012]|PROOF-001)\]' build/$(1)/synth/synth.log
