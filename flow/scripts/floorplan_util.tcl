@@ -198,3 +198,23 @@ proc set_core_width { width utilization margin } {
 proc core_height { } {
   return [dbu_to_um [[[ord::get_db_block] getCoreArea] dy]]
 }
+
+# Place pin groups along an edge between two coordinates in microns
+proc place_edge_pins_between { edge layer groups low high } {
+  set die [[ord::get_db_block] getDieArea]
+  if { $edge in {west east} } {
+    set origin [dbu_to_um [$die yMin]]
+    set length [dbu_to_um [$die dy]]
+  } else {
+    set origin [dbu_to_um [$die xMin]]
+    set length [dbu_to_um [$die dx]]
+  }
+  return [place_edge_pins $edge $layer $groups \
+    [expr { ($low - $origin) / $length }] [expr { ($high - $origin) / $length }]]
+}
+
+proc inst_box_um { inst } {
+  set box [$inst getBBox]
+  return [list [dbu_to_um [$box xMin]] [dbu_to_um [$box yMin]] \
+    [dbu_to_um [$box xMax]] [dbu_to_um [$box yMax]]]
+}

@@ -22,7 +22,38 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
   -format end > $out.endpoints.rpt
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 1 > $out.paths.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+  -format summary > $out.top20.rpt
 report_check_types -max_slew -max_capacitance -violators > $out.electrical.rpt
+
+# Group the failing endpoints by register, with their start registers
+# Bit indices and the flop's own suffix are dropped, so each line names one
+# register of the RTL and the registers that its worst paths start from.
+set groups [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 0] {
+  set slack [get_property $path slack]
+  set end [get_full_name [get_property $path endpoint]]
+  set start [get_full_name [get_property $path startpoint]]
+  foreach name {end start} {
+    regsub {(\$_[A-Z0-9_]+_)?/[A-Za-z0-9_]+$} [set $name] {} $name
+    regsub -all {\[[0-9]+\]} [set $name] {[*]} $name
+  }
+  if { ![dict exists $groups $end] } {
+    dict set groups $end [list 0 $slack {}]
+  }
+  lassign [dict get $groups $end] count worst starts
+  if { [lsearch -exact $starts $start] < 0 && [llength $starts] < 3 } {
+    lappend starts $start
+  }
+  dict set groups $end [list [incr count] [expr { min($worst, $slack) }] $starts]
+}
+set report [open $out.failing.rpt w]
+foreach { end entry } [lsort -stride 2 -index {1 1} -real $groups] {
+  lassign $entry count worst starts
+  puts $report [format "%9.1f %6d  %s  <-  %s" $worst $count $end [join $starts ", "]]
+}
+close $report
 utl::info FLW 950 "[string trim [exec cat $out.wns.rpt]], [string trim [exec cat $out.tns.rpt]]"
 
 # Count cells by threshold flavour and kind
@@ -65,7 +96,9 @@ utl::info FLW 951 "Cells: [string map {\n {; }} [string trim [exec cat $out.cell
 
 # Trace every scan chain from its input port to its output port
 # Repair may have put buffers or inverter pairs on a chain, so the trace
-# follows repeaters from each net until it meets the next scan input.
+# follows repeaters from each net until it meets the next scan input. At the
+# top a chain may run through a partition, from its scan input pin to the
+# scan output pin of the same bit.
 proc next_in_chain { net } {
   set nets [list $net]
   set seen {}
@@ -82,8 +115,12 @@ proc next_in_chain { net } {
       }
     }
     foreach iterm [$net getITerms] {
-      if { [[$iterm getMTerm] getName] eq "SI" } {
+      set pin [[$iterm getMTerm] getName]
+      if { $pin eq "SI" } {
         return [list flop [$iterm getInst]]
+      }
+      if { [[[$iterm getInst] getMaster] isBlock] && [regexp {^scan_in(\[[0-9]+\])$} $pin -> bit] } {
+        return [list partition [[[$iterm getInst] findITerm "scan_out$bit"] getNet]]
       }
     }
     foreach iterm [$net getITerms] {
@@ -107,12 +144,16 @@ foreach bterm [$block getBTerms] {
   }
   set net [$bterm getNet]
   set length 0
+  set partitions 0
   set end "nothing"
-  while { $net != "NULL" && $length <= [llength [$block getInsts]] } {
+  while { $net != "NULL" && $length + $partitions <= [llength [$block getInsts]] } {
     lassign [next_in_chain $net] kind found
     if { $kind eq "flop" } {
       incr length
       set net [[$found findITerm QN] getNet]
+    } elseif { $kind eq "partition" } {
+      incr partitions
+      set net $found
     } else {
       if { $kind eq "port" } {
         set end $found
@@ -123,7 +164,8 @@ foreach bterm [$block getBTerms] {
   if { $end ne "scan_out\[$bit\]" } {
     incr broken
   }
-  puts $report [format "scan_in\[%s\] %6d flops to %s" $bit $length $end]
+  puts $report [format "scan_in\[%s\] %6d flops, %d partitions, to %s" $bit $length \
+    $partitions $end]
 }
 close $report
 utl::info FLW 952 "Scan chains: [string map {\n {; }} [string trim [exec cat $out.scan.rpt]]]"
@@ -132,8 +174,7 @@ if { $broken > 0 } {
 }
 
 # Estimate routing congestion from a trial global route
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.5
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source $::env(FASTROUTE_TCL)
 global_route -allow_congestion -congestion_report_file $out.congestion.rpt -verbose
 
 # Write the layout for pictures and early checks

@@ -1,0 +1,74 @@
+# Slice floorplan
+
+source $::env(FLOW_SCRIPTS_DIR)/floorplan_util.tcl
+
+set block [ord::get_db_block]
+
+# Find the four banks by their number and the predictor
+set banks [dict create]
+foreach inst [find_insts_of_master sf_bank] {
+  if { ![regexp {u_bank([0-9]+)$} [$inst getName] -> number] } {
+    utl::error FLW 960 "Bank [$inst getName] has no number in its name."
+  }
+  dict set banks $number $inst
+}
+if { [lsort -integer [dict keys $banks]] ne {0 1 2 3} } {
+  utl::error FLW 961 "Expected banks 0 to 3, found [lsort [dict keys $banks]]."
+}
+set predictor [find_one_inst sf_pred {u_pred$}]
+
+# Size the die to the outline's aspect around the bank column and west strip
+# The west strip holds the predictor, with the bus band between it and the
+# bank pins; the height follows from the width, and the four banks and their
+# channels must fit into it.
+set bank_width [inst_width [dict get $banks 0]]
+set bank_height [inst_height [dict get $banks 0]]
+set margin $::env(CORE_MARGIN)
+set strip [expr { [inst_width $predictor] + $::env(SLICE_BUS_BAND) }]
+set width [expr { $strip + $bank_width + 2 * $margin }]
+set height [expr { $width / $::env(SLICE_ASPECT_RATIO) }]
+set channel $::env(SLICE_BANK_CHANNEL)
+set stack [expr { 4 * $bank_height + 3 * $channel }]
+if { $stack > $height - 2 * $margin } {
+  utl::error FLW 962 [format "Four banks need %.1f um, the outline gives %.1f um." $stack $height]
+}
+set row [row_height]
+set site [site_width]
+set core_width [expr { ceil(($width - 2 * $margin) / $site - 1e-6) * $site }]
+set core_height [expr { round(($height - 2 * $margin) / $row) * $row }]
+initialize_floorplan -site [[[first_row] getSite] getName] \
+  -die_area [list 0 0 [expr { $core_width + 2 * $margin }] [expr { $core_height + 2 * $margin }]] \
+  -core_area [list $margin $margin [expr { $core_width + $margin }] [expr { $core_height + $margin }]]
+source $::env(MAKE_TRACKS)
+utl::info FLW 963 [format "Slice %.3f x %.3f um, strip %.2f um, bank stack %.2f um." \
+  [expr { $core_width + 2 * $margin }] [expr { $core_height + 2 * $margin }] $strip $stack]
+
+# Stack the banks against the east edge, bank 0 at the north, centred on the height
+# Banks 1 and 3 are mirrored (MX), so the logic bands of banks 0 and 1, and
+# of banks 2 and 3, face each other across their channel.
+set bank_x [expr { $margin + $core_width - $bank_width }]
+set top [expr { $margin + ($core_height + $stack) / 2.0 }]
+dict for { number inst } $banks {
+  set y [expr { $top - ($number + 1) * $bank_height - $number * $channel }]
+  set orient [expr { $number % 2 ? "MX" : "R0" }]
+  place_macro -macro_name [$inst getName] -location [list $bank_x $y] -orientation $orient
+  $inst setPlacementStatus FIRM
+}
+
+# Put the predictor against the west edge at mid-height, mirrored (MY)
+# Its pin edge then faces east across the bus band.
+set y [expr { $margin + ($core_height - [inst_height $predictor]) / 2.0 }]
+place_macro -macro_name [$predictor getName] -location [list $margin $y] -orientation MY
+$predictor setPlacementStatus FIRM
+
+# Keep the bus band along the bank column free for wires
+# The blockage is soft, so that legalization and repair can still put
+# repeaters and the bank launch registers' neighbours into it.
+set band_right [dbu_to_um [[[dict get $banks 0] getBBox] xMin]]
+set band_left [expr { $band_right - $::env(SLICE_BUS_BAND) }]
+create_blockage -region [list $band_left $margin $band_right [expr { $margin + $core_height }]] -soft
+
+report_macro_locations
+
+# Swap in the scan flops
+source $::env(FLOW_SCRIPTS_DIR)/scan_swap.tcl
