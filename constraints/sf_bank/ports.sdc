@@ -8,17 +8,18 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Tester timing on every port while shifting
+# Tester timing while shifting: the slice's 3 ns and up to 1 ns across the top
 if {$sdc_mode eq "shift"} {
-  set_input_delay {*}$outside -max 3000 [all_inputs -no_clocks]
+  set_input_delay {*}$outside -max 4000 [all_inputs -no_clocks]
   set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
-  set_output_delay {*}$outside -max 3000 [all_outputs]
+  set_output_delay {*}$outside -max 4000 [all_outputs]
   set_output_delay {*}$outside -min 0 [all_outputs]
 }
 
-# Give the top half the period up to a bank input register, and 40% from a B5 register
-set top_to_bank [expr {0.50 * $period}]
-set bank_to_top [expr {0.40 * $period}]
+# Give the top 550 ps up to a bank input register, and 450 ps from a B5 register
+# to its return register, 100 ps of clock offset across the boundary included
+set top_to_bank 550
+set bank_to_top 450
 if {$sdc_mode ne "shift"} {
 
   # Requests and predictions from the top's launch registers

@@ -8,26 +8,27 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Tester timing on every port while shifting
+# Tester timing while shifting: the slice's 3 ns and up to 1 ns across the top
 if {$sdc_mode eq "shift"} {
-  set_input_delay {*}$outside -max 3000 [all_inputs -no_clocks]
+  set_input_delay {*}$outside -max 4000 [all_inputs -no_clocks]
   set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
-  set_output_delay {*}$outside -max 3000 [all_outputs]
+  set_output_delay {*}$outside -max 4000 [all_outputs]
   set_output_delay {*}$outside -min 0 [all_outputs]
 }
 
-# Give the top 35% of the period for its port register and the signature hash
-# ahead of a lookup, half at the other inputs, half at the prediction outputs
-# and 40% at the busy flag
-set hash_to_predictor [expr {0.35 * $period}]
-set top_to_predictor [expr {0.50 * $period}]
-set predictor_to_top [expr {0.50 * $period}]
-set busy_to_top [expr {0.40 * $period}]
+# Give the top 420 ps for a lookup through its port register and hash, and for
+# the clear request, whose logic here is deep; 550 ps at the other inputs,
+# 520 ps behind a prediction register and 450 ps behind the busy flag. Each
+# holds 100 ps of clock offset across the boundary.
+set lookup_to_predictor 420
+set top_to_predictor 550
+set predictor_to_top 520
+set busy_to_top 450
 if {$sdc_mode ne "shift"} {
 
   # Lookup signatures, which the top hashes from its port registers
   set lookups [get_ports {lkp0_* lkp1_*}]
-  set_input_delay {*}$outside -max $hash_to_predictor $lookups
+  set_input_delay {*}$outside -max $lookup_to_predictor $lookups
   set_input_delay {*}$outside -min 0 $lookups
 
   # Predictions from the output registers
@@ -41,7 +42,7 @@ if {$sdc_mode ne "shift"} {
   set_input_delay {*}$outside -min 0 $events
 
   # Clear request and busy flag of the configuration unit
-  set_input_delay {*}$outside -max $top_to_predictor [get_ports cfg_clear]
+  set_input_delay {*}$outside -max $lookup_to_predictor [get_ports cfg_clear]
   set_input_delay {*}$outside -min 0 [get_ports cfg_clear]
   set_output_delay {*}$outside -max $busy_to_top [get_ports cfg_busy]
   set_output_delay {*}$outside -min 0 [get_ports cfg_busy]
