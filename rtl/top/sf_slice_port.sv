@@ -1,0 +1,126 @@
+// Request port register and decode
+
+module sf_slice_port #(
+  parameter bit CONFIG_PORT = 1'b0
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        port_enable,
+  input  logic        scan_en,
+
+  input  logic        req_valid,
+  output logic        req_ready,
+  input  logic [45:0] req_addr,
+  input  logic [3:0]  req_opcode,
+  input  logic [6:0]  req_core,
+  input  logic [22:0] req_txn,
+
+  input  logic        ready_next,
+  input  logic        hold,
+
+  output logic        occupied_next,
+  output logic        valid,
+  output logic        move,
+  output logic        bank_request,
+  output logic        config_packet,
+  output logic        local_response,
+  output logic [3:0]  error_code,
+  output logic [1:0]  bank,
+  output logic [2:0]  op,
+  output logic        allocating,
+  output logic [3:0]  cluster,
+  output logic [7:0]  set,
+  output logic [29:0] tag,
+  output logic [11:0] sig,
+  output logic [22:0] txn,
+  output logic [45:0] addr
+);
+
+  // Accept only while the slice is out of reset
+  logic accept;
+
+  assign accept = req_valid && req_ready && port_enable;
+
+  always_ff @(posedge clk) begin
+    if (!port_enable) begin
+      req_ready <= 1'b0;
+    end else begin
+      req_ready <= ready_next;
+    end
+  end
+
+  // Port register
+  logic        reg_clk;
+  logic [3:0]  opcode_q;
+  logic [6:0]  core_q;
+
+  sf_clock_gate u_gate (
+    .clk        (clk),
+    .enable     (accept),
+    .test_enable(scan_en),
+    .gated_clk  (reg_clk)
+  );
+
+  always_ff @(posedge reg_clk) begin
+    addr <= req_addr;
+    opcode_q <= req_opcode;
+    core_q <= req_core;
+    txn <= req_txn;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !port_enable) begin
+      valid <= 1'b0;
+    end else if (accept) begin
+      valid <= 1'b1;
+    end else if (move) begin
+      valid <= 1'b0;
+    end
+  end
+
+  assign move = valid && !hold;
+  assign occupied_next = accept || (valid && hold);
+
+  // Decode the opcode and check the address
+  logic lookup_opcode;
+  logic address_error;
+
+  assign lookup_opcode = (opcode_q <= sf_pkg::OP_INVALIDATE);
+  assign config_packet = CONFIG_PORT && (opcode_q == sf_pkg::OP_CONFIG);
+  assign address_error = lookup_opcode && (addr[45:40] != 6'd0);
+  assign bank_request = lookup_opcode && !address_error;
+  assign local_response = !bank_request;
+  assign allocating = (opcode_q == sf_pkg::OP_READ_SHARED) || (opcode_q == sf_pkg::OP_READ_UNIQUE);
+
+  always_comb begin
+    if (config_packet) begin
+      error_code = sf_pkg::ST_OK;
+    end else if (!lookup_opcode) begin
+      error_code = sf_pkg::ST_OPCODE_ERROR;
+    end else if (address_error) begin
+      error_code = sf_pkg::ST_ADDR_ERROR;
+    end else begin
+      error_code = sf_pkg::ST_OK;
+    end
+  end
+
+  // Fold the address into the bank number
+  always_comb begin
+    bank = 2'd0;
+    for (int i = 0; i < 20; i++) begin
+      bank = bank ^ addr[2*i +: 2];
+    end
+  end
+
+  assign op = opcode_q[2:0];
+  assign cluster = core_q[6:3];
+  assign set = addr[7:0];
+  assign tag = addr[37:8];
+
+  // Hash core, opcode and page into the signature
+  logic [39:0] page;
+
+  assign page = addr[45:6];
+  assign sig = page[11:0] ^ page[23:12] ^ page[35:24] ^ {8'h00, page[39:36]} ^ {core_q, 5'b0} ^ {8'h00, opcode_q};
+
+endmodule
