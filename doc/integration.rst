@@ -11,18 +11,22 @@ described in *Snoop filter slice ports and registers*.
 Outline and pins
 ================
 
-The outline is a rectangle of about 457 x 327 um (1.4:1), with the short edge west.
-That size is the first estimate of *Snoop filter slice specification*, section
-Floorplan, and it is replaced by the figure of the first placed top. The top routes
-signals on M1 to M7, and M8 and M9 carry the supply mesh.
+The outline is a rectangle of 455.3 x 325.4 um (1.4:1), with the short edge west,
+as the first floorplan of the top sets it from the partitions' first synthesis
+(*Snoop filter slice specification*, section Floorplan). The top routes signals on
+M1 to M7, and M8 and M9 carry the supply mesh.
 
-Every pin is on the west edge, on M4. Pins are four M4 tracks apart (0.192 um), and
-each group below is contiguous, with its most significant bit to the north. The
-groups are listed from north to south.
+Every pin is on the west edge, on M4. The predictor sits against that edge at
+mid-height, between about 109.6 and 215.7 um from the south-west corner, so the
+pins are in two ranges north and south of it. In each range the groups are spread
+evenly, with a gap of four pin slots between groups, which gives a pitch of about
+0.48 um in the north range and 0.41 um in the south range. Within a group the pins
+are in alphabetical order of their names from south to north, so the bits of a bus
+ascend to the north.
 
 .. list-table:: Pin order on the west edge, north to south
    :header-rows: 1
-   :widths: 8 46 10 36
+   :widths: 8 48 10 34
 
    * - Order
      - Group
@@ -31,43 +35,43 @@ groups are listed from north to south.
    * - 1
      - ``scan_in[7:0]``, ``scan_out[7:0]``
      - 16
-     - beside ``u_bank0``
+     - north end, beside ``u_bank0``
    * - 2
      - ``scan_in[15:8]``, ``scan_out[15:8]``
      - 16
-     - beside ``u_bank1``, north of the request groups
+     - beside ``u_bank1``
    * - 3
+     - ``scan_in[39:32]``, ``scan_out[39:32]``
+     - 16
+     - chains of ``u_pred`` and of the top
+   * - 4
+     - ``rst_n``, ``scan_en``, ``test_mode``
+     - 3
+     -
+   * - 5
      - ``rsp0_*``
      - 66
-     - mid-height, beside the crossbar and the predictor
-   * - 4
+     - beside the crossbar
+   * - 6
      - ``req0_*``
      - 82
-     - mid-height
-   * - 5
-     - ``scan_in[35:32]``, ``scan_out[35:32]``
-     - 8
-     - beside ``u_pred``
-   * - 6
-     - ``clk``, ``rst_n``
-     - 2
-     - at mid-height (about 163.5 um)
+     - beside the crossbar
    * - 7
-     - ``scan_en``, ``test_mode``, ``scan_in[39:36]``, ``scan_out[39:36]``
-     - 10
-     - beside the top logic
+     - ``clk``
+     - 1
+     - just north of the predictor, about 218 um
    * - 8
      - ``req1_*``
      - 82
-     - mid-height
+     - just south of the predictor
    * - 9
      - ``rsp1_*``
      - 66
-     - mid-height
+     - beside the crossbar
    * - 10
-     - ``bi_valid``, ``bi_addr``, ``bi_presence``, ``bi_reason``, ``bi_credit``
+     - ``bi_addr``, ``bi_credit``, ``bi_presence``, ``bi_reason``, ``bi_valid``
      - 66
-     - south of the response groups
+     -
    * - 11
      - ``scan_in[23:16]``, ``scan_out[23:16]``
      - 16
@@ -75,12 +79,11 @@ groups are listed from north to south.
    * - 12
      - ``scan_in[31:24]``, ``scan_out[31:24]``
      - 16
-     - beside ``u_bank3``
+     - south end, beside ``u_bank3``
 
-That is 446 pins. Groups 3 to 10 take about 73 um around mid-height, inside the span
-of the predictor, whose lookup inputs they feed through the port registers. Within a
-request or response group the order is valid, ready, then the fields in the order of
-the port table of *Snoop filter slice ports and registers*.
+That is 446 pins, 200 north of the predictor and 246 south of it. The clock pin is
+the nearest free point of the edge to mid-height, because the predictor covers the
+middle of the edge.
 
 Port timing at the slice boundary
 =================================
@@ -132,19 +135,19 @@ setup and hold against the neighbour's clock arrival at the same figure.
    * - Figure
      - Slow corner
      - Fast corner
-     - Measured
+     - Measured at sign-off
    * - Mean insertion to the slice's registers
      - 600 (560 to 650) ps
      - to be stated after the first clock tree of the top
-     - not yet measured
+     - not yet run
    * - Largest insertion
      - at most 650 ps
      - to be stated
-     - not yet measured
+     - not yet run
    * - Skew
      - at most 120 ps
      - at most 120 ps
-     - not yet measured
+     - not yet run
 
 The clock insertion budgets of each partition are these (derived in *Snoop filter
 slice specification*, section Clocking).
@@ -155,21 +158,21 @@ slice specification*, section Clocking).
 
    * - Partition
      - Budget
-     - Measured
+     - Measured at sign-off
    * - Top tree, slice clock pin to each partition clock pin
      - 250 to 270 ps, pins within 20 ps of each other
-     - not yet measured
+     - not yet run
    * - Top registers, port registers included
      - within 20 ps of the slice mean
-     - not yet measured
+     - not yet run
    * - ``sf_bank``, clock pin to every sink
      - 280 to 330 ps, mean at least 310 ps, skew at most 50 ps, port registers
        within 30 ps of the bank's mean
-     - not yet measured
+     - not yet run
    * - ``sf_pred``, clock pin to every sink
      - mean within 20 ps of the bank's mean, port registers within 30 ps of its own
        mean
-     - not yet measured
+     - not yet run
 
 Partition port budgets
 ======================
@@ -178,89 +181,73 @@ The budgets of the partitions' ports follow from the pipeline of *Snoop filter s
 specification*, section Pipeline and latency. Each path that crosses a partition
 boundary starts and ends at a register and has one cycle, 952 ps less 30 ps of setup
 uncertainty, so 922 ps. The budget gives the outside share as an input or output
-delay from the partition's mean clock arrival. The inside share is what remains.
-The first split below gives the larger share to the side that holds the long route
-or the logic. It already holds up to 100 ps between the two registers' clocks, the
-most that the clock budgets allow across a boundary.
+delay from the partition's mean clock arrival, and the inside share is what remains.
+The partition logic behind each port group was timed on the first netlists, the
+top's side was estimated from its register and route, and the time left over was
+split evenly. Each outside share holds 100 ps of clock offset between the two
+registers, the most that the clock budgets allow across a boundary. All hold-side
+budgets are 0 ps.
 
-.. list-table:: First split of the partition budgets (``func`` and ``capture``)
+.. list-table:: Partition port budgets (``func`` and ``capture``)
    :header-rows: 1
-   :widths: 28 24 24 12 12
+   :widths: 26 22 22 10 10 10
 
    * - Ports
      - Launched by
      - Captured by
      - Outside (ps)
      - Inside (ps)
-   * - bank ``req_*``, ``pred_rrpv``, ``bi_release``, ``cfg_*`` inputs, ``rst_n``
+     - Slack at sign-off
+   * - bank ``req_*``, ``pred_rrpv``, ``bi_release``, ``cfg_*`` inputs,
+       ``rst_n``, ``test_mode``, ``scan_in``, ``scan_en``
      - top register (E2 for ``req_``, E3 for ``pred_rrpv``), up to 170 um away
      - bank register at its west pins (B0)
      - 550
      - 372
+     - not yet run
    * - bank ``rsp_*``, ``bi_*`` outputs, ``trn_*``, ``req_write_due``, ``cfg_*``
-       outputs
+       outputs, ``scan_out``
      - bank register (B5), about 200 um east of the pins
      - top return register (E9)
      - 450
      - 472
+     - not yet run
    * - predictor ``lkp*_*``
      - top port register (E0) through the signature hash, no register
      - predictor macro read address (reads at E1)
-     - 500
-     - 422
-   * - predictor ``prd*_*``
-     - predictor output register (E2)
-     - top register behind the threshold compare
-     - 600
-     - 322
-   * - predictor ``trn*_*``, ``cfg_clear``, ``rst_n``
+     - 420
+     - 502
+     - not yet run
+   * - predictor ``cfg_clear``
+     - top configuration register
+     - predictor sweep and event logic, which is deep
+     - 420
+     - 502
+     - not yet run
+   * - predictor ``trn*_*``, ``rst_n``, ``test_mode``, ``scan_in``, ``scan_en``
      - top register
      - predictor input register
      - 550
      - 372
+     - not yet run
+   * - predictor ``prd*_*``, ``scan_out``
+     - predictor output register (E2)
+     - top register behind the threshold compare
+     - 520
+     - 402
+     - not yet run
    * - predictor ``cfg_busy``
      - OR of predictor registers
      - top configuration unit
-     - 550
-     - 372
-   * - partition scan ports, ``shift`` only
-     - slice scan pin or the partition's last flop
-     - first flop or slice scan pin
-     - 4,000
-     - 5,970
+     - 450
+     - 472
+     - not yet run
 
-All hold-side budgets are 0 ps. The scan figure adds the route across the top to the
-slice's 3 ns at its scan pins. ``scan_en`` and ``test_mode`` are constant in
-``func`` and ``capture``.
-
-.. list-table:: Final partition budgets, to be filled from the constraints
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - Ports
-     - Input (ps)
-     - Output (ps)
-     - Checked at
-   * - ``sf_bank`` inputs and outputs
-     - open
-     - open
-     - open
-   * - ``sf_pred`` lookup inputs
-     - open
-     -
-     - open
-   * - ``sf_pred`` other inputs and outputs
-     - open
-     - open
-     - open
-   * - scan ports of both partitions, ``shift``
-     - open
-     - open
-     - open
-
-The final figures are those that the constraints of each level set, and this table
-takes them over once the partition constraints are written. Until then the first
-split stands.
+In ``shift`` every partition port has 4,000 ps outside, the slice's 3 ns at its scan
+pins and up to 1 ns across the top, and 5,970 ps inside. ``scan_en`` and
+``test_mode`` are constant in ``func`` and ``capture``. The constraints of each
+level set these figures, and the last column is filled from the sign-off run of
+each partition.
 
 Power
 =====
@@ -272,15 +259,15 @@ partitions' M6 straps and the top's own cells. At the typical corner (0.70 V) th
 is 5.6 mV and 15.4 mV. The analysis adds each macro at full access rate (1.8 mW for
 a 256x64, 2.5 mW for a 64x256, 1.5 mW for a 128x64).
 
-The top's mesh is fed from the chip's bumps on a 50 um grid. The M9 straps run
-north to south over the bump columns. VDD straps and bumps are in the columns at
-x = 25, 125, 225, 325 and 425 um, and VSS in the columns at x = 75, 175, 275 and
-375 um, from the slice's south-west corner. In each column the bumps are at
-y = 25, 75, 125, 175, 225, 275 and 325 um. That gives 35 VDD and 28 VSS sources,
-each a point on M9 at those coordinates, and the IR analysis of the top is fed at
-them. Each supply's M9 straps are therefore 100 um apart, and the two supplies
-alternate every 50 um. M8 straps run east to west and join them. If the chip's bump
-grid has another origin, the columns move with it and keep their pitch.
+The top's mesh is fed from the chip's bumps on a 50 um grid. M9 straps run north to
+south, a VDD and a VSS strap 1.6 um wide in each pair and a pair every 21.6 um, and
+M8 straps run east to west at the same pitch. The bump sites are at x = 25, 75, ...,
+425 um and y = 25, 75, ..., 275 um from the slice's south-west corner, 54 sites in
+all. VDD and VSS alternate along each row and each column (VDD at x = 25, y = 25),
+so each supply has 27 sites. The IR analysis of the top is fed at one point for each
+site, on the nearest M9 strap of that site's supply, which is never more than
+10.8 um away. If the chip's bump grid has another origin, the sites move with it and
+keep their pitch.
 
 The partitions' supply pins are their M6 straps, and the top drops vias through M7
 onto them. The partitions route on M1 to M6 only.

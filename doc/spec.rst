@@ -624,12 +624,13 @@ partitions, and the top places them and holds the logic between them.
 
 .. list-table:: Partitions
    :header-rows: 1
-   :widths: 16 18 36 10 10 10
+   :widths: 14 16 34 10 10 8 8
 
    * - Partition
      - Instances
      - Content
-     - Cells
+     - Cells, planned
+     - Cells, first synthesis
      - Macros
      - Chains
    * - ``sf_slice``
@@ -638,6 +639,7 @@ partitions, and the top places them and holds the logic between them.
        crossbar with 8 bank queues, in-flight FIFOs, response arbiters and queues,
        back-invalidation queue and credits, training path, reset pipeline
      - 35,000
+     - 20,719
      - none
      - 4
    * - ``sf_bank``
@@ -645,6 +647,7 @@ partitions, and the top places them and holds the logic between them.
      - 16 tag ways, RRPV array, sampler, B0 to B5, write queue, forwarding
        history, victim buffer, error counts, initialization sweep
      - 60,000 each
+     - 29,787 each
      - 18 each
      - 8 each
    * - ``sf_pred``
@@ -652,10 +655,12 @@ partitions, and the top places them and holds the logic between them.
      - 4,096 counters in two copies, two lookups a cycle, training merge, clear
        and reset sweeps
      - 10,000
+     - 6,542
      - 4
      - 4
 
-The cell counts are the planned figures, about 285,000 in all. Each partition has
+The plan counted about 285,000 cells in all, and the first synthesis gives about
+146,000, of which about 34,000 are flops. Each partition has
 all its pins on its west edge. The bank's port prefixes are ``req_``, ``pred_``,
 ``rsp_``, ``bi_``, ``trn_`` and ``cfg_``. The predictor's are ``lkp0_``,
 ``lkp1_``, ``prd0_``, ``prd1_``, ``trn0_`` to ``trn3_`` and ``cfg_``. Both have
@@ -715,16 +720,16 @@ Replacement, and the sampler and predictor rows in section Prediction and traini
 Floorplan
 =========
 
-The outline is a rectangle of 1.4:1 with its short edge west, where all ports
-face the mesh stop. The four banks are stacked north to south, bank 0 at the north
-edge next to the LLC data slice, and a strip along the west edge holds the predictor
-and the top logic. The sizes below are first estimates from the planned cell
-counts at about 0.115 um\ :sup:`2` a cell. They are derived again from the first
-synthesis of each level.
+The outline is a rectangle of 1.4:1 with its short edge west, where all ports face
+the mesh stop. The four banks are stacked north to south against the east edge,
+bank 0 at the north next to the LLC data slice, and a strip along the west edge
+holds the predictor, the top logic and a bus band. The sizes below come from the
+first synthesis of each level at full size, with the planned cell counts beside
+them. They are set again from each later synthesis, and layout may move them.
 
 .. list-table:: Area
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 31 23 23 23
 
    * - Item
      - Bank
@@ -734,82 +739,95 @@ synthesis of each level.
      - 16 x 702.2 + 280.9 + 1,556.1 = 13,073
      - 4 x 280.9 = 1,124
      - none
-   * - Cells (um\ :sup:`2`)
-     - 60,000 x 0.115 = 6,900
-     - 10,000 x 0.115 = 1,150
-     - 35,000 x 0.115 = 4,025
+   * - Cells, planned
+     - 60,000 (6,900 um\ :sup:`2`)
+     - 10,000 (1,150 um\ :sup:`2`)
+     - 35,000 (4,025 um\ :sup:`2`)
+   * - Cells, first synthesis
+     - 29,787 (4,272 um\ :sup:`2`)
+     - 6,542 (782 um\ :sup:`2`)
+     - 20,719 (3,741 um\ :sup:`2`)
    * - Utilization
-     - 62% (stated)
-     - 64% (stated)
-     - about 60% (chosen)
-   * - Area needed (um\ :sup:`2`)
-     - 19,973 / 0.62 = 32,214
-     - 2,274 / 0.64 = 3,552
-     - 6,708
+     - 62%
+     - 64%
+     - about 57% in the strip
+   * - Core needed, planned cells
+     - 32,214 um\ :sup:`2`
+     - 3,552 um\ :sup:`2`
+     -
+   * - Core needed, with scan flops
+     - 17,630 / 0.62 = 28,435 um\ :sup:`2`
+     - 1,929 / 0.64 = 3,014 um\ :sup:`2`
+     -
 
-The west strip holds the top logic at about 60%, the predictor, and a bus band of
-10 um along the bank column. Spread over the slice height of 327 um, the top logic
-and the predictor take (6,708 + 3,552) / 327 = 31.4 um, so the strip is 42 um wide
-with the band.
+The planned counts assumed about 0.115 um\ :sup:`2` a cell. The first synthesis
+gives about half the planned cells in each partition, and the scan flops add about
+2% to the bank's area.
 
-The bank height *h* follows from the 1.4:1 outline. With four banks, three channels
-of 4 um and a margin of 1.5 um at the north and south edges, the height is
-4 *h* + 15. The width is the strip plus the bank length, 42 + 32,214 / *h*. Setting
-the width to 1.4 times the height gives 5.6 *h*\ :sup:`2` - 21 *h* - 32,214 = 0, so
-*h* = 77.7 um, rounded to 78 um. The bank length is then 32,214 / 78 = 413 um,
-rounded up to 415 um for the macro row.
+The bank's width is set by its macro row. The 16 tag macros stand in 8 facing
+pairs, MY on the left of a pair and R0 on the right, so that both turn their pins
+into a channel of 8 um between them. The RRPV and sampler macros sit at the middle
+of the row, above the age and victim logic, with a channel of their own, and the
+request input logic takes a strip of 32 um at the west end. That gives
+16 x 16.72 + 8.36 + 33.25 + 9 x 8 + 32 = 413.1 um. The height then follows from the
+utilization, 28,435 / 413.1 = 68.8 um, so with its margins the bank is 414.2 x
+69.9 um. Under the 46.8 um sampler the logic band is 20.0 um high, and under the
+42.0 um tag macros 24.9 um. Capture registers, correction and compare for each way
+are placed in the band beside its pair. With the planned cells the same row would
+have needed 78 um of height.
 
-.. list-table:: Main sizes (first estimates)
+The predictor's width is one pair of counter macros with its pin channel and halos,
+2 x 8.36 + 8 + 2 x 2 = 28.7 um, and its height 3,014 / 28.7 = 105 um, so it is
+about 30.0 x 106.1 um with its margins.
+
+.. list-table:: Main sizes
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 44
 
    * - Item
      - Size (um)
      - Derivation
-   * - Slice outline
-     - 457 x 327
-     - 42 + 415 wide, 4 x 78 + 3 x 4 + 3 high, 1.398:1
    * - Bank
-     - 415 x 78
-     - 62% of macros and cells
-   * - Channels between banks
-     - 4
-     - at most 12
-   * - West strip
-     - 42
-     - top logic, predictor, 10 um bus band
+     - 414.2 x 69.9
+     - macro row, then 62%
    * - Predictor
-     - about 28 x 127
-     - 3,552 um\ :sup:`2`, at mid-height
-   * - Port register column
-     - about 4
-     - along the west edge, between the pins and the predictor
+     - 30.0 x 106.1
+     - one counter pair, then 64%
+   * - West strip
+     - 40.0
+     - predictor and a bus band of 10 um
+   * - Slice outline
+     - 455.3 x 325.4
+     - 40.0 + 414.2 + margins wide, width / 1.4 high
+   * - Bank stack
+     - 291.7
+     - 4 x 69.9 + 3 channels of 4 um, at most 12 um each
+   * - Spare height
+     - 32.6
+     - split north and south of the bank stack
 
-The bank's macro row is along its long edge. The 16 tag macros stand in 8 facing
-pairs, MY on the left of a pair and R0 on the right, so that both turn their pins
-into a channel of about 8 um between them. The pairs take 8 x (16.72 + 8 + 16.72) =
-331.5 um. The RRPV and sampler macros sit at the middle of the row, above the age
-and victim logic, and take another 41.6 um. With halos of 2 um that leaves about
-24 um at the west end for the request input logic, on a length of 415 um. Under the
-42.0 um tag macros the logic band is about 34 um high, and under the 46.8 um sampler
-about 29 um. Capture registers, correction and compare for each way are placed in
-the band beside its pair.
+The slice is as wide as the strip and a bank, and its height follows from the
+1.4:1 outline. The four banks take 291.7 um of the 324.3 um core height, so the
+outline has room for banks up to 78 um high, as the plan's estimate was. The top
+logic (3,741 um\ :sup:`2`) goes into the strip north and south of the predictor,
+about 6,580 um\ :sup:`2` at 57%, and into the spare rows at the north and south
+edges.
 
 Banks 1 and 3 are placed MX, so the logic bands of banks 0 and 1 face each other
 across their channel, and so do those of banks 2 and 3. Each bank's 253 signal pins
-are on its own west edge. On M4 at four tracks (0.192 um) they take 49 um of the
-78 um edge. No top-level bus crosses a partition, and the top routes over partitions
-only on M7.
+are on its own west edge, on M4, 0.239 um apart. No top-level bus crosses a
+partition, and the top routes over partitions only on M7.
 
-The predictor is placed against the west edge at mid-height, behind the column of
-port registers, beside the request port registers that feed it. It covers no bank's
-pin edge, because the 10 um bus band runs between the strip and the whole bank
-column. The band carries the buses of the outer banks past the inner ones. At the
-height of bank 1 it holds bank 0's 253 signals and some of bank 1's, on about 640
-vertical tracks (M3, M5 and M7 over 10 um) less the supply straps, so it runs at
-about half its capacity.
+The predictor is placed against the west edge at mid-height and mirrored (MY), so
+that its pins face east across the bus band. The request and response ports are on
+the edge just north and south of it, beside the crossbar and the port registers
+that feed it. The predictor covers no bank's pin edge, because the 10 um bus band
+runs between the strip and the whole bank column. The band carries the buses of the
+outer banks past the inner ones. At the height of bank 1 it holds bank 0's 253
+signals and some of bank 1's, on about 640 vertical tracks (M3, M5 and M7 over
+10 um) less the supply straps, so it runs at about half its capacity.
 
-The farthest tag macro is about 420 um east of its bank's pins. B1 carries the set
+The farthest tag macro is about 400 um east of its bank's pins. B1 carries the set
 index there in one cycle, and B5 brings the results back.
 
 Clocking
@@ -964,7 +982,10 @@ lockup latches are needed.
      - ``scan_in[39:36]``, ``scan_out[39:36]``
 
 The RTL ties each ``scan_out`` to 0. Flops are swapped for scan flops and stitched
-in layout, where each partition's chains are balanced in length. The ASAP7 scan flops
+in layout, where each partition's chains are balanced in length. At the first
+synthesis a bank chain holds about 800 flops (6,399 in 8 chains), a predictor chain
+about 185 (733 in 4) and a top chain about 1,880 (7,510 in 4). The top's chains set
+the shift length, about 1,880 cycles or 18.8 us at 100 MHz. The ASAP7 scan flops
 have only an inverted output, so a chain may invert, and the scan shift simulation
 takes that into account. Clock gates are transparent while ``scan_en`` is high.
 
