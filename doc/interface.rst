@@ -119,7 +119,7 @@ Handshakes
 A request transfers at an edge at which ``req*_valid`` and ``req*_ready`` are both
 high. The slice samples the fields only at that edge. ``req*_ready`` can be low in
 any cycle, and it is low during reset and initialization, while the port's queues
-are full, and, on port 1, while a configuration packet drains. Do not make
+are full, and on both ports while a configuration packet drains. Do not make
 ``req*_valid`` wait for ready.
 
 A response transfers at an edge at which ``rsp*_valid`` and ``rsp*_ready`` are both
@@ -131,8 +131,8 @@ back-pressure reaches ``req*_ready`` when the queues fill.
 A back-invalidation has no ready. It leaves in each cycle in which ``bi_valid`` is
 high, and it leaves only with a credit. The slice has 8 credits after reset, uses one
 for each cycle with ``bi_valid`` high, and gets one back for each cycle with
-``bi_credit`` high. A credit and a back-invalidation in the same cycle both count. A
-returned credit can be used from the next cycle on.
+``bi_credit`` high. A credit and a back-invalidation in the same cycle both count.
+The slice never has more than 8 back-invalidations outstanding.
 
 The mesh stop returns the credits in the order in which the back-invalidations were
 sent, each one only after every cluster named in ``bi_presence`` has invalidated the
@@ -429,7 +429,8 @@ lookup issued after the packet stores bit 0 of the word flipped, or bits 0 and 1
 a double error. The next lookup that reads that set then finds the error.
 
 A packet is applied after everything accepted before it and before everything
-accepted at its edge or later, on either port. Port 1 is held while it drains. With
+accepted at its edge or later, on either port. Both ports are closed from the edge
+that accepts it until it has been answered. With
 responses accepted at once and credits available, the response to a packet leaves at
 most 48 cycles after the packet was accepted, and the response to a PRED_CLEAR write
 at most 180 cycles after.
@@ -522,14 +523,13 @@ and the results must equal those of one of the orders applied one after another.
    * - A configuration packet and a port 1 request at one edge
      - the packet is applied first, and the port 1 request is issued after it
    * - A configuration packet amid traffic
-     - everything accepted before it is finished first, and everything accepted at
-       its edge or later is issued after it is answered. An ERR_COUNT read counts
-       every lookup accepted before the packet and none after.
-   * - A THRESHOLDS write or a PRED_CLEAR and requests accepted on port 0 while it
-       drains
-     - those requests read the predictor right after acceptance, so they may use the
-       old thresholds or counters or the new ones (predictions are hints, and the
-       order is free)
+     - everything accepted before it is finished first, and both ports are closed
+       until it is answered. An ERR_COUNT read counts every lookup accepted before
+       the packet and none after.
+   * - A THRESHOLDS write or a PRED_CLEAR and the requests after it
+     - every request ordered after the packet, a port 1 request at its edge
+       included, reads the predictor after the packet is answered and uses the new
+       thresholds and counters
    * - A way-disable or sample-select write and the first lookup
      - a lookup accepted at an earlier edge makes the write refused, and a port 1
        lookup at the same edge does not

@@ -364,11 +364,10 @@ predictor, read the error counts and arm error injection. The packet format and 
 register map are in *Snoop filter slice ports and registers*, section Configuration.
 
 A packet is applied only when everything accepted before it has finished, so that
-no lookup sees half a change. While the packet is at the head of port 0 it holds
-``req1_ready`` low and stops the issue of anything accepted after it, including a
-port 1 request accepted at the same edge. Port 0 keeps accepting requests into its
-queues, but they are issued only after the packet has been answered. Once each bank
-queue ahead of the packet, each bank pipeline and write queue (``cfg_idle``) and the
+no lookup sees half a change. From the edge that accepts the packet until it has
+been answered, both ``req0_ready`` and ``req1_ready`` are low. A port 1 request
+accepted at the same edge waits in its port register and is issued after the
+packet. Once each bank queue ahead of the packet, each bank pipeline and write queue (``cfg_idle``) and the
 training path to the predictor are empty, the packet is applied and answered on
 response port 0, and port 1 reopens. With responses accepted at once and credits
 available, the drain takes about 25 cycles and the answer leaves at most 48 cycles
