@@ -30,7 +30,7 @@ First review
      - high
      - Each queued write earns an empty issue slot (write-due contract). All-miss
        traffic to one bank runs at 0.5 a cycle.
-     - ``sf_bank_tb +test=misses``, slice bench, stream of misses to one bank
+     - ``sf_bank_tb +test=misses``, ``sf_slice_tb +test=single_bank``
    * - R2
      - A same-set lookup that read the macros in the cycles before an earlier
        update was written reaches B4 after the update has left the forwarding
@@ -47,8 +47,8 @@ First review
      - high
      - The bank keeps its victims, and a lookup that matches one adds the victim's
        presence to its snoop targets.
-     - message model, ``sf_bank_tb +test=victims``, slice bench, credits withheld
-       and victims requested again
+     - message model, ``sf_bank_tb +test=victims``, ``sf_slice_tb +test=credits``
+       (credits withheld, victims requested again)
    * - R4
      - All-read traffic after the fill evicts a present line on every miss, so one
        back-invalidation a cycle limits lookups to 1.0. Reservations of about 7
@@ -57,8 +57,8 @@ First review
      - The workload is half reads and half eviction notices, measured after the
        fill. Back-invalidation queue of 12, response queues of 12. Lookups that
        evict a present line are limited to one a cycle.
-     - slice bench workload run (``sustained_lookups_per_cycle``, at least 1.5),
-       slice bench, credits stalled
+     - ``sf_slice_tb +test=workload`` (``sustained_lookups_per_cycle``, at least
+       1.5), ``sf_slice_tb +test=credits`` (credits stalled)
    * - R5
      - Port 1 streams every cycle, the pipelines are never empty, and an error
        count read on port 0 never completes. A way-disable packet loses to a port 1
@@ -67,8 +67,8 @@ First review
      - A packet at the head of port 0 holds ``req1_ready`` low and stops later
        issue, drains, is applied and answered, and then port 1 reopens. It is
        ordered ahead of port 1 at the same edge.
-     - slice bench, configuration under full port 1 traffic with a check of the
-       drain bound (48 cycles)
+     - ``sf_slice_tb +test=config_drain`` (packets under full port 1 traffic, each
+       answered within the drain bound)
    * - R6
      - Three hits by a cluster already present leave the line at RRPV 2, and the
        next aging evicts it.
@@ -82,8 +82,8 @@ First review
      - medium
      - A slice reset is legal only together with a reset or flush of every cache
        that it covers. The testbench resets its cluster model with it.
-     - ``sf_bank_tb +test=reset``, slice bench, reset in mid-traffic and an access
-       in the first ready cycle
+     - ``sf_bank_tb +test=reset``, ``sf_slice_tb +test=reset`` (reset in
+       mid-traffic, an access in the first ready cycle)
    * - R8
      - Two flipped bits lose the address of line Y. Later reads of Y miss and
        snoop nobody while cluster 2 holds Y. Single-bit errors are never written
@@ -91,8 +91,8 @@ First review
      - medium
      - The way is poisoned (never matched, never a victim), and later misses in the
        set snoop and allocate every cluster. Corrected words are written back.
-     - ``sf_bank_tb +test=errors``, slice bench, ERR_INJECT with single and double
-       errors, ERR_COUNT reads, status and snoop targets
+     - ``sf_bank_tb +test=errors``, ``sf_slice_tb +test=ecc`` (ERR_INJECT with
+       single and double errors, ERR_COUNT reads, status and snoop targets)
    * - R9
      - A top register at the mean + 60 ps against a bank input register 50 ps early
        gives 130 ps across the boundary. An output register at the mean + 55 ps
@@ -109,15 +109,15 @@ First review
      - medium
      - The predictor is placed against the west edge beside the request ports, and
        a 10 um bus band runs along the whole bank column.
-     - project floorplan check (pin sides, keep-outs, channel widths) and congestion
-       map of the first placed top
+     - ``scripts/check_floorplan.py`` on the placed top (pin sides, keep-outs,
+       channel widths) and the congestion map of the first placed top
    * - R11
      - A way-disable mask that disables every way leaves a miss nowhere to
        allocate.
      - low
      - Such a write is refused with CFG_REFUSED.
-     - slice bench, refused way-disable masks (every way disabled, write after the
-       first lookup)
+     - ``sf_slice_tb +test=config`` (every way disabled, write after the first
+       lookup)
 
 Second review
 =============
@@ -139,8 +139,9 @@ Second review
      - One empty issue slot for each queued write, and a queue sized for the loop
        delay (``WRITE_QUEUE_DEPTH`` = 6). The bank asserts that it never
        overflows.
-     - ``sf_bank_tb +test=misses`` with the overflow assertion, pipeline model,
-       least depth under the contract
+     - ``sf_bank_tb +test=misses`` with the overflow assertion,
+       ``sf_slice_tb +test=single_bank``, pipeline model (least depth under the
+       contract)
    * - S2
      - The bank forgets a victim once its back-invalidation has left the slice. A
        request for that line while the back-invalidation is still in transit
@@ -149,7 +150,7 @@ Second review
      - The victim is kept until its credit returns, and the mesh stop returns
        credits in send order, after every target cluster has invalidated the line.
      - message model, which fails with the fix removed, ``sf_bank_tb
-       +test=victims``, slice bench, credits delayed and victims requested again
+       +test=victims``, ``sf_slice_tb +test=credits``
    * - S3
      - The response that grants line L to cluster 2 waits in a full response
        queue while a later back-invalidation of L leaves. Cluster 2 has nothing to
@@ -158,16 +159,16 @@ Second review
      - high
      - A back-invalidation from a bank leaves only after every response that the
        bank produced before it has left.
-     - message model, which fails with the fix removed, slice bench ordering check
-       in every run
+     - message model, which fails with the fix removed, ordering check in every run
+       of ``sf_slice_tb``
    * - S4
      - Two cores of one cluster share line L. One of them sends EVICT, the cluster's
        presence bit is cleared, and the other core holds L untracked.
      - high
      - EVICT is legal only when no core of the cluster holds the line or has a fill
        pending. The testbench tracks holders for each core.
-     - message model, which fails with the rule removed, slice bench core model
-       and inclusion check in every run
+     - message model, which fails with the rule removed, core model and inclusion
+       check in every run of ``sf_slice_tb``
    * - S5
      - Clock insertion has an upper limit only. A slice tree of 300 ps against a
        mesh stop balanced to 650 ps puts 350 ps of skew on the port paths.
@@ -183,4 +184,4 @@ Second review
      - The all-cluster answer of a poisoned set applies to the lookup that finds
        the error too.
      - ``sf_bank_tb +test=errors`` (double error, then a lookup of the lost line),
-       slice bench error injection run
+       ``sf_slice_tb +test=ecc``

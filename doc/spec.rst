@@ -1020,8 +1020,85 @@ default), runs each test under a watchdog, prints its progress, and ends with
        ordering of back-invalidations against responses, holders tracked for each
        core, the figures below
 
-The runs of each bench, with the findings that each one covers, are listed in
-*Snoop filter slice design review*.
+Each run is chosen with ``+test=NAME``. The review findings that each run covers are
+listed in *Snoop filter slice design review*.
+
+.. list-table:: Runs
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Bench
+     - Run
+     - What it drives
+   * - ``sf_bank_tb``
+     - ``random``
+     - mixed traffic with many same-set collisions
+   * -
+     - ``collide``
+     - same-set requests at each gap from 0 to 8 cycles
+   * -
+     - ``misses``
+     - back-to-back misses to one set and to many sets at full rate
+   * -
+     - ``promotion``
+     - repeated hits and the RRPVs and victims that follow
+   * -
+     - ``victims``
+     - requests for pending victims with releases withheld
+   * -
+     - ``errors``
+     - single and double error injection, counts, status and snoop targets
+   * -
+     - ``way_disable``
+     - disabled ways never matched, filled or aged
+   * -
+     - ``sampler``
+     - training on re-reference and on eviction of sampled lines
+   * -
+     - ``reset``
+     - resets in mid-traffic and a request in the first cycle after initialization
+   * - ``sf_slice_tb``
+     - ``workload``
+     - the workload above, with the sustained figure and the activity for power
+   * -
+     - ``peak``
+     - hits spread over the banks from both ports, with the peak figure
+   * -
+     - ``latency``
+     - one request at a time at each bank, with the latency figures
+   * -
+     - ``reset``
+     - resets in mid-traffic and an access in the first cycle after each
+   * -
+     - ``config``
+     - register reads, reset values and refused writes
+   * -
+     - ``config_drain``
+     - packets under full port 1 traffic, each answered within the drain bound
+   * -
+     - ``credits``
+     - credits withheld and slow, and requests for victims in transit
+   * -
+     - ``ecc``
+     - single and double tag errors through ERR_INJECT, with ERR_COUNT reads
+   * -
+     - ``errors``
+     - refused opcodes on both ports and each high address bit alone
+   * -
+     - ``pred_clear``
+     - training through sampled sets and PRED_CLEAR, with thresholds that expose
+       the counters
+   * -
+     - ``single_bank``
+     - a stream of misses to one bank
+   * -
+     - ``directed``
+     - the counterexamples of the protocol model as directed cases, then traffic
+
+The predictor bench drives two lookups and four training events a cycle, with
+merges on one counter and one row, saturation at 0 and 7, clear and reset sweeps,
+``cfg_busy``, lookups that meet training on one row within and after the 8-cycle
+window, and the drop rule of a full training queue.
 
 The slice bench prints these lines, which the sign-off goals read:
 
