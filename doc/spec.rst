@@ -599,12 +599,13 @@ The write-due contract keeps the write queue bounded. The bank pulses
 that lookup's B5. The top registers the pulse once and keeps a count of owed slots.
 In a cycle in which the owed count plus the registered pulse is not zero, the top
 sends that bank no request, and the count drops by one. A cycle with no request at
-the bank's pins also lets the bank write. Up to seven requests can reach the bank
-between the lookup that creates the first entry and the first free slot that it
-earns, and the entries that they create drain one a cycle from then on. The queue
-peaks at four entries under the contract, and it is sized at six
-(``WRITE_QUEUE_DEPTH``) for margin. The bank asserts that it never overflows. A
-queue of two entries, as first planned, overflows on consecutive misses.
+the bank's pins also lets the bank write. Up to seven more requests can reach the
+bank between the lookup that creates the first entry and the first free slot that
+it earns, and from then on the slots come one a cycle while entries are owed. The
+queue is sized at six entries (``WRITE_QUEUE_DEPTH``) for that loop, and the bank
+asserts that it never overflows. A queue of two entries, as first planned, overflows
+on consecutive misses. The pipeline model gives the least depth that the contract
+needs (*Protocol and pipeline model checking*).
 
 A bank writes an evicted line with a non-zero presence into its victim buffer in the
 same cycle as it sends the back-invalidation. The entry stays there until the top
