@@ -176,6 +176,3 @@ if { $broken > 0 } {
 # Estimate routing congestion from a trial global route
 source $::env(FASTROUTE_TCL)
 global_route -allow_congestion -congestion_report_file $out.congestion.rpt -verbose
-
-# Write the layout for pictures and early checks
-write_def $::env(RESULTS_DIR)/$stage.def

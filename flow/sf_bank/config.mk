@@ -47,7 +47,7 @@ export TAP_DISTANCE = 25
 export TAP_ROW_MIN_WIDTH = 14
 export PDN_TCL = $(FLOW_SCRIPTS_DIR)/partition_pdn.tcl
 export PDN_M5_PITCH = 5.4
-export PDN_M6_PITCH = 5.4
+export PDN_M6_PITCH = 10.8
 
 # Layers
 export MIN_ROUTING_LAYER = M2
@@ -57,3 +57,8 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS_DIR)/scan_stitch.tcl
 export SCAN_CHAIN_BITS = 0 1 2 3 4 5 6 7
+
+# Clock tree: memories on the register tree, repair after the constraints are read again
+export PRE_CTS_TCL = $(FLOW_SCRIPTS_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1

@@ -11,14 +11,14 @@ export FLOW_SCRIPTS_DIR = $(FLOW_DIR)/scripts
 export SDC_FILE = $(PROJECT_DIR)/constraints/sf_slice/flow.sdc
 export FLOW_SDC = $(SDC_FILE)
 
-# Libraries: slow corner, LVT first, with the partitions' own views
+# Libraries: slow corner, LVT first, with the partitions' own views, from
+# their final layouts or else from their placed ones
 PARTITION_VIEWS ?= $(PROJECT_DIR)/build
+partition_view = $(firstword $(wildcard $(foreach stage,final place,$(PARTITION_VIEWS)/$(1)/$(stage)/$(1)$(2))))
 export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT
-export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/sf_bank/final/sf_bank.lef \
-                         $(PARTITION_VIEWS)/sf_pred/final/sf_pred.lef
-export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/sf_bank/final/sf_bank_slow.lib \
-                         $(PARTITION_VIEWS)/sf_pred/final/sf_pred_slow.lib
+export ADDITIONAL_LEFS = $(call partition_view,sf_bank,.lef) $(call partition_view,sf_pred,.lef)
+export ADDITIONAL_LIBS = $(call partition_view,sf_bank,_slow.lib) $(call partition_view,sf_pred,_slow.lib)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS:_slow.lib=_fast.lib)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG*
@@ -42,7 +42,7 @@ export TAPCELL_TCL = $(FLOW_SCRIPTS_DIR)/tapcell.tcl
 export TAP_DISTANCE = 25
 export TAP_ROW_MIN_WIDTH = 14
 export PDN_TCL = $(FLOW_SCRIPTS_DIR)/slice_pdn.tcl
-export PDN_M5_PITCH = 10.8
+export PDN_M5_PITCH = 5.4
 export PDN_M6_PITCH = 10.8
 export PDN_M8_PITCH = 21.6
 export PDN_M9_PITCH = 21.6
