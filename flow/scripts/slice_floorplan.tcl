@@ -18,13 +18,13 @@ if { [lsort -integer [dict keys $banks]] ne {0 1 2 3} } {
 set predictor [find_one_inst sf_pred {u_pred$}]
 
 # Size the die to the outline's aspect around the bank column and west strip
-# The west strip holds the predictor, with the bus band between it and the
-# bank pins; the height follows from the width, and the four banks and their
-# channels must fit into it.
+# The west strip holds the predictor, a column of top logic beside it and
+# the bus band in front of the bank pins; the height follows from the width,
+# and the four banks and their channels must fit into it.
 set bank_width [inst_width [dict get $banks 0]]
 set bank_height [inst_height [dict get $banks 0]]
 set margin $::env(CORE_MARGIN)
-set strip [expr { [inst_width $predictor] + $::env(SLICE_BUS_BAND) }]
+set strip [expr { [inst_width $predictor] + $::env(SLICE_LOGIC_COLUMN) + $::env(SLICE_BUS_BAND) }]
 set width [expr { $strip + $bank_width + 2 * $margin }]
 set height [expr { $width / $::env(SLICE_ASPECT_RATIO) }]
 set channel $::env(SLICE_BANK_CHANNEL)

@@ -31,6 +31,7 @@ export CORE_UTILIZATION = 62
 export CORE_ASPECT_RATIO = 0.19
 export CORE_MARGIN = 0.54
 export BANK_WEST_STRIP = 32
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS_DIR)/floorplan_pre.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS_DIR)/bank_floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS_DIR)/bank_pins.tcl
 

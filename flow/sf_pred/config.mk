@@ -26,6 +26,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* 
 export CORE_UTILIZATION = 64
 export CORE_ASPECT_RATIO = 3.6
 export CORE_MARGIN = 0.54
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS_DIR)/floorplan_pre.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS_DIR)/pred_floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS_DIR)/pred_pins.tcl
 
