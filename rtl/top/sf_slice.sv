@@ -111,7 +111,7 @@ module sf_slice (
   // Request ports
   logic [1:0]       port_ready_next;
   logic [1:0]       port_hold;
-  logic [1:0]       port_occupied_next;
+  logic [1:0][3:0]  port_accept_queue;
   logic [1:0]       port_valid;
   logic [1:0]       port_move;
   logic [1:0]       port_bank_request;
@@ -143,7 +143,7 @@ module sf_slice (
     .req_txn      (req0_txn),
     .ready_next   (port_ready_next[0]),
     .hold         (port_hold[0]),
-    .occupied_next(port_occupied_next[0]),
+    .accept_queue (port_accept_queue[0]),
     .valid        (port_valid[0]),
     .move         (port_move[0]),
     .bank_request (port_bank_request[0]),
@@ -176,7 +176,7 @@ module sf_slice (
     .req_txn      (req1_txn),
     .ready_next   (port_ready_next[1]),
     .hold         (port_hold[1]),
-    .occupied_next(port_occupied_next[1]),
+    .accept_queue (port_accept_queue[1]),
     .valid        (port_valid[1]),
     .move         (port_move[1]),
     .bank_request (port_bank_request[1]),
@@ -229,7 +229,8 @@ module sf_slice (
     end
   end
 
-  // Open a port when every queue it feeds and its response queue have room
+  // Open a port when every queue it feeds and its response queue have room for one more
+  // request after the one being accepted. A request held in port 1 keeps the port closed.
   logic [1:0][3:0][2:0] queue_count_next;
   logic [1:0][3:0]      queue_empty;
   logic [1:0][4:0]      response_reserved_next;
@@ -239,10 +240,10 @@ module sf_slice (
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      port_ready_next[p] = initialized_next && !config_pending_next && !config_accept &&
+      port_ready_next[p] = initialized_next && !config_pending_next && !config_accept && !(port_valid[p] && port_hold[p]) &&
                            (response_reserved_next[p] <= 5'(sf_pkg::RSP_QUEUE_DEPTH - 2));
       for (int b = 0; b < 4; b++) begin
-        if ((queue_count_next[p][b] + 3'(port_occupied_next[p])) > 3'(sf_pkg::BANK_QUEUE_DEPTH - 1)) begin
+        if ((queue_count_next[p][b] + 3'(port_accept_queue[p][b])) > 3'(sf_pkg::BANK_QUEUE_DEPTH - 1)) begin
           port_ready_next[p] = 1'b0;
         end
       end
@@ -445,8 +446,8 @@ module sf_slice (
   // Response paths, banks first and then the port's own response
   logic [1:0][4:0]       rsp_in_valid;
   logic [1:0][4:0][63:0] rsp_in_data;
-  logic [1:0]            response_departed;
-  logic [1:0][4:0]       response_outstanding_next;
+  logic [1:0][3:0][4:0]  response_earlier_next;
+  logic [1:0][3:0]       response_departed_bank;
   logic                  config_response_valid;
   logic [63:0]           config_response_data;
 
@@ -480,8 +481,8 @@ module sf_slice (
     .rsp_txn         (rsp0_txn),
     .rsp_status      (rsp0_status),
     .moved           (response_moved[0]),
-    .departed        (response_departed[0]),
-    .outstanding_next(response_outstanding_next[0])
+    .departed_bank   (response_departed_bank[0]),
+    .earlier_next    (response_earlier_next[0])
   );
 
   sf_slice_rsp_path u_rsp1 (
@@ -499,8 +500,8 @@ module sf_slice (
     .rsp_txn         (rsp1_txn),
     .rsp_status      (rsp1_status),
     .moved           (response_moved[1]),
-    .departed        (response_departed[1]),
-    .outstanding_next(response_outstanding_next[1])
+    .departed_bank   (response_departed_bank[1]),
+    .earlier_next    (response_earlier_next[1])
   );
 
   // Back-invalidation port
@@ -514,8 +515,8 @@ module sf_slice (
     .in_tag          (ret_bi_tag),
     .in_presence     (ret_bi_presence),
     .in_reason       (ret_bi_reason),
-    .outstanding_next(response_outstanding_next),
-    .departed        (response_departed),
+    .earlier_next    (response_earlier_next),
+    .departed_bank   (response_departed_bank),
     .bi_valid        (bi_valid),
     .bi_addr         (bi_addr),
     .bi_presence     (bi_presence),

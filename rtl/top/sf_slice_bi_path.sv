@@ -13,9 +13,9 @@ module sf_slice_bi_path (
   input  logic [3:0][15:0] in_presence,
   input  logic [3:0][1:0]  in_reason,
 
-  // Responses still ahead on each port, and departures
-  input  logic [1:0][4:0]  outstanding_next,
-  input  logic [1:0]       departed,
+  // Each bank's responses produced in earlier cycles that are still in each port, and departures
+  input  logic [1:0][3:0][4:0] earlier_next,
+  input  logic [1:0][3:0]      departed_bank,
 
   output logic             bi_valid,
   output logic [45:0]      bi_addr,
@@ -47,6 +47,29 @@ module sf_slice_bi_path (
     end
   end
 
+  // Send straight from the input when the queue is empty and nothing earlier waits
+  logic       credit_available;
+  logic       send_head;
+  logic       bypass;
+  logic [1:0] bypass_index;
+  logic [3:0] to_queue;
+
+  always_comb begin
+    bypass_index = 2'd0;
+    for (int i = 3; i >= 0; i--) begin
+      if (in_valid[i]) begin
+        bypass_index = 2'(i);
+      end
+    end
+  end
+
+  always_comb begin
+    to_queue = in_valid;
+    if (bypass) begin
+      to_queue[bypass_index] = 1'b0;
+    end
+  end
+
   // Place new entries behind the tail in bank order
   logic [DEPTH-1:0]      slot_load;
   logic [DEPTH-1:0][1:0] slot_source;
@@ -59,7 +82,7 @@ module sf_slice_bi_path (
     pushed = 3'd0;
     slot = 5'd0;
     for (int i = 0; i < 4; i++) begin
-      if (in_valid[i]) begin
+      if (to_queue[i]) begin
         slot = {1'b0, tail_q} + 5'(pushed);
         if (slot >= 5'(DEPTH)) begin
           slot = slot - 5'(DEPTH);
@@ -71,7 +94,7 @@ module sf_slice_bi_path (
     end
   end
 
-  // A new entry waits for every response now queued on either port to leave
+  // A new entry waits for every response its bank produced before it to leave either port
   for (genvar k = 0; k < DEPTH; k++) begin : g_entry
     logic               entry_clk;
     logic [ENTRY_W-1:0] stored_q;
@@ -89,13 +112,17 @@ module sf_slice_bi_path (
 
     assign storage[k] = stored_q;
 
+    logic [1:0] entry_bank;
+
+    assign entry_bank = storage[k][ENTRY_W-1 -: 2];
+
     for (genvar p = 0; p < 2; p++) begin : g_port
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           ahead_q[k][p] <= 5'd0;
         end else if (slot_load[k]) begin
-          ahead_q[k][p] <= outstanding_next[p];
-        end else if (departed[p] && (ahead_q[k][p] != 5'd0)) begin
+          ahead_q[k][p] <= earlier_next[p][slot_source[k]];
+        end else if (departed_bank[p][entry_bank] && (ahead_q[k][p] != 5'd0)) begin
           ahead_q[k][p] <= ahead_q[k][p] - 5'd1;
         end
       end
@@ -103,18 +130,29 @@ module sf_slice_bi_path (
   end
 
   // Send the head when a credit is available and its responses have left
-  logic [3:0] credits_q;
-  logic       credit_q;
-  logic       send;
-  logic [1:0] head_bank;
-  logic [7:0] head_set;
-  logic [29:0] head_tag;
-  logic [15:0] head_presence;
-  logic [1:0] head_reason;
+  logic [3:0]  credits_q;
+  logic        credit_q;
+  logic        send;
+  logic [1:0]  send_bank;
+  logic [7:0]  send_set;
+  logic [29:0] send_tag;
+  logic [15:0] send_presence;
+  logic [1:0]  send_reason;
 
-  assign {head_bank, head_set, head_tag, head_presence, head_reason} = storage[head_q];
-  assign send = (count_q != 5'd0) && (ahead_q[head_q] == '0) && (credits_q != 4'd0);
+  assign credit_available = (credits_q != 4'd0);
+  assign send_head = (count_q != 5'd0) && (ahead_q[head_q] == '0) && credit_available;
+  assign bypass = (count_q == 5'd0) && (in_valid != 4'd0) && credit_available &&
+                  (earlier_next[0][bypass_index] == 5'd0) && (earlier_next[1][bypass_index] == 5'd0);
+  assign send = send_head || bypass;
   assign moved = send;
+
+  always_comb begin
+    if (send_head) begin
+      {send_bank, send_set, send_tag, send_presence, send_reason} = storage[head_q];
+    end else begin
+      {send_bank, send_set, send_tag, send_presence, send_reason} = in_entry[bypass_index];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -122,11 +160,11 @@ module sf_slice_bi_path (
       tail_q <= 4'd0;
       count_q <= 5'd0;
     end else begin
-      if (send) begin
+      if (send_head) begin
         head_q <= (head_q == 4'(DEPTH - 1)) ? 4'd0 : head_q + 4'd1;
       end
       tail_q <= (({1'b0, tail_q} + 5'(pushed)) >= 5'(DEPTH)) ? 4'({1'b0, tail_q} + 5'(pushed) - 5'(DEPTH)) : 4'(tail_q + 4'(pushed));
-      count_q <= count_q + 5'(pushed) - 5'(send);
+      count_q <= count_q + 5'(pushed) - 5'(send_head);
     end
   end
 
@@ -134,12 +172,12 @@ module sf_slice_bi_path (
   logic [1:0] fold;
 
   always_comb begin
-    fold = head_bank;
+    fold = send_bank;
     for (int i = 0; i < 4; i++) begin
-      fold = fold ^ head_set[2*i +: 2];
+      fold = fold ^ send_set[2*i +: 2];
     end
     for (int i = 0; i < 15; i++) begin
-      fold = fold ^ head_tag[2*i +: 2];
+      fold = fold ^ send_tag[2*i +: 2];
     end
   end
 
@@ -154,9 +192,9 @@ module sf_slice_bi_path (
   );
 
   always_ff @(posedge out_clk) begin
-    bi_addr <= {6'd0, fold, head_tag, head_set};
-    bi_presence <= head_presence;
-    bi_reason <= head_reason;
+    bi_addr <= {6'd0, fold, send_tag, send_set};
+    bi_presence <= send_presence;
+    bi_reason <= send_reason;
   end
 
   always_ff @(posedge clk) begin
@@ -190,7 +228,7 @@ module sf_slice_bi_path (
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .push      (send),
-    .push_data (head_bank),
+    .push_data (send_bank),
     .pop       (credit_q && sent_valid),
     .head_valid(sent_valid),
     .head_data (sent_bank)
@@ -209,7 +247,7 @@ module sf_slice_bi_path (
   // Check the queue and credit limits
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert ((count_q + 5'(pushed)) <= 5'(DEPTH) + 5'(send)) else $error("back-invalidation queue overflow");
+      assert ((count_q + 5'(pushed)) <= 5'(DEPTH) + 5'(send_head)) else $error("back-invalidation queue overflow");
       assert (!(credit_q && !sent_valid)) else $error("credit returned with no back-invalidation outstanding");
     end
   end

@@ -18,7 +18,7 @@ module sf_slice_port #(
   input  logic        ready_next,
   input  logic        hold,
 
-  output logic        occupied_next,
+  output logic [3:0]  accept_queue,
   output logic        valid,
   output logic        move,
   output logic        bank_request,
@@ -46,6 +46,20 @@ module sf_slice_port #(
       req_ready <= 1'b0;
     end else begin
       req_ready <= ready_next;
+    end
+  end
+
+  // Find the queue that the request being accepted will take
+  logic [1:0] accept_bank;
+
+  always_comb begin
+    accept_bank = 2'd0;
+    for (int i = 0; i < 20; i++) begin
+      accept_bank = accept_bank ^ req_addr[2*i +: 2];
+    end
+    for (int b = 0; b < 4; b++) begin
+      accept_queue[b] = accept && (req_opcode <= sf_pkg::OP_INVALIDATE) && (req_addr[45:40] == 6'd0) &&
+                        (accept_bank == 2'(b));
     end
   end
 
@@ -79,7 +93,6 @@ module sf_slice_port #(
   end
 
   assign move = valid && !hold;
-  assign occupied_next = accept || (valid && hold);
 
   // Decode the opcode and check the address
   logic lookup_opcode;

@@ -19,8 +19,8 @@ module sf_slice_rsp_path (
   output logic [7:0]       rsp_status,
 
   output logic             moved,
-  output logic             departed,
-  output logic [4:0]       outstanding_next
+  output logic [3:0]       departed_bank,
+  output logic [3:0][4:0]  earlier_next
 );
 
   localparam int DEPTH = sf_pkg::RSP_QUEUE_DEPTH;
@@ -28,12 +28,14 @@ module sf_slice_rsp_path (
   logic [3:0]            head_q;
   logic [3:0]            tail_q;
   logic [4:0]            count_q;
-  logic [DEPTH-1:0][63:0] storage;
+  logic [DEPTH-1:0][66:0] storage;
   logic                  out_valid_q;
   logic [63:0]           out_data_q;
+  logic [2:0]            out_source_q;
 
   // Load the output register from the queue, or straight from the first input
   logic       out_free;
+  logic       departed;
   logic       take_queue;
   logic       take_input;
   logic [2:0] bypass_index;
@@ -84,7 +86,7 @@ module sf_slice_rsp_path (
 
   for (genvar k = 0; k < DEPTH; k++) begin : g_entry
     logic        entry_clk;
-    logic [63:0] stored_q;
+    logic [66:0] stored_q;
 
     sf_clock_gate u_gate (
       .clk        (clk),
@@ -94,7 +96,7 @@ module sf_slice_rsp_path (
     );
 
     always_ff @(posedge entry_clk) begin
-      stored_q <= in_data[slot_source[k]];
+      stored_q <= {slot_source[k], in_data[slot_source[k]]};
     end
 
     assign storage[k] = stored_q;
@@ -106,7 +108,26 @@ module sf_slice_rsp_path (
 
   assign tail_sum = {1'b0, tail_q} + 5'(pushed);
   assign count_next = count_q + 5'(pushed) - 5'(take_queue);
-  assign outstanding_next = count_next + 5'(moved || (out_valid_q && !rsp_ready));
+
+  // Count each bank's responses in the queue and the output register
+  logic [3:0][4:0] bank_count_q;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      departed_bank[b] = departed && (out_source_q == 3'(b));
+      earlier_next[b] = bank_count_q[b] - 5'(departed_bank[b]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !port_enable) begin
+      bank_count_q <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        bank_count_q[b] <= earlier_next[b] + 5'(in_valid[b]);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -133,7 +154,7 @@ module sf_slice_rsp_path (
   );
 
   always_ff @(posedge out_clk) begin
-    out_data_q <= take_queue ? storage[head_q] : in_data[bypass_index];
+    {out_source_q, out_data_q} <= take_queue ? storage[head_q] : {bypass_index, in_data[bypass_index]};
   end
 
   always_ff @(posedge clk) begin
