@@ -100,7 +100,7 @@ define simulate
 	rm -rf build/$(1)/sim
 	mkdir -p build/$(1)/sim
 	$(PYTHON) scripts/bench_runs.py $(1) build/$(1)/sim
-	failed=0; number=0; \
+	@failed=0; number=0; \
 	while IFS= read -r plusargs; do \
 	  number=$$((number + 1)); \
 	  log=build/$(1)/sim/run$$number.log; \
