@@ -53,6 +53,7 @@ module sf_bank
 );
 
   localparam int SLOTS = WRITE_QUEUE_DEPTH;
+  localparam int ROW_W = (SIG_W + 2) * WAYS;
 
   // Reset and configuration registers
   logic                   reset_n;
@@ -127,9 +128,11 @@ module sf_bank
   logic                   sampler_enable;
   logic                   sampler_write;
   logic [5:0]             sampler_address;
-  logic [255:0]           sampler_write_row;
-  logic [255:0]           sampler_read_row;
-  logic [255:0]           row_forwarded;
+  logic [ROW_W-1:0]       sampler_write_row;
+  logic [255:0]           sampler_read_word;
+  logic [ROW_W-1:0]       sampler_read_row;
+  logic [255:ROW_W]       unused_sampler_bits;
+  logic [ROW_W-1:0]       row_forwarded;
 
   // History forwarding
   logic [WAYS-1:0]               forward_valid;
@@ -162,7 +165,7 @@ module sf_bank
   logic [CLUSTERS-1:0]    b4_victim_presence;
   logic                   b4_poisoned_set;
   logic                   b4_corrected;
-  logic                   b4_uncorrectable;
+  logic [WAYS-1:0]        b4_single;
   logic [WAYS-1:0]        b4_primary;
   logic [1:0]             b4_new_state;
   logic [CLUSTERS-1:0]    b4_new_presence;
@@ -171,7 +174,7 @@ module sf_bank
   logic [WAYS-1:0]        b4_poison;
   logic                   b4_rrpv_write;
   logic [2*WAYS-1:0]      b4_rrpv;
-  logic [255:0]           b4_row;
+  logic [ROW_W-1:0]       b4_row;
 
   // Error injection
   logic                   armed;
@@ -185,7 +188,7 @@ module sf_bank
   logic [WAYS-1:0]        entry_scrub;
   logic [ENTRY_W-1:0]     entry_scrub_word;
   logic                   entry_sampler;
-  logic [255:0]           entry_row;
+  logic [ROW_W-1:0]       entry_row;
   logic                   entry_inject;
   logic                   slot_free;
   logic                   write_valid;
@@ -208,7 +211,7 @@ module sf_bank
   logic [SLOTS-1:0][ENTRY_W-1:0]   slot_scrub_word;
   logic [SLOTS-1:0][WAYS-1:0]      slot_poison;
   logic [SLOTS-1:0]                slot_sampler;
-  logic [SLOTS-1:0][255:0]         slot_row;
+  logic [SLOTS-1:0][ROW_W-1:0]     slot_row;
   logic [SLOTS-1:0]                slot_inject;
   logic [SLOTS-1:0][WAY_W-1:0]     slot_inject_way;
   logic [SLOTS-1:0]                slot_inject_double;
@@ -435,9 +438,12 @@ module sf_bank
     .ce   (sampler_enable),
     .we   (!test_mode && sampler_write),
     .addr (sampler_address),
-    .wdata(init_active ? 256'd0 : sampler_write_row),
-    .rdata(sampler_read_row)
+    .wdata(init_active ? 256'd0 : {{(256 - ROW_W){1'b0}}, sampler_write_row}),
+    .rdata(sampler_read_word)
   );
+
+  assign sampler_read_row = sampler_read_word[ROW_W-1:0];
+  assign unused_sampler_bits = sampler_read_word[255:ROW_W];
 
   // Forward queued writes to the lookup in B3
   sf_bank_history #(.SLOTS(SLOTS)) u_history (
@@ -547,7 +553,7 @@ module sf_bank
     .b4_victim_presence(b4_victim_presence),
     .b4_poisoned_set   (b4_poisoned_set),
     .b4_corrected      (b4_corrected),
-    .b4_uncorrectable  (b4_uncorrectable),
+    .b4_single         (b4_single),
     .b4_primary        (b4_primary),
     .b4_new_state      (b4_new_state),
     .b4_new_presence   (b4_new_presence),
@@ -583,7 +589,7 @@ module sf_bank
     .b4_victim_presence  (b4_victim_presence),
     .b4_poisoned_set     (b4_poisoned_set),
     .b4_corrected        (b4_corrected),
-    .b4_uncorrectable    (b4_uncorrectable),
+    .b4_single           (b4_single),
     .b4_primary          (b4_primary),
     .b4_new_state        (b4_new_state),
     .b4_new_presence     (b4_new_presence),

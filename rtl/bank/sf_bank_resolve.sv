@@ -2,7 +2,9 @@
 
 module sf_bank_resolve
   import sf_pkg::*;
-(
+#(
+  parameter int ROW_W = (SIG_W + 2) * WAYS
+) (
   input  logic                          clk,
   input  logic                          rst_n,
   input  logic                          scan_en,
@@ -44,7 +46,7 @@ module sf_bank_resolve
   input  logic                          armed_double,
 
   // Sampler row forwarded from the write queue
-  input  logic [255:0]                  row_in,
+  input  logic [ROW_W-1:0]                  row_in,
 
   // B4 register
   output logic                          b4_valid,
@@ -67,7 +69,7 @@ module sf_bank_resolve
   output logic [CLUSTERS-1:0]           b4_victim_presence,
   output logic                          b4_poisoned_set,
   output logic                          b4_corrected,
-  output logic                          b4_uncorrectable,
+  output logic [WAYS-1:0]               b4_single,
   output logic [WAYS-1:0]               b4_primary,
   output logic [1:0]                    b4_new_state,
   output logic [CLUSTERS-1:0]           b4_new_presence,
@@ -76,7 +78,7 @@ module sf_bank_resolve
   output logic [WAYS-1:0]               b4_poison,
   output logic                          b4_rrpv_write,
   output logic [2*WAYS-1:0]             b4_rrpv,
-  output logic [255:0]                  b4_row
+  output logic [ROW_W-1:0]                  b4_row
 );
 
   logic                          stage_clk;
@@ -365,7 +367,7 @@ module sf_bank_resolve
     b4_victim_presence <= victim_presence;
     b4_poisoned_set <= poisoned_set;
     b4_corrected <= |single_ways;
-    b4_uncorrectable <= |(way_enable & double);
+    b4_single <= single_ways;
     b4_primary <= primary;
     b4_new_state <= new_state;
     b4_new_presence <= new_presence;

@@ -3,15 +3,16 @@
 module sf_bank_row_forward
   import sf_pkg::*;
 #(
-  parameter int SLOTS = WRITE_QUEUE_DEPTH
+  parameter int SLOTS = WRITE_QUEUE_DEPTH,
+  parameter int ROW_W = (SIG_W + 2) * WAYS
 ) (
   input  logic [SET_W-1:0]            request_set,
-  input  logic [255:0]                read_row,
+  input  logic [ROW_W-1:0]                read_row,
   input  logic [SLOTS-1:0]            slot_alive,
   input  logic [SLOTS-1:0][SET_W-1:0] slot_set,
   input  logic [SLOTS-1:0]            slot_sampler,
-  input  logic [SLOTS-1:0][255:0]     slot_row,
-  output logic [255:0]                row
+  input  logic [SLOTS-1:0][ROW_W-1:0]     slot_row,
+  output logic [ROW_W-1:0]                row
 );
 
   // Take the newest queued row of this set, else the macro's row

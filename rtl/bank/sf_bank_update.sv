@@ -2,7 +2,9 @@
 
 module sf_bank_update
   import sf_pkg::*;
-(
+#(
+  parameter int ROW_W = (SIG_W + 2) * WAYS
+) (
   input  logic                      clk,
   input  logic                      rst_n,
 
@@ -27,19 +29,19 @@ module sf_bank_update
   input  logic [CLUSTERS-1:0]       b4_victim_presence,
   input  logic                      b4_poisoned_set,
   input  logic                      b4_corrected,
-  input  logic                      b4_uncorrectable,
+  input  logic [WAYS-1:0]           b4_single,
   input  logic [WAYS-1:0]           b4_primary,
   input  logic [1:0]                b4_new_state,
   input  logic [CLUSTERS-1:0]       b4_new_presence,
   input  logic [WAYS-1:0]           b4_scrub,
   input  logic [ENTRY_DATA_W-1:0]   b4_scrub_data,
   input  logic [WAYS-1:0]           b4_poison,
-  input  logic [255:0]              b4_row,
+  input  logic [ROW_W-1:0]              b4_row,
 
   // Pending victims and the newest queued sampler row
   input  logic [CLUSTERS-1:0]       victim_presence,
   input  logic                      last_enqueue_sampler,
-  input  logic [255:0]              newest_row,
+  input  logic [ROW_W-1:0]              newest_row,
 
   // Error injection
   input  logic                      inject_valid,
@@ -56,7 +58,7 @@ module sf_bank_update
   output logic [WAYS-1:0]           entry_scrub,
   output logic [ENTRY_W-1:0]        entry_scrub_word,
   output logic                      entry_sampler,
-  output logic [255:0]              entry_row,
+  output logic [ROW_W-1:0]              entry_row,
   output logic                      entry_inject,
 
   // Victim buffer entry
@@ -82,7 +84,7 @@ module sf_bank_update
   output logic [15:0]               err_uncorrectable
 );
 
-  localparam int FIELD_W = 14;
+  localparam int FIELD_W = SIG_W + 2;
 
   logic [CLUSTERS-1:0]  cluster_bit;
   logic                 read_op;
@@ -90,7 +92,7 @@ module sf_bank_update
   logic [CLUSTERS-1:0]  snoop;
   logic [STATUS_W-1:0]  status;
 
-  logic [255:0]         base_row;
+  logic [ROW_W-1:0]         base_row;
   logic [WAYS-1:0]      row_way;
   logic [FIELD_W-1:0]   field;
   logic [FIELD_W-1:0]   new_field;
@@ -104,6 +106,10 @@ module sf_bank_update
   logic [ENTRY_CHECK_W-1:0] primary_check;
   logic [ENTRY_CHECK_W-1:0] scrub_check;
   logic [ENTRY_DATA_W-1:0]  primary_data;
+  logic [16:0]              corrected_ways;
+  logic [16:0]              uncorrectable_ways;
+  logic [16:0]              corrected_sum;
+  logic [16:0]              uncorrectable_sum;
 
   assign cluster_bit = CLUSTERS'(1) << b4_cluster;
   assign read_op = (b4_op == BOP_READ_SHARED) || (b4_op == BOP_READ_UNIQUE);
@@ -193,7 +199,6 @@ module sf_bank_update
         entry_row[FIELD_W*way +: FIELD_W] = new_field;
       end
     end
-    entry_row[255:FIELD_W*WAYS] = '0;
   end
 
   // Encode the tag writes
@@ -271,18 +276,25 @@ module sf_bank_update
     trn_up <= train_up;
   end
 
-  // Count lookups that met errors
+  // Count the corrected and the uncorrectable ways
+  always_comb begin
+    corrected_ways = '0;
+    uncorrectable_ways = '0;
+    for (int way = 0; way < WAYS; way++) begin
+      corrected_ways = corrected_ways + 17'(b4_single[way]);
+      uncorrectable_ways = uncorrectable_ways + 17'(b4_poison[way]);
+    end
+    corrected_sum = {1'b0, err_corrected} + corrected_ways;
+    uncorrectable_sum = {1'b0, err_uncorrectable} + uncorrectable_ways;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       err_corrected <= '0;
       err_uncorrectable <= '0;
-    end else begin
-      if (b4_valid && b4_corrected && (err_corrected != 16'hffff)) begin
-        err_corrected <= err_corrected + 16'd1;
-      end
-      if (b4_valid && b4_uncorrectable && (err_uncorrectable != 16'hffff)) begin
-        err_uncorrectable <= err_uncorrectable + 16'd1;
-      end
+    end else if (b4_valid) begin
+      err_corrected <= corrected_sum[16] ? 16'hffff : corrected_sum[15:0];
+      err_uncorrectable <= uncorrectable_sum[16] ? 16'hffff : uncorrectable_sum[15:0];
     end
   end
 

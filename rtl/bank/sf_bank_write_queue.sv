@@ -3,7 +3,8 @@
 module sf_bank_write_queue
   import sf_pkg::*;
 #(
-  parameter int SLOTS = WRITE_QUEUE_DEPTH
+  parameter int SLOTS = WRITE_QUEUE_DEPTH,
+  parameter int ROW_W = (SIG_W + 2) * WAYS
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
@@ -19,7 +20,7 @@ module sf_bank_write_queue
   input  logic [ENTRY_W-1:0]                in_scrub_word,
   input  logic [WAYS-1:0]                   in_poison,
   input  logic                              in_sampler,
-  input  logic [255:0]                      in_row,
+  input  logic [ROW_W-1:0]                      in_row,
   input  logic                              in_inject,
   input  logic [WAY_W-1:0]                  in_inject_way,
   input  logic                              in_inject_double,
@@ -40,7 +41,7 @@ module sf_bank_write_queue
   // Sampler row write, two edges after its tag write
   output logic                              sampler_write_valid,
   output logic [5:0]                        sampler_write_address,
-  output logic [255:0]                      sampler_write_row,
+  output logic [ROW_W-1:0]                      sampler_write_row,
 
   // Every stored entry, newest at slot 0
   output logic [SLOTS-1:0]                  slot_alive,
@@ -51,7 +52,7 @@ module sf_bank_write_queue
   output logic [SLOTS-1:0][ENTRY_W-1:0]     slot_scrub_word,
   output logic [SLOTS-1:0][WAYS-1:0]        slot_poison,
   output logic [SLOTS-1:0]                  slot_sampler,
-  output logic [SLOTS-1:0][255:0]           slot_row,
+  output logic [SLOTS-1:0][ROW_W-1:0]           slot_row,
   output logic [SLOTS-1:0]                  slot_inject,
   output logic [SLOTS-1:0][WAY_W-1:0]       slot_inject_way,
   output logic [SLOTS-1:0]                  slot_inject_double,
@@ -71,6 +72,7 @@ module sf_bank_write_queue
   logic [2:0]         written_after_issue;
   logic               drop;
   logic [COUNT_W-1:0] count_after_drop;
+  logic               head_sampler;
   logic               sampler_first_valid;
   logic [INDEX_W-1:0] sampler_first_slot;
   logic               sampler_second_valid;
@@ -145,15 +147,32 @@ module sf_bank_write_queue
   end
 
   // Read the head entry for its tag write
-  assign write_set = slot_set[head];
-  assign write_primary = slot_primary[head];
-  assign write_primary_word = slot_primary_word[head];
-  assign write_scrub = slot_scrub[head];
-  assign write_scrub_word = slot_scrub_word[head];
-  assign write_poison = slot_poison[head];
-  assign write_inject = slot_inject[head];
-  assign write_inject_way = slot_inject_way[head];
-  assign write_inject_double = slot_inject_double[head];
+  always_comb begin
+    write_set = '0;
+    write_primary = '0;
+    write_primary_word = '0;
+    write_scrub = '0;
+    write_scrub_word = '0;
+    write_poison = '0;
+    write_inject = 1'b0;
+    write_inject_way = '0;
+    write_inject_double = 1'b0;
+    head_sampler = 1'b0;
+    for (int index = 0; index < SLOTS; index++) begin
+      if (head == INDEX_W'(index)) begin
+        write_set = slot_set[index];
+        write_primary = slot_primary[index];
+        write_primary_word = slot_primary_word[index];
+        write_scrub = slot_scrub[index];
+        write_scrub_word = slot_scrub_word[index];
+        write_poison = slot_poison[index];
+        write_inject = slot_inject[index];
+        write_inject_way = slot_inject_way[index];
+        write_inject_double = slot_inject_double[index];
+        head_sampler = slot_sampler[index];
+      end
+    end
+  end
 
   // Follow the entry to its sampler write two edges later
   always_ff @(posedge clk) begin
@@ -161,7 +180,7 @@ module sf_bank_write_queue
       sampler_first_valid <= 1'b0;
       sampler_second_valid <= 1'b0;
     end else begin
-      sampler_first_valid <= write_valid & slot_sampler[head];
+      sampler_first_valid <= write_valid & head_sampler;
       sampler_second_valid <= sampler_first_valid;
     end
   end
@@ -172,8 +191,17 @@ module sf_bank_write_queue
   end
 
   assign sampler_write_valid = sampler_second_valid;
-  assign sampler_write_address = slot_set[sampler_second_slot][SET_W-1:2];
-  assign sampler_write_row = slot_row[sampler_second_slot];
+
+  always_comb begin
+    sampler_write_address = '0;
+    sampler_write_row = '0;
+    for (int index = 0; index < SLOTS; index++) begin
+      if (sampler_second_slot == INDEX_W'(index)) begin
+        sampler_write_address = slot_set[index][SET_W-1:2];
+        sampler_write_row = slot_row[index];
+      end
+    end
+  end
 
   assign empty = (waiting == '0) && !sampler_first_valid && !sampler_second_valid;
 

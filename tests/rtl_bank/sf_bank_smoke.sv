@@ -5,8 +5,9 @@
 module sf_bank_smoke;
 
   import sf_pkg::*;
+  import sf_bank_model_pkg::*;
 
-  localparam int MAX_REQUESTS = 256;
+  localparam int MAX_REQUESTS = 8192;
 
   logic                clk = 1'b0;
   logic                rst_n = 1'b0;
@@ -89,6 +90,7 @@ module sf_bank_smoke;
   logic [SET_W-1:0]    list_set [MAX_REQUESTS];
   logic [TAG_W-1:0]    list_tag [MAX_REQUESTS];
   logic [1:0]          list_insert [MAX_REQUESTS];
+  logic [SIG_W-1:0]    list_sig [MAX_REQUESTS];
   int                  list_issue_cycle [MAX_REQUESTS];
   logic                got_hit [MAX_REQUESTS];
   logic [CLUSTERS-1:0] got_presence [MAX_REQUESTS];
@@ -109,9 +111,16 @@ module sf_bank_smoke;
   int                  due_count = 0;
   int                  release_wait[$];
   bit                  hold_release = 1'b0;
-  bit                  gap = 1'b0;
+  int                  gap_cycles = 0;
+  int                  gap_chance = 0;
+  int                  inflight_allocating = 0;
+  int                  victims_held = 0;
+  int                  release_cycles[$];
+  int                  checked = 0;
+  sf_bank_model        model = new();
 
   task automatic add(input logic [2:0] op, input int cluster, input int set, input int tag, input int insert);
+    list_sig[list_count] = 12'(tag * 7);
     list_op[list_count] = op;
     list_cluster[list_count] = 4'(cluster);
     list_set[list_count] = SET_W'(set);
@@ -155,12 +164,44 @@ module sf_bank_smoke;
         $display("FAIL request %0d answered in cycle %0d, issued in %0d", answered, cycle, list_issue_cycle[answered]);
         failures++;
       end
+      compare_with_model(answered);
+      if (list_op[answered] == BOP_READ_SHARED || list_op[answered] == BOP_READ_UNIQUE) begin
+        inflight_allocating--;
+      end
       answered++;
     end
     if (bi_valid) begin
-      release_wait.push_back(cycle + 4);
+      release_wait.push_back(cycle + 2 + int'($urandom_range(0, 12)));
+      victims_held++;
     end
   end
+
+  // Check one lookup against the reference model
+  task automatic compare_with_model(input int index);
+    sf_bank_result_t expected;
+    while (release_cycles.size() > 0 && release_cycles[0] <= list_issue_cycle[index] + 3) begin
+      model.release_victim();
+      void'(release_cycles.pop_front());
+    end
+    expected = model.lookup(list_op[index], list_cluster[index], list_set[index], list_tag[index], list_sig[index], list_insert[index]);
+    checked++;
+    if (rsp_hit !== expected.hit || rsp_presence !== expected.presence || rsp_snoop !== expected.snoop ||
+        rsp_status !== expected.status || bi_valid !== expected.bi_valid || trn_valid !== expected.trn_valid ||
+        req_write_due !== expected.writes ||
+        (expected.bi_valid && (bi_set !== expected.bi_set || bi_tag !== expected.bi_tag ||
+                               bi_presence !== expected.bi_presence || bi_reason !== expected.bi_reason)) ||
+        (expected.trn_valid && (trn_sig !== expected.trn_sig || trn_up !== expected.trn_up))) begin
+      failures++;
+      if (failures < 20) begin
+        $display("FAIL model request %0d (op %0d cluster %0d set %0d tag %h, cycle %0d): got hit %0b pres %h snoop %h st %h bi %0b %h %h %0d trn %0b %h %0b due %0b",
+                 index, list_op[index], list_cluster[index], list_set[index], list_tag[index], list_issue_cycle[index],
+                 rsp_hit, rsp_presence, rsp_snoop, rsp_status, bi_valid, bi_tag, bi_presence, bi_reason, trn_valid, trn_sig, trn_up, req_write_due);
+        $display("     expected hit %0b pres %h snoop %h st %h bi %0b %h %h %0d trn %0b %h %0b due %0b",
+                 expected.hit, expected.presence, expected.snoop, expected.status, expected.bi_valid, expected.bi_tag,
+                 expected.bi_presence, expected.bi_reason, expected.trn_valid, expected.trn_sig, expected.trn_up, expected.writes);
+      end
+    end
+  endtask
 
   // Drive requests under the write slot contract
   always @(posedge clk) begin
@@ -172,20 +213,34 @@ module sf_bank_smoke;
     #0.01;
     pred_rrpv = req_valid ? list_insert[issued - 1] : 2'd0;
     req_valid = 1'b0;
-    if (rst_n && cfg_init_done && !blocked && !gap && issued < list_count) begin
-      req_valid = 1'b1;
-      req_op = list_op[issued];
-      req_cluster = list_cluster[issued];
-      req_set = list_set[issued];
-      req_tag = list_tag[issued];
-      req_sig = 12'(list_tag[issued]);
-      list_issue_cycle[issued] = cycle;
-      issued++;
+    if (gap_cycles > 0) begin
+      gap_cycles--;
+    end else if (rst_n && cfg_init_done && !blocked && issued < list_count) begin
+      bit allocating;
+      allocating = list_op[issued] == BOP_READ_SHARED || list_op[issued] == BOP_READ_UNIQUE;
+      if (!allocating || (victims_held + inflight_allocating < VICTIM_DEPTH)) begin
+        req_valid = 1'b1;
+        req_op = list_op[issued];
+        req_cluster = list_cluster[issued];
+        req_set = list_set[issued];
+        req_tag = list_tag[issued];
+        req_sig = list_sig[issued];
+        list_issue_cycle[issued] = cycle;
+        issued++;
+        if (allocating) begin
+          inflight_allocating++;
+        end
+        if (gap_chance > 0 && int'($urandom_range(0, 99)) < gap_chance) begin
+          gap_cycles = int'($urandom_range(1, 8));
+        end
+      end
     end
     bi_release = 1'b0;
     if (!hold_release && release_wait.size() > 0 && release_wait[0] <= cycle) begin
       bi_release = 1'b1;
       void'(release_wait.pop_front());
+      release_cycles.push_back(cycle);
+      victims_held--;
     end
   end
 
@@ -274,6 +329,7 @@ module sf_bank_smoke;
     cfg_inject_valid = 1'b1;
     cfg_inject_way = 4'd0;
     cfg_inject_double = 1'b0;
+    model.arm_injection(0, 1'b0);
     @(negedge clk);
     cfg_inject_valid = 1'b0;
     add(BOP_READ_SHARED, 1, 20, 'h500, 3);
@@ -292,6 +348,7 @@ module sf_bank_smoke;
     cfg_inject_valid = 1'b1;
     cfg_inject_way = 4'd0;
     cfg_inject_double = 1'b1;
+    model.arm_injection(0, 1'b1);
     @(negedge clk);
     cfg_inject_valid = 1'b0;
     add(BOP_READ_SHARED, 1, 21, 'h600, 3);
@@ -315,6 +372,40 @@ module sf_bank_smoke;
     end
     run_until_answered();
     $display("smoke: %0d write-due pulses in all", due_count);
+
+    $display("smoke: random traffic on few sets against the reference model");
+    for (int chunk = 0; chunk < 16; chunk++) begin
+      gap_chance = (chunk % 4) * 10;
+      for (int index = 0; index < 300; index++) begin
+        int set_choice;
+        int op_choice;
+        logic [2:0] op;
+        set_choice = int'($urandom_range(0, 3));
+        op_choice = int'($urandom_range(0, 99));
+        op = (op_choice < 35) ? BOP_READ_SHARED : (op_choice < 50) ? BOP_READ_UNIQUE :
+             (op_choice < 70) ? BOP_EVICT : (op_choice < 85) ? BOP_QUERY : BOP_INVALIDATE;
+        add(op, int'($urandom_range(0, 15)), (set_choice == 0) ? 12 : (set_choice == 1) ? 13 : (set_choice == 2) ? 64 : 99,
+            'h800 + int'($urandom_range(0, 23)), int'($urandom_range(0, 3)));
+        list_sig[list_count - 1] = 12'($urandom);
+      end
+      run_until_answered();
+      if (chunk % 3 == 1) begin
+        @(negedge clk);
+        cfg_inject_valid = 1'b1;
+        cfg_inject_way = 4'($urandom_range(0, 15));
+        cfg_inject_double = (chunk % 2) == 1;
+        model.arm_injection(int'(cfg_inject_way), cfg_inject_double);
+        @(negedge clk);
+        cfg_inject_valid = 1'b0;
+      end
+    end
+    $display("smoke: %0d lookups checked against the model, corrected %0d uncorrectable %0d", checked,
+             cfg_err_corrected, cfg_err_uncorrectable);
+    if (cfg_err_corrected !== model.err_corrected() || cfg_err_uncorrectable !== model.err_uncorrectable()) begin
+      $display("FAIL error counters %0d %0d, expected %0d %0d", cfg_err_corrected, cfg_err_uncorrectable,
+               model.err_corrected(), model.err_uncorrectable());
+      failures++;
+    end
 
     if (failures == 0) begin
       $display("SMOKE PASS");
