@@ -63,11 +63,7 @@ endef
 
 # Layout flow of a level, on the floorplan, scan and layout settings of flow/LEVEL
 results = $(abspath build/$(1)/orfs)/results/asap7/$(1)/base
-flow_files = $(shell find flow/scripts flow/$(1) -type f 2>/dev/null | sort)
-stage_names_final = final finish
-stage_names = $(or $(stage_names_$(1)),$(1))
-stage_files = $(filter-out $(foreach stage,$(STAGES),$(foreach name,$(call stage_names,$(stage)),%/$(name)%)), \
-  $(call flow_files,$(1))) $(filter $(foreach name,$(call stage_names,$(2)),%/$(name)%),$(call flow_files,$(1)))
+stage_files = $(shell $(PYTHON) scripts/flow_inputs.py $(1) $(2))
 flow_settings = $(THREADS)
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
