@@ -45,6 +45,7 @@ TOP_LAYER_sf_slice = M7
 sources = $(shell sed -e 's://.*::' designs/$(1).f)
 
 include tools/tools.mk
+include flow/flow.mk
 
 .PHONY: all synth help
 all: $(foreach level,$(LEVELS),final-$(level))
@@ -74,8 +75,14 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   $(call flow_tool_vars,$(1)) \
   -o $(call results,$(1))/1_2_yosys.v \
   -o $(call results,$(1))/1_2_yosys.sdc
-partition_views = build/$(1)/final/$(1).lef build/$(1)/final/$(1).gds build/$(1)/final/$(1)_slow.lib build/$(1)/final/$(1)_fast.lib
-block_views = $(foreach block,$(BLOCKS_$(1)),$(call partition_views,$(block)))
+# Partition views for the top: those of the final layout, or with
+# PARTITION_VIEW_STAGE=place those of the placed one until the final exists.
+# The stamp covers the views that the top's flow reads, the final ones first.
+PARTITION_VIEW_STAGE ?= final
+partition_views = build/$(1)/$(2)/$(1).lef build/$(1)/$(2)/$(1)_slow.lib build/$(1)/$(2)/$(1)_fast.lib
+block_views = $(foreach block,$(BLOCKS_$(1)),$(call partition_views,$(block),$(PARTITION_VIEW_STAGE)))
+read_views = $(foreach block,$(BLOCKS_$(1)),$(if $(wildcard build/$(block)/final/$(block).lef), \
+  $(call partition_views,$(block),final) build/$(block)/final/$(block).gds,$(call partition_views,$(block),place)))
 
 # The netlist after the last stage that has run
 last_netlist = $(or $(lastword $(wildcard build/$(1)/route/$(1).v build/$(1)/final/$(1).v)),build/$(1)/synth/$(1).v)
@@ -95,10 +102,11 @@ build/$(1)/synth/$(1).v: build/$(1)/stamps/synth
 
 floorplan-$(1): build/$(1)/floorplan/$(1).def
 build/$(1)/stamps/floorplan: build/$(1)/synth/$(1).v $(call block_views,$(1)) FORCE
-	$$(call stamp,$$< $(call block_views,$(1)) $$(wildcard constraints/$(1)/*.sdc) tools/tools.mk \
+	$$(call stamp,$$< $$(call read_views,$(1)) $$(wildcard constraints/$(1)/*.sdc) tools/tools.mk \
 	  $$(call stage_files,$(1),floorplan),$$(flow_settings))
 build/$(1)/floorplan/$(1).def: build/$(1)/stamps/floorplan
 	$$(call clear_from,1,$(1))
+	rm -rf build/$(1)/floorplan
 	mkdir -p $$(call results,$(1))
 	cp build/$(1)/synth/$(1).v $$(call results,$(1))/1_2_yosys.v
 	echo "source $$(abspath constraints/$(1)/flow.sdc)" > $$(call results,$(1))/1_2_yosys.sdc
@@ -111,6 +119,7 @@ build/$(1)/stamps/place: build/$(1)/floorplan/$(1).def FORCE
 	$$(call stamp,$$(call results,$(1))/2_floorplan.odb $$(call stage_files,$(1),place),$$(flow_settings))
 build/$(1)/place/$(1).def: build/$(1)/stamps/place
 	$$(call clear_from,3,$(1))
+	rm -rf build/$(1)/place
 	$$(call orfs,$(1)) place
 	$$(call write_layout,$(1),$$(call results,$(1))/3_place.odb,build/$(1)/place)
 
@@ -119,6 +128,7 @@ build/$(1)/stamps/cts: build/$(1)/place/$(1).def FORCE
 	$$(call stamp,$$(call results,$(1))/3_place.odb $$(call stage_files,$(1),cts),$$(flow_settings))
 build/$(1)/cts/$(1).def: build/$(1)/stamps/cts
 	$$(call clear_from,4,$(1))
+	rm -rf build/$(1)/cts
 	$$(call orfs,$(1)) cts
 	$$(call write_layout,$(1),$$(call results,$(1))/4_cts.odb,build/$(1)/cts)
 
@@ -127,6 +137,7 @@ build/$(1)/stamps/route: build/$(1)/cts/$(1).def FORCE
 	$$(call stamp,$$(call results,$(1))/4_cts.odb $$(call stage_files,$(1),route),$$(flow_settings))
 build/$(1)/route/$(1).def: build/$(1)/stamps/route
 	$$(call clear_from,5,$(1))
+	rm -rf build/$(1)/route
 	$$(call orfs,$(1)) route
 	$$(call write_layout,$(1),$$(call results,$(1))/5_route.odb,build/$(1)/route)
 
@@ -141,7 +152,9 @@ build/$(1)/final/$(1).def: build/$(1)/stamps/final
 	$(if $(filter $(1),$(PARTITIONS)),$$(call abstracts,$(1)))
 	for kind in odb v sdc spef gds def; do cp $$(call results,$(1))/6_final.$$$$kind build/$(1)/final/$(1).$$$$kind; done
 
-$(if $(filter $(1),$(PARTITIONS)),$(call partition_views,$(1)): build/$(1)/final/$(1).def ;)
+$(if $(filter $(1),$(PARTITIONS)),$(call partition_views,$(1),final) build/$(1)/final/$(1).gds: build/$(1)/final/$(1).def ;)
+$(if $(filter $(1),$(PARTITIONS)),$(call partition_views,$(1),place) &: build/$(1)/place/$(1).def
+	$$(call place_views,$(1)))
 
 equiv-$(1): $$(call last_netlist,$(1))
 	$$(call prove,$(1),$$<)
