@@ -16,10 +16,10 @@ if {$sdc_mode eq "shift"} {
   set_output_delay {*}$outside -min 0 [all_outputs]
 }
 
-# Give the top 420 ps for a lookup through its port register and hash, and for
-# the clear request, whose logic here is deep; 550 ps at the other inputs,
-# 520 ps behind a prediction register and 450 ps behind the busy flag. Each
-# holds 100 ps of clock offset across the boundary.
+# Give the top 420 ps for a lookup, through its port register and hash, and for
+# the clear request, since the predictor's logic behind both is deep. Other
+# inputs get 550 ps, predictions 520 ps and the busy flag 450 ps, each with
+# 100 ps of clock offset across the boundary.
 set lookup_to_predictor 420
 set top_to_predictor 550
 set predictor_to_top 520
