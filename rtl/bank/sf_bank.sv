@@ -410,7 +410,8 @@ module sf_bank
     );
   end
 
-  // Read RRPVs a cycle after the tags, and write them from the B4 register
+  // Read RRPVs a cycle after the tags, and write them from the B4 register.
+  // Reading late leaves only the two newest updates to patch in the history.
   assign rrpv_write_enable = init_active || (b4_valid && b4_rrpv_write);
   assign rrpv_write_address = init_active ? init_address[6:0] : b4_set[SET_W-1:1];
   assign rrpv_write_row = init_active ? {64{1'b1}} : {b4_rrpv, b4_rrpv};
@@ -427,7 +428,8 @@ module sf_bank
     .wmask(rrpv_write_mask)
   );
 
-  // Read the sampler row from B2 so that it arrives for B4
+  // Read the sampler row from B2 so that it arrives for B4 without two row
+  // registers. Its writes therefore use the free slot two edges after their tag slot.
   assign sampler_read = b2_valid && (b2_set[1:0] == sample_select);
   assign sampler_write = sampler_write_valid || init_active;
   assign sampler_enable = !test_mode && (sampler_read || sampler_write);

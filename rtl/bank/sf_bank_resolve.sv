@@ -140,7 +140,8 @@ module sf_bank_resolve
     armed_ways[armed_way] = armed;
   end
 
-  // Merge the previous lookup's update, then the history, over the read data
+  // Merge the previous lookup's update, then the history, over the read data.
+  // The previous update is still in the B4 register, so it is taken from there.
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
       if (same_set_prev && b4_primary[way]) begin

@@ -67,11 +67,14 @@ module sf_bank_write_queue
   logic               entry_clk;
   logic [COUNT_W-1:0] count;
   logic [1:0]         written;
-  logic [COUNT_W-1:0] waiting;
+  logic               any_waiting;
   logic [INDEX_W-1:0] head;
   logic [2:0]         written_after_issue;
   logic               drop;
   logic [COUNT_W-1:0] count_after_drop;
+  logic [COUNT_W-1:0] count_next;
+  logic [1:0]         written_next;
+  logic [COUNT_W-1:0] waiting_next;
   logic               head_sampler;
   logic               sampler_first_valid;
   logic [INDEX_W-1:0] sampler_first_slot;
@@ -113,26 +116,36 @@ module sf_bank_write_queue
     end
   end
 
-  // Split the stored entries into waiting and written ones
-  assign waiting = count - COUNT_W'(written);
-  assign head = INDEX_W'(waiting - COUNT_W'(1));
-  assign write_valid = (waiting != '0) && slot_free;
+  // Issue the head entry into a free slot
+  assign write_valid = any_waiting && slot_free;
 
-  // Keep the two newest written entries for forwarding
+  // Keep the two newest written entries for forwarding. A lookup reads the
+  // sampler two edges after the tags, so a written entry must stay visible that long.
   assign written_after_issue = {1'b0, written} + {2'b00, write_valid};
   assign drop = written_after_issue == 3'd3;
   assign count_after_drop = count - COUNT_W'(drop);
+
+  assign count_next = count_after_drop + COUNT_W'(enqueue);
+  assign written_next = drop ? 2'd2 : written_after_issue[1:0];
+  assign waiting_next = count_next - COUNT_W'(written_next);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
       written <= '0;
+      any_waiting <= 1'b0;
       last_enqueue_sampler <= 1'b0;
     end else begin
-      count <= count_after_drop + COUNT_W'(enqueue);
-      written <= drop ? 2'd2 : written_after_issue[1:0];
+      count <= count_next;
+      any_waiting <= waiting_next != '0;
+      written <= written_next;
       last_enqueue_sampler <= enqueue & in_sampler;
     end
+  end
+
+  // Register the head slot so that the write path starts at a flop
+  always_ff @(posedge clk) begin
+    head <= (waiting_next == '0) ? '0 : INDEX_W'(waiting_next - COUNT_W'(1));
   end
 
   // Check the write slot contract
@@ -203,6 +216,6 @@ module sf_bank_write_queue
     end
   end
 
-  assign empty = (waiting == '0) && !sampler_first_valid && !sampler_second_valid;
+  assign empty = !any_waiting && !sampler_first_valid && !sampler_second_valid;
 
 endmodule
