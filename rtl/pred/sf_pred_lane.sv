@@ -53,15 +53,32 @@ module sf_pred_lane (
   update_t               head;
 
   // Place accepted updates behind the tail, in event order
+  logic [3:0][1:0] push_rank;
+  logic [3:0]      push_accept;
+  logic [3:0]      room;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      room[k] = (count_q < 3'(DEPTH - k));
+    end
+    for (int i = 0; i < 4; i++) begin
+      push_rank[i] = 2'd0;
+      for (int j = 0; j < i; j++) begin
+        push_rank[i] = push_rank[i] + 2'(push_valid[j]);
+      end
+      push_accept[i] = push_valid[i] && room[push_rank[i]];
+    end
+  end
+
   always_comb begin
     entry_load = '0;
     entry_source = '0;
     accepted = 3'd0;
     for (int i = 0; i < 4; i++) begin
-      if (push_valid[i] && ({1'b0, count_q} + {1'b0, accepted} < 4'(DEPTH))) begin
-        entry_load[2'(tail_q + accepted[1:0])] = 1'b1;
-        entry_source[2'(tail_q + accepted[1:0])] = 2'(i);
-        accepted = accepted + 3'd1;
+      accepted = accepted + 3'(push_accept[i]);
+      if (push_accept[i]) begin
+        entry_load[tail_q + push_rank[i]] = 1'b1;
+        entry_source[tail_q + push_rank[i]] = 2'(i);
       end
     end
   end
@@ -113,10 +130,50 @@ module sf_pred_lane (
     end
   end
 
+  // Find the first event of each counter in the head update
+  logic [3:0] head_first;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      head_first[j] = head.member[j];
+      for (int k = 0; k < j; k++) begin
+        if (head.member[k] && (head.slot[k] == head.slot[j])) begin
+          head_first[j] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // Tabulate each counter's result for every starting value
+  logic [3:0][7:0][2:0] head_table;
+  logic [2:0]           value;
+
+  always_comb begin
+    value = 3'd0;
+    for (int j = 0; j < 4; j++) begin
+      for (int c = 0; c < 8; c++) begin
+        value = 3'(c);
+        for (int k = 0; k < 4; k++) begin
+          if ((k >= j) && head.member[k] && (head.slot[k] == head.slot[j])) begin
+            if (head.up[k]) begin
+              value = (value == 3'd7) ? 3'd7 : value + 3'd1;
+            end else begin
+              value = (value == 3'd0) ? 3'd0 : value - 3'd1;
+            end
+          end
+        end
+        head_table[j][c] = value;
+      end
+    end
+  end
+
   // Read stage
-  logic    t2_valid_q;
-  logic    t2_copy_q;
-  update_t t2_update_q;
+  logic                 t2_valid_q;
+  logic                 t2_copy_q;
+  logic [6:0]           t2_row_q;
+  logic [3:0]           t2_first_q;
+  logic [3:0][3:0]      t2_slot_q;
+  logic [3:0][7:0][2:0] t2_table_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n || flush) begin
@@ -126,11 +183,21 @@ module sf_pred_lane (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      t2_copy_q <= read1;
-      t2_update_q <= head;
-    end
+  logic t2_clk;
+
+  sf_clock_gate u_t2_gate (
+    .clk        (clk),
+    .enable     (issue),
+    .test_enable(scan_en),
+    .gated_clk  (t2_clk)
+  );
+
+  always_ff @(posedge t2_clk) begin
+    t2_copy_q <= read1;
+    t2_row_q <= head.row;
+    t2_first_q <= head_first;
+    t2_slot_q <= head.slot;
+    t2_table_q <= head_table;
   end
 
   // Write and forwarding stages
@@ -150,8 +217,8 @@ module sf_pred_lane (
   logic             t4_same_row;
 
   assign read_data = t2_copy_q ? read_data1 : read_data0;
-  assign t3_same_row = t3_valid_q && (t3_row_q == t2_update_q.row);
-  assign t4_same_row = t4_valid_q && (t4_row_q == t2_update_q.row);
+  assign t3_same_row = t3_valid_q && (t3_row_q == t2_row_q);
+  assign t4_same_row = t4_valid_q && (t4_row_q == t2_row_q);
 
   always_comb begin
     for (int s = 0; s < 16; s++) begin
@@ -161,43 +228,6 @@ module sf_pred_lane (
         current[s] = t4_data_q[4*s +: 3];
       end else begin
         current[s] = read_data[4*s +: 3];
-      end
-    end
-  end
-
-  // Find the first event of each counter in the update
-  logic [3:0] counter_first;
-
-  always_comb begin
-    for (int j = 0; j < 4; j++) begin
-      counter_first[j] = t2_update_q.member[j];
-      for (int k = 0; k < j; k++) begin
-        if (t2_update_q.member[k] && (t2_update_q.slot[k] == t2_update_q.slot[j])) begin
-          counter_first[j] = 1'b0;
-        end
-      end
-    end
-  end
-
-  // Tabulate each counter's result for every starting value
-  logic [3:0][7:0][2:0] result_table;
-  logic [2:0]           value;
-
-  always_comb begin
-    value = 3'd0;
-    for (int j = 0; j < 4; j++) begin
-      for (int c = 0; c < 8; c++) begin
-        value = 3'(c);
-        for (int k = 0; k < 4; k++) begin
-          if ((k >= j) && t2_update_q.member[k] && (t2_update_q.slot[k] == t2_update_q.slot[j])) begin
-            if (t2_update_q.up[k]) begin
-              value = (value == 3'd7) ? 3'd7 : value + 3'd1;
-            end else begin
-              value = (value == 3'd0) ? 3'd0 : value - 3'd1;
-            end
-          end
-        end
-        result_table[j][c] = value;
       end
     end
   end
@@ -213,8 +243,8 @@ module sf_pred_lane (
       table_row = '0;
       slot_written[s] = 1'b0;
       for (int j = 0; j < 4; j++) begin
-        if (counter_first[j] && (t2_update_q.slot[j] == 4'(s))) begin
-          table_row = result_table[j];
+        if (t2_first_q[j] && (t2_slot_q[j] == 4'(s))) begin
+          table_row = t2_table_q[j];
           slot_written[s] = 1'b1;
         end
       end
@@ -251,7 +281,7 @@ module sf_pred_lane (
   );
 
   always_ff @(posedge t3_clk) begin
-    t3_row_q <= t2_update_q.row;
+    t3_row_q <= t2_row_q;
     t3_slots_q <= slot_written;
     for (int s = 0; s < 16; s++) begin
       t3_data_q[4*s +: 4] <= {1'b0, updated[s]};
