@@ -6,14 +6,21 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set stage [expr { [info exists ::env(REPORT_STAGE)] ? $::env(REPORT_STAGE) : "3_place" }]
 set out $::env(REPORTS_DIR)/$stage
 
-# Load the placed design with the functional constraints
+# Load the design with the functional constraints
+# Behind a built tree the clock wires are estimated on M5, as the tree was,
+# and the constraints are read once parasitics exist, so that port delays
+# count from the mean clock arrival at the registers.
 read_db $::env(RESULTS_DIR)/$stage.odb
-read_sdc $::env(REPORT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+if { $stage ne "3_place" } {
+  set_wire_rc -clock -layer M5
+  set ::clock_tree_built 1
+}
+estimate_parasitics -placement
+read_sdc $::env(REPORT_SDC)
 if { $stage ne "3_place" } {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
 
 # Report setup at the slow corner
 report_worst_slack -max > $out.wns.rpt
