@@ -220,16 +220,13 @@ module sf_bank
 
   // Victims
   logic                   victim_push;
-  logic [1:0]             victim_reason;
   logic [CLUSTERS-1:0]    victim_presence;
 
   logic                   idle_next;
   logic [7:0]             unused_scan_in;
-  logic [1:0]             unused_victim_reason;
 
   assign scan_out = '0;
   assign unused_scan_in = scan_in;
-  assign unused_victim_reason = victim_reason;
 
   // Register the reset and the configuration inputs
   always_ff @(posedge clk) begin
@@ -617,7 +614,6 @@ module sf_bank
     .entry_row           (entry_row),
     .entry_inject        (entry_inject),
     .victim_push         (victim_push),
-    .victim_reason       (victim_reason),
     .rsp_valid           (rsp_valid),
     .rsp_hit             (rsp_hit),
     .rsp_presence        (rsp_presence),

@@ -63,7 +63,6 @@ module sf_bank_update
 
   // Victim buffer entry
   output logic                      victim_push,
-  output logic [1:0]                victim_reason,
 
   // Outputs at the bank pins
   output logic                      rsp_valid,
@@ -86,6 +85,7 @@ module sf_bank_update
 
   localparam int FIELD_W = SIG_W + 2;
 
+  logic                 bi_exclusive;
   logic [CLUSTERS-1:0]  cluster_bit;
   logic                 read_op;
   logic                 poisoned_miss;
@@ -246,9 +246,10 @@ module sf_bank_update
 
   // Keep a victim that some cluster may still hold
   assign victim_push = b4_valid && b4_victim_live && (|b4_victim_presence);
-  assign victim_reason = (b4_victim_state == STATE_EXCLUSIVE) ? BI_EVICT_EXCLUSIVE : BI_EVICT_SHARED;
 
-  // Register the outputs
+  // Register the outputs. Only the two eviction reasons exist, so the upper reason bit is tied.
+  assign bi_reason = bi_exclusive ? BI_EVICT_EXCLUSIVE : BI_EVICT_SHARED;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rsp_valid <= 1'b0;
@@ -271,7 +272,7 @@ module sf_bank_update
     bi_set <= b4_set;
     bi_tag <= b4_victim_tag;
     bi_presence <= b4_victim_presence;
-    bi_reason <= victim_reason;
+    bi_exclusive <= b4_victim_state == STATE_EXCLUSIVE;
     trn_sig <= field[SIG_W-1:0];
     trn_up <= train_up;
   end
