@@ -1,0 +1,682 @@
+// Slice testbench runs
+
+  // Configuration packet fields
+  function automatic bit [45:0] config_addr(bit write, bit [7:0] reg_index, bit [31:0] data);
+    bit [45:0] addr;
+    addr = '0;
+    addr[45] = write;
+    addr[39:32] = reg_index;
+    addr[31:0] = data;
+    return addr;
+  endfunction
+
+  function automatic void send(int port, bit [3:0] opcode, bit [45:0] addr, int core);
+    item_t item;
+    item.addr = addr;
+    item.opcode = opcode;
+    item.core = 7'(core);
+    script_queue[port].push_back(item);
+  endfunction
+
+  function automatic void config_write(bit [7:0] reg_index, bit [31:0] data);
+    send(0, OP_CONFIG, config_addr(1'b1, reg_index, data), 0);
+  endfunction
+
+  function automatic void config_read(bit [7:0] reg_index);
+    send(0, OP_CONFIG, config_addr(1'b0, reg_index, '0), 0);
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(tick_done);
+  endtask
+
+  function automatic bit requests_busy();
+    return offer_valid[0] || offer_valid[1] || script_queue[0].size() > 0 || script_queue[1].size() > 0 ||
+           outstanding_count() > 0;
+  endfunction
+
+  function automatic bit slice_busy();
+    bit expected;
+    expected = 1'b0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (expected_bi[b].size() > 0) begin
+        expected = 1'b1;
+      end
+    end
+    return requests_busy() || credit_queue.size() > 0 || expected;
+  endfunction
+
+  // Wait until every request is answered
+  task automatic wait_answers(int limit = 5000);
+    longint start;
+    start = cycle;
+    while (requests_busy()) begin
+      @(tick_done);
+      if (cycle - start > limit) begin
+        fail($sformatf("%0d requests still unanswered after %0d cycles", outstanding_count(), limit));
+        return;
+      end
+    end
+  endtask
+
+  // Wait until every request is answered, every back-invalidation seen and every credit returned
+  task automatic wait_idle(int limit = 5000);
+    longint start;
+    start = cycle;
+    while (slice_busy()) begin
+      @(tick_done);
+      if (cycle - start > limit) begin
+        fail($sformatf("slice not idle after %0d cycles: %0d unanswered, %0d credits owed", limit,
+                       outstanding_count(), credit_queue.size()));
+        for (int b = 0; b < BANKS; b++) begin
+          foreach (expected_bi[b][i]) begin
+            fail($sformatf("back-invalidation of %h presence %h from bank %0d never seen", expected_bi[b][i].addr,
+                           expected_bi[b][i].presence, b));
+          end
+        end
+        return;
+      end
+    end
+    if (exact) begin
+      process_all();
+      for (int b = 0; b < BANKS; b++) begin
+        foreach (expected_bi[b][i]) begin
+          fail($sformatf("back-invalidation of %h presence %h from bank %0d never seen", expected_bi[b][i].addr,
+                         expected_bi[b][i].presence, b));
+        end
+        expected_bi[b].delete();
+        if (model.bank_model[b].victim_count() != 0) begin
+          fail($sformatf("model of bank %0d still holds %0d victims when idle", b,
+                         model.bank_model[b].victim_count()));
+        end
+      end
+    end
+    if (bi_credits != BI_CREDITS) begin
+      fail($sformatf("%0d credits held by the slice when idle", bi_credits));
+    end
+  endtask
+
+  task automatic stop_traffic();
+    traffic_on[0] = 1'b0;
+    traffic_on[1] = 1'b0;
+  endtask
+
+  // Reset the slice and wait for its ports to open
+  task automatic reset_slice(int cycles);
+    rst_n <= 1'b0;
+    wait_cycles(cycles);
+    rst_n <= 1'b1;
+    wait_cycles(2);
+    while (in_reset || init_wait) begin
+      @(tick_done);
+    end
+  endtask
+
+  // Reset, then make insertion independent of the predictor for exact results
+  task automatic start_slice(bit exact_thresholds);
+    reset_slice(8);
+    if (exact_thresholds) begin
+      config_write(REG_THRESHOLDS, 32'h0000_00f8);
+      wait_idle();
+    end
+  endtask
+
+  task automatic run_traffic(int cycles);
+    traffic_on[0] = 1'b1;
+    traffic_on[1] = 1'b1;
+    wait_cycles(cycles);
+    stop_traffic();
+  endtask
+
+  // Sets of a pool: two sampled and two others in every bank
+  function automatic void standard_pool(int tags_per_set);
+    int sets [$];
+    sets = '{8'h14, 8'h15, 8'h96, 8'hc3};
+    make_pool(sets, tags_per_set);
+  endfunction
+
+  // Throughput under hashed addresses, after the filter has filled
+  task automatic run_workload();
+    longint start_count;
+    real    rate;
+    exact = 1'b0;
+    lock_mode = LOCK_LINE;
+    max_cycles = 60000;
+    start_slice(1'b0);
+    traffic_mode = TRAFFIC_FRESH;
+    traffic_on[0] = 1'b1;
+    traffic_on[1] = 1'b1;
+    while (allocation_count < 16384) begin
+      wait_cycles(1);
+    end
+    $display("[%s] cycle %0d: filter filled by %0d allocations", test_name, cycle, allocation_count);
+    traffic_mode = TRAFFIC_WORKLOAD;
+    start_count = accepted_count;
+    wait_cycles(4096);
+    rate = real'(accepted_count - start_count) / 4096.0;
+    stop_traffic();
+    $display("FIGURE sustained_lookups_per_cycle %0.3f", rate);
+    wait_idle();
+  endtask
+
+  // Hits spread over the banks from both ports
+  task automatic run_peak();
+    int  window [$];
+    int  sum;
+    int  best;
+    int  sets [$];
+    lock_mode = LOCK_SET;
+    start_slice(1'b1);
+
+    // Allocate lines in sets that are not sampled, so hits write nothing
+    sets = '{8'h21, 8'h42, 8'h63, 8'h85};
+    make_pool(sets, 6);
+    foreach (pool[i]) begin
+      send(i % 2, OP_READ_SHARED, pool[i], (i * 9) % 128);
+    end
+    wait_idle();
+
+    traffic_mode = TRAFFIC_HITS;
+    traffic_on[0] = 1'b1;
+    traffic_on[1] = 1'b1;
+    for (int c = 0; c < 600; c++) begin
+      wait_cycles(1);
+      window.push_back(accepted_this_cycle);
+    end
+    stop_traffic();
+    best = 0;
+    sum = 0;
+    foreach (window[i]) begin
+      sum += window[i];
+      if (i >= 32) begin
+        sum -= window[i - 32];
+      end
+      if (i >= 31 && sum > best) begin
+        best = sum;
+      end
+    end
+    $display("FIGURE peak_lookups_per_cycle %0.3f", real'(best) / 32.0);
+    wait_idle();
+  endtask
+
+  // One request at a time at every bank
+  task automatic run_latency();
+    int sets [$];
+    item_t item;
+    lock_mode = LOCK_BANK;
+    start_slice(1'b1);
+    sets = '{8'h3a, 8'h58};
+    make_pool(sets, WAYS + 4);
+    weight[CHOICE_READ_SHARED] = 50;
+    weight[CHOICE_READ_UNIQUE] = 10;
+    weight[CHOICE_EVICT] = 25;
+    weight[CHOICE_QUERY] = 10;
+    weight[CHOICE_INVALIDATE] = 5;
+    for (int b = 0; b < BANKS; b++) begin
+      bank_mask[0] = 4'(1 << b);
+      bank_mask[1] = 4'(1 << b);
+      for (int n = 0; n < 3 * WAYS + 24; n++) begin
+        if (generate_item(n % 2, item)) begin
+          script_queue[n % 2].push_back(item);
+          wait_idle();
+          wait_cycles(2);
+        end
+      end
+      $display("[%s] bank %0d: %0d requests, largest latency %0d cycles", test_name, b, latency_samples[b],
+               latency_max[b]);
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      if (latency_samples[b] == 0) begin
+        fail($sformatf("no latency sample at bank %0d", b));
+      end
+      $display("FIGURE bank%0d_latency_cycles %0d", b, latency_max[b]);
+    end
+  endtask
+
+  // Mid-traffic resets and an access in the first cycle after each
+  task automatic run_reset();
+    lock_mode = LOCK_SET;
+    max_cycles = 30000;
+    start_slice(1'b1);
+    standard_pool(WAYS + 6);
+    rsp_ready_pct[0] = 80;
+    rsp_ready_pct[1] = 80;
+    credit_delay_min = 2;
+    credit_delay_max = 30;
+    for (int round = 0; round < 4; round++) begin
+      traffic_on[0] = 1'b1;
+      traffic_on[1] = 1'b1;
+      wait_cycles(400 + 97 * round);
+      case (round)
+        1: begin
+          credit_hold = 1'b1;
+          wait_cycles(150);
+        end
+        2: begin
+          traffic_on[0] = 1'b0;
+          wait_cycles(10);
+          config_read(REG_ERR_COUNT1);
+          wait_cycles(3);
+        end
+        default: begin
+        end
+      endcase
+      $display("[%s] cycle %0d: reset in traffic, %0d requests outstanding, %0d credits owed", test_name, cycle,
+               outstanding_count(), credit_queue.size());
+      rst_n <= 1'b0;
+      wait_cycles(6);
+      credit_hold = 1'b0;
+      traffic_on[0] = 1'b0;
+      traffic_on[1] = 1'b1;
+      rst_n <= 1'b1;
+
+      // Reset again halfway through initialization
+      if (round == 3) begin
+        wait_cycles(120);
+        $display("[%s] cycle %0d: reset during initialization", test_name, cycle);
+        rst_n <= 1'b0;
+        wait_cycles(4);
+        rst_n <= 1'b1;
+      end
+
+      // Offer on both ports while initialization runs, then restore exact thresholds
+      wait_cycles(2);
+      standard_pool(WAYS + 6);
+      send(0, OP_READ_SHARED, pool[random_below(pool.size())], random_below(128));
+      config_write(REG_THRESHOLDS, 32'h0000_00f8);
+      first_access_check = 1'b1;
+      while (in_reset || init_wait) begin
+        @(tick_done);
+      end
+      wait_cycles(2);
+      if (first_access_count != 2) begin
+        fail($sformatf("%0d of 2 ports accepted a request in the first ready cycle", first_access_count));
+      end
+      first_access_check = 1'b0;
+      first_access_count = 0;
+    end
+    run_traffic(600);
+    wait_idle();
+  endtask
+
+  // Register reads, reset values and refused writes
+  task automatic run_config();
+    int sets [$];
+    bit [31:0] all_ways;
+    all_ways = 32'((longint'(1) << WAYS) - 1);
+    lock_mode = LOCK_BANK;
+    start_slice(1'b0);
+
+    // Reset values and unknown registers
+    for (int reg_index = 0; reg_index < 16; reg_index++) begin
+      config_read(8'(reg_index));
+    end
+    config_read(8'h10);
+    config_read(8'h80);
+    config_read(8'hff);
+    config_write(8'h07, 32'h1);
+    config_write(8'hff, 32'h1);
+    config_write(REG_ERR_COUNT2, 32'h1234);
+    wait_idle();
+
+    // Way-disable masks before the first lookup
+    config_write(REG_WAY_DISABLE0, all_ways);
+    config_write(REG_WAY_DISABLE1, 32'h0000_00f0 & all_ways);
+    config_write(REG_WAY_DISABLE2, 32'h0000_8001 & all_ways);
+    config_write(REG_WAY_DISABLE3, all_ways & ~32'h0000_0020);
+    config_write(REG_SAMPLE_SELECT, 32'h2);
+    config_write(REG_THRESHOLDS, 32'h0000_00f8);
+    for (int reg_index = 0; reg_index < 6; reg_index++) begin
+      config_read(8'(reg_index));
+    end
+    wait_idle();
+
+    // First lookup, then masks and sampling are locked
+    send(1, OP_QUERY, make_line(2, 8'h11, 30'h1234), 5);
+    wait_idle();
+    config_write(REG_WAY_DISABLE0, 32'h1);
+    config_write(REG_WAY_DISABLE2, 32'h0);
+    config_write(REG_SAMPLE_SELECT, 32'h1);
+    config_write(REG_THRESHOLDS, 32'h0000_00f8);
+    for (int reg_index = 0; reg_index < 6; reg_index++) begin
+      config_read(8'(reg_index));
+    end
+    wait_idle();
+
+    // Exact traffic on the disabled ways
+    sets = '{8'h12, 8'h16, 8'h9a, 8'h41};
+    make_pool(sets, WAYS + 4);
+    run_traffic(2500);
+    wait_idle();
+    for (int reg_index = 6; reg_index < 16; reg_index++) begin
+      config_read(8'(reg_index));
+    end
+    wait_idle();
+  endtask
+
+  // Packets under full traffic on port 1, each answered within the drain bound
+  task automatic run_config_drain();
+    bit [31:0] thresholds [3];
+    lock_mode = LOCK_BANK;
+    drain_check = 1'b1;
+    start_slice(1'b1);
+    standard_pool(WAYS + 8);
+    weight[CHOICE_READ_SHARED] = 50;
+    weight[CHOICE_READ_UNIQUE] = 15;
+    weight[CHOICE_EVICT] = 20;
+    weight[CHOICE_QUERY] = 10;
+    weight[CHOICE_INVALIDATE] = 5;
+    thresholds = '{32'h0000_00f8, 32'h0000_00f0, 32'h0000_0000};
+    traffic_on[1] = 1'b1;
+    wait_cycles(300);
+    for (int n = 0; n < 48; n++) begin
+      case (n % 6)
+        0: config_write(REG_THRESHOLDS, thresholds[(n / 6) % 3]);
+        1: config_read(8'(REG_ERR_COUNT0 + (n / 6) % 4));
+        2: config_write(REG_SAMPLE_SELECT, 32'h3);
+        3: config_read(REG_THRESHOLDS);
+        4: config_write(n == 28 ? REG_PRED_CLEAR : REG_THRESHOLDS, thresholds[(n / 5) % 3]);
+        default: config_read(8'(REG_WAY_DISABLE0 + (n / 6) % 4));
+      endcase
+      wait_cycles(15 + random_below(40));
+    end
+    stop_traffic();
+    wait_idle();
+    $display("[%s] largest packet latency under traffic: %0d cycles (limit %0d)", test_name, config_latency_max,
+             CONFIG_DRAIN_LIMIT);
+  endtask
+
+  // Credits withheld and re-requests of victims whose back-invalidation is in transit
+  task automatic run_credits();
+    int sets [$];
+    lock_mode = LOCK_BANK;
+    max_cycles = 30000;
+    start_slice(1'b1);
+    sets = '{8'h25, 8'ha4};
+    make_pool(sets, WAYS + 8);
+    weight[CHOICE_READ_SHARED] = 55;
+    weight[CHOICE_READ_UNIQUE] = 10;
+    weight[CHOICE_EVICT] = 15;
+    weight[CHOICE_QUERY] = 15;
+    weight[CHOICE_INVALIDATE] = 5;
+    victim_pct = 40;
+    run_traffic(1500);
+
+    // Withhold every credit while traffic goes on
+    $display("[%s] cycle %0d: credits withheld", test_name, cycle);
+    credit_hold = 1'b1;
+    run_traffic(800);
+    $display("[%s] cycle %0d: credits returned, %0d back-invalidations waiting for them", test_name, cycle,
+             credit_queue.size());
+    credit_hold = 1'b0;
+    last_response_cycle = cycle;
+    wait_idle(8000);
+
+    // Slow credits: victims pile up in the banks
+    credit_delay_min = 10;
+    credit_delay_max = 90;
+    rsp_ready_pct[0] = 70;
+    rsp_ready_pct[1] = 85;
+    run_traffic(2000);
+    wait_idle(8000);
+  endtask
+
+  // Single and double tag errors through the injection reg_index
+  task automatic run_ecc();
+    int        sets [$];
+    bit [45:0] line [6];
+    int        set;
+    bit [31:0] all_ways_mask;
+    all_ways_mask = 32'((longint'(1) << WAYS) - 1);
+    lock_mode = LOCK_BANK;
+    max_cycles = 30000;
+    start_slice(1'b1);
+
+    // Bank 3 keeps a single way
+    config_write(REG_WAY_DISABLE3, all_ways_mask & ~32'h1);
+    wait_idle();
+
+    for (int b = 0; b < BANKS; b++) begin
+      set = 8'h40 + b * 5;
+      for (int i = 0; i < 6; i++) begin
+        line[i] = make_line(b, set, 30'h2000 + b * 16 + i);
+      end
+      $display("[%s] cycle %0d: single error in bank %0d", test_name, cycle, b);
+
+      // Single error: corrected, counted and scrubbed
+      config_write(REG_ERR_INJECT, 32'(b));
+      send(0, OP_READ_SHARED, line[0], 8);
+      wait_idle();
+      send(1, OP_QUERY, line[0], 50);
+      wait_idle();
+      send(1, OP_READ_SHARED, line[0], 16);
+      wait_idle();
+      config_read(8'(REG_ERR_COUNT0 + b));
+      wait_idle();
+
+      // Double error: the lookup that finds it already answers for every cluster
+      $display("[%s] cycle %0d: double error in bank %0d", test_name, cycle, b);
+      config_write(REG_ERR_INJECT, 32'(b) | ((b == 3) ? 32'h100 : 32'h110));
+      send(0, OP_READ_SHARED, line[1], 24);
+      wait_idle();
+      send(1, OP_READ_SHARED, line[1], 32);
+      wait_idle();
+      send(0, OP_QUERY, line[2], 33);
+      send(0, OP_READ_SHARED, line[3], 40);
+      send(0, OP_INVALIDATE, line[4], 41);
+      wait_idle();
+      if (b != 3) begin
+        send(1, OP_EVICT, line[0], 8);
+        wait_idle();
+      end
+      config_read(8'(REG_ERR_COUNT0 + b));
+      wait_idle();
+    end
+
+    // Random traffic with injections now and then
+    sets = '{8'h1c, 8'h1d, 8'h7e, 8'h2f};
+    make_pool(sets, WAYS + 4);
+    for (int n = 0; n < 16; n++) begin
+      traffic_on[1] = 1'b1;
+      traffic_on[0] = 1'b1;
+      wait_cycles(150);
+      traffic_on[0] = 1'b0;
+      config_write(REG_ERR_INJECT, 32'(random_below(4)) | 32'(random_below(WAYS) << 4) | (chance(30) ? 32'h100 : 0));
+      config_read(8'(REG_ERR_COUNT0 + random_below(4)));
+    end
+    stop_traffic();
+    wait_idle();
+    for (int b = 0; b < BANKS; b++) begin
+      config_read(8'(REG_ERR_COUNT0 + b));
+    end
+    wait_idle();
+  endtask
+
+  // Address and opcode errors among exact traffic
+  task automatic run_errors();
+    lock_mode = LOCK_BANK;
+    start_slice(1'b1);
+
+    // Every refused opcode on both ports, and each high address bit alone
+    for (int opcode = 5; opcode < 16; opcode++) begin
+      send(1, 4'(opcode), make_line(1, 8'h20, 30'h77), 3);
+      if (opcode < 15) begin
+        send(0, 4'(opcode), make_line(2, 8'h20, 30'h78), 4);
+      end
+    end
+    for (int bit_index = 40; bit_index < 46; bit_index++) begin
+      for (int opcode = 0; opcode < 5; opcode++) begin
+        send(bit_index % 2, 4'(opcode), make_line(opcode % 4, 8'h31, 30'h99) | (46'(1) << bit_index), 12);
+      end
+    end
+    wait_idle();
+
+    standard_pool(WAYS + 6);
+    weight[CHOICE_ADDR_ERROR] = 12;
+    weight[CHOICE_OPCODE_ERROR] = 12;
+    rsp_ready_pct[0] = 70;
+    rsp_ready_pct[1] = 60;
+    run_traffic(3000);
+    wait_idle();
+  endtask
+
+  // Insertion that follows the predictor, before and after a clear
+  task automatic run_pred_clear();
+    bit [45:0] first;
+    bit [45:0] second;
+    bit [45:0] predicted;
+    bit [11:0] sig;
+    lock_mode = LOCK_BANK;
+    start_slice(1'b1);
+
+    // Distant below 2, near from 3: a counter of 3 inserts at 1, the initial 1 at 3
+    config_write(REG_THRESHOLDS, 32'h0000_0032);
+    wait_idle();
+
+    // Train one signature up twice through two sampled sets
+    first = make_line(1, 8'h50, 30'h0003_0a5c);
+    second = first ^ (46'(1) << 6) ^ (46'(1) << 18);
+    sig = sf_slice_model::signature(first, 7'd3, OP_READ_SHARED);
+    if (sf_slice_model::signature(second, 7'd3, OP_READ_SHARED) != sig) begin
+      fail("bench: training lines do not share a signature");
+    end
+    send(0, OP_READ_SHARED, first, 3);
+    wait_idle();
+    send(0, OP_READ_SHARED, first, 100);
+    wait_idle();
+    wait_cycles(20);
+    send(0, OP_READ_SHARED, second, 3);
+    wait_idle();
+    send(0, OP_READ_SHARED, second, 100);
+    wait_idle();
+    wait_cycles(20);
+    if (model.pred_model.lookup(sig) != 3'd3) begin
+      fail($sformatf("bench: signature %h trained to %0d, not 3", sig, model.pred_model.lookup(sig)));
+    end
+
+    // Predicted line inserted near: the other new line is the victim
+    predicted = first ^ 46'd1;
+    check_victim(predicted, 30'h0005_0000, 1'b0);
+
+    // After a clear the predicted line is inserted distant again and is the victim
+    config_write(REG_PRED_CLEAR, 32'h1);
+    wait_idle();
+    predicted = first ^ 46'd2;
+    check_victim(predicted, 30'h0006_0000, 1'b1);
+  endtask
+
+  // Fill the set of a predicted line so that the next miss picks a victim between
+  // the predicted line (way 0) and a line inserted distant (way 1)
+  task automatic check_victim(bit [45:0] predicted, bit [29:0] tag_base, bit expect_predicted);
+    int        bank;
+    bit [7:0]  set;
+    bit [45:0] filler [$];
+    bit [45:0] other;
+    bit [45:0] extra;
+    bank = bank_of(predicted);
+    set = set_of(predicted);
+    for (int w = 0; w < WAYS; w++) begin
+      filler.push_back(make_line(bank, set, tag_base + 30'(w)));
+      send(w % 2, OP_READ_SHARED, filler[w], 40 + w % 16);
+    end
+    wait_idle();
+    send(0, OP_EVICT, filler[0], 40);
+    send(0, OP_EVICT, filler[1], 41);
+    for (int w = 2; w < WAYS; w++) begin
+      send(w % 2, OP_READ_SHARED, filler[w], 56 + w % 8);
+    end
+    wait_idle();
+    other = make_line(bank, set, tag_base + 30'h100);
+    extra = make_line(bank, set, tag_base + 30'h101);
+    send(0, OP_READ_SHARED, predicted, 3);
+    wait_idle();
+    send(0, OP_READ_SHARED, other, 90);
+    wait_idle();
+    last_bi_addr = '0;
+    send(0, OP_READ_SHARED, extra, 91);
+    wait_idle();
+    if (last_bi_addr != (expect_predicted ? predicted : other)) begin
+      fail($sformatf("victim %h, expected %h", last_bi_addr, expect_predicted ? predicted : other));
+    end else begin
+      $display("[%s] cycle %0d: victim %h chosen as the predictor state requires", test_name, cycle, last_bi_addr);
+    end
+  endtask
+
+  // Misses streamed into one bank from both ports
+  task automatic run_single_bank();
+    longint start_count;
+    real    rate;
+    lock_mode = LOCK_SET;
+    start_slice(1'b1);
+
+    // Fresh lines in sets that are not sampled, so every miss writes one way
+    traffic_mode = TRAFFIC_FRESH;
+    for (int s = 0; s < 8; s++) begin
+      fresh_sets[0].push_back(8 * s + 1);
+      fresh_sets[1].push_back(8 * s + 5);
+    end
+    traffic_on[0] = 1'b1;
+    traffic_on[1] = 1'b1;
+    wait_cycles(600);
+    start_count = accepted_count;
+    wait_cycles(1000);
+    rate = real'(accepted_count - start_count) / 1000.0;
+    $display("[%s] misses to one bank: %0.3f lookups a cycle", test_name, rate);
+    if (rate < 0.45 || rate > 0.55) begin
+      fail($sformatf("misses to one bank run at %0.3f a cycle, expected 0.5", rate));
+    end
+
+    // One set for each port, back to back
+    fresh_sets[0].delete();
+    fresh_sets[1].delete();
+    fresh_sets[0].push_back(8'h22);
+    fresh_sets[1].push_back(8'h27);
+    wait_cycles(800);
+    stop_traffic();
+    wait_idle();
+
+    // Mixed operations on a few sets of bank 0, sampled ones included
+    traffic_mode = TRAFFIC_POOL;
+    standard_pool(WAYS + 4);
+    bank_mask[0] = 4'h1;
+    bank_mask[1] = 4'h1;
+    rsp_ready_pct[0] = 60;
+    rsp_ready_pct[1] = 90;
+    run_traffic(1500);
+    wait_idle();
+  endtask
+
+  // Directed cases from the case files, then mixed random traffic
+  task automatic run_directed();
+    lock_mode = LOCK_BANK;
+    max_cycles = 30000;
+    start_slice(1'b1);
+    run_case_files();
+    standard_pool(WAYS + 6);
+    rsp_ready_pct[0] = 75;
+    rsp_ready_pct[1] = 75;
+    credit_delay_min = 1;
+    credit_delay_max = 40;
+    drop_pct = 50;
+    victim_pct = 20;
+    run_traffic(3000);
+    wait_idle(8000);
+  endtask
+
+  task automatic run_selected();
+    case (test_name)
+      "workload": run_workload();
+      "peak": run_peak();
+      "latency": run_latency();
+      "reset": run_reset();
+      "config": run_config();
+      "config_drain": run_config_drain();
+      "credits": run_credits();
+      "ecc": run_ecc();
+      "errors": run_errors();
+      "pred_clear": run_pred_clear();
+      "single_bank": run_single_bank();
+      "directed": run_directed();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+  endtask
