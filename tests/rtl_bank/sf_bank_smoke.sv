@@ -41,6 +41,8 @@ module sf_bank_smoke;
   logic                cfg_init_done;
   logic                cfg_idle;
   logic [7:0]          scan_out;
+  logic [15:0]         cfg_way_disable = 16'h0000;
+  logic [1:0]          cfg_sample_select = 2'd0;
 
   sf_bank dut (
     .clk                  (clk),
@@ -71,8 +73,8 @@ module sf_bank_smoke;
     .trn_valid            (trn_valid),
     .trn_sig              (trn_sig),
     .trn_up               (trn_up),
-    .cfg_way_disable      (16'h0000),
-    .cfg_sample_select    (2'd0),
+    .cfg_way_disable      (cfg_way_disable),
+    .cfg_sample_select    (cfg_sample_select),
     .cfg_inject_valid     (cfg_inject_valid),
     .cfg_inject_way       (cfg_inject_way),
     .cfg_inject_double    (cfg_inject_double),
@@ -257,6 +259,19 @@ module sf_bank_smoke;
     end
   endtask
 
+  task automatic random_chunk(input int count, input int sets[4]);
+    for (int index = 0; index < count; index++) begin
+      int op_choice;
+      logic [2:0] op;
+      op_choice = int'($urandom_range(0, 99));
+      op = (op_choice < 35) ? BOP_READ_SHARED : (op_choice < 50) ? BOP_READ_UNIQUE :
+           (op_choice < 70) ? BOP_EVICT : (op_choice < 85) ? BOP_QUERY : BOP_INVALIDATE;
+      add(op, int'($urandom_range(0, 15)), sets[$urandom_range(0, 3)], 'h800 + int'($urandom_range(0, 23)),
+          int'($urandom_range(0, 3)));
+      list_sig[list_count - 1] = 12'($urandom);
+    end
+  endtask
+
   initial begin
     int base;
     $display("smoke: reset and initialization");
@@ -376,18 +391,7 @@ module sf_bank_smoke;
     $display("smoke: random traffic on few sets against the reference model");
     for (int chunk = 0; chunk < 16; chunk++) begin
       gap_chance = (chunk % 4) * 10;
-      for (int index = 0; index < 300; index++) begin
-        int set_choice;
-        int op_choice;
-        logic [2:0] op;
-        set_choice = int'($urandom_range(0, 3));
-        op_choice = int'($urandom_range(0, 99));
-        op = (op_choice < 35) ? BOP_READ_SHARED : (op_choice < 50) ? BOP_READ_UNIQUE :
-             (op_choice < 70) ? BOP_EVICT : (op_choice < 85) ? BOP_QUERY : BOP_INVALIDATE;
-        add(op, int'($urandom_range(0, 15)), (set_choice == 0) ? 12 : (set_choice == 1) ? 13 : (set_choice == 2) ? 64 : 99,
-            'h800 + int'($urandom_range(0, 23)), int'($urandom_range(0, 3)));
-        list_sig[list_count - 1] = 12'($urandom);
-      end
+      random_chunk(300, '{12, 13, 64, 99});
       run_until_answered();
       if (chunk % 3 == 1) begin
         @(negedge clk);
@@ -403,6 +407,51 @@ module sf_bank_smoke;
              cfg_err_corrected, cfg_err_uncorrectable);
     if (cfg_err_corrected !== model.err_corrected() || cfg_err_uncorrectable !== model.err_uncorrectable()) begin
       $display("FAIL error counters %0d %0d, expected %0d %0d", cfg_err_corrected, cfg_err_uncorrectable,
+               model.err_corrected(), model.err_uncorrectable());
+      failures++;
+    end
+
+    $display("smoke: reset in mid-traffic, then eight ways disabled and sample select 2");
+    random_chunk(40, '{3, 6, 7, 10});
+    repeat (20) @(posedge clk);
+    rst_n = 1'b0;
+    cfg_way_disable = 16'h0ff0;
+    cfg_sample_select = 2'd2;
+    repeat (3) @(posedge clk);
+    issued = list_count;
+    answered = list_count;
+    inflight_allocating = 0;
+    victims_held = 0;
+    release_wait.delete();
+    release_cycles.delete();
+    model.reset();
+    model.configure(16'h0ff0, 2'd2);
+    owed = 0;
+    due_q = 0;
+    rst_n = 1'b1;
+    @(posedge clk);
+    if (cfg_init_done) begin
+      $display("FAIL initialization done right after reset");
+      failures++;
+    end
+    for (int chunk = 0; chunk < 6; chunk++) begin
+      gap_chance = (chunk % 3) * 15;
+      random_chunk(300, '{2, 6, 7, 10});
+      run_until_answered();
+      if (chunk % 2 == 0) begin
+        @(negedge clk);
+        cfg_inject_valid = 1'b1;
+        cfg_inject_way = (chunk == 2) ? 4'd13 : 4'(1 + chunk);
+        cfg_inject_double = chunk == 2;
+        model.arm_injection(int'(cfg_inject_way), cfg_inject_double);
+        @(negedge clk);
+        cfg_inject_valid = 1'b0;
+      end
+    end
+    $display("smoke: %0d lookups checked against the model, corrected %0d uncorrectable %0d", checked,
+             cfg_err_corrected, cfg_err_uncorrectable);
+    if (cfg_err_corrected !== model.err_corrected() || cfg_err_uncorrectable !== model.err_uncorrectable()) begin
+      $display("FAIL error counters after reset %0d %0d, expected %0d %0d", cfg_err_corrected, cfg_err_uncorrectable,
                model.err_corrected(), model.err_uncorrectable());
       failures++;
     end
