@@ -101,6 +101,38 @@ dict for { kind count } $counts {
 close $report
 utl::info FLW 951 "Cells: [string map {\n {; }} [string trim [exec cat $out.cells.rpt]]]"
 
+# Count cells farther from a tap in their own row than the kit allows
+set taps [dict create]
+foreach inst [$block getInsts] {
+  if { [regexp {^TAPCELL} [[$inst getMaster] getName]] } {
+    lassign [$inst getLocation] x y
+    dict lappend taps $y $x
+  }
+}
+set limit [expr { $::env(TAP_CHECK_DISTANCE) * $dbu }]
+set far 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set centre [expr { $x + [$master getWidth] / 2 }]
+  set nearest 1e18
+  if { [dict exists $taps $y] } {
+    foreach tap [dict get $taps $y] {
+      set nearest [expr { min($nearest, abs($tap - $centre)) }]
+    }
+  }
+  if { $nearest > $limit } {
+    incr far
+  }
+}
+utl::info FLW 954 "$far cells lie more than $::env(TAP_CHECK_DISTANCE) um from a tap in their row."
+if { $far > 0 } {
+  utl::error FLW 955 "$far cells are beyond the tap distance."
+}
+
 # Trace every scan chain from its input port to its output port
 # Repair may have put buffers or inverter pairs on a chain, so the trace
 # follows repeaters from each net until it meets the next scan input. At the
