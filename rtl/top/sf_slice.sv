@@ -231,9 +231,10 @@ module sf_slice (
 
   // Open a port when every queue it feeds and its response queue have room for one more
   // request after the one being accepted. A request held in port 1 keeps the port closed.
+  // The response check leaves out this cycle's release, so that rsp_ready does not reach the ready register.
   logic [1:0][3:0][2:0] queue_count_next;
   logic [1:0][3:0]      queue_empty;
-  logic [1:0][4:0]      response_reserved_next;
+  logic [1:0][4:0]      response_committed;
   logic                 config_accept;
 
   assign config_accept = req0_valid && req0_ready && (req0_opcode == sf_pkg::OP_CONFIG);
@@ -241,7 +242,7 @@ module sf_slice (
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       port_ready_next[p] = initialized_next && !config_pending_next && !config_accept && !(port_valid[p] && port_hold[p]) &&
-                           (response_reserved_next[p] <= 5'(sf_pkg::RSP_QUEUE_DEPTH - 2));
+                           (response_committed[p] <= 5'(sf_pkg::RSP_QUEUE_DEPTH - 2));
       for (int b = 0; b < 4; b++) begin
         if ((queue_count_next[p][b] + 3'(port_accept_queue[p][b])) > 3'(sf_pkg::BANK_QUEUE_DEPTH - 1)) begin
           port_ready_next[p] = 1'b0;
@@ -342,7 +343,7 @@ module sf_slice (
     .grant                 (issue_grant),
     .grant_port            (issue_port),
     .queue_pop             (queue_pop),
-    .response_reserved_next(response_reserved_next)
+    .response_committed    (response_committed)
   );
 
   // Launch, in-flight and return per bank

@@ -52,7 +52,6 @@ module sf_slice_bi_path (
   logic       send_head;
   logic       bypass;
   logic [1:0] bypass_index;
-  logic [3:0] to_queue;
 
   always_comb begin
     bypass_index = 2'd0;
@@ -63,14 +62,8 @@ module sf_slice_bi_path (
     end
   end
 
-  always_comb begin
-    to_queue = in_valid;
-    if (bypass) begin
-      to_queue[bypass_index] = 1'b0;
-    end
-  end
-
-  // Place new entries behind the tail in bank order
+  // Place every new entry behind the tail in bank order. An entry sent straight
+  // from the input is written too and popped at once, so that no entry load waits for rsp_ready.
   logic [DEPTH-1:0]      slot_load;
   logic [DEPTH-1:0][1:0] slot_source;
   logic [2:0]            pushed;
@@ -82,7 +75,7 @@ module sf_slice_bi_path (
     pushed = 3'd0;
     slot = 5'd0;
     for (int i = 0; i < 4; i++) begin
-      if (to_queue[i]) begin
+      if (in_valid[i]) begin
         slot = {1'b0, tail_q} + 5'(pushed);
         if (slot >= 5'(DEPTH)) begin
           slot = slot - 5'(DEPTH);
@@ -160,11 +153,11 @@ module sf_slice_bi_path (
       tail_q <= 4'd0;
       count_q <= 5'd0;
     end else begin
-      if (send_head) begin
+      if (send) begin
         head_q <= (head_q == 4'(DEPTH - 1)) ? 4'd0 : head_q + 4'd1;
       end
       tail_q <= (({1'b0, tail_q} + 5'(pushed)) >= 5'(DEPTH)) ? 4'({1'b0, tail_q} + 5'(pushed) - 5'(DEPTH)) : 4'(tail_q + 4'(pushed));
-      count_q <= count_q + 5'(pushed) - 5'(send_head);
+      count_q <= count_q + 5'(pushed) - 5'(send);
     end
   end
 
@@ -247,7 +240,7 @@ module sf_slice_bi_path (
   // Check the queue and credit limits
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert ((count_q + 5'(pushed)) <= 5'(DEPTH) + 5'(send_head)) else $error("back-invalidation queue overflow");
+      assert ((count_q + 5'(pushed)) <= 5'(DEPTH)) else $error("back-invalidation queue overflow");
       assert (!(credit_q && !sent_valid)) else $error("credit returned with no back-invalidation outstanding");
     end
   end

@@ -20,7 +20,7 @@ module sf_slice_issue (
   output logic [3:0]      grant,
   output logic [3:0]      grant_port,
   output logic [1:0][3:0] queue_pop,
-  output logic [1:0][4:0] response_reserved_next
+  output logic [1:0][4:0] response_committed
 );
 
   localparam int RSP_SLOTS = sf_pkg::RSP_QUEUE_DEPTH;
@@ -105,6 +105,7 @@ module sf_slice_issue (
   logic [2:0]      granted_allocating;
   logic [2:0]      returned_allocating;
   logic [4:0]      bi_reserved_next;
+  logic [1:0][4:0] response_reserved_next;
 
   always_comb begin
     granted_per_port = '0;
@@ -116,7 +117,8 @@ module sf_slice_issue (
       returned_allocating = returned_allocating + 3'(allocation_returned[b]);
     end
     for (int p = 0; p < 2; p++) begin
-      response_reserved_next[p] = response_reserved_q[p] + 5'(local_reserve[p]) + 5'(granted_per_port[p]) - 5'(response_moved[p]);
+      response_committed[p] = response_reserved_q[p] + 5'(local_reserve[p]) + 5'(granted_per_port[p]);
+      response_reserved_next[p] = response_committed[p] - 5'(response_moved[p]);
     end
     bi_reserved_next = bi_reserved_q + 5'(granted_allocating) - 5'(returned_allocating) - 5'(bi_moved);
   end

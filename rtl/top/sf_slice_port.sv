@@ -49,17 +49,24 @@ module sf_slice_port #(
     end
   end
 
-  // Find the queue that the request being accepted will take
+  // Fold the address into the bank number and classify the request as it is accepted
   logic [1:0] accept_bank;
+  logic       accept_lookup;
+  logic       accept_address_error;
 
   always_comb begin
     accept_bank = 2'd0;
     for (int i = 0; i < 20; i++) begin
       accept_bank = accept_bank ^ req_addr[2*i +: 2];
     end
+  end
+
+  assign accept_lookup = (req_opcode <= sf_pkg::OP_INVALIDATE);
+  assign accept_address_error = accept_lookup && (req_addr[45:40] != 6'd0);
+
+  always_comb begin
     for (int b = 0; b < 4; b++) begin
-      accept_queue[b] = accept && (req_opcode <= sf_pkg::OP_INVALIDATE) && (req_addr[45:40] == 6'd0) &&
-                        (accept_bank == 2'(b));
+      accept_queue[b] = accept && accept_lookup && !accept_address_error && (accept_bank == 2'(b));
     end
   end
 
@@ -75,8 +82,14 @@ module sf_slice_port #(
     .gated_clk  (reg_clk)
   );
 
+  logic lookup_opcode;
+  logic address_error;
+
   always_ff @(posedge reg_clk) begin
     addr <= req_addr;
+    bank <= accept_bank;
+    lookup_opcode <= accept_lookup;
+    address_error <= accept_address_error;
     opcode_q <= req_opcode;
     core_q <= req_core;
     txn <= req_txn;
@@ -94,13 +107,8 @@ module sf_slice_port #(
 
   assign move = valid && !hold;
 
-  // Decode the opcode and check the address
-  logic lookup_opcode;
-  logic address_error;
-
-  assign lookup_opcode = (opcode_q <= sf_pkg::OP_INVALIDATE);
+  // Decode the opcode
   assign config_packet = CONFIG_PORT && (opcode_q == sf_pkg::OP_CONFIG);
-  assign address_error = lookup_opcode && (addr[45:40] != 6'd0);
   assign bank_request = lookup_opcode && !address_error;
   assign local_response = !bank_request;
   assign allocating = (opcode_q == sf_pkg::OP_READ_SHARED) || (opcode_q == sf_pkg::OP_READ_UNIQUE);
@@ -114,14 +122,6 @@ module sf_slice_port #(
       error_code = sf_pkg::ST_ADDR_ERROR;
     end else begin
       error_code = sf_pkg::ST_OK;
-    end
-  end
-
-  // Fold the address into the bank number
-  always_comb begin
-    bank = 2'd0;
-    for (int i = 0; i < 20; i++) begin
-      bank = bank ^ addr[2*i +: 2];
     end
   end
 

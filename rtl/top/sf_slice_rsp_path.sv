@@ -39,7 +39,6 @@ module sf_slice_rsp_path (
   logic       take_queue;
   logic       take_input;
   logic [2:0] bypass_index;
-  logic [4:0] to_queue;
 
   assign out_free = !out_valid_q || rsp_ready;
   assign take_queue = out_free && (count_q != 5'd0);
@@ -54,13 +53,10 @@ module sf_slice_rsp_path (
         bypass_index = 3'(i);
       end
     end
-    to_queue = in_valid;
-    if (take_input) begin
-      to_queue[bypass_index] = 1'b0;
-    end
   end
 
-  // Place queued inputs behind the tail
+  // Place every input behind the tail. An input sent straight to the output
+  // register is written too and popped at once, so that no entry load waits for rsp_ready.
   logic [DEPTH-1:0]      slot_load;
   logic [DEPTH-1:0][2:0] slot_source;
   logic [2:0]            pushed;
@@ -72,7 +68,7 @@ module sf_slice_rsp_path (
     pushed = 3'd0;
     slot = 5'd0;
     for (int i = 0; i < 5; i++) begin
-      if (to_queue[i]) begin
+      if (in_valid[i]) begin
         slot = {1'b0, tail_q} + 5'(pushed);
         if (slot >= 5'(DEPTH)) begin
           slot = slot - 5'(DEPTH);
@@ -107,7 +103,7 @@ module sf_slice_rsp_path (
   logic [4:0] count_next;
 
   assign tail_sum = {1'b0, tail_q} + 5'(pushed);
-  assign count_next = count_q + 5'(pushed) - 5'(take_queue);
+  assign count_next = count_q + 5'(pushed) - 5'(moved);
 
   // Count each bank's responses in the queue and the output register
   logic [3:0][4:0] bank_count_q;
@@ -135,7 +131,7 @@ module sf_slice_rsp_path (
       tail_q <= 4'd0;
       count_q <= 5'd0;
     end else begin
-      if (take_queue) begin
+      if (moved) begin
         head_q <= (head_q == 4'(DEPTH - 1)) ? 4'd0 : head_q + 4'd1;
       end
       tail_q <= (tail_sum >= 5'(DEPTH)) ? 4'(tail_sum - 5'(DEPTH)) : tail_sum[3:0];
