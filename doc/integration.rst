@@ -285,6 +285,10 @@ The slice relies on the mesh stop for these rules.
   others still need.
 - Match responses by transaction ID, because responses of different banks come back
   in any order.
+- Send a request for a line on the port of that line's unanswered requests, and use
+  either port only when none is unanswered. Responses on the two ports are not
+  ordered against each other, and a grant that arrives after the snoop of a later
+  request leaves two clusters owning the line.
 - Snoop every cluster in ``rsp*_snoop`` before the request completes. A response
   with status bit 5 names all 16 clusters.
 - For each back-invalidation, invalidate the line at every core of every cluster in

@@ -497,7 +497,8 @@ and the results must equal those of one of the orders applied one after another.
        and a READ_SHARED by cluster 5 on port 1. Either port 0 misses and allocates
        {2} in E, and then port 1 hits, snoops 16'h0004 and leaves {2, 5} in S. Or
        port 1 misses and allocates {5} in E, and then port 0 hits, snoops 16'h0020
-       and leaves {2} in E.
+       and leaves {2} in E. The two responses may leave in either order, which is
+       why the mesh stop keeps a line with unanswered requests on one port.
    * - One line from both ports at different edges
      - the same while both wait in their queues together, and otherwise the order
        of issue

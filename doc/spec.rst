@@ -431,6 +431,12 @@ These rules hold at the ports whatever the timing inside the slice.
   also for two requests accepted at the same edge. The one exception is a
   configuration packet, which is ordered ahead of a port 1 request accepted at the
   same edge.
+- Responses on the two ports are not ordered against each other, so the mesh stop
+  cannot tell from them which of two requests to one line was served first. It
+  therefore sends a request for a line on the port of that line's unanswered
+  requests, and uses either port only when none is unanswered. Otherwise a grant
+  can reach its cluster after the snoop that the later request sent to it, and two
+  clusters end up owning the line.
 - Responses on one port may leave out of order across banks, and the requester
   matches them by transaction ID. Responses of one bank to one port leave in issue
   order.
