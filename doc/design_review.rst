@@ -150,7 +150,8 @@ Second review
      - The victim is kept until its credit returns, and the mesh stop returns
        credits in send order, after every target cluster has invalidated the line.
      - message model, which fails with the fix removed, ``sf_bank_tb
-       +test=victims``, ``sf_slice_tb +test=credits``
+       +test=victims``, ``sf_slice_tb +test=credits``, ``sf_slice_tb
+       +test=directed`` (case ``slice_case2_victim_in_transit``)
    * - S3
      - The response that grants line L to cluster 2 waits in a full response
        queue while a later back-invalidation of L leaves. Cluster 2 has nothing to
@@ -160,7 +161,8 @@ Second review
      - A back-invalidation from a bank leaves only after every response that the
        bank produced before it has left.
      - message model, which fails with the fix removed, ordering check in every run
-       of ``sf_slice_tb``
+       of ``sf_slice_tb``, ``sf_slice_tb +test=directed`` (case
+       ``slice_case3_bi_after_grant``)
    * - S4
      - Two cores of one cluster share line L. One of them sends EVICT, the cluster's
        presence bit is cleared, and the other core holds L untracked.
@@ -168,7 +170,8 @@ Second review
      - EVICT is legal only when no core of the cluster holds the line or has a fill
        pending. The testbench tracks holders for each core.
      - message model, which fails with the rule removed, core model and inclusion
-       check in every run of ``sf_slice_tb``
+       check in every run of ``sf_slice_tb``, ``sf_slice_tb +test=directed`` (case
+       ``slice_case4_eight_sharers``)
    * - S5
      - Clock insertion has an upper limit only. A slice tree of 300 ps against a
        mesh stop balanced to 650 ps puts 350 ps of skew on the port paths.
