@@ -21,10 +21,9 @@ SLOW_CELL_LIBS = $(foreach vt,$(VT_FLAVORS), \
 CELL_LEFS = $(foreach vt,$(VT_FLAVORS),$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
 FIRST_VT_TAG = $(call vt_tag,$(firstword $(VT_FLAVORS)))
 
-# Views of a level's macros and, at the top, of its hardened partitions
+# Views of a level's macros
 macro_libs = $(foreach macro,$(MACROS_$(1)),$(ASAP7_LIB_DIR)/$(macro).lib)
 macro_lefs = $(foreach macro,$(MACROS_$(1)),$(ASAP7_DIR)/lef/$(macro).lef)
-block_lefs = $(foreach block,$(BLOCKS_$(1)),build/$(block)/final/$(block).lef)
 
 # Synthesis settings; the top keeps its partitions as black boxes, so that its
 # netlist does not follow their layout
