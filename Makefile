@@ -193,7 +193,7 @@ define check_floorplan
 	  --netlist build/$(1)/synth/$(1).v \
 	  --floorplan build/$(1)/floorplan/initial/$(1).def \
 	  --placed build/$(1)/place/$(1).def \
-	  --lef $(ASAP7_TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(1)) $(call block_lefs,$(1)) \
+	  --lef $(ASAP7_TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(1)) $(filter %.lef,$(call read_views,$(1))) \
 	  --utilization '$(UTILIZATION_$(1))' \
 	  --scan-chains $(SCAN_CHAINS_$(1)) \
 	  --top-layer $(TOP_LAYER_$(1)) \
