@@ -85,10 +85,12 @@ read_views = $(foreach block,$(BLOCKS_$(1)),$(if $(wildcard build/$(block)/final
   $(call partition_views,$(block),final) build/$(block)/final/$(block).gds,$(call partition_views,$(block),place)))
 
 # The netlist after the last stage that has run
-last_netlist = $(or $(lastword $(wildcard build/$(1)/route/$(1).v build/$(1)/final/$(1).v)),build/$(1)/synth/$(1).v)
+last_netlist = $(lastword build/$(1)/synth/$(1).v $(wildcard $(foreach stage,place cts route final,build/$(1)/$(stage)/$(1).v)))
 
-# Remove a stage's results and those after it, so that the flow redoes them
-clear_from = rm -f $(foreach number,$(wordlist $(1),6,1 2 3 4 5 6),$(call results,$(2))/$(number)_*)
+# Remove a stage's results and exports and those after it, so that the flow
+# redoes them and no later export outlives its layout
+clear_from = rm -rf $(foreach number,$(wordlist $(1),6,1 2 3 4 5 6),$(call results,$(2))/$(number)_*) \
+  $(foreach stage,$(wordlist $(1),6,floorplan floorplan place cts route final),build/$(2)/$(stage))
 
 define level_rules
 
@@ -106,7 +108,6 @@ build/$(1)/stamps/floorplan: build/$(1)/synth/$(1).v $(call block_views,$(1)) FO
 	  $$(call stage_files,$(1),floorplan),$$(flow_settings))
 build/$(1)/floorplan/$(1).def: build/$(1)/stamps/floorplan
 	$$(call clear_from,1,$(1))
-	rm -rf build/$(1)/floorplan
 	mkdir -p $$(call results,$(1))
 	cp build/$(1)/synth/$(1).v $$(call results,$(1))/1_2_yosys.v
 	echo "source $$(abspath constraints/$(1)/flow.sdc)" > $$(call results,$(1))/1_2_yosys.sdc
@@ -119,7 +120,6 @@ build/$(1)/stamps/place: build/$(1)/floorplan/$(1).def FORCE
 	$$(call stamp,$$(call results,$(1))/2_floorplan.odb $$(call stage_files,$(1),place),$$(flow_settings))
 build/$(1)/place/$(1).def: build/$(1)/stamps/place
 	$$(call clear_from,3,$(1))
-	rm -rf build/$(1)/place
 	$$(call orfs,$(1)) place
 	$$(call write_layout,$(1),$$(call results,$(1))/3_place.odb,build/$(1)/place)
 
@@ -128,7 +128,6 @@ build/$(1)/stamps/cts: build/$(1)/place/$(1).def FORCE
 	$$(call stamp,$$(call results,$(1))/3_place.odb $$(call stage_files,$(1),cts),$$(flow_settings))
 build/$(1)/cts/$(1).def: build/$(1)/stamps/cts
 	$$(call clear_from,4,$(1))
-	rm -rf build/$(1)/cts
 	$$(call orfs,$(1)) cts
 	$$(call write_layout,$(1),$$(call results,$(1))/4_cts.odb,build/$(1)/cts)
 
@@ -137,7 +136,6 @@ build/$(1)/stamps/route: build/$(1)/cts/$(1).def FORCE
 	$$(call stamp,$$(call results,$(1))/4_cts.odb $$(call stage_files,$(1),route),$$(flow_settings))
 build/$(1)/route/$(1).def: build/$(1)/stamps/route
 	$$(call clear_from,5,$(1))
-	rm -rf build/$(1)/route
 	$$(call orfs,$(1)) route
 	$$(call write_layout,$(1),$$(call results,$(1))/5_route.odb,build/$(1)/route)
 
@@ -146,7 +144,6 @@ build/$(1)/stamps/final: build/$(1)/route/$(1).def FORCE
 	$$(call stamp,$$(call results,$(1))/5_route.odb $$(call stage_files,$(1),final),$$(flow_settings))
 build/$(1)/final/$(1).def: build/$(1)/stamps/final
 	$$(call clear_from,6,$(1))
-	rm -rf build/$(1)/final
 	$$(call orfs,$(1)) finish
 	mkdir -p build/$(1)/final
 	$(if $(filter $(1),$(PARTITIONS)),$$(call abstracts,$(1)))
