@@ -84,9 +84,16 @@ module sf_bank_resolve
   logic                          stage_clk;
   logic [WAYS-1:0]               armed_ways;
 
+  logic [WAYS-1:0][1:0]          base_state;
+  logic [WAYS-1:0][TAG_W-1:0]    base_tag;
+  logic [WAYS-1:0][CLUSTERS-1:0] base_presence;
+  logic [WAYS-1:0]               base_match;
+  logic [WAYS-1:0]               base_single;
+  logic [WAYS-1:0]               base_double;
+  logic [WAYS-1:0]               loop_primary;
+  logic [WAYS-1:0]               loop_poison;
+  logic [WAYS-1:0]               loop_touched;
   logic [WAYS-1:0][1:0]          state;
-  logic [WAYS-1:0][TAG_W-1:0]    tag;
-  logic [WAYS-1:0][CLUSTERS-1:0] presence;
   logic [WAYS-1:0]               match;
   logic [WAYS-1:0]               single;
   logic [WAYS-1:0]               double;
@@ -101,6 +108,15 @@ module sf_bank_resolve
   logic                          poisoned_set;
   logic [1:0]                    hit_state;
   logic [CLUSTERS-1:0]           hit_presence;
+  logic [WAYS:0][CLUSTERS-1:0]   updated_presence;
+  logic [WAYS:0][1:0]            updated_state;
+  logic [WAYS:0]                 updated_write;
+  logic                          hit_on_loop;
+  logic [CLUSTERS-1:0]           hit_new_presence;
+  logic [1:0]                    hit_new_state;
+  logic                          hit_write;
+  logic                          oldest_on_loop;
+  logic                          scrub_on_loop;
 
   logic [WAYS-1:0]               at_three;
   logic [WAYS-1:0]               at_two;
@@ -122,7 +138,6 @@ module sf_bank_resolve
   logic [CLUSTERS-1:0]           cluster_bit;
   logic [CLUSTERS-1:0]           new_presence;
   logic [1:0]                    new_state;
-  logic                          primary_write;
   logic [WAYS-1:0]               primary;
   logic [2*WAYS-1:0]             new_rrpv;
   logic                          rrpv_write;
@@ -140,40 +155,52 @@ module sf_bank_resolve
     armed_ways[armed_way] = armed;
   end
 
-  // Merge the previous lookup's update, then the history, over the read data.
-  // The previous update is still in the B4 register, so it is taken from there.
+  // Merge the history over the read data
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
-      if (same_set_prev && b4_primary[way]) begin
-        state[way] = b4_new_state;
-        tag[way] = b4_tag;
-        presence[way] = b4_new_presence;
-        match[way] = same_tag_prev;
-      end else if (same_set_prev && b4_poison[way]) begin
-        state[way] = STATE_POISONED;
-        tag[way] = '0;
-        presence[way] = '0;
-        match[way] = 1'b0;
-      end else if (forward_valid[way]) begin
-        state[way] = forward_state[way];
-        tag[way] = forward_tag[way];
-        presence[way] = forward_presence[way];
-        match[way] = forward_match[way];
+      if (forward_valid[way]) begin
+        base_state[way] = forward_state[way];
+        base_tag[way] = forward_tag[way];
+        base_presence[way] = forward_presence[way];
+        base_match[way] = forward_match[way];
+        base_single[way] = forward_single[way];
+        base_double[way] = forward_double[way];
       end else begin
-        state[way] = way_state[way];
-        tag[way] = way_tag[way];
-        presence[way] = way_presence[way];
-        match[way] = way_match[way];
+        base_state[way] = way_state[way];
+        base_tag[way] = way_tag[way];
+        base_presence[way] = way_presence[way];
+        base_match[way] = way_match[way];
+        base_single[way] = way_single[way];
+        base_double[way] = way_double[way];
       end
-      if (same_set_prev && (b4_primary[way] || b4_poison[way] || b4_scrub[way])) begin
+    end
+  end
+
+  // Merge the previous lookup's update into the state of each way. Its
+  // presence and tag are only selected at the end, to keep their fan-out off
+  // the one-cycle loop.
+  assign loop_primary = same_set_prev ? b4_primary : '0;
+  assign loop_poison = same_set_prev ? b4_poison : '0;
+  assign loop_touched = same_set_prev ? (b4_primary | b4_poison | b4_scrub) : '0;
+
+  always_comb begin
+    for (int way = 0; way < WAYS; way++) begin
+      if (loop_primary[way]) begin
+        state[way] = b4_new_state;
+        match[way] = same_tag_prev;
+      end else if (loop_poison[way]) begin
+        state[way] = STATE_POISONED;
+        match[way] = 1'b0;
+      end else begin
+        state[way] = base_state[way];
+        match[way] = base_match[way];
+      end
+      if (loop_touched[way]) begin
         single[way] = armed_ways[way] && !armed_double;
         double[way] = armed_ways[way] && armed_double;
-      end else if (forward_valid[way]) begin
-        single[way] = forward_single[way];
-        double[way] = forward_double[way];
       end else begin
-        single[way] = way_single[way];
-        double[way] = way_double[way];
+        single[way] = base_single[way];
+        double[way] = base_double[way];
       end
     end
     rrpv = (same_set_prev && b4_rrpv_write) ? b4_rrpv : forward_rrpv;
@@ -192,14 +219,77 @@ module sf_bank_resolve
   assign candidate = live | invalid;
   assign hit = |hit_way;
   assign poisoned_set = |poisoned_way;
+  assign read_op = (request_op == BOP_READ_SHARED) || (request_op == BOP_READ_UNIQUE);
+  assign cluster_bit = CLUSTERS'(1) << request_cluster;
 
-  // Select the hit entry
+  // Work out the updated entry of every way while the hit is searched
+  always_comb begin
+    for (int way = 0; way <= WAYS; way++) begin
+      logic [CLUSTERS-1:0] old_presence;
+      logic [1:0]          old_state;
+      logic                has_bit;
+      logic                only_bit;
+      if (way == WAYS) begin
+        old_presence = b4_new_presence;
+        old_state = b4_new_state;
+      end else begin
+        old_presence = base_presence[way];
+        old_state = base_state[way];
+      end
+      has_bit = |(old_presence & cluster_bit);
+      only_bit = (old_presence & ~cluster_bit) == '0;
+      updated_presence[way] = old_presence;
+      updated_state[way] = old_state;
+      updated_write[way] = 1'b0;
+      case (request_op)
+        BOP_READ_SHARED: begin
+          updated_presence[way] = old_presence | cluster_bit;
+          updated_state[way] = only_bit ? STATE_EXCLUSIVE : STATE_SHARED;
+          updated_write[way] = !has_bit || (old_state != (only_bit ? STATE_EXCLUSIVE : STATE_SHARED));
+        end
+        BOP_READ_UNIQUE: begin
+          updated_presence[way] = cluster_bit;
+          updated_state[way] = STATE_EXCLUSIVE;
+          updated_write[way] = !has_bit || !only_bit || (old_state != STATE_EXCLUSIVE);
+        end
+        BOP_EVICT: begin
+          updated_presence[way] = old_presence & ~cluster_bit;
+          updated_state[way] = only_bit ? STATE_INVALID : old_state;
+          updated_write[way] = has_bit;
+        end
+        BOP_INVALIDATE: begin
+          updated_presence[way] = '0;
+          updated_state[way] = STATE_INVALID;
+          updated_write[way] = 1'b1;
+        end
+        default: begin
+          updated_write[way] = 1'b0;
+        end
+      endcase
+    end
+  end
+
+  // Select the hit entry and its update, from the B4 register when the hit is on the way it wrote
+  assign hit_on_loop = |(hit_way & loop_primary);
+
   always_comb begin
     hit_state = '0;
     hit_presence = '0;
+    hit_new_presence = '0;
+    hit_new_state = '0;
+    hit_write = 1'b0;
     for (int way = 0; way < WAYS; way++) begin
       hit_state = hit_state | (hit_way[way] ? state[way] : 2'b00);
-      hit_presence = hit_presence | (hit_way[way] ? presence[way] : '0);
+      hit_presence = hit_presence | (hit_way[way] ? base_presence[way] : '0);
+      hit_new_presence = hit_new_presence | (hit_way[way] ? updated_presence[way] : '0);
+      hit_new_state = hit_new_state | (hit_way[way] ? updated_state[way] : 2'b00);
+      hit_write = hit_write | (hit_way[way] && updated_write[way]);
+    end
+    if (hit_on_loop) begin
+      hit_presence = b4_new_presence;
+      hit_new_presence = updated_presence[WAYS];
+      hit_new_state = updated_state[WAYS];
+      hit_write = updated_write[WAYS];
     end
   end
 
@@ -241,46 +331,14 @@ module sf_bank_resolve
 
   // Work out the new entry value
   always_comb begin
-    read_op = (request_op == BOP_READ_SHARED) || (request_op == BOP_READ_UNIQUE);
     allocate = read_op && !hit && (|candidate);
-    cluster_bit = CLUSTERS'(1) << request_cluster;
-    new_presence = hit_presence;
-    new_state = hit_state;
-    primary_write = 1'b0;
     if (hit) begin
-      case (request_op)
-        BOP_READ_SHARED: begin
-          new_presence = hit_presence | cluster_bit;
-          new_state = ((hit_presence | cluster_bit) == cluster_bit) ? STATE_EXCLUSIVE : STATE_SHARED;
-          primary_write = ((hit_presence | cluster_bit) != hit_presence) || (new_state != hit_state);
-        end
-        BOP_READ_UNIQUE: begin
-          new_presence = cluster_bit;
-          new_state = STATE_EXCLUSIVE;
-          primary_write = (hit_presence != cluster_bit) || (hit_state != STATE_EXCLUSIVE);
-        end
-        BOP_EVICT: begin
-          new_presence = hit_presence & ~cluster_bit;
-          new_state = ((hit_presence & ~cluster_bit) == '0) ? STATE_INVALID : hit_state;
-          primary_write = |(hit_presence & cluster_bit);
-        end
-        BOP_INVALIDATE: begin
-          new_presence = '0;
-          new_state = STATE_INVALID;
-          primary_write = 1'b1;
-        end
-        default: begin
-          primary_write = 1'b0;
-        end
-      endcase
+      new_presence = hit_new_presence;
+      new_state = hit_new_state;
+      primary = hit_write ? hit_way : '0;
     end else begin
       new_presence = poisoned_set ? {CLUSTERS{1'b1}} : cluster_bit;
       new_state = STATE_EXCLUSIVE;
-      primary_write = allocate;
-    end
-    if (hit) begin
-      primary = primary_write ? hit_way : '0;
-    end else begin
       primary = allocate ? victim : '0;
     end
   end
@@ -304,15 +362,21 @@ module sf_bank_resolve
     end
   end
 
-  // Select the victim entry
+  // Select the victim entry, which matters only when no way is invalid
+  assign oldest_on_loop = |(oldest & loop_primary);
+
   always_comb begin
     victim_state = '0;
     victim_tag = '0;
     victim_presence = '0;
     for (int way = 0; way < WAYS; way++) begin
-      victim_state = victim_state | (victim[way] ? state[way] : 2'b00);
-      victim_tag = victim_tag | (victim[way] ? tag[way] : '0);
-      victim_presence = victim_presence | (victim[way] ? presence[way] : '0);
+      victim_state = victim_state | (oldest[way] ? state[way] : 2'b00);
+      victim_tag = victim_tag | (oldest[way] ? base_tag[way] : '0);
+      victim_presence = victim_presence | (oldest[way] ? base_presence[way] : '0);
+    end
+    if (oldest_on_loop) begin
+      victim_tag = b4_tag;
+      victim_presence = b4_new_presence;
     end
   end
 
@@ -325,10 +389,18 @@ module sf_bank_resolve
 
   sf_bank_first_one #(.WIDTH(WAYS)) u_first_scrub (.request(single_ways), .first(scrub));
 
+  assign scrub_on_loop = |(scrub & loop_primary);
+
   always_comb begin
     scrub_data = '0;
     for (int way = 0; way < WAYS; way++) begin
-      scrub_data = scrub_data | (scrub[way] ? {state[way], tag[way], presence[way]} : '0);
+      scrub_data = scrub_data | (scrub[way] ? {state[way], base_tag[way], base_presence[way]} : '0);
+    end
+    if (scrub_on_loop) begin
+      scrub_data = {b4_new_state, b4_tag, b4_new_presence};
+    end
+    if (|(scrub & loop_poison)) begin
+      scrub_data = {STATE_POISONED, {(ENTRY_DATA_W - 2){1'b0}}};
     end
   end
 
