@@ -115,7 +115,7 @@ module sf_bank_resolve
   logic [CLUSTERS-1:0]           hit_new_presence;
   logic [1:0]                    hit_new_state;
   logic                          hit_write;
-  logic                          oldest_on_loop;
+  logic [3:0][ENTRY_DATA_W-1:0]  level_entry;
   logic                          scrub_on_loop;
 
   logic [WAYS-1:0]               at_three;
@@ -362,22 +362,27 @@ module sf_bank_resolve
     end
   end
 
-  // Select the victim entry, which matters only when no way is invalid
-  assign oldest_on_loop = |(oldest & loop_primary);
-
+  // Select the victim entry, which matters only when no way is invalid. Each
+  // RRPV level selects its own entry, so that only a final choice waits for the
+  // highest level.
   always_comb begin
-    victim_state = '0;
-    victim_tag = '0;
-    victim_presence = '0;
-    for (int way = 0; way < WAYS; way++) begin
-      victim_state = victim_state | (oldest[way] ? state[way] : 2'b00);
-      victim_tag = victim_tag | (oldest[way] ? base_tag[way] : '0);
-      victim_presence = victim_presence | (oldest[way] ? base_presence[way] : '0);
+    for (int level = 0; level < 4; level++) begin
+      logic [WAYS-1:0] first;
+      case (level)
+        3: first = first_three;
+        2: first = first_two;
+        1: first = first_one;
+        default: first = first_zero;
+      endcase
+      level_entry[level] = '0;
+      for (int way = 0; way < WAYS; way++) begin
+        level_entry[level] = level_entry[level] | (first[way] ? {state[way], base_tag[way], base_presence[way]} : '0);
+      end
+      if (|(first & loop_primary)) begin
+        level_entry[level] = {b4_new_state, b4_tag, b4_new_presence};
+      end
     end
-    if (oldest_on_loop) begin
-      victim_tag = b4_tag;
-      victim_presence = b4_new_presence;
-    end
+    {victim_state, victim_tag, victim_presence} = level_entry[highest];
   end
 
   // Pick one corrected way to write back
