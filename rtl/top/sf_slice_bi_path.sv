@@ -199,6 +199,9 @@ module sf_slice_bi_path (
   end
 
   // Count credits
+  logic       sent_valid;
+  logic [1:0] sent_bank;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_q <= 1'b0;
@@ -210,9 +213,6 @@ module sf_slice_bi_path (
   end
 
   // Release the victim of the oldest unreturned credit
-  logic       sent_valid;
-  logic [1:0] sent_bank;
-
   sf_slice_fifo #(
     .WIDTH(2),
     .DEPTH(CREDITS)
