@@ -1,0 +1,26 @@
+# Predictor partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 20000
+
+[limits]
+ir_drop_pct = 0.8
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeregfile_128x64 = 1.5
+
+[[timing.clock]]
+name = "clk"
+modes = ["func", "capture"]
+period_ns = 0.952
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
