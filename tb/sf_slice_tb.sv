@@ -236,6 +236,7 @@ module sf_slice_tb;
 
   // Run selection and verdict
   initial begin
+    clear_bench();
     rst_n = 1'b0;
     scan_en = 1'b0;
     test_mode = 1'b0;
@@ -259,29 +260,14 @@ module sf_slice_tb;
     random_state = 64'h9e37_79b9_7f4a_7c15 ^ 64'(seed);
     void'(random32());
     model = new();
-    exact = 1'b1;
-    lock_mode = LOCK_BANK;
-    max_cycles = 20000;
-    drain_check = 1'b0;
-    credit_delay_min = 4;
-    credit_delay_max = 4;
-    credit_hold = 1'b0;
-    rsp_ready_pct[0] = 100;
-    rsp_ready_pct[1] = 100;
-    port_block[0] = 1'b0;
-    port_block[1] = 1'b0;
     traffic_defaults();
-    for (int b = 0; b < BANKS; b++) begin
-      latency_max[b] = 0;
-      latency_samples[b] = 0;
-    end
     $display("[%s] seed %0d, period %0.3f ns", test_name, seed, period_ns);
 
     run_selected();
 
     if (error_count == 0) begin
-      $display("[%s] done at cycle %0d: accepted %0d, responses %0d, back-invalidations %0d", test_name, cycle,
-               accepted_count, response_count, bi_count);
+      $display("[%s] done at cycle %0d: accepted %0d, responses %0d (%0d against the model), back-invalidations %0d (%0d against the model)",
+               test_name, cycle, accepted_count, response_count, exact_count, bi_count, matched_bi_count);
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL: [%s] %0d failures", test_name, error_count);

@@ -10,7 +10,7 @@
       bank_queue[b].delete();
       unanswered[b].delete();
       expected_bi[b].delete();
-      rtl_victims[b].delete();
+      bank_victims[b].delete();
       model_victims[b].delete();
       release_log[b].delete();
       bank_count[b] = 0;
@@ -90,9 +90,9 @@
     mask = '0;
     in_bank = '0;
     in_model = '0;
-    foreach (rtl_victims[r.bank][i]) begin
-      if (rtl_victims[r.bank][i].addr == r.addr) begin
-        in_bank |= rtl_victims[r.bank][i].presence;
+    foreach (bank_victims[r.bank][i]) begin
+      if (bank_victims[r.bank][i].addr == r.addr) begin
+        in_bank |= bank_victims[r.bank][i].presence;
       end
     end
     foreach (model_victims[r.bank][i]) begin
@@ -129,7 +129,7 @@
       victim.addr = r.answer.bi_addr;
       victim.presence = r.answer.bi_presence;
       victim.cycle = cycle;
-      rtl_victims[bank].push_back(victim);
+      bank_victims[bank].push_back(victim);
       model_victims[bank].push_back(victim);
     end
     waiting.bank_index = r.bank_index;
@@ -192,6 +192,7 @@
   function automatic void compare_fields(request_t r, bit hit, bit [15:0] presence, bit [15:0] snoop,
                                          bit [7:0] status);
     bit [15:0] mask;
+    exact_count++;
     mask = r.ambiguous;
     if (r.kind == KIND_LOOKUP) begin
       mask |= release_bits(r);
@@ -271,6 +272,10 @@
     end
     r = pending[txn];
     response_count++;
+    last_response[port].hit = hit;
+    last_response[port].presence = presence;
+    last_response[port].snoop = snoop;
+    last_response[port].status = status;
     if (verbose) begin
       $display("[%s] cycle %0d: response txn %0d hit %0d presence %h snoop %h status %h", test_name, cycle, txn, hit,
                presence, snoop, status);
@@ -410,6 +415,7 @@
       end else begin
         expected = expected_bi[bank][found];
         expected_bi[bank].delete(found);
+        matched_bi_count++;
         if (expected.addr != line || expected.presence != presence || expected.reason != bi_reason) begin
           fail($sformatf("back-invalidation from bank %0d: expected addr %h presence %h reason %0d, got addr %h presence %h reason %0d",
                          bank, expected.addr, expected.presence, expected.reason, line, presence, bi_reason));
@@ -462,16 +468,16 @@
     model.release_victim(credit.bank);
     void'(model_victims[credit.bank].pop_front());
     found = -1;
-    foreach (rtl_victims[credit.bank][i]) begin
-      if (found < 0 && rtl_victims[credit.bank][i].addr == credit.addr &&
-          rtl_victims[credit.bank][i].presence == credit.presence) begin
+    foreach (bank_victims[credit.bank][i]) begin
+      if (found < 0 && bank_victims[credit.bank][i].addr == credit.addr &&
+          bank_victims[credit.bank][i].presence == credit.presence) begin
         found = i;
       end
     end
     if (found < 0) begin
       fail($sformatf("credit for %h matches no victim of bank %0d", credit.addr, credit.bank));
     end else begin
-      rtl_victims[credit.bank].delete(found);
+      bank_victims[credit.bank].delete(found);
     end
     victim.addr = credit.addr;
     victim.presence = credit.presence;

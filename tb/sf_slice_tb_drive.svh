@@ -42,11 +42,11 @@
     traffic_mode = TRAFFIC_POOL;
     offer_pct[0] = 100;
     offer_pct[1] = 100;
-    weight[CHOICE_READ_SHARED] = 40;
+    weight[CHOICE_READ_SHARED] = 45;
     weight[CHOICE_READ_UNIQUE] = 10;
-    weight[CHOICE_EVICT] = 30;
-    weight[CHOICE_QUERY] = 15;
-    weight[CHOICE_INVALIDATE] = 5;
+    weight[CHOICE_EVICT] = 20;
+    weight[CHOICE_QUERY] = 20;
+    weight[CHOICE_INVALIDATE] = 4;
     weight[CHOICE_ADDR_ERROR] = 0;
     weight[CHOICE_OPCODE_ERROR] = 0;
     victim_pct = 0;
@@ -55,6 +55,7 @@
     bank_mask[1] = 4'hf;
     fresh_sets[0].delete();
     fresh_sets[1].delete();
+    fresh_tag = '0;
   endfunction
 
   // Build a pool of lines: tags_per_set tags in each of the given sets of every bank
@@ -183,7 +184,15 @@
       case (choice)
         CHOICE_READ_SHARED, CHOICE_READ_UNIQUE: begin
           case (traffic_mode)
-            TRAFFIC_WORKLOAD, TRAFFIC_FRESH: begin
+            TRAFFIC_WORKLOAD: begin
+              // Re-read a quarter of the time a line that another cluster holds
+              if (held_lines.size() > 0 && chance(25)) begin
+                line = pick_held_line();
+              end else begin
+                line = pick_fresh_line(port);
+              end
+            end
+            TRAFFIC_FRESH: begin
               line = pick_fresh_line(port);
             end
             TRAFFIC_HITS: begin

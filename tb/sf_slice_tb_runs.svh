@@ -215,7 +215,14 @@
     for (int b = 0; b < BANKS; b++) begin
       bank_mask[0] = 4'(1 << b);
       bank_mask[1] = 4'(1 << b);
-      for (int n = 0; n < 3 * WAYS + 24; n++) begin
+
+      // Fill one set past its ways, so the last misses also evict
+      for (int n = 0; n < WAYS + 3; n++) begin
+        send(n % 2, OP_READ_SHARED, make_line(b, 8'h3a, 30'h0004_0000 + 30'(n)), (n * 5) % 128);
+        wait_idle();
+        wait_cycles(2);
+      end
+      for (int n = 0; n < 2 * WAYS + 16; n++) begin
         if (generate_item(n % 2, item)) begin
           script_queue[n % 2].push_back(item);
           wait_idle();
@@ -238,7 +245,7 @@
     lock_mode = LOCK_SET;
     max_cycles = 30000;
     start_slice(1'b1);
-    standard_pool(WAYS + 6);
+    standard_pool(2 * WAYS);
     rsp_ready_pct[0] = 80;
     rsp_ready_pct[1] = 80;
     credit_delay_min = 2;
@@ -281,7 +288,7 @@
 
       // Offer on both ports while initialization runs, then restore exact thresholds
       wait_cycles(2);
-      standard_pool(WAYS + 6);
+      standard_pool(2 * WAYS);
       send(0, OP_READ_SHARED, pool[random_below(pool.size())], random_below(128));
       config_write(REG_THRESHOLDS, 32'h0000_00f8);
       first_access_check = 1'b1;
@@ -360,7 +367,7 @@
     lock_mode = LOCK_BANK;
     drain_check = 1'b1;
     start_slice(1'b1);
-    standard_pool(WAYS + 8);
+    standard_pool(2 * WAYS);
     weight[CHOICE_READ_SHARED] = 50;
     weight[CHOICE_READ_UNIQUE] = 15;
     weight[CHOICE_EVICT] = 20;
@@ -393,7 +400,7 @@
     max_cycles = 30000;
     start_slice(1'b1);
     sets = '{8'h25, 8'ha4};
-    make_pool(sets, WAYS + 8);
+    make_pool(sets, 2 * WAYS);
     weight[CHOICE_READ_SHARED] = 55;
     weight[CHOICE_READ_UNIQUE] = 10;
     weight[CHOICE_EVICT] = 15;
@@ -421,7 +428,18 @@
     wait_idle(8000);
   endtask
 
-  // Single and double tag errors through the injection reg_index
+  // Check the last response of a port in a directed step
+  function automatic void expect_response(int port, string step, bit hit, bit [15:0] presence, bit [15:0] snoop,
+                                          bit [7:0] status);
+    observed_t seen;
+    seen = last_response[port];
+    if (seen.hit != hit || seen.presence != presence || seen.snoop != snoop || seen.status != status) begin
+      fail($sformatf("%s: expected hit %0d presence %h snoop %h status %h, got hit %0d presence %h snoop %h status %h",
+                     step, hit, presence, snoop, status, seen.hit, seen.presence, seen.snoop, seen.status));
+    end
+  endfunction
+
+  // Single and double tag errors through the injection register
   task automatic run_ecc();
     int        sets [$];
     bit [45:0] line [6];
@@ -449,19 +467,32 @@
       wait_idle();
       send(1, OP_QUERY, line[0], 50);
       wait_idle();
+      expect_response(1, "query of a line with a single error", 1'b1, 16'h0002, 16'h0002, 8'h10);
       send(1, OP_READ_SHARED, line[0], 16);
       wait_idle();
+      expect_response(1, "read after the correction was written back", 1'b1, 16'h0002, 16'h0002, 8'h00);
       config_read(8'(REG_ERR_COUNT0 + b));
       wait_idle();
+      expect_response(0, "error counters after a single error", 1'b0, 16'h0000, 16'h0001, 8'h00);
 
       // Double error: the lookup that finds it already answers for every cluster
       $display("[%s] cycle %0d: double error in bank %0d", test_name, cycle, b);
       config_write(REG_ERR_INJECT, 32'(b) | ((b == 3) ? 32'h100 : 32'h110));
       send(0, OP_READ_SHARED, line[1], 24);
       wait_idle();
-      send(1, OP_READ_SHARED, line[1], 32);
-      wait_idle();
-      send(0, OP_QUERY, line[2], 33);
+      if (b % 2 == 0) begin
+        send(1, OP_READ_SHARED, line[1], 32);
+        wait_idle();
+        expect_response(1, "lookup that finds a double error", 1'b0, 16'h0000, 16'hffff, 8'h20);
+        send(0, OP_QUERY, line[2], 33);
+        wait_idle();
+      end else begin
+        // Follow the lookup that finds the error back to back, through the forwarding loop
+        send(0, OP_READ_SHARED, line[1], 32);
+        send(0, OP_QUERY, line[2], 33);
+        wait_idle();
+      end
+      expect_response(0, "query of an absent line in a poisoned set", 1'b0, 16'h0000, 16'hffff, 8'h20);
       send(0, OP_READ_SHARED, line[3], 40);
       send(0, OP_INVALIDATE, line[4], 41);
       wait_idle();
@@ -471,6 +502,7 @@
       end
       config_read(8'(REG_ERR_COUNT0 + b));
       wait_idle();
+      expect_response(0, "error counters after a double error", 1'b0, 16'h0001, 16'h0001, 8'h00);
     end
 
     // Random traffic with injections now and then
@@ -511,7 +543,7 @@
     end
     wait_idle();
 
-    standard_pool(WAYS + 6);
+    standard_pool(2 * WAYS);
     weight[CHOICE_ADDR_ERROR] = 12;
     weight[CHOICE_OPCODE_ERROR] = 12;
     rsp_ready_pct[0] = 70;
@@ -637,7 +669,7 @@
 
     // Mixed operations on a few sets of bank 0, sampled ones included
     traffic_mode = TRAFFIC_POOL;
-    standard_pool(WAYS + 4);
+    standard_pool(2 * WAYS);
     bank_mask[0] = 4'h1;
     bank_mask[1] = 4'h1;
     rsp_ready_pct[0] = 60;
@@ -648,18 +680,29 @@
 
   // Directed cases from the case files, then mixed random traffic
   task automatic run_directed();
+    bit [31:0] thresholds [3];
     lock_mode = LOCK_BANK;
     max_cycles = 30000;
     start_slice(1'b1);
     run_case_files();
-    standard_pool(WAYS + 6);
+    standard_pool(2 * WAYS);
     rsp_ready_pct[0] = 75;
     rsp_ready_pct[1] = 75;
     credit_delay_min = 1;
     credit_delay_max = 40;
     drop_pct = 50;
     victim_pct = 20;
-    run_traffic(3000);
+
+    // Insert near, intermediate and distant in turn, all independent of the predictor
+    thresholds = '{32'h0000_0000, 32'h0000_00f0, 32'h0000_00f8};
+    traffic_on[1] = 1'b1;
+    for (int n = 0; n < 6; n++) begin
+      traffic_on[0] = 1'b1;
+      wait_cycles(500);
+      traffic_on[0] = 1'b0;
+      config_write(REG_THRESHOLDS, thresholds[n % 3]);
+    end
+    stop_traffic();
     wait_idle(8000);
   endtask
 

@@ -8,7 +8,14 @@
   localparam int CONFIG_DRAIN_LIMIT = 32;
   localparam int PRED_CLEAR_LIMIT = 200;
 
-  // Conflict rules for presenting lookups on both ports
+  // Conflict rules for presenting lookups on both ports. Exact runs keep each
+  // bank (LOCK_BANK) or each set (LOCK_SET) on one port at a time, so the model
+  // can follow the bank's service order. Under LOCK_SET both ports share a bank,
+  // and the bench accepts either service order: lookups of different sets give
+  // the same answers in any order, back-invalidations are matched within their
+  // set, and victims that the bank and the model hold in a different order are
+  // allowed for in the presence and snoop compare. The workload keeps only each
+  // line on one port, as the mesh stop does.
   localparam int LOCK_LINE = 0;
   localparam int LOCK_SET = 1;
   localparam int LOCK_BANK = 2;
@@ -85,7 +92,6 @@
   // Run status
   longint cycle;
   int     error_count;
-  bit     finished;
   event   tick_done;
 
   // Reference model
@@ -105,7 +111,7 @@
   expected_bi_t expected_bi [BANKS][$];
 
   // Victims in bank order and in model order, and recent releases
-  victim_t rtl_victims [BANKS][$];
+  victim_t bank_victims [BANKS][$];
   victim_t model_victims [BANKS][$];
   victim_t release_log [BANKS][$];
 
@@ -148,6 +154,8 @@
   longint response_count;
   longint bi_count;
   longint allocation_count;
+  longint exact_count;
+  longint matched_bi_count;
   longint last_progress;
   longint last_response_cycle;
   int     accepted_this_cycle;
@@ -155,6 +163,67 @@
   int     latency_samples [BANKS];
   int     config_latency_max;
   bit [45:0] last_bi_addr;
+
+  // Last response taken on each port, for directed checks
+  typedef struct {
+    bit        hit;
+    bit [15:0] presence;
+    bit [15:0] snoop;
+    bit [7:0]  status;
+  } observed_t;
+  observed_t last_response [2];
+
+  // Start every counter and flag from a known value, since a netlist run may
+  // fill uninitialized variables with random values
+  function automatic void clear_bench();
+    cycle = 0;
+    error_count = 0;
+    next_txn = 0;
+    next_seq = 0;
+    lookup_seen = 1'b0;
+    in_reset = 1'b0;
+    reset_edges = 0;
+    init_wait = 1'b0;
+    init_start = 0;
+    first_ready_cycle = 0;
+    first_access_check = 1'b0;
+    first_access_count = 0;
+    accepted_count = 0;
+    response_count = 0;
+    bi_count = 0;
+    allocation_count = 0;
+    exact_count = 0;
+    matched_bi_count = 0;
+    last_progress = 0;
+    last_response_cycle = 0;
+    accepted_this_cycle = 0;
+    config_latency_max = 0;
+    last_bi_addr = '0;
+    bi_credits = BI_CREDITS;
+    credit_driven = 1'b0;
+    credit_hold = 1'b0;
+    credit_delay_min = 4;
+    credit_delay_max = 4;
+    exact = 1'b1;
+    lock_mode = LOCK_BANK;
+    max_cycles = 20000;
+    drain_check = 1'b0;
+    for (int p = 0; p < 2; p++) begin
+      offer_valid[p] = 1'b0;
+      offer_txn[p] = 0;
+      port_block[p] = 1'b0;
+      rsp_ready_pct[p] = 100;
+      rsp_holding[p] = 1'b0;
+      port_open[p] = 1'b0;
+      port_open_cycle[p] = 0;
+      last_response[p] = '{default: 0};
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      bank_count[b] = 0;
+      latency_max[b] = 0;
+      latency_samples[b] = 0;
+    end
+  endfunction
 
   // Report a failure and stop after too many
   function automatic void fail(string message);
