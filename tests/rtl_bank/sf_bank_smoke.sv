@@ -147,6 +147,24 @@ module sf_bank_smoke;
     end
   endtask
 
+  // Watch the idle flag: once settled it may fall only after a request
+  int  last_issue = -100;
+  bit  idle_settled = 1'b0;
+  always @(negedge clk) begin
+    if (issued > 0 && list_issue_cycle[issued - 1] > last_issue) begin
+      last_issue = list_issue_cycle[issued - 1];
+      idle_settled = 1'b0;
+    end
+    if (cfg_idle && cycle - last_issue > 6) begin
+      idle_settled = 1'b1;
+    end
+    if (rst_n && idle_settled && !cfg_idle && cycle - last_issue > 1) begin
+      $display("FAIL cfg_idle fell in cycle %0d, last request in cycle %0d", cycle, last_issue);
+      failures++;
+      idle_settled = 1'b0;
+    end
+  end
+
   // Sample the outputs in the middle of each cycle
   always @(negedge clk) begin
     due_seen = int'(req_write_due);
