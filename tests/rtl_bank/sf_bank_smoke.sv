@@ -158,6 +158,11 @@ module sf_bank_smoke;
     if (cfg_idle && cycle - last_issue > 6) begin
       idle_settled = 1'b1;
     end
+    if (cycle > 8 && $isunknown({rsp_valid, bi_valid, trn_valid, req_write_due, cfg_idle, cfg_init_done,
+                                  cfg_err_corrected, cfg_err_uncorrectable, scan_out})) begin
+      $display("FAIL unknown control output in cycle %0d", cycle);
+      failures++;
+    end
     if (rst_n && idle_settled && !cfg_idle && cycle - last_issue > 1) begin
       $display("FAIL cfg_idle fell in cycle %0d, last request in cycle %0d", cycle, last_issue);
       failures++;
