@@ -359,6 +359,34 @@
       config_read(8'(reg_index));
     end
     wait_idle();
+
+    // A mask written at the same edge as the first lookup is ordered ahead of it
+    $display("[%s] cycle %0d: way-disable packet and first lookup in one cycle", test_name, cycle);
+    rst_n <= 1'b0;
+    wait_cycles(6);
+    rst_n <= 1'b1;
+    wait_cycles(2);
+    config_write(REG_WAY_DISABLE1, 32'h0000_000f & all_ways);
+    send(1, OP_READ_SHARED, make_line(1, 8'h12, 30'h0007_0000), 17);
+    first_access_check = 1'b1;
+    while (in_reset || init_wait) begin
+      @(tick_done);
+    end
+    wait_cycles(2);
+    if (first_access_count != 2) begin
+      fail($sformatf("%0d of 2 ports accepted a request in the first ready cycle", first_access_count));
+    end
+    first_access_check = 1'b0;
+    first_access_count = 0;
+    wait_idle();
+    expect_response(0, "way-disable packet at the edge of the first lookup", 1'b0, 16'h0000, 16'h0000, 8'h00);
+    config_write(REG_THRESHOLDS, 32'h0000_00f8);
+    config_read(REG_WAY_DISABLE1);
+    wait_idle();
+    for (int n = 1; n < WAYS; n++) begin
+      send(n % 2, OP_READ_SHARED, make_line(1, 8'h12, 30'h0007_0000 + 30'(n)), 17 + n);
+    end
+    wait_idle();
   endtask
 
   // Packets under full traffic on port 1, each answered within the drain bound
@@ -505,9 +533,11 @@
       expect_response(0, "error counters after a double error", 1'b0, 16'h0001, 16'h0001, 8'h00);
     end
 
-    // Random traffic with injections now and then
+    // Random traffic with injections now and then, answers held back at times
     sets = '{8'h1c, 8'h1d, 8'h7e, 8'h2f};
     make_pool(sets, WAYS + 4);
+    rsp_ready_pct[0] = 70;
+    rsp_ready_pct[1] = 80;
     for (int n = 0; n < 16; n++) begin
       traffic_on[1] = 1'b1;
       traffic_on[0] = 1'b1;
