@@ -66,7 +66,7 @@ endef
 results = $(abspath build/$(1)/orfs)/results/asap7/$(1)/base
 stage_files = $(shell $(PYTHON) scripts/flow_inputs.py $(1) $(2))
 flow_settings = $(THREADS)
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
   WORK_HOME=$(abspath build/$(1)/orfs) \
   DESIGN_NICKNAME=$(1) \
