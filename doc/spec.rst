@@ -283,8 +283,7 @@ A lookup emits at most one training event. Each bank sends its events to the
 predictor's own input (bank *b* on ``trn<b>_``), so up to four events arrive in a
 cycle. The events of one cycle are applied in the order of bank 0 to bank 3, each
 saturating on its own (up to at most 7, down to at least 0), and later cycles after
-earlier ones. Events that hit one counter or one row in the same cycle are merged
-before the write.
+earlier ones.
 
 The events of one cycle that fall in one row form one row update. Each half of the
 predictor (``sig[11]``) queues up to four row updates, which wait for a macro read
@@ -295,8 +294,8 @@ old or the new value. The predictor takes four events each cycle and never stall
 A row update that finds its half's queue full is dropped with its events, and events
 that arrive during a clear or the reset sweep are dropped too.
 
-The top reads the counter for a request at E1, right after it is accepted, and turns
-it into an insertion value with the thresholds. The bank gets that value on
+The top reads the counter for an allocating request at E1, right after it leaves
+the port register, and turns it into an insertion value with the thresholds. The bank gets that value on
 ``pred_rrpv`` one cycle behind the request, also when the request waited in its
 queue.
 
