@@ -38,13 +38,12 @@ if { $row_llx - $core_llx < $::env(BANK_WEST_STRIP) - 0.1 } {
 utl::info FLW 904 [format "Macro row %.2f um wide, %.2f um left for request logic." \
   $row_width [expr { $row_llx - $core_llx }]]
 
-# Place a macro flush with the north edge of the core and return its east edge
-# Macros of neighbouring pairs abut, so x stays as computed; y snaps to the
-# rows so that the rows below stop a whole row short of the macro.
+# Place a macro against the north edge of the core and return its east edge
+# Macros of neighbouring pairs abut, so x stays as computed; y moves down
+# onto the track grid of the macro's pins.
 proc place_north { inst x orient top } {
   set x [expr { round($x * 1000) / 1000.0 }]
-  set y [snap_row_down [expr { $top - [inst_height $inst] }]]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  place_on_tracks $inst $x [expr { $top - [inst_height $inst] }] $orient
   $inst setPlacementStatus FIRM
   return [expr { $x + [inst_width $inst] }]
 }

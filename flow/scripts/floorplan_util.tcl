@@ -218,3 +218,64 @@ proc inst_box_um { inst } {
   return [list [dbu_to_um [$box xMin]] [dbu_to_um [$box yMin]] \
     [dbu_to_um [$box xMax]] [dbu_to_um [$box yMax]]]
 }
+
+# Distance in database units from a coordinate down to the nearest track of a grid
+proc below_track { coordinate tracks } {
+  set origin [lindex $tracks 0]
+  set step [expr { [lindex $tracks 1] - $origin }]
+  return [expr { ($coordinate - $origin) % $step }]
+}
+
+# Place a macro and move it down, or up, until its signal pins lie on the
+# tracks of their layer
+# The kit's memories and the partitions keep their pins on one horizontal
+# layer at a multiple of its pitch, so one pin on a track puts them all on
+# tracks. place_macro -exact keeps the given location, which the row grid
+# does not align with the track grid.
+proc place_on_tracks { inst x y orient { direction down } } {
+  set block [ord::get_db_block]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] in {POWER GROUND} } {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if { $layer != "NULL" && [$layer getDirection] eq "HORIZONTAL" } {
+          lappend pins [list $iterm $layer]
+        }
+      }
+    }
+  }
+  if { [llength $pins] == 0 } {
+    return $y
+  }
+
+  lassign [lindex $pins 0] iterm layer
+  set tracks [[$block findTrackGrid $layer] getGridY]
+  set box [$iterm getBBox]
+  set shift [below_track [expr { ([$box yMin] + [$box yMax]) / 2 }] $tracks]
+  if { $direction eq "up" && $shift > 0 } {
+    set shift [expr { $shift - ([lindex $tracks 1] - [lindex $tracks 0]) }]
+  }
+  set y [expr { $y - [dbu_to_um $shift] }]
+  $inst setPlacementStatus PLACED
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+
+  # Fail on any pin that the shift left off a track
+  set off 0
+  foreach entry $pins {
+    lassign $entry iterm layer
+    set box [$iterm getBBox]
+    set tracks [[$block findTrackGrid $layer] getGridY]
+    if { [below_track [expr { ([$box yMin] + [$box yMax]) / 2 }] $tracks] != 0 } {
+      incr off
+    }
+  }
+  if { $off > 0 } {
+    utl::error FLW 911 "$off pins of [$inst getName] lie between the tracks of their layer."
+  }
+  return $y
+}

@@ -34,14 +34,16 @@ foreach copy {0 1} {
   lassign [lindex $copies $copy] low high
   set height [inst_height $low]
   if { $copy == 0 } {
-    set y [snap_row_down [expr { $core_ury - $height }]]
+    set y [expr { $core_ury - $height }]
+    set direction down
   } else {
-    set y [snap_row_up $core_lly]
+    set y $core_lly
+    set direction up
   }
   set x [expr { round($pair_llx * 1000) / 1000.0 }]
-  place_macro -macro_name [$low getName] -location [list $x $y] -orientation MY -exact
+  place_on_tracks $low $x $y MY $direction
   set x [expr { round(($pair_llx + [inst_width $low] + $channel) * 1000) / 1000.0 }]
-  place_macro -macro_name [$high getName] -location [list $x $y] -orientation R0 -exact
+  place_on_tracks $high $x $y R0 $direction
   $low setPlacementStatus FIRM
   $high setPlacementStatus FIRM
 }

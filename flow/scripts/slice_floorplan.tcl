@@ -51,14 +51,14 @@ set top [expr { $margin + ($core_height + $stack) / 2.0 }]
 dict for { number inst } $banks {
   set y [expr { $top - ($number + 1) * $bank_height - $number * $channel }]
   set orient [expr { $number % 2 ? "MX" : "R0" }]
-  place_macro -macro_name [$inst getName] -location [list $bank_x $y] -orientation $orient
+  place_on_tracks $inst $bank_x $y $orient
   $inst setPlacementStatus FIRM
 }
 
 # Put the predictor against the west edge at mid-height, mirrored (MY)
 # Its pin edge then faces east across the bus band.
 set y [expr { $margin + ($core_height - [inst_height $predictor]) / 2.0 }]
-place_macro -macro_name [$predictor getName] -location [list $margin $y] -orientation MY
+place_on_tracks $predictor $margin $y MY
 $predictor setPlacementStatus FIRM
 
 # Keep the bus band along the bank column free for wires
