@@ -67,8 +67,13 @@ define synthesize
 	  | tee build/$(1)/synth/summary.txt
 endef
 
-# Place and route: the flow runs on the router's own binary, which reads the synthesized netlist
-flow_tool_vars = OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(abspath build/$(1)/synth/$(1).v)
+# Place and route: the flow runs on the router's own binary, which reads the
+# synthesized netlist. Its tree builder spends skew on timing unless
+# -max_skew bounds it, and the clock plan leaves a bank 50 ps of skew.
+CTS_MAX_SKEW = 40
+flow_tool_vars = OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(abspath build/$(1)/synth/$(1).v) \
+  CTS_ARGS='-max_skew $(CTS_MAX_SKEW)'
+
 
 # write_layout LEVEL ODB FOLDER: DEF and Verilog of a stage, for checks and equivalence
 define write_layout
