@@ -2,65 +2,7 @@
 
 set block [ord::get_db_block]
 
-# Collect the clock nets that the tree builder drives without a clock gate
-# A memory's clock is free-running in the RTL, so only nets reached from the
-# root through tree buffers and inverters qualify.
-proc ungated_tree_nets { root } {
-  set nets [list $root]
-  set found {}
-  while { [llength $nets] > 0 } {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    lappend found $net
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if { [$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]] } {
-        foreach output [$inst getITerms] {
-          if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
-            lappend nets [$output getNet]
-          }
-        }
-      }
-    }
-  }
-  return $found
-}
-
-# Hang each memory clock pin on the nearest leaf of the register tree
-foreach entry $::memory_clock_pins {
-  lassign $entry inst pin root_name
-  set root [$block findNet $root_name]
-  set box [$inst getBBox]
-  set pin_x [$box xMin]
-  set pin_y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-  set best "NULL"
-  set best_distance 1e18
-  foreach net [ungated_tree_nets $root] {
-    set driver "NULL"
-    set flops 0
-    foreach iterm [$net getITerms] {
-      if { [$iterm isOutputSignal] } {
-        set driver [$iterm getInst]
-      } elseif { [[$iterm getMTerm] getName] eq "CLK" } {
-        incr flops
-      }
-    }
-    if { $driver == "NULL" || $flops == 0 } {
-      continue
-    }
-    set location [$driver getLocation]
-    set distance [expr { abs([lindex $location 0] - $pin_x) + abs([lindex $location 1] - $pin_y) }]
-    if { $distance < $best_distance } {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if { $best == "NULL" } {
-    set best $root
-  }
-  [$inst findITerm $pin] connect $best
-}
-utl::info FLW 971 "Hung [llength $::memory_clock_pins] memory clock pins on the register tree."
+source $::env(FLOW_SCRIPTS_DIR)/clock_util.tcl
 
 # Read the constraints again with the tree built, so that port delays count
 # from the mean clock arrival, then repair timing on the propagated clock
@@ -68,6 +10,35 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+detailed_placement
+
+# Delay the whole tree until its mean sink arrival meets the target
+# The predictor's registers are matched to the bank's mean, so buffers are
+# put between the clock port and the root of the tree, one at a time, until
+# the next one would overshoot the target by more than it undershoots now.
+if { [info exists ::env(CLOCK_LATENCY_TARGET)] && $::env(CLOCK_LATENCY_TARGET) ne "" } {
+  set target $::env(CLOCK_LATENCY_TARGET)
+  set scene [lindex $::env(CORNERS) 0]
+  set port_net [[[$block findBTerm clk] getNet] getName]
+  set added 0
+  set step 0.0
+  set mean [mean_sink_arrival clk $scene]
+  while { $mean + $step / 2.0 < $target } {
+    insert_buffer -net $port_net -buffer_cell $::env(CLOCK_DELAY_CELL) \
+      -buffer_name clock_delay_[incr added] -net_name clock_delay_net_$added
+    detailed_placement
+    estimate_parasitics -placement
+    set previous $mean
+    set mean [mean_sink_arrival clk $scene]
+    set step [expr { $mean - $previous }]
+    if { $step <= 0 } {
+      utl::error FLW 974 "A delay buffer at the clock root did not delay the tree."
+    }
+  }
+  utl::info FLW 973 [format "Added %d delay buffers at the clock root: mean sink arrival %.1f ps, target %.1f ps." \
+    $added $mean $target]
+}
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -20,10 +20,14 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG*
+# Bar the weakest cells as synthesis does, but leave the hold buffers (HB)
+override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* HA*xp*_ASAP7* \
+  I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* \
+  DFFHQx4* DFFLQ* SDFL* ICG*
 
 # Floorplan: the macro row and request strip set the width, 62% of the core
 # from synthesized cells and macros the height; the first outline is redrawn
@@ -64,3 +68,5 @@ export SCAN_CHAIN_BITS = 0 1 2 3 4 5 6 7
 export PRE_CTS_TCL = $(FLOW_SCRIPTS_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export MIN_CLK_ROUTING_LAYER = M5
+export HOLD_SLACK_MARGIN = 5

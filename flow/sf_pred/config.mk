@@ -16,10 +16,14 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG*
+# Bar the weakest cells as synthesis does, but leave the hold buffers (HB)
+override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* HA*xp*_ASAP7* \
+  I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* \
+  DFFHQx4* DFFLQ* SDFL* ICG*
 
 # Floorplan: a counter pair and its halos set the width, 64% of the core
 # from synthesized cells and macros the height; the first outline is redrawn
@@ -31,11 +35,15 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS_DIR)/pred_floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS_DIR)/pred_pins.tcl
 
 # Macros: one facing pair for each copy, copy 0 north and copy 1 south
+# The pairs and their halos take the whole core width, so every micron of
+# channel and halo is taken from the rows: a 6 um channel and 1 um halos
+# leave 1,380 um2 of rows, where 8 and 2 left 1,040 um2, which the scan
+# flops, the tree and the hold buffers filled to 99%.
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS_DIR)/pred_macros.tcl
-export PRED_PIN_CHANNEL = 8.0
-export MACRO_PLACE_HALO = 2 2
-export MACRO_ROWS_HALO_X = 2
-export MACRO_ROWS_HALO_Y = 2
+export PRED_PIN_CHANNEL = 6.0
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
 
 # Taps and grid
 export TAPCELL_TCL = $(FLOW_SCRIPTS_DIR)/tapcell.tcl
@@ -59,3 +67,10 @@ export SCAN_CHAIN_BITS = 0 1 2 3
 export PRE_CTS_TCL = $(FLOW_SCRIPTS_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export MIN_CLK_ROUTING_LAYER = M5
+
+# Match the registers' mean clock arrival to the bank's (275 ps at the slow
+# corner behind its pin) with buffers at the root of the tree
+export CLOCK_LATENCY_TARGET = 275
+export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 5

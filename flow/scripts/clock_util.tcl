@@ -1,0 +1,48 @@
+# Clock arrival helpers
+
+# Return the clock pins of the registers and memories that a clock reaches
+# Clock gates are left out, since they only pass the clock on.
+proc clock_sink_pins { clock } {
+  set sinks {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set gate 0
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      if { [sta::is_clock $output] } {
+        set gate 1
+      }
+    }
+    if { !$gate } {
+      lappend sinks $pin
+    }
+  }
+  return $sinks
+}
+
+# Return a pin's rising clock arrival in ps, midway between early and late
+proc clock_arrival { pin clock { scene "" } } {
+  set command [list report_arrival -digits 3 $pin]
+  if { $scene ne "" } {
+    set command [list report_arrival -scene $scene -digits 3 $pin]
+  }
+  with_output_to_variable text $command
+  if { ![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late] } {
+    utl::error FLW 980 "No rising arrival of $clock at [get_full_name $pin]."
+  }
+  return [expr { ($early + $late) / 2.0 }]
+}
+
+# Return the mean arrival over the sinks of a clock in ps
+proc mean_sink_arrival { clock { scene "" } } {
+  set sum 0.0
+  set count 0
+  foreach pin [clock_sink_pins $clock] {
+    set sum [expr { $sum + [clock_arrival $pin $clock $scene] }]
+    incr count
+  }
+  if { $count == 0 } {
+    utl::error FLW 981 "Clock $clock reaches no register."
+  }
+  return [expr { $sum / $count }]
+}
+
