@@ -30,7 +30,7 @@ set pair_width [expr { 2 * $tag_width + $channel }]
 set middle_width [expr { [inst_width $rrpv] + $channel + [inst_width $sampler] }]
 set pair_count [expr { [llength $ways] / 2 }]
 set row_width [expr { $pair_count * $pair_width + $middle_width }]
-set row_llx [expr { $core_urx - $row_width }]
+set row_llx [expr { $core_urx - $row_width - $::env(BANK_TRACK_RESERVE) }]
 if { $row_llx - $core_llx < $::env(BANK_WEST_STRIP) - 0.1 } {
   utl::error FLW 903 [format "The macro row (%.1f um) leaves %.1f um at the west end." \
     $row_width [expr { $row_llx - $core_llx }]]
@@ -39,11 +39,11 @@ utl::info FLW 904 [format "Macro row %.2f um wide, %.2f um left for request logi
   $row_width [expr { $row_llx - $core_llx }]]
 
 # Place a macro against the north edge of the core and return its east edge
-# Macros of neighbouring pairs abut, so x stays as computed; y moves down
-# onto the track grid of the macro's pins.
+# Macros of neighbouring pairs abut but for the step onto the track grid,
+# which moves each one less than a track pitch east, and its pins down.
 proc place_north { inst x orient top } {
   set x [expr { round($x * 1000) / 1000.0 }]
-  place_on_tracks $inst $x [expr { $top - [inst_height $inst] }] $orient
+  lassign [place_on_tracks $inst $x [expr { $top - [inst_height $inst] }] $orient] x
   $inst setPlacementStatus FIRM
   return [expr { $x + [inst_width $inst] }]
 }

@@ -226,12 +226,29 @@ proc below_track { coordinate tracks } {
   return [expr { ($coordinate - $origin) % $step }]
 }
 
+# Return where a track of the layer above should cross a pin on a macro's edge
+# The kit's memories end their supply stripes 0.024 um inside the pins, so
+# no signal metal may pass a pin's inner end, and the router takes the track
+# of lower x when two reach a pin. On a west edge that track is put 0.028 um
+# outside the pin, so the pin is reached along its own layer from a via
+# beyond the edge. On an east edge it is put 0.004 um outside the pin's outer
+# end: the via's landing, 0.023 um to either side, then ends within the pin.
+proc pin_column { inst box } {
+  if { [$box xMax] >= [[$inst getBBox] xMax] } {
+    return [expr { [$box xMax] + [um_to_dbu 0.004] }]
+  }
+  return [expr { [$box xMin] - [um_to_dbu 0.028] }]
+}
+
 # Place a macro and move it down, or up, until its signal pins lie on the
-# tracks of their layer
+# tracks of their layer, and right until a track of the layer above crosses
+# them; return the location
 # The kit's memories and the partitions keep their pins on one horizontal
 # layer at a multiple of its pitch, so one pin on a track puts them all on
 # tracks. place_macro -exact keeps the given location, which the row grid
-# does not align with the track grid.
+# does not align with the track grid. A pin that no track of the layer above
+# crosses can only be reached along its own layer, and the wire then turns up
+# within a spacing of the macro's edge.
 proc place_on_tracks { inst x y orient { direction down } } {
   set block [ord::get_db_block]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
@@ -250,16 +267,22 @@ proc place_on_tracks { inst x y orient { direction down } } {
     }
   }
   if { [llength $pins] == 0 } {
-    return $y
+    return [list $x $y]
   }
 
   lassign [lindex $pins 0] iterm layer
   set tracks [[$block findTrackGrid $layer] getGridY]
+  set above [[ord::get_db_tech] findRoutingLayer [expr { [$layer getRoutingLevel] + 1 }]]
+  set columns [[$block findTrackGrid $above] getGridX]
   set box [$iterm getBBox]
   set shift [below_track [expr { ([$box yMin] + [$box yMax]) / 2 }] $tracks]
   if { $direction eq "up" && $shift > 0 } {
     set shift [expr { $shift - ([lindex $tracks 1] - [lindex $tracks 0]) }]
   }
+  set step [expr { [lindex $columns 1] - [lindex $columns 0] }]
+  set aim [pin_column $inst $box]
+  set past [below_track $aim $columns]
+  set x [expr { $x + [dbu_to_um [expr { ($step - $past) % $step }]] }]
   set y [expr { $y - [dbu_to_um $shift] }]
   $inst setPlacementStatus PLACED
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
@@ -270,12 +293,14 @@ proc place_on_tracks { inst x y orient { direction down } } {
     lassign $entry iterm layer
     set box [$iterm getBBox]
     set tracks [[$block findTrackGrid $layer] getGridY]
-    if { [below_track [expr { ([$box yMin] + [$box yMax]) / 2 }] $tracks] != 0 } {
+    set aim [pin_column $inst $box]
+    if { [below_track [expr { ([$box yMin] + [$box yMax]) / 2 }] $tracks] != 0 \
+        || [below_track $aim $columns] != 0 } {
       incr off
     }
   }
   if { $off > 0 } {
-    utl::error FLW 911 "$off pins of [$inst getName] lie between the tracks of their layer."
+    utl::error FLW 911 "$off pins of [$inst getName] lie between the tracks of their layer or the layer above."
   }
-  return $y
+  return [list $x $y]
 }
