@@ -39,6 +39,11 @@ if { [info exists ::env(CLOCK_ODB)] && $::env(CLOCK_ODB) ne "" } {
   source $::env(CLOCK_RC_TCL)
   set_wire_rc -clock -layer M5
   set flat 0
+  set routed 0
+  if { [info exists ::env(CLOCK_SPEFS)] && $::env(CLOCK_SPEFS) ne "" } {
+    read_spef [lindex $::env(CLOCK_SPEFS) 1]
+    set routed 1
+  }
 } else {
   foreach netlist $::env(CLOCK_NETLISTS) {
     read_verilog $netlist
@@ -58,7 +63,7 @@ if { [info exists ::env(CLOCK_ODB)] && $::env(CLOCK_ODB) ne "" } {
 create_clock -name clk -period 952 [get_ports $clock_port]
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-if { !$flat } {
+if { !$flat && !$routed } {
   estimate_parasitics -placement
 }
 

@@ -1,11 +1,15 @@
 # Clock arrival helpers
 
 # Return the clock pins of the registers and memories that a clock reaches
-# Clock gates are left out, since they only pass the clock on.
-proc clock_sink_pins { clock } {
+# Clock gates are left out, since they only pass the clock on, and so are
+# instances of the masters listed in skip, such as partitions.
+proc clock_sink_pins { clock { skip {} } } {
   set sinks {}
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
     set cell [get_cells -of_objects $pin]
+    if { [get_property $cell ref_name] in $skip } {
+      continue
+    }
     set gate 0
     foreach output [get_pins -of_objects $cell -filter "direction == output"] {
       if { [sta::is_clock $output] } {
@@ -32,17 +36,20 @@ proc clock_arrival { pin clock { scene "" } } {
   return [expr { ($early + $late) / 2.0 }]
 }
 
-# Return the mean arrival over the sinks of a clock in ps
-proc mean_sink_arrival { clock { scene "" } } {
-  set sum 0.0
-  set count 0
-  foreach pin [clock_sink_pins $clock] {
-    set sum [expr { $sum + [clock_arrival $pin $clock $scene] }]
-    incr count
+# Return the earliest, latest and mean arrival over the sinks of a clock in ps
+proc sink_arrivals { clock { scene "" } { skip {} } } {
+  set times {}
+  foreach pin [clock_sink_pins $clock $skip] {
+    lappend times [clock_arrival $pin $clock $scene]
   }
-  if { $count == 0 } {
+  if { [llength $times] == 0 } {
     utl::error FLW 981 "Clock $clock reaches no register."
   }
-  return [expr { $sum / $count }]
+  return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+    [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]]
 }
 
+# Return the mean arrival over the sinks of a clock in ps
+proc mean_sink_arrival { clock { scene "" } { skip {} } } {
+  return [lindex [sink_arrivals $clock $scene $skip] 2]
+}

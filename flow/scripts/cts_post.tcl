@@ -12,31 +12,87 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement
 
-# Delay the whole tree until its mean sink arrival meets the target
-# The predictor's registers are matched to the bank's mean, so buffers are
-# put between the clock port and the root of the tree, one at a time, until
-# the next one would overshoot the target by more than it undershoots now.
-if { [info exists ::env(CLOCK_LATENCY_TARGET)] && $::env(CLOCK_LATENCY_TARGET) ne "" } {
-  set target $::env(CLOCK_LATENCY_TARGET)
-  set scene [lindex $::env(CORNERS) 0]
-  set port_net [[[$block findBTerm clk] getNet] getName]
-  set added 0
+# Put delay buffers in front of a clock pin or net until a measure of its
+# arrival meets the target, then size the last buffer for the closest match
+# Buffers go in one at a time until the next one would overshoot by more
+# than the present shortfall; the new cells are kept out of later repair.
+proc delay_clock { where target measure cells name } {
+  set added {}
   set step 0.0
-  set mean [mean_sink_arrival clk $scene]
-  while { $mean + $step / 2.0 < $target } {
-    insert_buffer -net $port_net -buffer_cell $::env(CLOCK_DELAY_CELL) \
-      -buffer_name clock_delay_[incr added] -net_name clock_delay_net_$added
+  set arrival [uplevel #0 $measure]
+  while { $arrival + $step / 2.0 < $target } {
+    set buffer [insert_buffer {*}$where -buffer_cell [lindex $cells 0] \
+      -buffer_name ${name}_[expr { [llength $added] + 1 }] -net_name ${name}_net]
+    lappend added [get_full_name $buffer]
     detailed_placement
     estimate_parasitics -placement
-    set previous $mean
-    set mean [mean_sink_arrival clk $scene]
-    set step [expr { $mean - $previous }]
+    set previous $arrival
+    set arrival [uplevel #0 $measure]
+    set step [expr { $arrival - $previous }]
     if { $step <= 0 } {
-      utl::error FLW 974 "A delay buffer at the clock root did not delay the tree."
+      utl::error FLW 974 "A delay buffer at $name did not delay the clock."
     }
   }
+  if { [llength $added] > 0 } {
+    set last [lindex $added end]
+    set best [lindex $cells 0]
+    set best_gap [expr { abs($arrival - $target) }]
+    foreach cell [lrange $cells 1 end] {
+      replace_cell $last $cell
+      estimate_parasitics -placement
+      set gap [expr { abs([uplevel #0 $measure] - $target) }]
+      if { $gap < $best_gap } {
+        set best $cell
+        set best_gap $gap
+      }
+    }
+    replace_cell $last $best
+    detailed_placement
+    estimate_parasitics -placement
+    set arrival [uplevel #0 $measure]
+    set_dont_touch [get_cells $added]
+  }
+  return [list [llength $added] $arrival]
+}
+
+# Delay the whole tree until its mean sink arrival meets the target
+# The predictor's registers are matched to the bank's mean, so buffers are
+# put between the clock port and the root of the tree.
+set scene [lindex $::env(CORNERS) 0]
+if { [info exists ::env(CLOCK_LATENCY_TARGET)] && $::env(CLOCK_LATENCY_TARGET) ne "" } {
+  set target $::env(CLOCK_LATENCY_TARGET)
+  set port_net [[[$block findBTerm clk] getNet] getName]
+  lassign [delay_clock [list -net $port_net] $target [list mean_sink_arrival clk $scene] \
+    $::env(CLOCK_DELAY_CELLS) clock_delay] added mean
   utl::info FLW 973 [format "Added %d delay buffers at the clock root: mean sink arrival %.1f ps, target %.1f ps." \
     $added $mean $target]
+}
+
+# Delay each partition's clock pin until its registers meet the top's
+# The tree builder balances a partition by the latest latency that its model
+# gives, but the plan aligns means: the partition's mean, from its own clock
+# report, behind its pin is to fall midway between the top's earliest and
+# latest registers, which must stay near the mean of all sinks.
+if { [info exists ::env(PARTITION_CLOCK_MEANS)] } {
+  set partitions [dict keys $::env(PARTITION_CLOCK_MEANS)]
+  lassign [sink_arrivals clk $scene $partitions] earliest latest
+  set top_mean [expr { ($earliest + $latest) / 2.0 }]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if { $master ni $partitions } {
+      continue
+    }
+    set inner [dict get $::env(PARTITION_CLOCK_MEANS) $master]
+    if { ![string is double -strict $inner] } {
+      utl::error FLW 979 "No clock mean of $master; its clock report has not run."
+    }
+    set pin [get_pins [$inst getName]/clk]
+    set target [expr { $top_mean - $inner }]
+    lassign [delay_clock [list -load_pins $pin] $target [list clock_arrival $pin clk $scene] \
+      $::env(CLOCK_DELAY_CELLS) [$inst getName]_clock_delay] added arrival
+    utl::info FLW 978 [format "%s: %d delay buffers, clock pin at %.1f ps, aim %.1f ps for top registers centred on %.1f ps." \
+      [$inst getName] $added $arrival $target $top_mean]
+  }
 }
 
 repair_timing_helper

@@ -44,9 +44,10 @@ utl::info FLW 963 [format "Slice %.3f x %.3f um, strip %.2f um, bank stack %.2f 
   [expr { $core_width + 2 * $margin }] [expr { $core_height + 2 * $margin }] $strip $stack]
 
 # Stack the banks against the east edge, bank 0 at the north, centred on the height
+# They stand 0.1 um off the edge for their step east onto the track grid.
 # Banks 1 and 3 are mirrored (MX), so the logic bands of banks 0 and 1, and
 # of banks 2 and 3, face each other across their channel.
-set bank_x [expr { $margin + $core_width - $bank_width }]
+set bank_x [expr { $margin + $core_width - $bank_width - 0.1 }]
 set top [expr { $margin + ($core_height + $stack) / 2.0 }]
 dict for { number inst } $banks {
   set y [expr { $top - ($number + 1) * $bank_height - $number * $channel }]

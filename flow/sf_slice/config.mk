@@ -12,16 +12,20 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/sf_slice/flow.sdc
 export FLOW_SDC = $(SDC_FILE)
 
 # Libraries: slow corner, LVT first, with the partitions' own views, from
-# their final layouts or else from their placed ones
+# their final layouts, else from their trees, else from their placed layouts
 PARTITION_VIEWS ?= $(PROJECT_DIR)/build
-partition_view = $(firstword $(wildcard $(foreach stage,final place,$(PARTITION_VIEWS)/$(1)/$(stage)/$(1)$(2))))
+partition_view = $(firstword $(wildcard $(foreach stage,final cts place,$(PARTITION_VIEWS)/$(1)/$(stage)/$(1)$(2))))
 export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT
 export ADDITIONAL_LEFS = $(call partition_view,sf_bank,.lef) $(call partition_view,sf_pred,.lef)
 export ADDITIONAL_LIBS = $(call partition_view,sf_bank,_slow.lib) $(call partition_view,sf_pred,_slow.lib)
+export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS:_slow.lib=_fast.lib)
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG*
+# Bar the weakest cells as synthesis does, but leave the hold buffers (HB)
+override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* HA*xp*_ASAP7* \
+  I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* \
+  DFFHQx4* DFFLQ* SDFL* ICG*
 
 # Floorplan: 1.4:1 outline around the bank column and the west strip, which
 # holds the predictor and a bus band; the first outline is redrawn
@@ -58,3 +62,17 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS_DIR)/scan_stitch.tcl
 export SCAN_CHAIN_BITS = 36 37 38 39
+
+# Clock tree: the partitions' models carry their trees' latency, which the
+# tree builder balances against the top's registers; repair after the
+# constraints are read again
+export PRE_CTS_TCL = $(FLOW_SCRIPTS_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export MIN_CLK_ROUTING_LAYER = M5
+export HOLD_SLACK_MARGIN = 5
+
+# Partition means behind their clock pins, from their own clock reports
+partition_mean = $(word 4,$(file <$(PARTITION_VIEWS)/$(1)/clock/summary.txt))
+export PARTITION_CLOCK_MEANS = sf_bank $(call partition_mean,sf_bank) sf_pred $(call partition_mean,sf_pred)
+export CLOCK_DELAY_CELLS = BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L
