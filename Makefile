@@ -76,13 +76,15 @@ orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(call results,$(1))/1_2_yosys.v \
   -o $(call results,$(1))/1_2_yosys.sdc
 # Partition views for the top: those of the final layout, or with
-# PARTITION_VIEW_STAGE=place those of the placed one until the final exists.
-# The stamp covers the views that the top's flow reads, the final ones first.
+# PARTITION_VIEW_STAGE=cts or place those of the tree or the placed layout
+# until the final exists. The stamp covers the views that the top's flow
+# reads, the latest stage first.
 PARTITION_VIEW_STAGE ?= final
 partition_views = build/$(1)/$(2)/$(1).lef build/$(1)/$(2)/$(1)_slow.lib build/$(1)/$(2)/$(1)_fast.lib
 block_views = $(foreach block,$(BLOCKS_$(1)),$(call partition_views,$(block),$(PARTITION_VIEW_STAGE)))
-read_views = $(foreach block,$(BLOCKS_$(1)),$(if $(wildcard build/$(block)/final/$(block).lef), \
-  $(call partition_views,$(block),final) build/$(block)/final/$(block).gds,$(call partition_views,$(block),place)))
+view_stage = $(firstword $(foreach stage,final cts place,$(if $(wildcard build/$(1)/$(stage)/$(1).lef),$(stage))) place)
+read_views = $(foreach block,$(BLOCKS_$(1)),$(call partition_views,$(block),$(call view_stage,$(block))) \
+  $(if $(filter final,$(call view_stage,$(block))),build/$(block)/final/$(block).gds))
 
 # The netlist after the last stage that has run
 last_netlist = $(lastword build/$(1)/synth/$(1).v $(wildcard $(foreach stage,place cts route final,build/$(1)/$(stage)/$(1).v)))
@@ -152,6 +154,8 @@ build/$(1)/final/$(1).def: build/$(1)/stamps/final
 $(if $(filter $(1),$(PARTITIONS)),$(call partition_views,$(1),final) build/$(1)/final/$(1).gds: build/$(1)/final/$(1).def ;)
 $(if $(filter $(1),$(PARTITIONS)),$(call partition_views,$(1),place) &: build/$(1)/place/$(1).def
 	$$(call place_views,$(1)))
+$(if $(filter $(1),$(PARTITIONS)),$(call partition_views,$(1),cts) &: build/$(1)/cts/$(1).def
+	$$(call cts_views,$(1)))
 
 equiv-$(1): $$(call last_netlist,$(1))
 	$$(call prove,$(1),$$<)
