@@ -9,3 +9,7 @@ source [file join [file dirname [info script]] clock.sdc]
 # ever timed, and at speed it would ask for a tree to every memory enable
 set_case_analysis 0 [get_ports test_mode]
 source [file join [file dirname [info script]] ports.sdc]
+
+# Leave the scan enable net untimed: every mode holds it constant, and its
+# tree into the partitions' enables would otherwise be repaired for speed
+set_false_path -from [get_ports scan_en]
