@@ -22,6 +22,12 @@ export ADDITIONAL_LIBS = $(call partition_view,sf_bank,_slow.lib) $(call partiti
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS:_slow.lib=_fast.lib)
+
+# Merge the partitions' final layouts into the GDS; a partition that has
+# none yet stays an empty cell, and so do the memories, which have no layout
+partition_gds = $(wildcard $(PARTITION_VIEWS)/$(1)/final/$(1).gds)
+export ADDITIONAL_GDS = $(call partition_gds,sf_bank) $(call partition_gds,sf_pred)
+export GDS_ALLOW_EMPTY = $(strip fake.*$(foreach block,sf_bank sf_pred,$(if $(call partition_gds,$(block)),,|$(block))))
 # Bar the weakest cells as synthesis does, but leave the hold buffers (HB)
 override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* HA*xp*_ASAP7* \
   I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* \
@@ -76,3 +82,7 @@ export HOLD_SLACK_MARGIN = 5
 partition_mean = $(word 4,$(file <$(PARTITION_VIEWS)/$(1)/clock/summary.txt))
 export PARTITION_CLOCK_MEANS = sf_bank $(call partition_mean,sf_bank) sf_pred $(call partition_mean,sf_pred)
 export CLOCK_DELAY_CELLS = BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L
+
+# Final report: M8 and M9 resistance per micron for the drop analysis
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS_DIR)/final_pre.tcl
+export UPPER_LAYER_RESISTANCE = M8 8.4e-3 M9 8.9e-3
