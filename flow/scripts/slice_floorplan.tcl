@@ -17,25 +17,28 @@ if { [lsort -integer [dict keys $banks]] ne {0 1 2 3} } {
 }
 set predictor [find_one_inst sf_pred {u_pred$}]
 
-# Size the die to the outline's aspect around the bank column and west strip
-# The west strip holds the predictor, a column of top logic beside it and
-# the bus band in front of the bank pins; the height follows from the width,
-# and the four banks and their channels must fit into it.
+# Size the die to the outline's aspect around the bank column
+# The four banks and their channels set the height and the aspect the
+# width; the west strip takes what the bank column leaves, and must hold the
+# predictor, a column of top logic beside it and the bus band in front of
+# the bank pins.
 set bank_width [inst_width [dict get $banks 0]]
 set bank_height [inst_height [dict get $banks 0]]
 set margin $::env(CORE_MARGIN)
-set strip [expr { [inst_width $predictor] + $::env(SLICE_LOGIC_COLUMN) + $::env(SLICE_BUS_BAND) }]
-set width [expr { $strip + $bank_width + 2 * $margin }]
-set height [expr { $width / $::env(SLICE_ASPECT_RATIO) }]
 set channel $::env(SLICE_BANK_CHANNEL)
 set stack [expr { 4 * $bank_height + 3 * $channel }]
-if { $stack > $height - 2 * $margin } {
-  utl::error FLW 962 [format "Four banks need %.1f um, the outline gives %.1f um." $stack $height]
+set height [expr { $stack + 2 * $margin }]
+set width [expr { $height * $::env(SLICE_ASPECT_RATIO) }]
+set strip [expr { $width - 2 * $margin - $bank_width }]
+set needed [expr { [inst_width $predictor] + $::env(SLICE_LOGIC_COLUMN) + $::env(SLICE_BUS_BAND) }]
+if { $strip < $needed } {
+  utl::error FLW 962 [format "The west strip is %.1f um, the predictor, top logic and bus band need %.1f um." \
+    $strip $needed]
 }
 set row [row_height]
 set site [site_width]
 set core_width [expr { ceil(($width - 2 * $margin) / $site - 1e-6) * $site }]
-set core_height [expr { round(($height - 2 * $margin) / $row) * $row }]
+set core_height [expr { ceil(($height - 2 * $margin) / $row - 1e-6) * $row }]
 initialize_floorplan -site [[[first_row] getSite] getName] \
   -die_area [list 0 0 [expr { $core_width + 2 * $margin }] [expr { $core_height + 2 * $margin }]] \
   -core_area [list $margin $margin [expr { $core_width + $margin }] [expr { $core_height + $margin }]]

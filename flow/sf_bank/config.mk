@@ -30,18 +30,22 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* HA*xp*_A
   DFFHQx4* DFFLQ* SDFL* ICG*
 
 # Floorplan: the macro row and request strip set the width, 62% of the core
-# from synthesized cells and macros the height; the first outline is redrawn
+# from synthesized cells and macros the height. Every horizontal wire of the
+# logic band crosses under the macro row, so the band's height sets the
+# routing capacity: a 12 um request strip and 6 um pin channels make the
+# bank 377 x 78 um, where 32 and 8 made it 415 x 71 um, and cut the global
+# router's overflow at placement from 92,500 to 12,000 tracks.
 export CORE_UTILIZATION = 62
 export CORE_ASPECT_RATIO = 0.19
 export CORE_MARGIN = 0.54
-export BANK_WEST_STRIP = 32
+export BANK_WEST_STRIP = 12
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS_DIR)/floorplan_pre.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS_DIR)/bank_floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS_DIR)/bank_pins.tcl
 
 # Macros: eight facing tag pairs and the middle group along the north edge
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS_DIR)/bank_macros.tcl
-export BANK_PIN_CHANNEL = 8.0
+export BANK_PIN_CHANNEL = 6.0
 export BANK_TRACK_RESERVE = 1.0
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
