@@ -69,8 +69,8 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export MIN_CLK_ROUTING_LAYER = M5
 
-# Match the registers' mean clock arrival to the bank's (275 ps at the slow
+# Match the registers' mean clock arrival to the bank's (283 ps at the slow
 # corner behind its pin) with buffers at the root of the tree
-export CLOCK_LATENCY_TARGET = 275
+export CLOCK_LATENCY_TARGET = 283
 export CLOCK_DELAY_CELLS = BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 5
