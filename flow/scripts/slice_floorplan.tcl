@@ -18,16 +18,18 @@ if { [lsort -integer [dict keys $banks]] ne {0 1 2 3} } {
 set predictor [find_one_inst sf_pred {u_pred$}]
 
 # Size the die to the outline's aspect around the bank column
-# The four banks and their channels set the height and the aspect the
-# width; the west strip takes what the bank column leaves, and must hold the
-# predictor, a column of top logic beside it and the bus band in front of
-# the bank pins.
+# The four banks, their channels and a gap at either end set the height and
+# the aspect the width; the west strip takes what the bank column leaves,
+# and must hold the predictor, a column of top logic beside it and the bus
+# band in front of the bank pins. The grid keeps its M8 straps off the
+# partitions, so the gaps carry the straps that join the grid over the
+# banks to the west strip.
 set bank_width [inst_width [dict get $banks 0]]
 set bank_height [inst_height [dict get $banks 0]]
 set margin $::env(CORE_MARGIN)
 set channel $::env(SLICE_BANK_CHANNEL)
 set stack [expr { 4 * $bank_height + 3 * $channel }]
-set height [expr { $stack + 2 * $margin }]
+set height [expr { $stack + 2 * $::env(SLICE_STACK_GAP) + 2 * $margin }]
 set width [expr { $height * $::env(SLICE_ASPECT_RATIO) }]
 set strip [expr { $width - 2 * $margin - $bank_width }]
 set needed [expr { [inst_width $predictor] + $::env(SLICE_LOGIC_COLUMN) + $::env(SLICE_BUS_BAND) }]

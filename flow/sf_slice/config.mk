@@ -42,6 +42,7 @@ export SLICE_ASPECT_RATIO = 1.4
 export SLICE_LOGIC_COLUMN = 15.0
 export SLICE_BUS_BAND = 10.0
 export SLICE_BANK_CHANNEL = 4.0
+export SLICE_STACK_GAP = 8.0
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS_DIR)/floorplan_pre.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS_DIR)/slice_floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS_DIR)/slice_pins.tcl
