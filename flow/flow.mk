@@ -93,7 +93,8 @@ $(foreach partition,$(PARTITIONS),$(eval build/$(partition)/clock/summary.txt: \
   $(call clock_stage,$(partition)) ; $$(MAKE) --no-print-directory clock-$(partition)))
 build/$(TOP)/stamps/cts: $(foreach partition,$(PARTITIONS),build/$(partition)/clock/summary.txt)
 
-# Static IR drop on the final layout, at the typical corner, with the
+# Static IR drop on the final layout, or on the tree's with estimated wires
+# until the final exists, at the typical corner, with the
 # memories and partitions charged their full-rate power. A partition is fed
 # over its M6 pins and holds 0.8% of the supply; the slice is fed over its
 # M9 straps and holds 2.2%, the partitions' powers from their own runs.
@@ -109,16 +110,18 @@ partition_power = $(shell sed -n 's/^total power \([0-9.e+-]*\) W$$/\1/p' build/
 define ir_rules
 
 .PHONY: ir-$(1)
-ir-$(1): build/$(1)/final/$(1).def
+ir-$(1): $$(call clock_stage,$(1))
 	mkdir -p build/$(1)/ir
 	$(if $(filter $(1),$(TOP)),@for block in $(BLOCKS_$(1)); do test -s build/$$$$block/ir/power.txt \
 	  || { echo "the slice draws the power that make ir-$$$$block finds; run that first"; exit 1; }; done)
 	IR_LEVEL=$(1) IR_SUPPLY_VOLTS=$(IR_SUPPLY_VOLTS) IR_BUDGET_PCT=$(IR_BUDGET_PCT_$(1)) \
 	IR_OUT=build/$(1)/ir/ir \
 	IR_LIBS='$(TYPICAL_CELL_LIBS) $(call macro_libs,$(1)) $(filter %_slow.lib,$(call read_views,$(1)))' \
-	IR_ODB=build/$(1)/final/$(1).odb IR_SDC=build/$(1)/final/$(1).sdc IR_SPEF=build/$(1)/final/$(1).spef \
+	$$(if $$(findstring /final/,$$(call clock_stage,$(1))), \
+	  IR_ODB=build/$(1)/final/$(1).odb IR_SDC=build/$(1)/final/$(1).sdc IR_SPEF=build/$(1)/final/$(1).spef, \
+	  IR_ODB=$$(call results,$(1))/4_cts.odb IR_SDC=$$(call results,$(1))/4_cts.sdc IR_SPEF=) \
 	IR_RC_TCL=$(ASAP7_DIR)/setRC.tcl \
-	IR_LAYER_RESISTANCE='$(if $(filter $(1),$(TOP)),$(call flow_variable,$(1),UPPER_LAYER_RESISTANCE))' \
+	IR_LAYER_RESISTANCE='$(shell sed -n 's/^export UPPER_LAYER_RESISTANCE = //p' flow/$(1)/config.mk)' \
 	IR_INSTANCE_POWER='$(IR_MACRO_POWER) $(foreach block,$(BLOCKS_$(1)),$(block) $(call partition_power,$(block)))' \
 	IR_SOURCE_TYPE=$(if $(filter $(1),$(TOP)),STRAPS,FULL) \
 	$(LAYPNR) -exit -no_init flow/scripts/ir_report.tcl > build/$(1)/ir/ir.log 2>&1 || true

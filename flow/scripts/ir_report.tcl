@@ -26,7 +26,11 @@ close $channel
 read_sdc $out.sdc
 set_propagated_clock [all_clocks]
 source $::env(IR_RC_TCL)
-read_spef $::env(IR_SPEF)
+if { $::env(IR_SPEF) ne "" } {
+  read_spef $::env(IR_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # Give the layers above M7 the extraction rules' resistance, which the
 # platform leaves at zero

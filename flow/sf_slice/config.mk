@@ -59,7 +59,7 @@ export PDN_TCL = $(FLOW_SCRIPTS_DIR)/slice_pdn.tcl
 export PDN_M5_PITCH = 5.4
 export PDN_M6_PITCH = 10.8
 export PDN_M8_PITCH = 21.6
-export PDN_M9_PITCH = 21.6
+export PDN_M9_PITCH = 10.8
 
 # Layers
 export MIN_ROUTING_LAYER = M2
@@ -83,6 +83,9 @@ export HOLD_SLACK_MARGIN = 5
 partition_mean = $(word 4,$(file <$(PARTITION_VIEWS)/$(1)/clock/summary.txt))
 export PARTITION_CLOCK_MEANS = sf_bank $(call partition_mean,sf_bank) sf_pred $(call partition_mean,sf_pred)
 export CLOCK_DELAY_CELLS = BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L
+export CLOCK_ALIGN_ON_ROUTES = 1
+export CLOCK_ROUTE_BIAS = -20
+export CLOCK_ALIGN_LAYERS = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER)
 
 # Final report: M8 and M9 resistance per micron for the drop analysis
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS_DIR)/final_pre.tcl
