@@ -111,12 +111,14 @@ module sf_slice (
   // Request ports
   logic [1:0]       port_ready_next;
   logic [1:0]       port_hold;
-  logic [1:0][3:0]  port_accept_queue;
+  logic [1:0][3:0]  queue_room_one;
+  logic [1:0][3:0]  queue_room_two;
   logic [1:0]       port_valid;
   logic [1:0]       port_move;
   logic [1:0]       port_bank_request;
   logic [1:0]       port_config;
   logic [1:0]       port_local;
+  logic [1:0]       local_waiting;
   logic [1:0][3:0]  port_error;
   logic [1:0][1:0]  port_bank;
   logic [1:0][2:0]  port_op;
@@ -143,12 +145,13 @@ module sf_slice (
     .req_txn      (req0_txn),
     .ready_next   (port_ready_next[0]),
     .hold         (port_hold[0]),
-    .accept_queue (port_accept_queue[0]),
+    .room_two     (queue_room_two[0]),
     .valid        (port_valid[0]),
     .move         (port_move[0]),
     .bank_request (port_bank_request[0]),
     .config_packet(port_config[0]),
     .local_response(port_local[0]),
+    .local_waiting (local_waiting[0]),
     .error_code   (port_error[0]),
     .bank         (port_bank[0]),
     .op           (port_op[0]),
@@ -176,12 +179,13 @@ module sf_slice (
     .req_txn      (req1_txn),
     .ready_next   (port_ready_next[1]),
     .hold         (port_hold[1]),
-    .accept_queue (port_accept_queue[1]),
+    .room_two     (queue_room_two[1]),
     .valid        (port_valid[1]),
     .move         (port_move[1]),
     .bank_request (port_bank_request[1]),
     .config_packet(port_config[1]),
     .local_response(port_local[1]),
+    .local_waiting (local_waiting[1]),
     .error_code   (port_error[1]),
     .bank         (port_bank[1]),
     .op           (port_op[1]),
@@ -230,11 +234,10 @@ module sf_slice (
   end
 
   // Open a port when every queue it feeds and its response queue have room for one more
-  // request after the one being accepted. A request held in port 1 keeps the port closed.
-  // The response check leaves out this cycle's release, so that rsp_ready does not reach the ready register.
-  logic [1:0][3:0][2:0] queue_count_next;
+  // request after this cycle. A request held in port 1 keeps the port closed, and the
+  // port closes for a cycle of its own when the request it accepts fills its queue.
   logic [1:0][3:0]      queue_empty;
-  logic [1:0][4:0]      response_committed;
+  logic [1:0]           response_open;
   logic                 config_accept;
 
   assign config_accept = req0_valid && req0_ready && (req0_opcode == sf_pkg::OP_CONFIG);
@@ -242,9 +245,9 @@ module sf_slice (
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       port_ready_next[p] = initialized_next && !config_pending_next && !config_accept && !(port_valid[p] && port_hold[p]) &&
-                           (response_committed[p] <= 5'(sf_pkg::RSP_QUEUE_DEPTH - 2));
+                           response_open[p];
       for (int b = 0; b < 4; b++) begin
-        if ((queue_count_next[p][b] + 3'(port_accept_queue[p][b])) > 3'(sf_pkg::BANK_QUEUE_DEPTH - 1)) begin
+        if (!queue_room_one[p][b]) begin
           port_ready_next[p] = 1'b0;
         end
       end
@@ -310,7 +313,8 @@ module sf_slice (
         .head_txn       (head_txn[p][b]),
         .head_age       (head_age[p][b]),
         .head_rrpv      (head_rrpv[p][b]),
-        .count_next     (queue_count_next[p][b]),
+        .room_one       (queue_room_one[p][b]),
+        .room_two       (queue_room_two[p][b]),
         .empty          (queue_empty[p][b])
       );
     end
@@ -322,7 +326,7 @@ module sf_slice (
   logic [3:0] issue_block;
   logic [3:0] victim_room;
   logic [1:0] local_reserve;
-  logic [1:0] response_moved;
+  logic [1:0] response_released;
   logic [3:0] allocation_returned;
   logic       bi_moved;
 
@@ -336,14 +340,15 @@ module sf_slice (
     .head_allocating       (head_allocating),
     .bank_block            (issue_block),
     .victim_room           (victim_room),
+    .local_waiting         (local_waiting),
     .local_reserve         (local_reserve),
-    .response_moved        (response_moved),
+    .response_released     (response_released),
     .allocation_returned   (allocation_returned),
     .bi_moved              (bi_moved),
     .grant                 (issue_grant),
     .grant_port            (issue_port),
     .queue_pop             (queue_pop),
-    .response_committed    (response_committed)
+    .response_open         (response_open)
   );
 
   // Launch, in-flight and return per bank
@@ -447,7 +452,8 @@ module sf_slice (
   // Response paths, banks first and then the port's own response
   logic [1:0][4:0]       rsp_in_valid;
   logic [1:0][4:0][63:0] rsp_in_data;
-  logic [1:0][3:0][4:0]  response_earlier_next;
+  logic [1:0][3:0][4:0]  response_earlier;
+  logic [1:0][3:0]       response_earlier_none;
   logic [1:0][3:0]       response_departed_bank;
   logic                  config_response_valid;
   logic [63:0]           config_response_data;
@@ -481,9 +487,10 @@ module sf_slice (
     .rsp_snoop       (rsp0_snoop),
     .rsp_txn         (rsp0_txn),
     .rsp_status      (rsp0_status),
-    .moved           (response_moved[0]),
+    .released        (response_released[0]),
     .departed_bank   (response_departed_bank[0]),
-    .earlier_next    (response_earlier_next[0])
+    .earlier         (response_earlier[0]),
+    .earlier_none    (response_earlier_none[0])
   );
 
   sf_slice_rsp_path u_rsp1 (
@@ -500,9 +507,10 @@ module sf_slice (
     .rsp_snoop       (rsp1_snoop),
     .rsp_txn         (rsp1_txn),
     .rsp_status      (rsp1_status),
-    .moved           (response_moved[1]),
+    .released        (response_released[1]),
     .departed_bank   (response_departed_bank[1]),
-    .earlier_next    (response_earlier_next[1])
+    .earlier         (response_earlier[1]),
+    .earlier_none    (response_earlier_none[1])
   );
 
   // Back-invalidation port
@@ -516,7 +524,8 @@ module sf_slice (
     .in_tag          (ret_bi_tag),
     .in_presence     (ret_bi_presence),
     .in_reason       (ret_bi_reason),
-    .earlier_next    (response_earlier_next),
+    .earlier         (response_earlier),
+    .earlier_none    (response_earlier_none),
     .departed_bank   (response_departed_bank),
     .bi_valid        (bi_valid),
     .bi_addr         (bi_addr),

@@ -28,7 +28,8 @@ module sf_slice_bank_queue (
   output logic [22:0] head_txn,
   output logic [1:0]  head_age,
   output logic [1:0]  head_rrpv,
-  output logic [2:0]  count_next,
+  output logic        room_one,
+  output logic        room_two,
   output logic        empty
 );
 
@@ -38,6 +39,7 @@ module sf_slice_bank_queue (
   logic [1:0] head_q;
   logic [1:0] tail_q;
   logic [2:0] count_q;
+  logic [2:0] count_next;
 
   logic [DEPTH-1:0][PAYLOAD_W-1:0] payload;
   logic [DEPTH-1:0][1:0]           age_q;
@@ -89,6 +91,14 @@ module sf_slice_bank_queue (
   assign head_valid = (count_q != 3'd0);
   assign empty = (count_q == 3'd0);
   assign count_next = count_q + 3'(push) - 3'(pop);
+
+  // Flag room after this cycle's push and pop, with the late pop last. Room
+  // for two leaves the pop out, so that the flag is settled early.
+  logic [2:0] count_pushed;
+
+  assign count_pushed = count_q + 3'(push);
+  assign room_one = (count_pushed <= 3'(DEPTH - 1)) || pop;
+  assign room_two = (count_pushed <= 3'(DEPTH - 2));
 
   // Advance the pointers
   always_ff @(posedge clk) begin

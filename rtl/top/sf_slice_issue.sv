@@ -12,38 +12,68 @@ module sf_slice_issue (
   input  logic [3:0]      victim_room,
 
   // Responses made outside the banks reserve their slot when they leave the port register
+  input  logic [1:0]      local_waiting,
   input  logic [1:0]      local_reserve,
-  input  logic [1:0]      response_moved,
+  input  logic [1:0]      response_released,
   input  logic [3:0]      allocation_returned,
   input  logic            bi_moved,
 
   output logic [3:0]      grant,
   output logic [3:0]      grant_port,
   output logic [1:0][3:0] queue_pop,
-  output logic [1:0][4:0] response_committed
+  output logic [1:0]      response_open
 );
 
   localparam int RSP_SLOTS = sf_pkg::RSP_QUEUE_DEPTH;
   localparam int BI_SLOTS = sf_pkg::BI_QUEUE_DEPTH;
 
-  logic [1:0][4:0] response_reserved_q;
-  logic [4:0]      bi_reserved_q;
-  logic [3:0]      last_port_q;
-  logic [1:0]      rotate_q;
+  // Hold each reservation count as a thermometer code, bit i set while more
+  // than i slots are reserved, so that room is read from a register and an
+  // update is a shift. One bit above the queue depth catches an overflow.
+  localparam int RSP_LEVELS = RSP_SLOTS + 1;
+  localparam int BI_LEVELS = BI_SLOTS + 1;
+
+  logic [1:0][RSP_LEVELS-1:0] response_level_q;
+  logic [BI_LEVELS-1:0]       bi_level_q;
+  logic [3:0]                 last_port_q;
+  logic [1:0]                 rotate_q;
+
+  // Take each release into a register and apply it at the start of the next
+  // cycle. A response slot is released when rsp_ready moves a response out of
+  // its queue, and that late input then reaches no arbiter logic.
+  logic [1:0]                 response_released_q;
+  logic [1:0][RSP_LEVELS-1:0] response_level;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      if (response_released_q[p]) begin
+        response_level[p] = {1'b0, response_level_q[p][RSP_LEVELS-1:1]};
+      end else begin
+        response_level[p] = response_level_q[p];
+      end
+    end
+  end
 
   // Room for k more reservations this cycle. One response slot of every port
   // stays free for a local response from the port register in the next cycle.
+  // A local response in the port register counts even while it is held, which
+  // keeps the configuration state off this logic. Back-invalidation room is
+  // read before the previous cycle's releases.
   logic [1:0][4:1] response_room;
   logic [4:1]      bi_room;
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       for (int k = 1; k <= 4; k++) begin
-        response_room[p][k] = ({1'b0, response_reserved_q[p]} + 6'(local_reserve[p]) + 6'(k)) <= 6'(RSP_SLOTS - 1);
+        if (local_waiting[p]) begin
+          response_room[p][k] = !response_level[p][RSP_SLOTS - k - 2];
+        end else begin
+          response_room[p][k] = !response_level[p][RSP_SLOTS - k - 1];
+        end
       end
     end
     for (int k = 1; k <= 4; k++) begin
-      bi_room[k] = ({1'b0, bi_reserved_q} + 6'(k)) <= 6'(BI_SLOTS);
+      bi_room[k] = !bi_level_q[BI_SLOTS - k];
     end
   end
 
@@ -69,22 +99,50 @@ module sf_slice_issue (
     end
   end
 
-  // Share the slots among banks in rotating priority
-  logic [3:0][2:0] ahead_same_port;
-  logic [3:0][2:0] ahead_allocating;
+  // Share the slots among banks in rotating priority. A bank counts every bank
+  // ahead of it that could take a slot, from the queue heads and the write
+  // slots alone, so that the shares are settled before the ports are chosen.
+  // The count is high only when a bank ahead does not issue after all.
+  logic [1:0][3:0]      may_respond;
+  logic [3:0]           may_allocate;
+  logic [3:0][1:0][2:0] ahead_responding;
+  logic [3:0][2:0]      ahead_allocating;
+  logic [1:0][3:0]      response_share;
+  logic [3:0]           bi_share;
+
+  always_comb begin
+    for (int a = 0; a < 4; a++) begin
+      for (int p = 0; p < 2; p++) begin
+        may_respond[p][a] = head_valid[p][a] && !bank_block[a];
+      end
+      may_allocate[a] = !bank_block[a] && ((head_valid[0][a] && head_allocating[0][a]) ||
+                                           (head_valid[1][a] && head_allocating[1][a]));
+    end
+  end
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      ahead_same_port[b] = 3'd0;
+      ahead_responding[b] = '0;
       ahead_allocating[b] = 3'd0;
       for (int a = 0; a < 4; a++) begin
-        if ((2'(a - int'(rotate_q)) < 2'(b - int'(rotate_q))) && want[a]) begin
-          if (want_port[a] == want_port[b]) begin
-            ahead_same_port[b] = ahead_same_port[b] + 3'd1;
+        if (2'(a - int'(rotate_q)) < 2'(b - int'(rotate_q))) begin
+          for (int p = 0; p < 2; p++) begin
+            ahead_responding[b][p] = ahead_responding[b][p] + 3'(may_respond[p][a]);
           end
-          if (want_allocating[a]) begin
-            ahead_allocating[b] = ahead_allocating[b] + 3'd1;
+          ahead_allocating[b] = ahead_allocating[b] + 3'(may_allocate[a]);
+        end
+      end
+      response_share[0][b] = 1'b0;
+      response_share[1][b] = 1'b0;
+      bi_share[b] = 1'b0;
+      for (int k = 1; k <= 4; k++) begin
+        for (int p = 0; p < 2; p++) begin
+          if (ahead_responding[b][p] == 3'(k - 1)) begin
+            response_share[p][b] = response_room[p][k];
           end
+        end
+        if (ahead_allocating[b] == 3'(k - 1)) begin
+          bi_share[b] = bi_room[k];
         end
       end
     end
@@ -92,46 +150,103 @@ module sf_slice_issue (
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      grant[b] = want[b] && response_room[want_port[b]][ahead_same_port[b] + 3'd1] &&
-                 (!want_allocating[b] || bi_room[ahead_allocating[b] + 3'd1]);
+      grant[b] = want[b] && response_share[want_port[b]][b] && (!want_allocating[b] || bi_share[b]);
       grant_port[b] = want_port[b];
       queue_pop[0][b] = grant[b] && !want_port[b];
       queue_pop[1][b] = grant[b] && want_port[b];
     end
   end
 
-  // Update the reservations
-  logic [1:0][2:0] granted_per_port;
-  logic [2:0]      granted_allocating;
-  logic [2:0]      returned_allocating;
-  logic [4:0]      bi_reserved_next;
-  logic [1:0][4:0] response_reserved_next;
+  // Count this cycle's releases and note the grants
+  logic [1:0][3:0] granted_to;
+  logic [3:0]      granted_allocating;
+  logic [2:0]      lowered_allocating;
+  logic [2:0]      lowered_allocating_q;
 
   always_comb begin
-    granted_per_port = '0;
-    granted_allocating = 3'd0;
-    returned_allocating = 3'd0;
+    lowered_allocating = 3'(bi_moved);
     for (int b = 0; b < 4; b++) begin
-      granted_per_port[grant_port[b]] = granted_per_port[grant_port[b]] + 3'(grant[b]);
-      granted_allocating = granted_allocating + 3'(grant[b] && want_allocating[b]);
-      returned_allocating = returned_allocating + 3'(allocation_returned[b]);
+      granted_to[0][b] = grant[b] && !grant_port[b];
+      granted_to[1][b] = grant[b] && grant_port[b];
+      granted_allocating[b] = grant[b] && want_allocating[b];
+      lowered_allocating = lowered_allocating + 3'(allocation_returned[b]);
     end
-    for (int p = 0; p < 2; p++) begin
-      response_committed[p] = response_reserved_q[p] + 5'(local_reserve[p]) + 5'(granted_per_port[p]);
-      response_reserved_next[p] = response_committed[p] - 5'(response_moved[p]);
-    end
-    bi_reserved_next = bi_reserved_q + 5'(granted_allocating) - 5'(returned_allocating) - 5'(bi_moved);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      response_reserved_q <= '0;
-      bi_reserved_q <= 5'd0;
+      response_released_q <= 2'd0;
+      lowered_allocating_q <= 3'd0;
+    end else begin
+      response_released_q <= response_released;
+      lowered_allocating_q <= lowered_allocating;
+    end
+  end
+
+  // Flag at least j of four grants, for j from 0 to 4
+  function automatic logic [4:0] at_least(input logic [3:0] bits);
+    at_least[0] = 1'b1;
+    at_least[1] = (bits != 4'd0);
+    at_least[2] = (bits[0] && bits[1]) || (bits[0] && bits[2]) || (bits[0] && bits[3]) ||
+                  (bits[1] && bits[2]) || (bits[1] && bits[3]) || (bits[2] && bits[3]);
+    at_least[3] = (bits[0] && bits[1] && bits[2]) || (bits[0] && bits[1] && bits[3]) ||
+                  (bits[0] && bits[2] && bits[3]) || (bits[1] && bits[2] && bits[3]);
+    at_least[4] = (bits == 4'hf);
+  endfunction
+
+  // Shift the codes by the registered releases and the local responses first,
+  // then up by the grants. A code raised by j has bit i set where the code had
+  // bit i - j set, so each bit is an OR over the grant thresholds.
+  logic [1:0][RSP_LEVELS+3:0] response_based;
+  logic [1:0][4:0]            response_granted;
+  logic [1:0][RSP_LEVELS-1:0] response_level_next;
+  logic [BI_LEVELS+4:0]       bi_emptied;
+  logic [BI_LEVELS+3:0]       bi_based;
+  logic [4:0]                 bi_granted;
+  logic [BI_LEVELS-1:0]       bi_level_next;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      if (local_reserve[p]) begin
+        response_based[p] = {response_level[p][RSP_LEVELS-2:0], 5'b11111};
+      end else begin
+        response_based[p] = {response_level[p], 4'b1111};
+      end
+      response_granted[p] = at_least(granted_to[p]);
+      for (int i = 0; i < RSP_LEVELS; i++) begin
+        response_level_next[p][i] = 1'b0;
+        for (int j = 0; j <= 4; j++) begin
+          response_level_next[p][i] = response_level_next[p][i] || (response_granted[p][j] && response_based[p][i + 4 - j]);
+        end
+      end
+      response_open[p] = !response_level_next[p][RSP_SLOTS - 2];
+    end
+
+    bi_emptied = {5'b00000, bi_level_q};
+    bi_based = '0;
+    for (int d = 0; d <= 5; d++) begin
+      if (lowered_allocating_q == 3'(d)) begin
+        bi_based = {bi_emptied[d +: BI_LEVELS], 4'b1111};
+      end
+    end
+    bi_granted = at_least(granted_allocating);
+    for (int i = 0; i < BI_LEVELS; i++) begin
+      bi_level_next[i] = 1'b0;
+      for (int j = 0; j <= 4; j++) begin
+        bi_level_next[i] = bi_level_next[i] || (bi_granted[j] && bi_based[i + 4 - j]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_level_q <= '0;
+      bi_level_q <= '0;
       last_port_q <= 4'b0000;
       rotate_q <= 2'd0;
     end else begin
-      response_reserved_q <= response_reserved_next;
-      bi_reserved_q <= bi_reserved_next;
+      response_level_q <= response_level_next;
+      bi_level_q <= bi_level_next;
       rotate_q <= rotate_q + 2'd1;
       for (int b = 0; b < 4; b++) begin
         if (grant[b]) begin
@@ -141,12 +256,16 @@ module sf_slice_issue (
     end
   end
 
-  // Check the reservation limits
+  // Check the reservation limits and the codes
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (response_reserved_q[0] <= 5'(RSP_SLOTS)) else $error("port 0 response reservations exceed the queue");
-      assert (response_reserved_q[1] <= 5'(RSP_SLOTS)) else $error("port 1 response reservations exceed the queue");
-      assert (bi_reserved_q <= 5'(BI_SLOTS)) else $error("back-invalidation reservations exceed the queue");
+      assert (!response_level_q[0][RSP_SLOTS]) else $error("port 0 response reservations exceed the queue");
+      assert (!response_level_q[1][RSP_SLOTS]) else $error("port 1 response reservations exceed the queue");
+      assert (!bi_level_q[BI_SLOTS]) else $error("back-invalidation reservations exceed the queue");
+      assert (((response_level_q[0] & (response_level_q[0] + 1'b1)) == '0) &&
+              ((response_level_q[1] & (response_level_q[1] + 1'b1)) == '0) &&
+              ((bi_level_q & (bi_level_q + 1'b1)) == '0))
+        else $error("reservation code is not a thermometer code");
     end
   end
 

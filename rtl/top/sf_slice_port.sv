@@ -16,14 +16,15 @@ module sf_slice_port #(
   input  logic [22:0] req_txn,
 
   input  logic        ready_next,
+  input  logic [3:0]  room_two,
   input  logic        hold,
 
-  output logic [3:0]  accept_queue,
   output logic        valid,
   output logic        move,
   output logic        bank_request,
   output logic        config_packet,
   output logic        local_response,
+  output logic        local_waiting,
   output logic [3:0]  error_code,
   output logic [1:0]  bank,
   output logic [2:0]  op,
@@ -36,18 +37,11 @@ module sf_slice_port #(
   output logic [45:0] addr
 );
 
-  // Accept only while the slice is out of reset
+  // Accept a transfer. One that meets the reset is dropped by the valid register's
+  // own reset, which keeps the reset pin off the accept logic.
   logic accept;
 
-  assign accept = req_valid && req_ready && port_enable;
-
-  always_ff @(posedge clk) begin
-    if (!port_enable) begin
-      req_ready <= 1'b0;
-    end else begin
-      req_ready <= ready_next;
-    end
-  end
+  assign accept = req_valid && req_ready;
 
   // Fold the address into the bank number and classify the request as it is accepted
   logic [1:0] accept_bank;
@@ -64,11 +58,29 @@ module sf_slice_port #(
   assign accept_lookup = (req_opcode <= sf_pkg::OP_INVALIDATE);
   assign accept_address_error = accept_lookup && (req_addr[45:40] != 6'd0);
 
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      accept_queue[b] = accept && accept_lookup && !accept_address_error && (accept_bank == 2'(b));
+  // Close the port for a cycle when the accepted request leaves its queue room
+  // for no other. The room of every queue and the bank fold of the address pins
+  // are registered apart, and the bank picks its queue's flag after them. These
+  // registers feed nothing else, so that they stay beside the req_ready pin.
+  logic       open_q;
+  logic [3:0] crowded_q;
+  logic [1:0] ready_bank_q;
+
+  always_ff @(posedge clk) begin
+    if (!port_enable) begin
+      open_q <= 1'b0;
+      crowded_q <= 4'd0;
+    end else begin
+      open_q <= ready_next;
+      crowded_q <= (accept && accept_lookup && !accept_address_error) ? ~room_two : 4'd0;
     end
   end
+
+  always_ff @(posedge clk) begin
+    ready_bank_q <= accept_bank;
+  end
+
+  assign req_ready = open_q && !crowded_q[ready_bank_q];
 
   // Port register
   logic        reg_clk;
@@ -82,36 +94,52 @@ module sf_slice_port #(
     .gated_clk  (reg_clk)
   );
 
-  logic lookup_opcode;
-  logic address_error;
+  logic [1:0] bank_q;
+  logic       lookup_opcode;
+  logic       address_error;
+  logic       bank_request_q;
+  logic       config_q;
+  logic       allocating_q;
 
   always_ff @(posedge reg_clk) begin
     addr <= req_addr;
-    bank <= accept_bank;
+    bank_q <= accept_bank;
     lookup_opcode <= accept_lookup;
     address_error <= accept_address_error;
+    bank_request_q <= accept_lookup && !accept_address_error;
+    config_q <= CONFIG_PORT && (req_opcode == sf_pkg::OP_CONFIG);
+    allocating_q <= (req_opcode == sf_pkg::OP_READ_SHARED) || (req_opcode == sf_pkg::OP_READ_UNIQUE);
     opcode_q <= req_opcode;
     core_q <= req_core;
     txn <= req_txn;
   end
 
+  // Note a local response waiting in the port register in a register of its
+  // own, because the arbiters weigh it first
+  logic local_waiting_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n || !port_enable) begin
       valid <= 1'b0;
+      local_waiting_q <= 1'b0;
     end else if (accept) begin
       valid <= 1'b1;
+      local_waiting_q <= !(accept_lookup && !accept_address_error);
     end else if (move) begin
       valid <= 1'b0;
+      local_waiting_q <= 1'b0;
     end
   end
 
+  assign local_waiting = local_waiting_q;
+
   assign move = valid && !hold;
 
-  // Decode the opcode
-  assign config_packet = CONFIG_PORT && (opcode_q == sf_pkg::OP_CONFIG);
-  assign bank_request = lookup_opcode && !address_error;
-  assign local_response = !bank_request;
-  assign allocating = (opcode_q == sf_pkg::OP_READ_SHARED) || (opcode_q == sf_pkg::OP_READ_UNIQUE);
+  // Decode the opcode, classified as it was accepted
+  assign config_packet = config_q;
+  assign bank_request = bank_request_q;
+  assign local_response = !bank_request_q;
+  assign allocating = allocating_q;
 
   always_comb begin
     if (config_packet) begin
@@ -125,6 +153,7 @@ module sf_slice_port #(
     end
   end
 
+  assign bank = bank_q;
   assign op = opcode_q[2:0];
   assign cluster = core_q[6:3];
   assign set = addr[7:0];

@@ -18,71 +18,72 @@ module sf_slice_rsp_path (
   output logic [22:0]      rsp_txn,
   output logic [7:0]       rsp_status,
 
-  output logic             moved,
+  // A slot freed in this cycle, the bank of the response that left the port in
+  // the previous cycle, and each bank's responses held at the cycle's start
+  output logic             released,
   output logic [3:0]       departed_bank,
-  output logic [3:0][4:0]  earlier_next
+  output logic [3:0][4:0]  earlier,
+  output logic [3:0]       earlier_none
 );
 
   localparam int DEPTH = sf_pkg::RSP_QUEUE_DEPTH;
 
-  logic [3:0]            head_q;
-  logic [3:0]            tail_q;
-  logic [4:0]            count_q;
-  logic [DEPTH-1:0][66:0] storage;
-  logic                  out_valid_q;
-  logic [63:0]           out_data_q;
-  logic [2:0]            out_source_q;
+  // Entry: source bank (none for a local response) and the response
+  localparam int ENTRY_W = 4 + 64;
 
-  // Load the output register from the queue, or straight from the first input
-  logic       out_free;
-  logic       departed;
-  logic       take_queue;
-  logic       take_input;
-  logic [2:0] bypass_index;
+  // Queue state, with one-hot head and tail pointers
+  logic [DEPTH-1:0]              head_q;
+  logic [DEPTH-1:0]              tail_q;
+  logic [4:0]                    count_q;
+  logic [DEPTH-1:0][ENTRY_W-1:0] storage;
+  logic                          out_valid_q;
+  logic [63:0]                   out_data_q;
+  logic [3:0]                    out_bank_q;
 
-  assign out_free = !out_valid_q || rsp_ready;
-  assign take_queue = out_free && (count_q != 5'd0);
-  assign take_input = out_free && (count_q == 5'd0) && (in_valid != 5'd0);
-  assign moved = take_queue || take_input;
-  assign departed = out_valid_q && rsp_ready;
+  logic [4:0][ENTRY_W-1:0] in_entry;
 
   always_comb begin
-    bypass_index = 3'd0;
-    for (int i = 4; i >= 0; i--) begin
-      if (in_valid[i]) begin
-        bypass_index = 3'(i);
-      end
+    for (int i = 0; i < 5; i++) begin
+      in_entry[i] = {(i < 4) ? 4'(1 << i) : 4'd0, in_data[i]};
     end
   end
 
-  // Place every input behind the tail. An input sent straight to the output
-  // register is written too and popped at once, so that no entry load waits for rsp_ready.
-  logic [DEPTH-1:0]      slot_load;
-  logic [DEPTH-1:0][2:0] slot_source;
-  logic [2:0]            pushed;
-  logic [4:0]            slot;
+  // Rank every input behind the earlier ones of its cycle
+  logic [4:0][2:0] rank;
+  logic [2:0]      pushed;
 
   always_comb begin
-    slot_load = '0;
-    slot_source = '0;
     pushed = 3'd0;
-    slot = 5'd0;
     for (int i = 0; i < 5; i++) begin
-      if (in_valid[i]) begin
-        slot = {1'b0, tail_q} + 5'(pushed);
-        if (slot >= 5'(DEPTH)) begin
-          slot = slot - 5'(DEPTH);
+      rank[i] = pushed;
+      pushed = pushed + 3'(in_valid[i]);
+    end
+  end
+
+  // Place every input behind the tail. The input that goes straight to the
+  // output register is written too and popped at once, so that no entry load
+  // waits for rsp_ready.
+  logic [DEPTH-1:0]      slot_load;
+  logic [DEPTH-1:0][4:0] slot_select;
+
+  always_comb begin
+    for (int k = 0; k < DEPTH; k++) begin
+      for (int i = 0; i < 5; i++) begin
+        slot_select[k][i] = 1'b0;
+        for (int r = 0; r < 5; r++) begin
+          if ((rank[i] == 3'(r)) && tail_q[(k + DEPTH - r) % DEPTH]) begin
+            slot_select[k][i] = in_valid[i];
+          end
         end
-        slot_load[slot[3:0]] = 1'b1;
-        slot_source[slot[3:0]] = 3'(i);
-        pushed = pushed + 3'd1;
       end
+      slot_load[k] = (slot_select[k] != 5'd0);
     end
   end
 
   for (genvar k = 0; k < DEPTH; k++) begin : g_entry
-    logic        entry_clk;
-    logic [66:0] stored_q;
+    logic               entry_clk;
+    logic [ENTRY_W-1:0] entry_next;
+    logic [ENTRY_W-1:0] stored_q;
 
     sf_clock_gate u_gate (
       .clk        (clk),
@@ -91,55 +92,50 @@ module sf_slice_rsp_path (
       .gated_clk  (entry_clk)
     );
 
+    always_comb begin
+      entry_next = '0;
+      for (int i = 0; i < 5; i++) begin
+        entry_next = entry_next | ({ENTRY_W{slot_select[k][i]}} & in_entry[i]);
+      end
+    end
+
     always_ff @(posedge entry_clk) begin
-      stored_q <= {slot_source[k], in_data[slot_source[k]]};
+      stored_q <= entry_next;
     end
 
     assign storage[k] = stored_q;
   end
 
-  // Advance the pointers
-  logic [4:0] tail_sum;
-  logic [4:0] count_next;
-
-  assign tail_sum = {1'b0, tail_q} + 5'(pushed);
-  assign count_next = count_q + 5'(pushed) - 5'(moved);
-
-  // Count each bank's responses in the queue and the output register
-  logic [3:0][4:0] bank_count_q;
+  // Take the head, or the first input when the queue is empty
+  logic [ENTRY_W-1:0] head_entry;
+  logic [ENTRY_W-1:0] first_entry;
+  logic               first_found;
 
   always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      departed_bank[b] = departed && (out_source_q == 3'(b));
-      earlier_next[b] = bank_count_q[b] - 5'(departed_bank[b]);
+    head_entry = '0;
+    for (int k = 0; k < DEPTH; k++) begin
+      head_entry = head_entry | ({ENTRY_W{head_q[k]}} & storage[k]);
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || !port_enable) begin
-      bank_count_q <= '0;
-    end else begin
-      for (int b = 0; b < 4; b++) begin
-        bank_count_q[b] <= earlier_next[b] + 5'(in_valid[b]);
+    first_entry = '0;
+    first_found = 1'b0;
+    for (int i = 0; i < 5; i++) begin
+      if (in_valid[i] && !first_found) begin
+        first_entry = in_entry[i];
+        first_found = 1'b1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head_q <= 4'd0;
-      tail_q <= 4'd0;
-      count_q <= 5'd0;
-    end else begin
-      if (moved) begin
-        head_q <= (head_q == 4'(DEPTH - 1)) ? 4'd0 : head_q + 4'd1;
-      end
-      tail_q <= (tail_sum >= 5'(DEPTH)) ? 4'(tail_sum - 5'(DEPTH)) : tail_sum[3:0];
-      count_q <= count_next;
-    end
-  end
+  // Load the output register whenever it is free and a response waits.
+  // Only the load enables see rsp_ready, never the data.
+  logic out_free;
+  logic moved;
+  logic departed;
 
-  // Output register
+  assign out_free = !out_valid_q || rsp_ready;
+  assign moved = out_free && ((count_q != 5'd0) || (in_valid != 5'd0));
+  assign departed = out_valid_q && rsp_ready;
+
   logic out_clk;
 
   sf_clock_gate u_out_gate (
@@ -150,7 +146,7 @@ module sf_slice_rsp_path (
   );
 
   always_ff @(posedge out_clk) begin
-    {out_source_q, out_data_q} <= take_queue ? storage[head_q] : {bypass_index, in_data[bypass_index]};
+    {out_bank_q, out_data_q} <= (count_q != 5'd0) ? head_entry : first_entry;
   end
 
   always_ff @(posedge clk) begin
@@ -164,10 +160,101 @@ module sf_slice_rsp_path (
   assign rsp_valid = out_valid_q;
   assign {rsp_hit, rsp_presence, rsp_snoop, rsp_txn, rsp_status} = out_data_q;
 
+  // Advance the pointers, with both counts ready before rsp_ready arrives
+  logic [4:0] count_pushed;
+  logic [4:0] count_next;
+
+  logic [DEPTH-1:0] tail_next;
+
+  always_comb begin
+    for (int k = 0; k < DEPTH; k++) begin
+      tail_next[k] = 1'b0;
+      for (int r = 0; r <= 5; r++) begin
+        if ((pushed == 3'(r)) && tail_q[(k + DEPTH - r) % DEPTH]) begin
+          tail_next[k] = 1'b1;
+        end
+      end
+    end
+  end
+
+  assign count_pushed = count_q + 5'(pushed);
+  assign count_next = moved ? (count_pushed - 5'd1) : count_pushed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_q <= DEPTH'(1);
+      tail_q <= DEPTH'(1);
+      count_q <= 5'd0;
+    end else begin
+      if (moved) begin
+        head_q <= {head_q[DEPTH-2:0], head_q[DEPTH-1]};
+      end
+      tail_q <= tail_next;
+      count_q <= count_next;
+    end
+  end
+
+  // Count each bank's responses in the queue and the output register. A
+  // departure is registered first and taken off the count one cycle later.
+  // The counts are reset with the queue, not at the reset pin as the output is.
+  logic [3:0][4:0] bank_count_q;
+  logic [3:0]      departed_bank_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_count_q <= '0;
+      departed_bank_q <= 4'd0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        bank_count_q[b] <= bank_count_q[b] + 5'(in_valid[b]) - 5'(departed_bank_q[b]);
+        departed_bank_q[b] <= departed && out_bank_q[b];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      earlier[b] = bank_count_q[b] - 5'(departed_bank_q[b]);
+    end
+  end
+
+  // Flag each bank with no response held, from the count with this cycle's
+  // inputs and with rsp_ready last
+  logic [3:0][4:0] earlier_pushed;
+  logic [3:0]      earlier_none_q;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      earlier_pushed[b] = earlier[b] + 5'(in_valid[b]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      earlier_none_q <= 4'hf;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        if (departed && out_bank_q[b]) begin
+          earlier_none_q[b] <= (earlier_pushed[b] == 5'd1);
+        end else begin
+          earlier_none_q[b] <= (earlier_pushed[b] == 5'd0);
+        end
+      end
+    end
+  end
+
+  assign earlier_none = earlier_none_q;
+
+  assign released = moved;
+  assign departed_bank = departed_bank_q;
+
   // Check the queue limit
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (count_next <= 5'(DEPTH)) else $error("response queue overflow");
+      assert (count_pushed <= 5'(DEPTH)) else $error("response queue overflow");
+      for (int b = 0; b < 4; b++) begin
+        assert (earlier_none_q[b] == (earlier[b] == 5'd0)) else $error("bank response flag out of step");
+      end
     end
   end
 
