@@ -535,8 +535,9 @@ and the results must equal those of one of the orders applied one after another.
      - a lookup accepted at an earlier edge makes the write refused, and a port 1
        lookup at the same edge does not
    * - Training and a lookup on one predictor counter or row
-     - a lookup presented 8 or more cycles after the event reached the predictor sees
-       it, and one presented earlier sees the old or the new value
+     - a lookup presented to the predictor after the event's window (section
+       Predictor) sees it, and one presented inside the window sees the old or the
+       new value
    * - A tag or sampler write waiting in the write queue and a lookup of the same set
      - the lookup sees the write, as if the lookups had run one after another in
        issue order
@@ -719,9 +720,16 @@ register, and the macro reads at the next edge. A lookup in cycle *k* has its
 
 The events of one cycle are applied in the order ``trn0`` to ``trn3``, each
 saturating. Those that fall in one row (equal ``sig[11:4]``) form one row update,
-and each half (``sig[11]``) queues up to four row updates. An update that finds its
-queue full is dropped with its events, and so is every event presented while
-``rst_n`` is low, during a sweep, or with ``cfg_clear``. An event that is not dropped
-is seen by every lookup presented 8 or more cycles after it, and a lookup presented
-earlier sees the old or the new value. A sweep writes 1 to every counter of both
-copies in 128 cycles. A lookup during a clear sweep returns the old value or 1.
+and each half (``sig[11]``) queues up to four row updates. A half takes the updates
+of a cycle in the order of their first events, and the one of rank *r* (0 for the
+first) is accepted when *n* + *r* < 4. Here *n* is the number of that half's updates
+from earlier cycles still queued in the next cycle, one that leaves the queue in that
+cycle included. An update that is not accepted is dropped with its events, and so is
+every event presented while ``rst_n`` is low, during a sweep, or with ``cfg_clear``.
+
+An event that is not dropped is seen by every lookup presented 8 or more cycles after
+it, plus one cycle for each cycle in which both lookups address the event's half
+(``lkp0_valid`` and ``lkp1_valid`` high, both with the event's ``sig[11]``). That is
+the event's window, and a lookup presented inside it sees the old or the new value.
+A sweep writes 1 to every counter of both copies in 128 cycles. A lookup during a
+clear sweep returns the old value or 1.

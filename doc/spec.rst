@@ -289,11 +289,17 @@ before the write.
 The events of one cycle that fall in one row form one row update. Each half of the
 predictor (``sig[11]``) queues up to four row updates, which wait for a macro read
 port that the lookups leave free, and then write both copies under the write mask.
+The predictor takes four events each cycle and never stalls. A half takes the
+updates of a cycle in the order of their first events, and the one of rank *r* (0
+for the first) is accepted when *n* + *r* < 4. Here *n* is the number of that half's
+updates from earlier cycles still queued in the next cycle, one that leaves the
+queue in that cycle included. An update that is not accepted is dropped with its
+events, and events that arrive during a clear or the reset sweep are dropped too.
+
 An event that is not dropped is visible to every lookup presented to the predictor
-8 or more cycles after the event reached it. A lookup inside that window may see the
-old or the new value. The predictor takes four events each cycle and never stalls.
-A row update that finds its half's queue full is dropped with its events, and events
-that arrive during a clear or the reset sweep are dropped too.
+8 or more cycles after the event reached it, plus one cycle for each cycle in which
+both lookups address the event's half, because its queue then has no read port. A
+lookup inside that window may see the old or the new value.
 
 The top reads the counter for a request at E1, right after it is accepted, and turns
 it into an insertion value with the thresholds. The bank gets that value on
