@@ -130,8 +130,10 @@ package sf_slice_model_pkg;
       return 2'd2;
     endfunction
 
-    // Answer a lookup or a request refused at the port
-    function sf_slice_result_t request(int port, bit [3:0] opcode, bit [45:0] addr, bit [6:0] core);
+    // Answer a lookup or a request refused at the port; a caller that knows the
+    // counter value the lookup read passes its insertion value in insert_override
+    function sf_slice_result_t request(int port, bit [3:0] opcode, bit [45:0] addr, bit [6:0] core,
+                                       int insert_override = -1);
       sf_slice_result_t result;
       sf_bank_result_t  bank_result;
       bit [11:0]        sig;
@@ -153,7 +155,7 @@ package sf_slice_model_pkg;
 
       // Predict the insertion value and look up the bank
       sig = signature(addr, core, opcode);
-      result.insert_rrpv = insertion_value(pred_model.lookup(sig));
+      result.insert_rrpv = (insert_override >= 0) ? 2'(insert_override) : insertion_value(pred_model.lookup(sig));
       result.bank = bank_of(addr);
       bank_result = bank_model[result.bank].lookup(opcode[2:0], cluster_of(core), set_of(addr), tag_of(addr),
                                                    sig, result.insert_rrpv);
@@ -182,8 +184,8 @@ package sf_slice_model_pkg;
       return result;
     endfunction
 
-    // Apply a configuration packet; after_lookup tells whether a lookup was
-    // accepted since reset ahead of the packet
+    // Apply a configuration packet, where after_lookup tells whether a lookup
+    // was accepted ahead of it since reset
     function sf_slice_result_t configure(bit [45:0] addr, bit after_lookup);
       sf_slice_result_t result;
       bit        write;

@@ -7,7 +7,8 @@
     line_order.delete();
     barrier_queue.delete();
     for (int b = 0; b < BANKS; b++) begin
-      bank_queue[b].delete();
+      bank_queue[b][0].delete();
+      bank_queue[b][1].delete();
       unanswered[b].delete();
       expected_bi[b].delete();
       bank_victims[b].delete();
@@ -39,6 +40,7 @@
     r.seq = next_seq++;
     accepted_count++;
     accepted_this_cycle++;
+    port_accepted[port]++;
     if (first_access_check && port_open[port] && cycle == port_open_cycle[port]) begin
       first_access_count++;
       $display("[%s] cycle %0d: port %0d accepted %s in its first ready cycle", test_name, cycle, port,
@@ -54,11 +56,19 @@
       r.answer = model.request(port, r.opcode, r.addr, r.core);
       r.processed = 1'b1;
     end
+    if (r.kind == KIND_LOOKUP && predict_from_snapshot) begin
+      r.insert_override = int'(model.insertion_value(counter_snapshot[sf_slice_model::signature(r.addr, r.core,
+                                                                                                r.opcode)]));
+      if (cycle > burst_start + 7) begin
+        fail($sformatf("%s: taken %0d cycles into its burst, too late to know which counter value it read",
+                       describe(r), cycle - burst_start));
+      end
+    end
     if (r.kind == KIND_LOOKUP) begin
       line_key = longint'(r.addr) * 2 + longint'(port);
       line_order[line_key].push_back(txn);
       if (exact) begin
-        bank_queue[r.bank].push_back(txn);
+        bank_queue[r.bank][port].push_back(txn);
       end
     end
     pending[txn] = r;
@@ -106,17 +116,19 @@
     return mask;
   endfunction
 
-  // Run one lookup through the model, in bank order
-  function automatic void process_one(int bank);
+  // Run one lookup through the model. Each port's lookups to a bank are served
+  // in the order they were taken, and the lock rules keep the order between
+  // the ports wherever it matters.
+  function automatic void process_one(int bank, int port);
     int unsigned  txn;
     request_t     r;
     expected_bi_t expected;
     victim_t      victim;
     unanswered_t  waiting;
-    txn = bank_queue[bank].pop_front();
+    txn = bank_queue[bank][port].pop_front();
     r = pending[txn];
     r.ambiguous = victim_order_bits(r);
-    r.answer = model.request(r.port, r.opcode, r.addr, r.core);
+    r.answer = model.request(r.port, r.opcode, r.addr, r.core, r.insert_override);
     r.processed = 1'b1;
     r.bank_index = bank_count[bank]++;
     if (r.answer.bi_valid) begin
@@ -145,11 +157,13 @@
     request_t    r;
     txn = barrier_queue.pop_front();
     for (int b = 0; b < BANKS; b++) begin
-      while (bank_queue[b].size() > 0) begin
-        if (pending[bank_queue[b][0]].seq > pending[txn].seq) begin
-          break;
+      for (int p = 0; p < 2; p++) begin
+        while (bank_queue[b][p].size() > 0) begin
+          if (pending[bank_queue[b][p][0]].seq > pending[txn].seq) begin
+            break;
+          end
+          process_one(b, p);
         end
-        process_one(b);
       end
     end
     r = pending[txn];
@@ -158,18 +172,51 @@
     pending[txn] = r;
   endfunction
 
-  // Run the next lookup of a bank, applying configuration packets accepted ahead of it
-  function automatic bit process_next(int bank);
-    if (bank_queue[bank].size() == 0) begin
+  // Run the next lookup of a port at a bank, applying configuration packets accepted ahead of it
+  function automatic bit process_next(int bank, int port);
+    if (bank_queue[bank][port].size() == 0) begin
       return 1'b0;
     end
     while (barrier_queue.size() > 0) begin
-      if (pending[barrier_queue[0]].seq > pending[bank_queue[bank][0]].seq) begin
+      if (pending[barrier_queue[0]].seq > pending[bank_queue[bank][port][0]].seq) begin
         break;
       end
       apply_barrier();
     end
-    process_one(bank);
+    process_one(bank, port);
+    return 1'b1;
+  endfunction
+
+  // Run the lookups of a bank up to the oldest one that may produce a given
+  // back-invalidation: any lookup in bank order, or one of its set under LOCK_SET
+  function automatic bit process_toward(int bank, bit [7:0] set);
+    int     port;
+    longint oldest;
+    int unsigned txn;
+    port = -1;
+    oldest = 0;
+    for (int p = 0; p < 2; p++) begin
+      foreach (bank_queue[bank][p][i]) begin
+        txn = bank_queue[bank][p][i];
+        if (lock_mode == LOCK_BANK || set_of(pending[txn].addr) == set) begin
+          if (port < 0 || pending[txn].seq < oldest) begin
+            port = p;
+            oldest = pending[txn].seq;
+          end
+          break;
+        end
+      end
+    end
+    if (port < 0) begin
+      return 1'b0;
+    end
+    while (bank_queue[bank][port].size() > 0) begin
+      txn = bank_queue[bank][port][0];
+      void'(process_next(bank, port));
+      if (pending[txn].seq == oldest) begin
+        break;
+      end
+    end
     return 1'b1;
   endfunction
 
@@ -179,8 +226,10 @@
     while (more) begin
       more = 1'b0;
       for (int b = 0; b < BANKS; b++) begin
-        if (process_next(b)) begin
-          more = 1'b1;
+        for (int p = 0; p < 2; p++) begin
+          if (process_next(b, p)) begin
+            more = 1'b1;
+          end
         end
       end
     end
@@ -272,6 +321,7 @@
     end
     r = pending[txn];
     response_count++;
+    port_responses[port]++;
     last_response[port].hit = hit;
     last_response[port].presence = presence;
     last_response[port].snoop = snoop;
@@ -334,7 +384,7 @@
       default: begin
         if (exact) begin
           while (!pending[txn].processed) begin
-            if (!process_next(r.bank)) begin
+            if (!process_next(r.bank, r.port)) begin
               fail($sformatf("%s: lookup missing from its bank list", describe(r)));
               break;
             end
@@ -406,7 +456,7 @@
             found = i;
           end
         end
-        if (found < 0 && !process_next(bank)) begin
+        if (found < 0 && !process_toward(bank, set_of(line))) begin
           break;
         end
       end

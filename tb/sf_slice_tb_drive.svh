@@ -23,6 +23,7 @@
   int        weight [CHOICES];
   int        victim_pct;
   int        drop_pct;
+  int        core_span;
   bit [3:0]  bank_mask [2];
   bit [45:0] pool [$];
   int        fresh_sets [2][$];
@@ -42,15 +43,16 @@
     traffic_mode = TRAFFIC_POOL;
     offer_pct[0] = 100;
     offer_pct[1] = 100;
-    weight[CHOICE_READ_SHARED] = 45;
+    weight[CHOICE_READ_SHARED] = 50;
     weight[CHOICE_READ_UNIQUE] = 10;
-    weight[CHOICE_EVICT] = 20;
-    weight[CHOICE_QUERY] = 20;
+    weight[CHOICE_EVICT] = 14;
+    weight[CHOICE_QUERY] = 22;
     weight[CHOICE_INVALIDATE] = 4;
     weight[CHOICE_ADDR_ERROR] = 0;
     weight[CHOICE_OPCODE_ERROR] = 0;
     victim_pct = 0;
     drop_pct = 30;
+    core_span = 128;
     bank_mask[0] = 4'hf;
     bank_mask[1] = 4'hf;
     fresh_sets[0].delete();
@@ -58,13 +60,17 @@
     fresh_tag = '0;
   endfunction
 
-  // Build a pool of lines: tags_per_set tags in each of the given sets of every bank
+  // Build a pool of lines: tags_per_set tags in each of the given sets of every
+  // bank. The low tag bits are scrambled so that every tag bit takes both values.
   function automatic void make_pool(int sets [$], int tags_per_set);
+    bit [31:0] mix;
     pool.delete();
     for (int b = 0; b < BANKS; b++) begin
       foreach (sets[i]) begin
         for (int t = 0; t < tags_per_set; t++) begin
-          pool.push_back(make_line(b, sets[i], 30'(32'h0001_0000 + (b << 12) + (sets[i] << 4) + t * 32'h0004_0001)));
+          mix = 32'(b * 32'h9e37_79b1) ^ 32'(sets[i] * 32'h85eb_ca77) ^ 32'(t * 32'hc2b2_ae3d);
+          mix ^= mix >> 15;
+          pool.push_back(make_line(b, sets[i], {8'(t), mix[21:0]}));
         end
       end
     end
@@ -180,7 +186,7 @@
           choice = pick_choice();
         end
       endcase
-      core = random_below(128);
+      core = random_below(core_span);
       case (choice)
         CHOICE_READ_SHARED, CHOICE_READ_UNIQUE: begin
           case (traffic_mode)
@@ -288,6 +294,7 @@
     r.bank = (r.kind == KIND_LOOKUP) ? bank_of(item.addr) : -1;
     r.accept_cycle = -1;
     r.first_seen = -1;
+    r.insert_override = -1;
     if (r.kind == KIND_LOOKUP) begin
       r.lock_key = conflict_key(item.addr);
       lock_add(r.lock_key, port, 1);

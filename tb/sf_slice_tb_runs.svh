@@ -128,10 +128,10 @@
     stop_traffic();
   endtask
 
-  // Sets of a pool: two sampled and two others in every bank
+  // Sets of a pool in every bank, sampled and not, some a single bit apart
   function automatic void standard_pool(int tags_per_set);
     int sets [$];
-    sets = '{8'h14, 8'h15, 8'h96, 8'hc3};
+    sets = '{8'h14, 8'h15, 8'h54, 8'h94, 8'h96, 8'hc3};
     make_pool(sets, tags_per_set);
   endfunction
 
@@ -245,7 +245,7 @@
     lock_mode = LOCK_SET;
     max_cycles = 30000;
     start_slice(1'b1);
-    standard_pool(2 * WAYS);
+    standard_pool(3 * WAYS);
     rsp_ready_pct[0] = 80;
     rsp_ready_pct[1] = 80;
     credit_delay_min = 2;
@@ -288,7 +288,7 @@
 
       // Offer on both ports while initialization runs, then restore exact thresholds
       wait_cycles(2);
-      standard_pool(2 * WAYS);
+      standard_pool(3 * WAYS);
       send(0, OP_READ_SHARED, pool[random_below(pool.size())], random_below(128));
       config_write(REG_THRESHOLDS, 32'h0000_00f8);
       first_access_check = 1'b1;
@@ -387,6 +387,16 @@
       send(n % 2, OP_READ_SHARED, make_line(1, 8'h12, 30'h0007_0000 + 30'(n)), 17 + n);
     end
     wait_idle();
+
+    // A refused request also counts as the first lookup
+    $display("[%s] cycle %0d: address error as the first request after reset", test_name, cycle);
+    reset_slice(6);
+    send(1, OP_QUERY, make_line(2, 8'h12, 30'h5) | (46'(1) << 44), 9);
+    wait_idle();
+    config_write(REG_WAY_DISABLE2, 32'h1);
+    config_read(REG_WAY_DISABLE2);
+    wait_idle();
+    expect_response(0, "way-disable mask after a refused request", 1'b0, 16'h0000, 16'h0000, 8'h00);
   endtask
 
   // Packets under full traffic on port 1, each answered within the drain bound
@@ -395,7 +405,7 @@
     lock_mode = LOCK_BANK;
     drain_check = 1'b1;
     start_slice(1'b1);
-    standard_pool(2 * WAYS);
+    standard_pool(3 * WAYS);
     weight[CHOICE_READ_SHARED] = 50;
     weight[CHOICE_READ_UNIQUE] = 15;
     weight[CHOICE_EVICT] = 20;
@@ -423,7 +433,8 @@
 
   // Credits withheld and re-requests of victims whose back-invalidation is in transit
   task automatic run_credits();
-    int sets [$];
+    int     sets [$];
+    longint start_count;
     lock_mode = LOCK_BANK;
     max_cycles = 30000;
     start_slice(1'b1);
@@ -445,6 +456,45 @@
              credit_queue.size());
     credit_hold = 1'b0;
     last_response_cycle = cycle;
+    wait_idle(8000);
+
+    // Lookups that allocate nothing still pass while credits are withheld:
+    // port 0 floods bank 0 with misses until back-invalidations stop it
+    lock_mode = LOCK_SET;
+    for (int flood = 0; flood < 2; flood++) begin
+      $display("[%s] cycle %0d: port %0d blocked on credits, other lookups must pass", test_name, cycle, flood);
+      credit_hold = 1'b1;
+      for (int n = 0; n < 40; n++) begin
+        send(flood, OP_READ_SHARED, make_line(flood, 8'h25, 30'h0009_0000 + 30'(flood * 64 + n)), 64 + n % 32);
+      end
+      wait_cycles(150);
+      if (bi_credits != 0) begin
+        fail($sformatf("flood of misses left %0d credits unused", bi_credits));
+      end
+      start_count = port_responses[1 - flood];
+      send(1 - flood, OP_QUERY, make_line(flood, 8'ha4, 30'h0009_0000), 100);
+      send(1 - flood, OP_EVICT, make_line(flood, 8'ha4, 30'h0009_0001), 101);
+      send(1 - flood, OP_QUERY, make_line(1 - flood, 8'h25, 30'h0009_0002), 102);
+      wait_cycles(60);
+      if (port_responses[1 - flood] != start_count + 3) begin
+        fail($sformatf("%0d of 3 lookups that allocate nothing answered while credits were withheld",
+                       port_responses[1 - flood] - start_count));
+      end
+      credit_hold = 1'b0;
+      last_response_cycle = cycle;
+      wait_idle(8000);
+    end
+    lock_mode = LOCK_BANK;
+
+    // Stop response port 1 long enough to fill its queue
+    rsp_ready_pct[1] = 0;
+    traffic_on[0] = 1'b1;
+    traffic_on[1] = 1'b1;
+    wait_cycles(300);
+    rsp_ready_pct[1] = 100;
+    last_response_cycle = cycle;
+    wait_cycles(200);
+    stop_traffic();
     wait_idle(8000);
 
     // Slow credits: victims pile up in the banks
@@ -485,17 +535,25 @@
     for (int b = 0; b < BANKS; b++) begin
       set = 8'h40 + b * 5;
       for (int i = 0; i < 6; i++) begin
-        line[i] = make_line(b, set, 30'h2000 + b * 16 + i);
+        line[i] = make_line(b, set, ((i % 2) ? 30'h3fff_c000 : 30'h0000_0400) + 30'(b * 16 + i));
       end
       $display("[%s] cycle %0d: single error in bank %0d", test_name, cycle, b);
 
       // Single error: corrected, counted and scrubbed
       config_write(REG_ERR_INJECT, 32'(b));
-      send(0, OP_READ_SHARED, line[0], 8);
-      wait_idle();
-      send(1, OP_QUERY, line[0], 50);
-      wait_idle();
-      expect_response(1, "query of a line with a single error", 1'b1, 16'h0002, 16'h0002, 8'h10);
+      if (b % 2 == 0) begin
+        send(0, OP_READ_SHARED, line[0], 8);
+        wait_idle();
+        send(1, OP_QUERY, line[0], 50);
+        wait_idle();
+        expect_response(1, "query of a line with a single error", 1'b1, 16'h0002, 16'h0002, 8'h10);
+      end else begin
+        // Read the injected word back to back, before it reaches the macro
+        send(0, OP_READ_SHARED, line[0], 8);
+        send(0, OP_QUERY, line[0], 50);
+        send(0, OP_QUERY, line[0], 51);
+        wait_idle();
+      end
       send(1, OP_READ_SHARED, line[0], 16);
       wait_idle();
       expect_response(1, "read after the correction was written back", 1'b1, 16'h0002, 16'h0002, 8'h00);
@@ -506,16 +564,18 @@
       // Double error: the lookup that finds it already answers for every cluster
       $display("[%s] cycle %0d: double error in bank %0d", test_name, cycle, b);
       config_write(REG_ERR_INJECT, 32'(b) | ((b == 3) ? 32'h100 : 32'h110));
-      send(0, OP_READ_SHARED, line[1], 24);
-      wait_idle();
       if (b % 2 == 0) begin
+        send(0, OP_READ_SHARED, line[1], 24);
+        wait_idle();
         send(1, OP_READ_SHARED, line[1], 32);
         wait_idle();
         expect_response(1, "lookup that finds a double error", 1'b0, 16'h0000, 16'hffff, 8'h20);
         send(0, OP_QUERY, line[2], 33);
         wait_idle();
       end else begin
-        // Follow the lookup that finds the error back to back, through the forwarding loop
+        // Read the injected word back to back, then follow the lookup that
+        // finds the error through the forwarding loop
+        send(0, OP_READ_SHARED, line[1], 24);
         send(0, OP_READ_SHARED, line[1], 32);
         send(0, OP_QUERY, line[2], 33);
         wait_idle();
@@ -531,6 +591,22 @@
       config_read(8'(REG_ERR_COUNT0 + b));
       wait_idle();
       expect_response(0, "error counters after a double error", 1'b0, 16'h0001, 16'h0001, 8'h00);
+    end
+
+    // Read an injected word after every gap that the forwarding paths cover
+    for (int gap = 0; gap < 7; gap++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        set = 8'h60 + gap * 4 + b;
+        line[0] = make_line(b, set, 30'h0000_0800 + 30'(gap));
+        line[1] = make_line(b, set, 30'h3fff_f000 + 30'(gap));
+        config_write(REG_ERR_INJECT, 32'(b) | ((gap % 2) ? 32'h100 : 32'h0));
+        wait_idle();
+        send(b % 2, OP_READ_SHARED, line[0], 8 * (gap + 1));
+        wait_cycles(gap);
+        send(b % 2, OP_QUERY, line[0], 1);
+        send(b % 2, OP_READ_SHARED, line[1], 2);
+        wait_idle();
+      end
     end
 
     // Random traffic with injections now and then, answers held back at times
@@ -573,7 +649,7 @@
     end
     wait_idle();
 
-    standard_pool(2 * WAYS);
+    standard_pool(3 * WAYS);
     weight[CHOICE_ADDR_ERROR] = 12;
     weight[CHOICE_OPCODE_ERROR] = 12;
     rsp_ready_pct[0] = 70;
@@ -588,8 +664,44 @@
     bit [45:0] second;
     bit [45:0] predicted;
     bit [11:0] sig;
+    int        sets [$];
     lock_mode = LOCK_BANK;
+    max_cycles = 30000;
     start_slice(1'b1);
+
+    // Random bursts whose insertion follows the predictor. Every lookup of a
+    // burst is taken within a few cycles, before any training event of the
+    // burst can reach the predictor, so each reads the counters as they stood
+    // when the burst began. Distant below 2 and near from 3 keep the insertion
+    // value independent of the order of events that saturate a counter.
+    config_write(REG_THRESHOLDS, 32'h0000_0032);
+    wait_idle();
+    sets = '{8'h14, 8'h10, 8'h54, 8'h15};
+    make_pool(sets, 2 * WAYS);
+    core_span = 4;
+    victim_pct = 10;
+    weight[CHOICE_READ_SHARED] = 60;
+    weight[CHOICE_READ_UNIQUE] = 5;
+    weight[CHOICE_EVICT] = 12;
+    weight[CHOICE_QUERY] = 20;
+    weight[CHOICE_INVALIDATE] = 3;
+    predict_from_snapshot = 1'b1;
+    for (int burst = 0; burst < 200; burst++) begin
+      wait_idle();
+      wait_cycles(12);
+      counter_snapshot = model.pred_model.counter;
+      bank_mask[burst % 2] = 4'b0011;
+      bank_mask[1 - burst % 2] = 4'b1100;
+      burst_start = cycle;
+      run_traffic(4);
+    end
+    wait_idle();
+    predict_from_snapshot = 1'b0;
+    traffic_defaults();
+
+    // Clear the trained counters
+    config_write(REG_PRED_CLEAR, 32'h1);
+    wait_idle();
 
     // Distant below 2, near from 3: a counter of 3 inserts at 1, the initial 1 at 3
     config_write(REG_THRESHOLDS, 32'h0000_0032);
@@ -664,10 +776,27 @@
     end
   endtask
 
+  // One bank takes a miss every other cycle, and its arbiter shares it evenly between the ports
+  task automatic check_stream_rate(int cycles, string what);
+    longint start_count [2];
+    real    rate;
+    real    share;
+    start_count[0] = port_accepted[0];
+    start_count[1] = port_accepted[1];
+    wait_cycles(cycles);
+    rate = real'(port_accepted[0] + port_accepted[1] - start_count[0] - start_count[1]) / real'(cycles);
+    share = real'(port_accepted[0] - start_count[0]) / (rate * real'(cycles));
+    $display("[%s] %s: %0.3f lookups a cycle, %0.2f of them from port 0", test_name, what, rate, share);
+    if (rate < 0.45 || rate > 0.55) begin
+      fail($sformatf("%s run at %0.3f a cycle, expected 0.5", what, rate));
+    end
+    if (share < 0.4 || share > 0.6) begin
+      fail($sformatf("%s: port 0 had %0.2f of the lookups, expected an even share", what, share));
+    end
+  endtask
+
   // Misses streamed into one bank from both ports
   task automatic run_single_bank();
-    longint start_count;
-    real    rate;
     lock_mode = LOCK_SET;
     start_slice(1'b1);
 
@@ -680,28 +809,23 @@
     traffic_on[0] = 1'b1;
     traffic_on[1] = 1'b1;
     wait_cycles(600);
-    start_count = accepted_count;
-    wait_cycles(1000);
-    rate = real'(accepted_count - start_count) / 1000.0;
-    $display("[%s] misses to one bank: %0.3f lookups a cycle", test_name, rate);
-    if (rate < 0.45 || rate > 0.55) begin
-      fail($sformatf("misses to one bank run at %0.3f a cycle, expected 0.5", rate));
-    end
+    check_stream_rate(1000, "misses to bank 0 from both ports");
 
-    // One set for each port, back to back
+    // One set for each port, back to back, in bank 1
     fresh_sets[0].delete();
     fresh_sets[1].delete();
-    fresh_sets[0].push_back(8'h22);
-    fresh_sets[1].push_back(8'h27);
-    wait_cycles(800);
+    fresh_sets[0].push_back(256 + 8'h22);
+    fresh_sets[1].push_back(256 + 8'h27);
+    wait_cycles(200);
+    check_stream_rate(600, "misses to one set of bank 1 for each port");
     stop_traffic();
     wait_idle();
 
-    // Mixed operations on a few sets of bank 0, sampled ones included
+    // Mixed operations on a few sets of bank 2, sampled ones included
     traffic_mode = TRAFFIC_POOL;
-    standard_pool(2 * WAYS);
-    bank_mask[0] = 4'h1;
-    bank_mask[1] = 4'h1;
+    standard_pool(3 * WAYS);
+    bank_mask[0] = 4'h4;
+    bank_mask[1] = 4'h4;
     rsp_ready_pct[0] = 60;
     rsp_ready_pct[1] = 90;
     run_traffic(1500);
@@ -715,7 +839,7 @@
     max_cycles = 30000;
     start_slice(1'b1);
     run_case_files();
-    standard_pool(2 * WAYS);
+    standard_pool(3 * WAYS);
     rsp_ready_pct[0] = 75;
     rsp_ready_pct[1] = 75;
     credit_delay_min = 1;

@@ -38,6 +38,7 @@
     longint           bank_index;
     bit               evict_held;
     bit               evict_crossed;
+    int               insert_override;
     sf_slice_result_t answer;
     bit [15:0]        ambiguous;
   } request_t;
@@ -104,7 +105,7 @@
   bit          lookup_seen;
   int          lock_count [longint];
   int unsigned line_order [longint][$];
-  int unsigned bank_queue [BANKS][$];
+  int unsigned bank_queue [BANKS][2][$];
   int unsigned barrier_queue [$];
   longint      bank_count [BANKS];
   unanswered_t unanswered [BANKS][$];
@@ -155,6 +156,8 @@
   longint bi_count;
   longint allocation_count;
   longint exact_count;
+  longint port_responses [2];
+  longint port_accepted [2];
   longint matched_bi_count;
   longint last_progress;
   longint last_response_cycle;
@@ -163,6 +166,11 @@
   int     latency_samples [BANKS];
   int     config_latency_max;
   bit [45:0] last_bi_addr;
+
+  // Predictor counters as the lookups of a burst read them
+  bit       predict_from_snapshot;
+  bit [2:0] counter_snapshot [4096];
+  longint   burst_start;
 
   // Last response taken on each port, for directed checks
   typedef struct {
@@ -208,6 +216,8 @@
     lock_mode = LOCK_BANK;
     max_cycles = 20000;
     drain_check = 1'b0;
+    predict_from_snapshot = 1'b0;
+    burst_start = 0;
     for (int p = 0; p < 2; p++) begin
       offer_valid[p] = 1'b0;
       offer_txn[p] = 0;
@@ -217,6 +227,8 @@
       port_open[p] = 1'b0;
       port_open_cycle[p] = 0;
       last_response[p] = '{default: 0};
+      port_responses[p] = 0;
+      port_accepted[p] = 0;
     end
     for (int b = 0; b < BANKS; b++) begin
       bank_count[b] = 0;
