@@ -283,8 +283,7 @@ A lookup emits at most one training event. Each bank sends its events to the
 predictor's own input (bank *b* on ``trn<b>_``), so up to four events arrive in a
 cycle. The events of one cycle are applied in the order of bank 0 to bank 3, each
 saturating on its own (up to at most 7, down to at least 0), and later cycles after
-earlier ones. Events that hit one counter or one row in the same cycle are merged
-before the write.
+earlier ones.
 
 The events of one cycle that fall in one row form one row update. Each half of the
 predictor (``sig[11]``) queues up to four row updates, which wait for a macro read
@@ -301,8 +300,8 @@ An event that is not dropped is visible to every lookup presented to the predict
 both lookups address the event's half, because its queue then has no read port. A
 lookup inside that window may see the old or the new value.
 
-The top reads the counter for a request at E1, right after it is accepted, and turns
-it into an insertion value with the thresholds. The bank gets that value on
+The top reads the counter for an allocating request at E1, right after it leaves
+the port register, and turns it into an insertion value with the thresholds. The bank gets that value on
 ``pred_rrpv`` one cycle behind the request, also when the request waited in its
 queue.
 
