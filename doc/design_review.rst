@@ -5,8 +5,9 @@ Snoop filter slice design review
 The plan of the slice was reviewed before design work, by reviewers who had no part
 in it and worked from the requirements and the plan alone. They worked concrete
 cases through it and reported only faults that they could show with a failing case.
-The plan was then fixed. A second round reviewed the changed plan in the same way.
-The tables keep each finding, its fix and the test or run that covers it.
+The plan was then fixed. A second round of review of the changed plan found six
+more failing cases. The tables keep each finding, its fix and the test or run that
+checks it.
 
 Runs of a testbench are named as ``bench +test=NAME``. The message and pipeline
 models are those of *Protocol and pipeline model checking*.
@@ -30,7 +31,9 @@ First review
      - high
      - Each queued write earns an empty issue slot (write-due contract). All-miss
        traffic to one bank runs at 0.5 a cycle.
-     - ``sf_bank_tb +test=misses``, ``sf_slice_tb +test=single_bank``
+     - ``sf_bank_tb +test=misses``, ``sf_slice_tb +test=single_bank``, pipeline
+       model with the contract removed (case ``slice_murphi_write_due`` in
+       ``sf_slice_tb +test=directed``)
    * - R2
      - A same-set lookup that read the macros in the cycles before an earlier
        update was written reaches B4 after the update has left the forwarding
@@ -39,8 +42,10 @@ First review
      - high
      - The history holds each update until three cycles after its macro write, and
        the sampler row joins the one-cycle loop.
-     - pipeline model, ``sf_bank_tb +test=collide`` (same-set gaps of 0 to 8
-       cycles) and ``+test=random``
+     - pipeline model, which fails with a history of two cycles (case
+       ``slice_murphi_history_window`` in ``sf_slice_tb +test=directed``),
+       ``sf_bank_tb +test=collide`` (same-set gaps of 0 to 8 cycles) and
+       ``+test=random``
    * - R3
      - Lookup A evicts line Y, held by cluster 3. Request R reads Y before the
        back-invalidation of Y has left and gets a miss with no snoop target.
@@ -140,8 +145,8 @@ Second review
        delay (``WRITE_QUEUE_DEPTH`` = 6). The bank asserts that it never
        overflows.
      - ``sf_bank_tb +test=misses`` with the overflow assertion,
-       ``sf_slice_tb +test=single_bank``, pipeline model (least depth under the
-       contract)
+       ``sf_slice_tb +test=single_bank``, pipeline model (depths 2 and 3 overflow,
+       4 is the least, case ``slice_murphi_write_queue_two_entries``)
    * - S2
      - The bank forgets a victim once its back-invalidation has left the slice. A
        request for that line while the back-invalidation is still in transit
@@ -151,7 +156,8 @@ Second review
        credits in send order, after every target cluster has invalidated the line.
      - message model, which fails with the fix removed, ``sf_bank_tb
        +test=victims``, ``sf_slice_tb +test=credits``, ``sf_slice_tb
-       +test=directed`` (case ``slice_case2_victim_in_transit``)
+       +test=directed`` (cases ``slice_case2_victim_in_transit`` and
+       ``slice_murphi_victim_until_credit``)
    * - S3
      - The response that grants line L to cluster 2 waits in a full response
        queue while a later back-invalidation of L leaves. Cluster 2 has nothing to
@@ -161,8 +167,8 @@ Second review
      - A back-invalidation from a bank leaves only after every response that the
        bank produced before it has left.
      - message model, which fails with the fix removed, ordering check in every run
-       of ``sf_slice_tb``, ``sf_slice_tb +test=directed`` (case
-       ``slice_case3_bi_after_grant``)
+       of ``sf_slice_tb``, ``sf_slice_tb +test=directed`` (cases
+       ``slice_case3_bi_after_grant`` and ``slice_murphi_bi_after_response``)
    * - S4
      - Two cores of one cluster share line L. One of them sends EVICT, the cluster's
        presence bit is cleared, and the other core holds L untracked.
@@ -170,8 +176,8 @@ Second review
      - EVICT is legal only when no core of the cluster holds the line or has a fill
        pending. The testbench tracks holders for each core.
      - message model, which fails with the rule removed, core model and inclusion
-       check in every run of ``sf_slice_tb``, ``sf_slice_tb +test=directed`` (case
-       ``slice_case4_eight_sharers``)
+       check in every run of ``sf_slice_tb``, ``sf_slice_tb +test=directed`` (cases
+       ``slice_case4_eight_sharers`` and ``slice_murphi_evict_legal``)
    * - S5
      - Clock insertion has an upper limit only. A slice tree of 300 ps against a
        mesh stop balanced to 650 ps puts 350 ps of skew on the port paths.

@@ -285,10 +285,18 @@ The slice relies on the mesh stop for these rules.
   others still need.
 - Match responses by transaction ID, because responses of different banks come back
   in any order.
-- Send a request for a line on the port of that line's unanswered requests, and use
-  either port only when none is unanswered. Responses on the two ports are not
-  ordered against each other, and a grant that arrives after the snoop of a later
-  request leaves two clusters owning the line.
+- Send each further request to a line on the port of that line's unanswered
+  requests, and use either port only when none is unanswered (an address bit can
+  choose the port). Responses on the two ports are not ordered against each other,
+  and the snoops that they carry must act in lookup order.
+- Apply responses and back-invalidations to the clusters in the order in which they
+  leave the slice.
+- Grant a READ_SHARED requester the line exclusive only when ``rsp*_presence`` names
+  no cluster other than its own. A held victim in the answer forces a shared grant,
+  because the victim's holders keep their copies until the back-invalidation.
+- Hold a snoop that finds a fill pending at its target, and apply it when the fill
+  lands. An invalidating snoop drops the fill, and a downgrading one makes it land
+  shared.
 - Snoop every cluster in ``rsp*_snoop`` before the request completes. A response
   with status bit 5 names all 16 clusters.
 - For each back-invalidation, invalidate the line at every core of every cluster in
@@ -296,9 +304,10 @@ The slice relies on the mesh stop for these rules.
   one credit. Return credits in the order in which the back-invalidations were sent.
   The slice releases its record of a victim when the credit returns, so a credit
   returned early lets a later lookup report a held line absent.
-- Accept a back-invalidation for a line that a named cluster no longer holds, and
-  one that arrives after a later grant of the same line. In both cases invalidate
-  and return the credit.
+- Apply a back-invalidation to the copy that a cluster holds when it arrives, and
+  leave a pending fill alone. A back-invalidation may name a cluster that no longer
+  holds the line, or arrive after a later grant of the line. In each case act on
+  what the cluster holds and return the credit.
 - Never return more credits than back-invalidations received, and none during
   reset.
 - Share the slice's reset. A reset of the slice is legal only together with a reset

@@ -430,12 +430,24 @@ These rules hold at the ports whatever the timing inside the slice.
   also for two requests accepted at the same edge. The one exception is a
   configuration packet, which is ordered ahead of a port 1 request accepted at the
   same edge.
-- Responses on the two ports are not ordered against each other, so the mesh stop
-  cannot tell from them which of two requests to one line was served first. It
-  therefore sends a request for a line on the port of that line's unanswered
-  requests, and uses either port only when none is unanswered. Otherwise a grant
-  can reach its cluster after the snoop that the later request sent to it, and two
-  clusters end up owning the line.
+- Responses on the two ports are not ordered against each other, and the snoops
+  that they carry must act in lookup order. The mesh stop therefore sends each
+  further request to a line on the port of that line's unanswered requests, and
+  uses either port only when none is unanswered (an address bit can choose the
+  port). Otherwise an INVALIDATE can free an entry, a read on the other port can
+  miss and be granted E, and that grant can leave before the INVALIDATE's snoop,
+  so two clusters end up owning the line.
+- The mesh stop applies responses and back-invalidations to the clusters in the
+  order in which they leave the slice.
+- A READ_SHARED requester is granted E only when the response's presence names no
+  cluster other than its own. A held victim's presence in the response forces S,
+  because the victim's holders keep their copies until the back-invalidation
+  reaches them. The entry may still say EXCLUSIVE, which only causes a spare snoop
+  later.
+- A snoop that finds a fill pending at its target is held and applied when the fill
+  lands. An invalidating snoop drops the fill, and a downgrading snoop makes it land
+  in S. A back-invalidation acts on the copy that a cluster holds when it arrives
+  and leaves a pending fill alone.
 - Responses on one port may leave out of order across banks, and the requester
   matches them by transaction ID. Responses of one bank to one port leave in issue
   order.
@@ -461,8 +473,11 @@ These rules hold at the ports whatever the timing inside the slice.
 
 The message protocol and the bank pipeline are model-checked at the smallest size at
 which requests collide (2 ports, 2 clusters, one set of 2 ways, one credit). The
+rules above on ports, grants, snoops and back-invalidations, and the pipeline
+figures in sections Pipeline and latency and Queues and flow control, are those on
+which the models pass. Without any one of them a model finds a failing case. The
 document *Protocol and pipeline model checking* gives the models, what they leave
-out, what they found and the tests that their counterexamples became.
+out, and the tests that their counterexamples became.
 
 Pipeline and latency
 ====================
@@ -525,9 +540,13 @@ and takes the updated tags, presence, RRPVs and sampler row by forwarding, so
 age-and-victim for one set and the forward to the next request take one cycle. Tag
 and sampler writes wait in the write queue for a free macro slot. A forwarding
 history holds each update from B4 until three cycles after its macro write, which
-covers each lookup that read the macros before that write. The sampler row, which
-has no write mask, is part of the loop and the history, so a write-back from stale
-data never clears a re-referenced bit.
+covers each lookup that read the macros before that write. Two cycles are too few.
+The RRPV word is written at B5 through its own port, and a read at the same edge
+returns the old word, so RRPV updates go through the history too. The sampler row,
+which has no write mask, is part of the loop and the history, so a write-back from
+stale data never clears a re-referenced bit. The victim buffer is matched in B4 and
+takes the B4 result at the same edge, so the next lookup sees the victim of the
+lookup ahead of it without forwarding.
 
 Peak throughput is two accepted requests a cycle, one on each port, and a bank issues
 at most one lookup a cycle. A bank whose lookups all write takes one lookup in two
@@ -604,13 +623,15 @@ The write-due contract keeps the write queue bounded. The bank pulses
 that lookup's B5. The top registers the pulse once and keeps a count of owed slots.
 In a cycle in which the owed count plus the registered pulse is not zero, the top
 sends that bank no request, and the count drops by one. A cycle with no request at
-the bank's pins also lets the bank write. Up to seven more requests can reach the
-bank between the lookup that creates the first entry and the first free slot that
-it earns, and from then on the slots come one a cycle while entries are owed. The
-queue is sized at six entries (``WRITE_QUEUE_DEPTH``) for that loop, and the bank
-asserts that it never overflows. A queue of two entries, as first planned, overflows
-on consecutive misses. The pipeline model gives the least depth that the contract
-needs (*Protocol and pipeline model checking*).
+the bank's pins also lets the bank write. Each registered pulse takes the issue
+slot of its own cycle, so the owed count never rises above zero under this
+contract, and the count is kept as a guard. Up to seven more requests can reach
+the bank between the lookup that creates the first entry and the first free slot
+that it earns. The pipeline model finds that queues of two and three entries
+overflow and that four is the least depth that never does, so the queue of six
+entries (``WRITE_QUEUE_DEPTH``) keeps two of margin. The bank asserts that it never
+overflows. While the queue holds an entry, at most three cycles in a row pass
+without a queued write.
 
 A bank writes an evicted line with a non-zero presence into its victim buffer in the
 same cycle as it sends the back-invalidation. The entry stays there until the top
@@ -1026,8 +1047,8 @@ default), runs each test under a watchdog, prints its progress, and ends with
        ordering of back-invalidations against responses, holders tracked for each
        core, the figures below
 
-Each run is chosen with ``+test=NAME``. The review findings that each run covers are
-listed in *Snoop filter slice design review*.
+Each run is chosen with ``+test=NAME``. The review findings that each run is meant
+to check are listed in *Snoop filter slice design review*.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -1133,8 +1154,13 @@ gives the activity for power, and prints no latency figure.
 
 Each reset is tested alone, in mid-traffic, and with an access in the first cycle
 after initialization ends. The protocol and pipeline models run outside CI (``make
-model``). The project's own scripts cover a scan shift simulation through every
+model``). The project's own scripts run a scan shift simulation through every
 chain, a short four-state simulation in which no control output is unknown after
 reset, flat timing across both levels with extracted parasitics, clock insertion and
 skew across both levels, and the floorplan and scan targets of the placed design.
 The sign-off command checks each level (``sf_bank``, ``sf_pred`` and ``sf_slice``).
+
+Of these, the two models have been run with every fix in place and pass, and each
+fails with its fix removed (*Protocol and pipeline model checking*). Results of the
+benches on the RTL, of the flow and of sign-off are kept in the run records under
+``runs/``, and none of them is claimed here.
