@@ -1084,6 +1084,32 @@ to check are listed in *Snoop filter slice design review*.
    * -
      - ``reset``
      - resets in mid-traffic and a request in the first cycle after initialization
+   * - ``sf_pred_tb``
+     - ``random``
+     - mixed lookups and training with merges on hot rows
+   * -
+     - ``saturate``
+     - saturation at 0 and 7, where the order of one cycle's events matters
+   * -
+     - ``merge``
+     - events merged on one counter and on one row, within a cycle and over cycles
+   * -
+     - ``collide``
+     - lookups of the row that training is writing, inside and after the window
+   * -
+     - ``clear``
+     - clear sweeps with lookups during them and events that must be dropped
+   * -
+     - ``reset``
+     - resets in mid-traffic and during the sweep, then a lookup and events in the
+       first ready cycle
+   * -
+     - ``overflow``
+     - one half's training queue filled while lookups take both of its read ports
+   * -
+     - ``starve``
+     - training visible within the window while lookups hold every read port of
+       its half
    * - ``sf_slice_tb``
      - ``workload``
      - the workload above, with the sustained figure and the activity for power
@@ -1122,10 +1148,6 @@ to check are listed in *Snoop filter slice design review*.
      - ``directed``
      - the counterexamples of the protocol model as directed cases, then traffic
 
-The predictor bench drives two lookups and four training events a cycle, with
-merges on one counter and one row, saturation at 0 and 7, clear and reset sweeps,
-``cfg_busy``, lookups that meet training on one row within and after the 8-cycle
-window, and the drop rule of a full training queue.
 
 The slice bench prints these lines, which the sign-off goals read:
 
