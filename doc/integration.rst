@@ -11,16 +11,16 @@ described in *Snoop filter slice ports and registers*.
 Outline and pins
 ================
 
-The outline is a rectangle of 455.3 x 325.4 um (1.4:1), with the short edge west,
-as the first floorplan of the top sets it from the partitions' first synthesis
+The outline is a rectangle of 470.1 x 335.9 um (1.4:1), with the short edge west,
+as the floorplan of the top sets it from the partitions' first synthesis
 (*Snoop filter slice specification*, section Floorplan). The top routes signals on
 M1 to M7, and M8 and M9 carry the supply mesh.
 
 Every pin is on the west edge, on M4. The predictor sits against that edge at
-mid-height, between about 109.6 and 215.7 um from the south-west corner, so the
+mid-height, between about 114.9 and 221.0 um from the south-west corner, so the
 pins are in two ranges north and south of it. In each range the groups are spread
 evenly, with a gap of four pin slots between groups, which gives a pitch of about
-0.48 um in the north range and 0.41 um in the south range. Within a group the pins
+0.50 um in the north range and 0.43 um in the south range. Within a group the pins
 are in alphabetical order of their names from south to north, so the bits of a bus
 ascend to the north.
 
@@ -59,7 +59,7 @@ ascend to the north.
    * - 7
      - ``clk``
      - 1
-     - just north of the predictor, about 218 um
+     - just north of the predictor, about 223 um
    * - 8
      - ``req1_*``
      - 82

@@ -776,7 +776,7 @@ them. They are set again from each later synthesis, and layout may move them.
    * - Utilization
      - 62%
      - 64%
-     - about 57% in the strip
+     - about 31% in the strip
    * - Core needed, planned cells
      - 32,214 um\ :sup:`2`
      - 3,552 um\ :sup:`2`
@@ -788,7 +788,8 @@ them. They are set again from each later synthesis, and layout may move them.
 
 The planned counts assumed about 0.115 um\ :sup:`2` a cell. The first synthesis
 gives about half the planned cells in each partition, and the scan flops add about
-2% to the bank's area.
+2% to the bank's area. Later syntheses move these figures by a few percent, and the
+floorplan scripts derive the sizes below afresh from each one.
 
 The bank's width is set by its macro row. The 16 tag macros stand in 8 facing
 pairs, MY on the left of a pair and R0 on the right, so that both turn their pins
@@ -820,24 +821,26 @@ about 30.0 x 106.1 um with its margins.
      - 30.0 x 106.1
      - one counter pair, then 64%
    * - West strip
-     - 40.0
-     - predictor and a bus band of 10 um
+     - 54.8
+     - predictor 29.8, a column of top logic 15, a bus band 10
    * - Slice outline
-     - 455.3 x 325.4
-     - 40.0 + 414.2 + margins wide, width / 1.4 high
+     - 470.1 x 335.9
+     - 54.8 + 414.2 + margins wide, width / 1.4 high
    * - Bank stack
      - 291.7
      - 4 x 69.9 + 3 channels of 4 um, at most 12 um each
    * - Spare height
-     - 32.6
+     - 43.1
      - split north and south of the bank stack
 
 The slice is as wide as the strip and a bank, and its height follows from the
-1.4:1 outline. The four banks take 291.7 um of the 324.3 um core height, so the
-outline has room for banks up to 78 um high, as the plan's estimate was. The top
-logic (3,741 um\ :sup:`2`) goes into the strip north and south of the predictor,
-about 6,580 um\ :sup:`2` at 57%, and into the spare rows at the north and south
-edges.
+1.4:1 outline. The four banks take 291.7 um of the 334.8 um core height, so the
+outline has room for banks up to 80 um high, more than the plan's estimate of 78 um.
+The top logic (3,741 um\ :sup:`2`) goes into a column of 15 um between the
+predictor and the bus band, which keeps the crossbar and the port logic next to
+the ports at mid-height and shortens the worst paths of the placed top, and into
+the strip north and south of the predictor. That is about 11,900 um\ :sup:`2`
+of strip at 31%, with the spare rows at the north and south edges besides.
 
 Banks 1 and 3 are placed MX, so the logic bands of banks 0 and 1 face each other
 across their channel, and so do those of banks 2 and 3. Each bank's 253 signal pins
@@ -845,7 +848,7 @@ are on its own west edge, on M4, 0.239 um apart. No top-level bus crosses a
 partition, and the top routes over partitions only on M7.
 
 The predictor is placed against the west edge at mid-height and mirrored (MY), so
-that its pins face east across the bus band. The request and response ports are on
+that its pins face east, toward the column of top logic and the bus band. The request and response ports are on
 the edge just north and south of it, beside the crossbar and the port registers
 that feed it. The predictor covers no bank's pin edge, because the 10 um bus band
 runs between the strip and the whole bank column. The band carries the buses of the
