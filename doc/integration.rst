@@ -264,9 +264,9 @@ south, a VDD and a VSS strap 1.6 um wide in each pair and a pair every 21.6 um, 
 M8 straps run east to west at the same pitch. The bump sites are at x = 25, 75, ...,
 425 um and y = 25, 75, ..., 325 um from the slice's south-west corner, 63 sites in
 all. VDD and VSS alternate along each row and each column (VDD at x = 25, y = 25),
-which gives 32 VDD and 31 VSS sites. The IR analysis of the top is fed at one point for each
-site, on the nearest M9 strap of that site's supply, which is never more than
-10.8 um away. If the chip's bump grid has another origin, the sites move with it and
+which gives 32 VDD and 31 VSS sites. The IR analysis of the top is fed at one point
+for each site, on the nearest M9 strap of that site's supply, which is never more
+than 10.8 um away. If the chip's bump grid has another origin, the sites move with it and
 keep their pitch.
 
 The partitions' supply pins are their M6 straps, and the top drops vias through M7
@@ -285,6 +285,8 @@ The slice relies on the mesh stop for these rules.
   others still need.
 - Match responses by transaction ID, because responses of different banks come back
   in any order.
+- Snoop every cluster in ``rsp*_snoop`` before the request completes. A response
+  with status bit 5 names all 16 clusters.
 - Send each further request to a line on the port of that line's unanswered
   requests, and use either port only when none is unanswered (an address bit can
   choose the port). Responses on the two ports are not ordered against each other,
@@ -297,8 +299,6 @@ The slice relies on the mesh stop for these rules.
 - Hold a snoop that finds a fill pending at its target, and apply it when the fill
   lands. An invalidating snoop drops the fill, and a downgrading one makes it land
   shared.
-- Snoop every cluster in ``rsp*_snoop`` before the request completes. A response
-  with status bit 5 names all 16 clusters.
 - For each back-invalidation, invalidate the line at every core of every cluster in
   ``bi_presence``, with a write-back where ``bi_reason`` is 1, and only then return
   one credit. Return credits in the order in which the back-invalidations were sent.
@@ -322,4 +322,5 @@ The hand-off of the slice holds, for each level, the GDS, the LEF abstract, the
 Liberty views at the slow and fast corners, the netlist, the SPEF and the SDC of each
 mode, together with this pin order and these budgets. The latency bound is measured
 in simulation at each bank by the slice testbench (``bank0_latency_cycles`` to
-``bank3_latency_cycles``). The Makefile builds all of these from a clean checkout.
+``bank3_latency_cycles``). The layout views of each level come from its final
+stage (``make final-<level>``).
