@@ -69,9 +69,9 @@ First review
        count read on port 0 never completes. A way-disable packet loses to a port 1
        lookup accepted at the same edge.
      - medium
-     - A packet at the head of port 0 holds ``req1_ready`` low and stops later
-       issue, drains, is applied and answered, and then port 1 reopens. It is
-       ordered ahead of port 1 at the same edge.
+     - A packet at the head of port 0 holds ``req1_ready`` low (the top closes both
+       ports) and stops later issue, drains, is applied and answered, and then the
+       ports reopen. It is ordered ahead of port 1 at the same edge.
      - ``sf_slice_tb +test=config_drain`` (packets under full port 1 traffic, each
        answered within the drain bound)
    * - R6

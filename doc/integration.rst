@@ -266,8 +266,8 @@ M8 straps run east to west at the same pitch. The bump sites are at x = 25, 75, 
 all. VDD and VSS alternate along each row and each column (VDD at x = 25, y = 25),
 which gives 32 VDD and 31 VSS sites. The IR analysis of the top is fed at one point
 for each site, on the nearest M9 strap of that site's supply, which is never more
-than 10.8 um away. If the chip's bump grid has another origin, the sites move with it and
-keep their pitch.
+than 10.8 um away. If the chip's bump grid has another origin, the sites move with
+it and keep their pitch.
 
 The partitions' supply pins are their M6 straps, and the top drops vias through M7
 onto them. The partitions route on M1 to M6 only.

@@ -243,8 +243,9 @@ Status
 
 An error response has ``hit``, ``presence`` and ``snoop`` zero. A READ_SHARED
 requester may be granted the line exclusive only when ``presence`` names no cluster
-other than its own, so a held victim in the answer makes the grant shared. A set is poisoned
-when one of its enabled ways is POISONED or is found uncorrectable by this lookup.
+other than its own, so a held victim in the answer makes the grant shared. A set is
+poisoned when one of its enabled ways is POISONED or is found uncorrectable by this
+lookup.
 
 Outcomes
 ========

@@ -294,10 +294,10 @@ old or the new value. The predictor takes four events each cycle and never stall
 A row update that finds its half's queue full is dropped with its events, and events
 that arrive during a clear or the reset sweep are dropped too.
 
-The top reads the counter for an allocating request at E1, right after it leaves
-the port register, and turns it into an insertion value with the thresholds. The bank gets that value on
-``pred_rrpv`` one cycle behind the request, also when the request waited in its
-queue.
+The top reads the counter for an allocating request at E1, right after it leaves the
+port register, and turns it into an insertion value with the thresholds. The bank
+gets that value on ``pred_rrpv`` one cycle behind the request, also when the request
+waited in its queue.
 
 Error handling
 ==============
@@ -362,16 +362,16 @@ way-disable masks, the sampled sets and the insertion thresholds, clear the
 predictor, read the error counts and arm error injection. The packet format and the
 register map are in *Snoop filter slice ports and registers*, section Configuration.
 
-A packet is applied only when everything accepted before it has finished, so that
-no lookup sees half a change. From the edge that accepts the packet until it has
-been answered, both ``req0_ready`` and ``req1_ready`` are low. A port 1 request
-accepted at the same edge waits in its port register and is issued after the
-packet. Once each bank queue ahead of the packet, each bank pipeline and write queue (``cfg_idle``) and the
-training path to the predictor are empty, the packet is applied and answered on
-response port 0, and port 1 reopens. With responses accepted at once and credits
-available, the drain takes about 25 cycles and the answer leaves at most 48 cycles
-after the packet was accepted. A PRED_CLEAR write is answered when its sweep of 128
-rows has ended, at most 180 cycles after it was accepted.
+A packet is applied only when everything accepted before it has finished, so that no
+lookup sees half a change. From the edge that accepts the packet until it has been
+answered, both ``req0_ready`` and ``req1_ready`` are low. A port 1 request accepted
+at the same edge waits in its port register and is issued after the packet. Once
+each bank queue ahead of the packet, each bank pipeline and write queue
+(``cfg_idle``) and the training path to the predictor are empty, the packet is
+applied and answered on response port 0, and both ports reopen. With responses accepted
+at once and credits available, the drain takes about 25 cycles and the answer leaves
+at most 48 cycles after the packet was accepted. A PRED_CLEAR write is answered when
+its sweep of 128 rows has ended, at most 180 cycles after it was accepted.
 
 The way-disable masks and SAMPLE_SELECT can be written only before the first lookup
 after reset. The first lookup is the first accepted request that is not a
@@ -848,13 +848,14 @@ are on its own west edge, on M4, 0.239 um apart. No top-level bus crosses a
 partition, and the top routes over partitions only on M7.
 
 The predictor is placed against the west edge at mid-height and mirrored (MY), so
-that its pins face east, toward the column of top logic and the bus band. The request and response ports are on
-the edge just north and south of it, beside the crossbar and the port registers
-that feed it. The predictor covers no bank's pin edge, because the 10 um bus band
-runs between the strip and the whole bank column. The band carries the buses of the
-outer banks past the inner ones. At the height of bank 1 it holds bank 0's 253
-signals and some of bank 1's, on about 640 vertical tracks (M3, M5 and M7 over
-10 um) less the supply straps, so it runs at about half its capacity.
+that its pins face east, toward the column of top logic and the bus band. The
+request and response ports are on the edge just north and south of it, beside the
+crossbar and the port registers that feed it. The predictor covers no bank's pin
+edge, because the 10 um bus band runs between the strip and the whole bank column.
+The band carries the buses of the outer banks past the inner ones. At the height of
+bank 1 it holds bank 0's 253 signals and some of bank 1's, on about 640 vertical
+tracks (M3, M5 and M7 over 10 um) less the supply straps, so it runs at about half
+its capacity.
 
 The farthest tag macro is about 400 um east of its bank's pins. B1 carries the set
 index there in one cycle, and B5 brings the results back.
