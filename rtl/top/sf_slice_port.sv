@@ -80,7 +80,7 @@ module sf_slice_port #(
     ready_bank_q <= accept_bank;
   end
 
-  assign req_ready = open_q && !crowded_q[ready_bank_q];
+  assign req_ready = open_q && ((crowded_q & (4'd1 << ready_bank_q)) == 4'd0);
 
   // Port register
   logic        reg_clk;
