@@ -29,11 +29,16 @@ package sf_pred_model_pkg;
     endfunction
 
     // Step one counter by one event, saturating at 0 and 7
-    static function bit [2:0] step(bit [2:0] value, bit up);
-      if (up) begin
-        return (value == 3'd7) ? value : value + 3'd1;
+    function bit [2:0] step(bit [2:0] value, bit up);
+      bit [2:0] result;
+      result = value;
+      if (up && value != 3'd7) begin
+        result = value + 3'd1;
       end
-      return (value == 3'd0) ? value : value - 3'd1;
+      if (!up && value != 3'd0) begin
+        result = value - 3'd1;
+      end
+      return result;
     endfunction
 
     // Apply one cycle's events in port order
