@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Bench files, top and runs of a level, from its design description."""
 
+import glob
 import json
 import os
 import sys
@@ -31,7 +32,10 @@ def main():
         words.append(f"+incdir+{folder}")
     for name, value in (bench.get("defines") or {}).items():
         words.append(f"+define+{name}={value}")
-    files = [] if "instance" in bench else list(design["files"])
+    # Models of the kit's macros and clock gate cell, which the RTL instantiates
+    files = sorted(glob.glob("tb/macros/*.sv"))
+    if "instance" not in bench:
+        files += list(design["files"])
     for name in bench["files"]:
         if name not in files:
             files.append(name)
