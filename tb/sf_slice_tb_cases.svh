@@ -1,7 +1,16 @@
 // Slice testbench case files
 
-  // Directed cases kept as text, run in this order
+  // Directed cases kept as text, run in this order; the first one writes the
+  // way-disable mask that the protocol model's cases rely on
   string case_files [$] = '{
+    "tests/cases/slice_murphi_bi_after_response.txt",
+    "tests/cases/slice_murphi_evict_legal.txt",
+    "tests/cases/slice_murphi_grant_by_presence.txt",
+    "tests/cases/slice_murphi_line_on_one_port.txt",
+    "tests/cases/slice_murphi_victim_until_credit.txt",
+    "tests/cases/slice_murphi_history_window.txt",
+    "tests/cases/slice_murphi_write_due.txt",
+    "tests/cases/slice_murphi_write_queue_two_entries.txt",
     "tests/cases/slice_case2_victim_in_transit.txt",
     "tests/cases/slice_case3_bi_after_grant.txt",
     "tests/cases/slice_case4_eight_sharers.txt"

@@ -24,6 +24,7 @@
   int        victim_pct;
   int        drop_pct;
   int        core_span;
+  bit        query_passes_lock;
   bit [3:0]  bank_mask [2];
   bit [45:0] pool [$];
   int        fresh_sets [2][$];
@@ -53,6 +54,7 @@
     victim_pct = 0;
     drop_pct = 30;
     core_span = 128;
+    query_passes_lock = 1'b0;
     bank_mask[0] = 4'hf;
     bank_mask[1] = 4'hf;
     fresh_sets[0].delete();
@@ -71,6 +73,25 @@
           mix = 32'(b * 32'h9e37_79b1) ^ 32'(sets[i] * 32'h85eb_ca77) ^ 32'(t * 32'hc2b2_ae3d);
           mix ^= mix >> 15;
           pool.push_back(make_line(b, sets[i], {8'(t), mix[21:0]}));
+        end
+      end
+    end
+  endfunction
+
+  // Build a pool whose lines fold to a few page hashes, so that many lines share
+  // each signature and the predictor's counters move far from their start
+  function automatic void make_shared_signature_pool(int sets [$], int tags_per_set);
+    bit [45:0] line;
+    bit [11:0] hash;
+    pool.delete();
+    for (int b = 0; b < BANKS; b++) begin
+      foreach (sets[i]) begin
+        for (int t = 0; t < tags_per_set; t++) begin
+          do begin
+            line = make_line(b, sets[i], 30'(random32()));
+            hash = sf_slice_model::signature(line, 7'd0, 4'd0);
+          end while (hash[11:3] != 9'h152);
+          pool.push_back(line);
         end
       end
     end
@@ -316,7 +337,7 @@
       if (script_queue[p].size() > 0) begin
         item = script_queue[p][0];
         if (sf_slice_model::classify(p, item.opcode, item.addr) == KIND_LOOKUP &&
-            lock_of(conflict_key(item.addr), 1 - p) != 0) begin
+            lock_of(conflict_key(item.addr), 1 - p) != 0 && !(query_passes_lock && item.opcode == OP_QUERY)) begin
           continue;
         end
         void'(script_queue[p].pop_front());

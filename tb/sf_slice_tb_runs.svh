@@ -289,7 +289,7 @@
       // Offer on both ports while initialization runs, then restore exact thresholds
       wait_cycles(2);
       standard_pool(3 * WAYS);
-      send(0, OP_READ_SHARED, pool[random_below(pool.size())], random_below(128));
+      send(0, OP_READ_SHARED, make_line(round, 8'h7f, 30'h0005_0000 + 30'(round)), random_below(128));
       config_write(REG_THRESHOLDS, 32'h0000_00f8);
       first_access_check = 1'b1;
       while (in_reset || init_wait) begin
@@ -435,6 +435,7 @@
   task automatic run_credits();
     int     sets [$];
     longint start_count;
+    int     victims_queried;
     lock_mode = LOCK_BANK;
     max_cycles = 30000;
     start_slice(1'b1);
@@ -484,6 +485,45 @@
       last_response_cycle = cycle;
       wait_idle(8000);
     end
+
+    // Fill the victim buffers of two banks at a time, then query every victim
+    // they hold. The misses that wait for a victim slot are not issued until
+    // credits return, so the queries may pass them on the other port.
+    query_passes_lock = 1'b1;
+    for (int round = 0; round < 2; round++) begin
+      $display("[%s] cycle %0d: victim buffers of banks %0d and %0d full", test_name, cycle, 2 - 2 * round,
+               3 - 2 * round);
+      for (int b = 2 - 2 * round; b < 4 - 2 * round; b++) begin
+        for (int n = 0; n < WAYS; n++) begin
+          send(0, OP_READ_SHARED, make_line(b, 8'h27, 30'h000b_0000 + 30'(round * 64 + n)), 48 + n % 16);
+        end
+      end
+      wait_idle();
+      credit_hold = 1'b1;
+      for (int b = 2 - 2 * round; b < 4 - 2 * round; b++) begin
+        for (int n = 0; n < 12; n++) begin
+          send(0, OP_READ_SHARED, make_line(b, 8'h27, 30'h000a_0000 + 30'(round * 64 + n)), 32 + n);
+        end
+        wait_cycles(60);
+      end
+      start_count = port_responses[1];
+      victims_queried = 0;
+      for (int b = 0; b < BANKS; b++) begin
+        foreach (bank_victims[b][i]) begin
+          send(1, OP_QUERY, bank_victims[b][i].addr, 120);
+          victims_queried++;
+        end
+      end
+      wait_cycles(100);
+      if (port_responses[1] != start_count + victims_queried) begin
+        fail($sformatf("%0d of %0d queries of held victims answered while credits were withheld",
+                       port_responses[1] - start_count, victims_queried));
+      end
+      credit_hold = 1'b0;
+      last_response_cycle = cycle;
+      wait_idle(8000);
+    end
+    query_passes_lock = 1'b0;
     lock_mode = LOCK_BANK;
 
     // Stop response port 1 long enough to fill its queue
@@ -677,8 +717,8 @@
     config_write(REG_THRESHOLDS, 32'h0000_0032);
     wait_idle();
     sets = '{8'h14, 8'h10, 8'h54, 8'h15};
-    make_pool(sets, 2 * WAYS);
-    core_span = 4;
+    make_shared_signature_pool(sets, 2 * WAYS);
+    core_span = 8;
     victim_pct = 10;
     weight[CHOICE_READ_SHARED] = 60;
     weight[CHOICE_READ_UNIQUE] = 5;
@@ -690,8 +730,16 @@
       wait_idle();
       wait_cycles(12);
       counter_snapshot = model.pred_model.counter;
-      bank_mask[burst % 2] = 4'b0011;
-      bank_mask[1 - burst % 2] = 4'b1100;
+
+      // Send each port's burst to one bank at times, so that lookups wait in
+      // the bank queue while their prediction arrives
+      if (burst % 3 == 0) begin
+        bank_mask[0] = 4'(1 << (burst / 3 % 4));
+        bank_mask[1] = 4'(1 << ((burst / 3 + 2) % 4));
+      end else begin
+        bank_mask[burst % 2] = 4'b0011;
+        bank_mask[1 - burst % 2] = 4'b1100;
+      end
       burst_start = cycle;
       run_traffic(4);
     end

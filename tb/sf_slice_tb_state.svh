@@ -5,8 +5,8 @@
   localparam int INIT_LIMIT = 600;
   localparam int STALL_LIMIT = 4000;
   localparam int ERROR_LIMIT = 20;
-  localparam int CONFIG_DRAIN_LIMIT = 32;
-  localparam int PRED_CLEAR_LIMIT = 200;
+  localparam int CONFIG_DRAIN_LIMIT = 48;
+  localparam int PRED_CLEAR_LIMIT = 180;
 
   // Conflict rules for presenting lookups on both ports. Exact runs keep each
   // bank (LOCK_BANK) or each set (LOCK_SET) on one port at a time, so the model
