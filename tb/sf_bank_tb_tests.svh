@@ -1,7 +1,7 @@
 // Bank testbench runs
 
   // Default traffic mix
-  function automatic traffic_t default_traffic(int lookups);
+  function traffic_t default_traffic(int lookups);
     traffic_t traffic;
     traffic.lookups = lookups;
     traffic.idle_percent = 10;
@@ -20,7 +20,7 @@
   endfunction
 
   // Choose the sets and tags of a phase
-  function automatic void make_pool(int set_count, int tag_count, int sampled_count = -1);
+  function void make_pool(int set_count, int tag_count, int sampled_count = -1);
     bit [7:0]  set;
     bit [29:0] tag;
     bit        taken;
@@ -31,7 +31,7 @@
     end
     sampled = 0;
     while (pool_set.size() < set_count) begin
-      set = 8'($urandom);
+      set = 8'(random_word());
       taken = 1'b0;
       foreach (pool_set[i]) begin
         taken |= (pool_set[i] == set);
@@ -51,7 +51,7 @@
     end
     foreach (pool_set[i]) begin
       while (pool_tag[pool_set[i]].size() < tag_count) begin
-        tag = 30'($urandom);
+        tag = 30'(random_word());
         taken = 1'b0;
         foreach (pool_tag[pool_set[i]][j]) begin
           taken |= (pool_tag[pool_set[i]][j] == tag);
@@ -66,24 +66,24 @@
     for (int c = 15; c > 0; c--) begin
       int       other;
       bit [3:0] swap;
-      other = $urandom_range(c, 0);
+      other = random_range(c, 0);
       swap = cluster_map[c];
       cluster_map[c] = cluster_map[other];
       cluster_map[other] = swap;
     end
   endfunction
 
-  function automatic bit [29:0] fresh_tag();
+  function bit [29:0] fresh_tag();
     fresh_tag_next = fresh_tag_next + 30'h0001_2345;
     return fresh_tag_next;
   endfunction
 
-  function automatic bit [2:0] pick_op(traffic_t traffic);
+  function bit [2:0] pick_op(traffic_t traffic);
     int total;
     int roll;
     total = traffic.weight_read_shared + traffic.weight_read_unique + traffic.weight_evict +
             traffic.weight_query + traffic.weight_invalidate;
-    roll = $urandom_range(total - 1, 0);
+    roll = random_range(total - 1, 0);
     if (roll < traffic.weight_read_shared) begin
       return BOP_READ_SHARED;
     end
@@ -102,12 +102,12 @@
     return BOP_INVALIDATE;
   endfunction
 
-  function automatic bit set_is_quiet(bit [7:0] set);
+  function bit set_is_quiet(bit [7:0] set);
     return quiet_until[set] > cycle_count;
   endfunction
 
   // Draw one request of the traffic mix, or nothing when every choice is quiet
-  function automatic bit random_request(traffic_t traffic, output request_t request);
+  function bit random_request(traffic_t traffic, output request_t request);
     int        age;
     int        pick;
     bit [7:0]  set;
@@ -115,13 +115,13 @@
 
     request = '{default: 0};
     request.op = pick_op(traffic);
-    request.cluster = cluster_map[$urandom_range(traffic.cluster_count - 1, 0)];
-    request.sig = 12'($urandom);
-    request.rrpv = 2'($urandom_range(traffic.rrpv_max, traffic.rrpv_min));
+    request.cluster = cluster_map[random_range(traffic.cluster_count - 1, 0)];
+    request.sig = 12'(random_word());
+    request.rrpv = 2'(random_range(traffic.rrpv_max, traffic.rrpv_min));
 
     // Re-request a pending victim
     if (percent(traffic.victim_percent) && model.victim_count() > 0) begin
-      pick = $urandom_range(model.victim_count() - 1, 0);
+      pick = random_range(model.victim_count() - 1, 0);
       request.set = model.victim_set[pick];
       request.tag = model.victim_tag[pick];
       return !set_is_quiet(request.set);
@@ -130,14 +130,14 @@
     // Follow a recent request to its set after a chosen gap
     found = 1'b0;
     if (percent(traffic.same_set_percent)) begin
-      age = $urandom_range(MAX_GAP, 0);
+      age = random_range(MAX_GAP, 0);
       if (issued_ring[slot(cycle_count - age)]) begin
         set = issued_request_ring[slot(cycle_count - age)].set;
         found = pool_tag[set].size() > 0 && !set_is_quiet(set);
       end
     end
     for (int tries = 0; tries < 4 && !found; tries++) begin
-      set = pool_set[$urandom_range(pool_set.size() - 1, 0)];
+      set = pool_set[random_range(pool_set.size() - 1, 0)];
       found = !set_is_quiet(set);
     end
     if (!found) begin
@@ -149,13 +149,13 @@
     end else if (traffic.fresh_tags) begin
       request.tag = valid_tag_or_fresh(set);
     end else begin
-      request.tag = pool_tag[set][$urandom_range(pool_tag[set].size() - 1, 0)];
+      request.tag = pool_tag[set][random_range(pool_tag[set].size() - 1, 0)];
     end
     return 1'b1;
   endfunction
 
   // Tag of a line the model holds in the set, else a new one
-  function automatic bit [29:0] valid_tag_or_fresh(bit [7:0] set);
+  function bit [29:0] valid_tag_or_fresh(bit [7:0] set);
     int ways [$];
     for (int w = 0; w < WAYS; w++) begin
       if (model.entry_valid(set, w)) begin
@@ -165,11 +165,11 @@
     if (ways.size() == 0) begin
       return fresh_tag();
     end
-    return model.entry_tag[set][ways[$urandom_range(ways.size() - 1, 0)]];
+    return model.entry_tag[set][ways[random_range(ways.size() - 1, 0)]];
   endfunction
 
   // Run a number of lookups of a traffic mix
-  task automatic run_traffic(traffic_t traffic);
+  task run_traffic(traffic_t traffic);
     request_t request;
     bit       ok;
     bit       issued;
@@ -187,7 +187,7 @@
   endtask
 
   // Query every line that the model holds in the pool's sets
-  task automatic audit(bit all_sets = 1'b0);
+  task audit(bit all_sets = 1'b0);
     request_t request;
     int       count;
     count = 0;
@@ -205,10 +205,10 @@
         if (model.entry_valid(s, w)) begin
           request = '{default: 0};
           request.op = BOP_QUERY;
-          request.cluster = 4'($urandom);
+          request.cluster = 4'(random_word());
           request.set = 8'(s);
           request.tag = model.entry_tag[s][w];
-          request.sig = 12'($urandom);
+          request.sig = 12'(random_word());
           send(request);
           count++;
         end
@@ -218,7 +218,7 @@
     $display("cycle %0d: audit queried %0d lines", cycle_count, count);
   endtask
 
-  function automatic request_t make_request(bit [2:0] op, bit [3:0] cluster, bit [7:0] set, bit [29:0] tag,
+  function request_t make_request(bit [2:0] op, bit [3:0] cluster, bit [7:0] set, bit [29:0] tag,
                                             bit [1:0] rrpv = 2'd2, bit [11:0] sig = 12'h000);
     request_t request;
     request.op = op;
@@ -231,7 +231,7 @@
   endfunction
 
   // Arm a tag error injection while the bank is idle, as a configuration write does
-  task automatic inject(int way, bit double_error);
+  task inject(int way, bit double_error);
     drain();
     inject_request = 1'b1;
     inject_request_way = way;
@@ -242,7 +242,7 @@
   endtask
 
   // Run traffic until the armed injection lands in a written word
-  task automatic traffic_until_injected(traffic_t traffic);
+  task traffic_until_injected(traffic_t traffic);
     traffic_t step;
     int       rounds;
     step = traffic;
@@ -258,7 +258,7 @@
   endtask
 
   // Let the injected set rest, then hit it with a lookup and close followers
-  task automatic detect_burst(traffic_t traffic, int followers);
+  task detect_burst(traffic_t traffic, int followers);
     request_t request;
     traffic_t step;
     bit [7:0] set;
@@ -273,12 +273,12 @@
       end
     end
     for (int i = 0; i <= followers; i++) begin
-      request = make_request(pick_op(traffic), cluster_map[$urandom_range(3, 0)], set,
-                             pool_tag[set].size() > 0 ? pool_tag[set][$urandom_range(pool_tag[set].size() - 1, 0)]
+      request = make_request(pick_op(traffic), cluster_map[random_range(3, 0)], set,
+                             pool_tag[set].size() > 0 ? pool_tag[set][random_range(pool_tag[set].size() - 1, 0)]
                                                      : valid_tag_or_fresh(set),
-                             2'($urandom_range(3, 1)), 12'($urandom));
+                             2'(random_range(3, 1)), 12'(random_word()));
       if (i > 0) begin
-        idle($urandom_range(3, 0));
+        idle(random_range(3, 0));
       end
       send(request);
       if (i == 0) begin
@@ -289,11 +289,11 @@
   endtask
 
   // Mixed traffic with many same-set collisions
-  task automatic test_random();
+  task test_random();
     traffic_t traffic;
     credit_delay_min = 4;
     credit_delay_max = 24;
-    reset_bank(4, 16'h0000, 2'($urandom));
+    reset_bank(4, 16'h0000, 2'(random_word()));
     make_pool(12, 24);
     traffic = default_traffic(8000);
     run_traffic(traffic);
@@ -312,11 +312,11 @@
   endtask
 
   // Same-set collisions at every gap from 0 to 8 cycles
-  task automatic test_collide();
+  task test_collide();
     traffic_t traffic;
     credit_delay_min = 4;
     credit_delay_max = 12;
-    reset_bank(4, 16'h0000, 2'($urandom));
+    reset_bank(4, 16'h0000, 2'(random_word()));
     make_pool(3, 20, 2);
     traffic = default_traffic(10000);
     traffic.same_set_percent = 85;
@@ -331,14 +331,14 @@
   endtask
 
   // Back-to-back misses at full rate, to one set and to many
-  task automatic test_misses();
+  task test_misses();
     traffic_t traffic;
     longint   start_cycle;
     longint   start_lookups;
     int       peak_before;
     credit_delay_min = 2;
     credit_delay_max = 6;
-    reset_bank(4, 16'h0000, 2'($urandom));
+    reset_bank(4, 16'h0000, 2'(random_word()));
 
     // Stream misses into one set
     make_pool(1, 1);
@@ -380,7 +380,7 @@
   endtask
 
   // Hits promote a line to RRPV 0, so aging does not evict it
-  task automatic test_promotion();
+  task test_promotion();
     traffic_t  traffic;
     bit [7:0]  set;
     bit [29:0] tags [16];
@@ -393,7 +393,7 @@
     reset_bank(4, 16'h0000, 2'd0);
 
     // Fill one unsampled set at insertion value 2
-    set = 8'(($urandom_range(63, 0) << 2) | 1);
+    set = 8'((random_range(63, 0) << 2) | 1);
     for (int w = 0; w < 16; w++) begin
       tags[w] = fresh_tag();
       send(make_request(BOP_READ_SHARED, 4'(w), set, tags[w], 2'd2));
@@ -451,7 +451,7 @@
               end
             end
           end
-          send(make_request(BOP_QUERY, 4'($urandom), pool_set[i], model.entry_tag[pool_set[i]][w]));
+          send(make_request(BOP_QUERY, 4'(random_word()), pool_set[i], model.entry_tag[pool_set[i]][w]));
         end
       end
     end
@@ -461,7 +461,7 @@
   endtask
 
   // Count the victim entries that hold a line
-  function automatic int pending_copies(bit [7:0] set, bit [29:0] tag);
+  function int pending_copies(bit [7:0] set, bit [29:0] tag);
     int count;
     count = 0;
     for (int i = 0; i < model.victim_count(); i++) begin
@@ -471,11 +471,11 @@
   endfunction
 
   // Find a set that the model holds nothing in
-  function automatic bit [7:0] empty_set();
+  function bit [7:0] empty_set();
     bit [7:0] set;
     bit       used;
     for (int tries = 0; tries < 1000; tries++) begin
-      set = 8'($urandom);
+      set = 8'(random_word());
       used = 1'b0;
       for (int w = 0; w < WAYS; w++) begin
         used |= (model.entry_state[set][w] != STATE_INVALID);
@@ -491,7 +491,7 @@
     return 8'd0;
   endfunction
 
-  task automatic release_all();
+  task release_all();
     withhold = 1'b0;
     while (held > 0 || reserved > 0) begin
       idle(1);
@@ -499,7 +499,7 @@
   endtask
 
   // Pending victims answer with their presence until released
-  task automatic test_victims();
+  task test_victims();
     traffic_t  traffic;
     request_t  request;
     bit [7:0]  set;
@@ -508,7 +508,7 @@
     int        copies_seen;
     credit_delay_min = 6;
     credit_delay_max = 20;
-    reset_bank(4, 16'h0000, 2'($urandom));
+    reset_bank(4, 16'h0000, 2'(random_word()));
     make_pool(4, 20);
 
     // Fill the sets
@@ -525,8 +525,8 @@
     // Hold eight victims, then re-request each with every operation that needs no reservation
     withhold = 1'b1;
     while (model.victim_count() < VICTIM_DEPTH) begin
-      set = pool_set[$urandom_range(pool_set.size() - 1, 0)];
-      send(make_request(BOP_READ_SHARED, cluster_map[$urandom_range(15, 0)], set, fresh_tag()));
+      set = pool_set[random_range(pool_set.size() - 1, 0)];
+      send(make_request(BOP_READ_SHARED, cluster_map[random_range(15, 0)], set, fresh_tag()));
     end
     drain();
     for (int i = 0; i < model.victim_count(); i++) begin
@@ -535,11 +535,11 @@
       ops[1] = BOP_EVICT;
       ops[2] = BOP_INVALIDATE;
       foreach (ops[k]) begin
-        request = make_request(ops[k], cluster_map[$urandom_range(15, 0)], model.victim_set[i], model.victim_tag[i],
-                               2'($urandom_range(3, 1)), 12'($urandom));
+        request = make_request(ops[k], cluster_map[random_range(15, 0)], model.victim_set[i], model.victim_tag[i],
+                               2'(random_range(3, 1)), 12'(random_word()));
         send(request);
         require(last_result.presence != 16'h0, "pending victim answered with no presence");
-        idle($urandom_range(2, 0));
+        idle(random_range(2, 0));
       end
     end
 
@@ -559,8 +559,8 @@
     withhold = 1'b1;
     drain();
     for (int i = model.victim_count() - 1; i >= 0 && held + reserved < VICTIM_DEPTH; i--) begin
-      send(make_request(i % 2 ? BOP_READ_UNIQUE : BOP_READ_SHARED, cluster_map[$urandom_range(15, 0)],
-                        model.victim_set[i], model.victim_tag[i], 2'($urandom_range(3, 1)), 12'($urandom)));
+      send(make_request(i % 2 ? BOP_READ_UNIQUE : BOP_READ_SHARED, cluster_map[random_range(15, 0)],
+                        model.victim_set[i], model.victim_tag[i], 2'(random_range(3, 1)), 12'(random_word())));
       require(!last_result.hit && last_result.presence != 16'h0, "allocating re-request missed its pending victim");
     end
     release_all();
@@ -606,12 +606,12 @@
   endtask
 
   // Single and double tag errors, their counters, status and snoop targets
-  task automatic test_errors();
+  task test_errors();
     traffic_t traffic;
     bit [7:0] set;
     credit_delay_min = 4;
     credit_delay_max = 16;
-    reset_bank(4, 16'h0000, 2'($urandom));
+    reset_bank(4, 16'h0000, 2'(random_word()));
     make_pool(8, 20);
     traffic = default_traffic(1500);
     traffic.cluster_count = 4;
@@ -619,17 +619,17 @@
 
     // Single errors, each found by a lookup with close followers
     for (int i = 0; i < 12; i++) begin
-      inject($urandom_range(WAYS - 1, 0), 1'b0);
+      inject(random_range(WAYS - 1, 0), 1'b0);
       traffic_until_injected(traffic);
-      detect_burst(traffic, $urandom_range(3, 1));
+      detect_burst(traffic, random_range(3, 1));
     end
     require(corrected_answers >= 8, $sformatf("only %0d lookups corrected an error", corrected_answers));
 
     // Double errors poison ways
     for (int i = 0; i < 10; i++) begin
-      inject($urandom_range(WAYS - 1, 0), 1'b1);
+      inject(random_range(WAYS - 1, 0), 1'b1);
       traffic_until_injected(traffic);
-      detect_burst(traffic, $urandom_range(3, 1));
+      detect_burst(traffic, random_range(3, 1));
     end
     run_traffic(traffic);
     require(poisoned_answers >= 20, $sformatf("only %0d poisoned-set answers", poisoned_answers));
@@ -653,7 +653,7 @@
 
     // Random traffic with injections now and then
     for (int i = 0; i < 6; i++) begin
-      inject($urandom_range(WAYS - 1, 0), 1'($urandom));
+      inject(random_range(WAYS - 1, 0), 1'(random_word()));
       traffic.lookups = 400;
       run_traffic(traffic);
     end
@@ -661,18 +661,18 @@
   endtask
 
   // Disabled ways are never matched, filled or aged
-  task automatic test_way_disable();
+  task test_way_disable();
     traffic_t  traffic;
     bit [15:0] masks [5];
     masks[0] = 16'hffc0;
     masks[1] = 16'h7fff;
     masks[2] = 16'h5555;
     masks[3] = 16'h0ff0;
-    masks[4] = 16'($urandom) & 16'hfffe;
+    masks[4] = 16'(random_word()) & 16'hfffe;
     for (int m = 0; m < 5; m++) begin
       credit_delay_min = 4;
       credit_delay_max = 16;
-      reset_bank($urandom_range(6, 1), masks[m], 2'($urandom));
+      reset_bank(random_range(6, 1), masks[m], 2'(random_word()));
       make_pool(6, 14);
       traffic = default_traffic(1500);
       traffic.cluster_count = 6;
@@ -692,7 +692,7 @@
   endtask
 
   // Training events on re-reference and on eviction of sampled lines
-  task automatic test_sampler();
+  task test_sampler();
     traffic_t  traffic;
     bit [7:0]  set;
     bit [29:0] first;
@@ -701,28 +701,28 @@
     for (int select = 0; select < 4; select++) begin
       credit_delay_min = 4;
       credit_delay_max = 16;
-      reset_bank($urandom_range(6, 1), 16'h0000, 2'(select));
+      reset_bank(random_range(6, 1), 16'h0000, 2'(select));
 
       // Walk one sampled set through the training rules
-      set = 8'(($urandom_range(63, 0) << 2) | select);
+      set = 8'((random_range(63, 0) << 2) | select);
       first = fresh_tag();
-      first_sig = 12'($urandom);
+      first_sig = 12'(random_word());
       send(make_request(BOP_READ_SHARED, 4'd1, set, first, 2'd2, first_sig));
       require(!last_result.trn_valid, "allocation into an empty way trained");
-      send(make_request(BOP_READ_SHARED, 4'd2, set, first, 2'd2, 12'($urandom)));
+      send(make_request(BOP_READ_SHARED, 4'd2, set, first, 2'd2, 12'(random_word())));
       require(last_result.trn_valid && last_result.trn_up && last_result.trn_sig == first_sig,
               "first re-reference did not train up");
       send(make_request(BOP_READ_UNIQUE, 4'd3, set, first));
       require(!last_result.trn_valid, "second re-reference trained again");
       second = fresh_tag();
-      send(make_request(BOP_READ_SHARED, 4'd4, set, second, 2'd2, 12'($urandom)));
+      send(make_request(BOP_READ_SHARED, 4'd4, set, second, 2'd2, 12'(random_word())));
       send(make_request(BOP_INVALIDATE, 4'd5, set, second));
       require(!last_result.trn_valid, "invalidation trained");
-      send(make_request(BOP_READ_SHARED, 4'd6, set, fresh_tag(), 2'd3, 12'($urandom)));
+      send(make_request(BOP_READ_SHARED, 4'd6, set, fresh_tag(), 2'd3, 12'(random_word())));
       require(!last_result.trn_valid, "allocation into a freed way trained");
       for (int i = 0; i < WAYS + 4; i++) begin
-        send(make_request(BOP_READ_SHARED, 4'(i), set, fresh_tag(), 2'd3, 12'($urandom)));
-        idle($urandom_range(MAX_GAP, 0));
+        send(make_request(BOP_READ_SHARED, 4'(i), set, fresh_tag(), 2'd3, 12'(random_word())));
+        idle(random_range(MAX_GAP, 0));
       end
       require(train_count >= 2, "evicting unreferenced sampled lines did not train down");
       send(make_request(BOP_EVICT, 4'd1, set, model.entry_tag[set][0]));
@@ -739,29 +739,29 @@
   endtask
 
   // Resets in mid-traffic and during the sweep, then a request in the first ready cycle
-  task automatic test_reset();
+  task test_reset();
     traffic_t traffic;
     request_t request;
     bit [7:0] set;
     credit_delay_min = 4;
     credit_delay_max = 30;
-    reset_bank(4, 16'h0000, 2'($urandom));
+    reset_bank(4, 16'h0000, 2'(random_word()));
     for (int round = 0; round < 6; round++) begin
       make_pool(6, 16);
-      traffic = default_traffic(600 + $urandom_range(300, 0));
+      traffic = default_traffic(600 + random_range(300, 0));
       traffic.idle_percent = 0;
       withhold = round % 2;
       run_traffic(traffic);
 
       // Reset with requests in flight, writes queued and victims held
       if (round == 3) begin
-        reset_bank($urandom_range(8, 1), 16'($urandom) & 16'h3fff, 2'($urandom), 100 + $urandom_range(100, 0));
+        reset_bank(random_range(8, 1), 16'(random_word()) & 16'h3fff, 2'(random_word()), 100 + random_range(100, 0));
       end
-      reset_bank($urandom_range(8, 1), round == 5 ? 16'h0000 : 16'($urandom) & 16'hfff0, 2'($urandom));
+      reset_bank(random_range(8, 1), round == 5 ? 16'h0000 : 16'(random_word()) & 16'hfff0, 2'(random_word()));
 
       // The first ready cycle takes a request, and lines from before the reset are gone
       set = pool_set[0];
-      request = make_request(BOP_READ_SHARED, 4'($urandom), set, pool_tag[set][0], 2'($urandom_range(3, 1)), 12'($urandom));
+      request = make_request(BOP_READ_SHARED, 4'(random_word()), set, pool_tag[set][0], 2'(random_range(3, 1)), 12'(random_word()));
       send(request);
       require(last_issue_cycle == init_done_cycle, "first request did not go out in the first ready cycle");
       require(!last_result.hit, "model kept a line over the reset");
