@@ -125,6 +125,7 @@ class sf_bank_tb_engine;
         "way_disable": test_way_disable();
         "sampler": test_sampler();
         "reset": test_reset();
+        "pipeline": test_pipeline();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();

@@ -771,3 +771,55 @@
       audit();
     end
   endtask
+
+    // Writing lookups to one set at every pair of gaps, so each one reads the set while
+    // the earlier writes wait in the write queue, sit in the forwarding history or have
+    // just reached the macros, as in the counterexamples of the pipeline model
+    task test_pipeline();
+      bit [7:0]  set;
+      bit [29:0] line;
+      bit [29:0] other;
+      int        next_set;
+      credit_delay_min = 4;
+      credit_delay_max = 10;
+      reset_bank(4, 16'h0000, 2'(random_range(3)));
+      next_set = 0;
+      for (int first = 0; first <= MAX_GAP; first++) begin
+        for (int second = 0; second <= MAX_GAP; second++) begin
+          set = 8'(next_set);
+          next_set = (next_set + 1) % 256;
+          line = fresh_tag();
+          other = fresh_tag();
+
+          // Allocate, re-reference from another cluster, then read both updates back
+          send(make_request(BOP_READ_SHARED, 4'd0, set, line, 2'(random_range(3, 1)), 12'(random_word())));
+          idle(first);
+          send(make_request(BOP_READ_SHARED, 4'd1, set, line, 2'd2, 12'(random_word())));
+          require(last_result.hit && last_result.writes, "re-reference did not hit and write");
+          idle(second);
+          send(make_request(BOP_READ_SHARED, 4'd2, set, line, 2'd2, 12'(random_word())));
+          require(last_result.presence == 16'h0003, "third lookup missed an earlier update");
+
+          // Two allocations and a hit on the first, with the same gaps
+          send(make_request(BOP_READ_UNIQUE, 4'd3, set, other, 2'd3, 12'(random_word())));
+          idle(first);
+          send(make_request(BOP_READ_SHARED, 4'd4, set, fresh_tag(), 2'd1, 12'(random_word())));
+          idle(second);
+          send(make_request(BOP_EVICT, 4'd3, set, other));
+          require(last_result.hit, "eviction notice missed its line");
+        end
+      end
+      audit(1'b1);
+
+      // Bursts of writing lookups back to back, to one set and to several
+      for (int length = 2; length <= 8; length++) begin
+        for (int i = 0; i < length; i++) begin
+          set = (length % 2 == 0) ? 8'(next_set) : 8'(next_set + i);
+          send(make_request(BOP_READ_SHARED, 4'(random_range(15)), set, fresh_tag(), 2'(random_range(3, 1)),
+                            12'(random_word())));
+        end
+        next_set = (next_set + length) % 256;
+      end
+      require(owed_peak >= 1, "no write slot was ever owed");
+      audit(1'b1);
+    endtask
