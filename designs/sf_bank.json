@@ -52,7 +52,8 @@
    "+test=errors +seed=6",
    "+test=way_disable +seed=7",
    "+test=sampler +seed=8",
-   "+test=reset +seed=9"
+   "+test=reset +seed=9",
+   "+test=pipeline +seed=10"
   ]
  },
  "spec": "doc/spec.rst",

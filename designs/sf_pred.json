@@ -32,7 +32,14 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=random +seed=1"
+   "+test=random +seed=1",
+   "+test=saturate +seed=2",
+   "+test=merge +seed=3",
+   "+test=collide +seed=4",
+   "+test=clear +seed=5",
+   "+test=reset +seed=6",
+   "+test=overflow +seed=7",
+   "+test=starve +seed=8"
   ]
  },
  "spec": "doc/spec.rst",
