@@ -11,16 +11,16 @@ described in *Snoop filter slice ports and registers*.
 Outline and pins
 ================
 
-The outline is a rectangle of 455.3 x 325.4 um (1.4:1), with the short edge west,
-as the first floorplan of the top sets it from the partitions' first synthesis
+The outline is a rectangle of 470.1 x 335.9 um (1.4:1), with the short edge west,
+as the floorplan of the top sets it from the partitions' first synthesis
 (*Snoop filter slice specification*, section Floorplan). The top routes signals on
 M1 to M7, and M8 and M9 carry the supply mesh.
 
 Every pin is on the west edge, on M4. The predictor sits against that edge at
-mid-height, between about 109.6 and 215.7 um from the south-west corner, so the
+mid-height, between about 114.9 and 221.0 um from the south-west corner, so the
 pins are in two ranges north and south of it. In each range the groups are spread
 evenly, with a gap of four pin slots between groups, which gives a pitch of about
-0.48 um in the north range and 0.41 um in the south range. Within a group the pins
+0.50 um in the north range and 0.43 um in the south range. Within a group the pins
 are in alphabetical order of their names from south to north, so the bits of a bus
 ascend to the north.
 
@@ -59,7 +59,7 @@ ascend to the north.
    * - 7
      - ``clk``
      - 1
-     - just north of the predictor, about 218 um
+     - just north of the predictor, about 223 um
    * - 8
      - ``req1_*``
      - 82
@@ -262,12 +262,12 @@ a 256x64, 2.5 mW for a 64x256, 1.5 mW for a 128x64).
 The top's mesh is fed from the chip's bumps on a 50 um grid. M9 straps run north to
 south, a VDD and a VSS strap 1.6 um wide in each pair and a pair every 21.6 um, and
 M8 straps run east to west at the same pitch. The bump sites are at x = 25, 75, ...,
-425 um and y = 25, 75, ..., 275 um from the slice's south-west corner, 54 sites in
+425 um and y = 25, 75, ..., 325 um from the slice's south-west corner, 63 sites in
 all. VDD and VSS alternate along each row and each column (VDD at x = 25, y = 25),
-so each supply has 27 sites. The IR analysis of the top is fed at one point for each
-site, on the nearest M9 strap of that site's supply, which is never more than
-10.8 um away. If the chip's bump grid has another origin, the sites move with it and
-keep their pitch.
+which gives 32 VDD and 31 VSS sites. The IR analysis of the top is fed at one point
+for each site, on the nearest M9 strap of that site's supply, which is never more
+than 10.8 um away. If the chip's bump grid has another origin, the sites move with
+it and keep their pitch.
 
 The partitions' supply pins are their M6 straps, and the top drops vias through M7
 onto them. The partitions route on M1 to M6 only.
@@ -285,20 +285,29 @@ The slice relies on the mesh stop for these rules.
   others still need.
 - Match responses by transaction ID, because responses of different banks come back
   in any order.
-- Send a request for a line on the port of that line's unanswered requests, and use
-  either port only when none is unanswered. Responses on the two ports are not
-  ordered against each other, and a grant that arrives after the snoop of a later
-  request leaves two clusters owning the line.
 - Snoop every cluster in ``rsp*_snoop`` before the request completes. A response
   with status bit 5 names all 16 clusters.
+- Send each further request to a line on the port of that line's unanswered
+  requests, and use either port only when none is unanswered (an address bit can
+  choose the port). Responses on the two ports are not ordered against each other,
+  and the snoops that they carry must act in lookup order.
+- Apply responses and back-invalidations to the clusters in the order in which they
+  leave the slice.
+- Grant a READ_SHARED requester the line exclusive only when ``rsp*_presence`` names
+  no cluster other than its own. A held victim in the answer forces a shared grant,
+  because the victim's holders keep their copies until the back-invalidation.
+- Hold a snoop that finds a fill pending at its target, and apply it when the fill
+  lands. An invalidating snoop drops the fill, and a downgrading one makes it land
+  shared.
 - For each back-invalidation, invalidate the line at every core of every cluster in
   ``bi_presence``, with a write-back where ``bi_reason`` is 1, and only then return
   one credit. Return credits in the order in which the back-invalidations were sent.
   The slice releases its record of a victim when the credit returns, so a credit
   returned early lets a later lookup report a held line absent.
-- Accept a back-invalidation for a line that a named cluster no longer holds, and
-  one that arrives after a later grant of the same line. In both cases invalidate
-  and return the credit.
+- Apply a back-invalidation to the copy that a cluster holds when it arrives, and
+  leave a pending fill alone. A back-invalidation may name a cluster that no longer
+  holds the line, or arrive after a later grant of the line. In each case act on
+  what the cluster holds and return the credit.
 - Never return more credits than back-invalidations received, and none during
   reset.
 - Share the slice's reset. A reset of the slice is legal only together with a reset
@@ -313,4 +322,5 @@ The hand-off of the slice holds, for each level, the GDS, the LEF abstract, the
 Liberty views at the slow and fast corners, the netlist, the SPEF and the SDC of each
 mode, together with this pin order and these budgets. The latency bound is measured
 in simulation at each bank by the slice testbench (``bank0_latency_cycles`` to
-``bank3_latency_cycles``). The Makefile builds all of these from a clean checkout.
+``bank3_latency_cycles``). The layout views of each level come from its final
+stage (``make final-<level>``).
