@@ -125,5 +125,9 @@ if { [info exists ::env(PARTITION_CLOCK_MEANS)] } {
 }
 
 repair_timing_helper
+
+# Repair the slew and load limits that setup repair may leave behind, since
+# a partition's views are written from this stage before it is routed
+repair_design_helper
 detailed_placement
 check_placement -verbose

@@ -56,8 +56,8 @@ export TAP_DISTANCE = 25
 export TAP_ROW_MIN_WIDTH = 14
 export TAP_CHECK_DISTANCE = 30
 export PDN_TCL = $(FLOW_SCRIPTS_DIR)/slice_pdn.tcl
-export PDN_M5_PITCH = 5.4
-export PDN_M6_PITCH = 10.8
+export PDN_M5_PITCH = 2.7
+export PDN_M6_PITCH = 5.4
 export PDN_M8_PITCH = 21.6
 export PDN_M9_PITCH = 10.8
 
