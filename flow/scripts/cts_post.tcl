@@ -128,6 +128,11 @@ repair_timing_helper
 
 # Repair the slew and load limits that setup repair may leave behind, since
 # a partition's views are written from this stage before it is routed
+# A partition's output ports carry no slew limit of their own, but the
+# level above holds its pins to the cells' limit, so they get that one.
+if { [info exists ::env(PORT_MAX_TRANSITION)] } {
+  set_max_transition $::env(PORT_MAX_TRANSITION) [all_outputs]
+}
 repair_design_helper
 detailed_placement
 check_placement -verbose

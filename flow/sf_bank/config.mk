@@ -74,4 +74,8 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export MIN_CLK_ROUTING_LAYER = M5
+
+# Hold the output ports to the cells' slew limit, which the slice checks at
+# the partition's pins
+export PORT_MAX_TRANSITION = 320
 export HOLD_SLACK_MARGIN = 5

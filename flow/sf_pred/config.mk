@@ -69,6 +69,10 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export MIN_CLK_ROUTING_LAYER = M5
 
+# Hold the output ports to the cells' slew limit, which the slice checks at
+# the partition's pins
+export PORT_MAX_TRANSITION = 320
+
 # Match the registers' mean clock arrival to the bank's (283 ps at the slow
 # corner behind its pin) with buffers at the root of the tree
 export CLOCK_LATENCY_TARGET = 283
