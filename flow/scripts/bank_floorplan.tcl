@@ -5,8 +5,8 @@ source $::env(FLOW_SCRIPTS_DIR)/floorplan_util.tcl
 # Size the core around the macro row and the request logic at its west end
 # The width is that of the tag pairs and the middle group with their pin
 # channels, plus the request strip; the height then gives the utilization.
-# Each macro steps east by up to a track pitch onto the track grid, which the
-# reserve covers.
+# Each macro steps east by up to a track pitch onto the track grid, and
+# neighbouring pairs stand a small gap apart; the reserve covers both.
 set tag [[ord::get_db] findMaster fakeram_256x64]
 set rrpv [[ord::get_db] findMaster fakeregfile_128x64]
 set sampler [[ord::get_db] findMaster fakeram7_64x256]

@@ -51,16 +51,20 @@ proc place_north { inst x orient top } {
 # Place the tag pairs west of the middle, the middle group, then the rest
 # Each pair faces its pin channel: the west macro is mirrored (MY) so that
 # its pins, which are on the macro's left edge, turn east into the channel.
-set x $row_llx
+# Neighbouring pairs stand a small gap apart: on the track grid they cannot
+# abut exactly, and a sliver under the M4 spacing between their edges breaks
+# the spacing rules between the macros' own shapes.
+set gap $::env(BANK_MACRO_GAP)
+set x [expr { $row_llx - $gap }]
 set middle_pair [expr { $pair_count / 2 }]
 for { set pair 0 } { $pair < $pair_count } { incr pair } {
   if { $pair == $middle_pair } {
-    set x [place_north $rrpv $x MY $core_ury]
+    set x [place_north $rrpv [expr { $x + $gap }] MY $core_ury]
     set x [place_north $sampler [expr { $x + $channel }] R0 $core_ury]
   }
   set west [dict get $tags [lindex $ways [expr { 2 * $pair }]]]
   set east [dict get $tags [lindex $ways [expr { 2 * $pair + 1 }]]]
-  set x [place_north $west $x MY $core_ury]
+  set x [place_north $west [expr { $x + $gap }] MY $core_ury]
   set x [place_north $east [expr { $x + $channel }] R0 $core_ury]
 }
 

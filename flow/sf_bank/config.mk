@@ -46,7 +46,8 @@ export IO_CONSTRAINTS = $(FLOW_SCRIPTS_DIR)/bank_pins.tcl
 # Macros: eight facing tag pairs and the middle group along the north edge
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS_DIR)/bank_macros.tcl
 export BANK_PIN_CHANNEL = 6.0
-export BANK_TRACK_RESERVE = 1.0
+export BANK_TRACK_RESERVE = 2.0
+export BANK_MACRO_GAP = 0.1
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
