@@ -60,6 +60,8 @@ export TAP_CHECK_DISTANCE = 30
 export PDN_TCL = $(FLOW_SCRIPTS_DIR)/partition_pdn.tcl
 export PDN_M5_PITCH = 5.4
 export PDN_M6_PITCH = 10.8
+export PDN_M6_UNDER_MACROS = 1
+export PDN_MACRO_M5_PITCH = 2.7
 
 # Layers
 export MIN_ROUTING_LAYER = M2
