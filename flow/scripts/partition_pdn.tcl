@@ -49,7 +49,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 if { [llength $macro_masters] > 0 } {
   define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
-    -halo [lrepeat 4 $::env(MACRO_ROWS_HALO_X)]
+    -halo {0 0 0 0}
   if { [info exists ::env(PDN_MACRO_M5_PITCH)] } {
     add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 \
       -pitch $::env(PDN_MACRO_M5_PITCH) -offset 0.3
