@@ -88,11 +88,6 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call clock_rules,$(level))))
 
-# The slice's tree aligns the partitions' clock pins to their own means
-$(foreach partition,$(PARTITIONS),$(eval build/$(partition)/clock/summary.txt: \
-  $(call clock_stage,$(partition)) ; $$(MAKE) --no-print-directory clock-$(partition)))
-build/$(TOP)/stamps/cts: $(foreach partition,$(PARTITIONS),build/$(partition)/clock/summary.txt)
-
 # Static IR drop on the final layout, or on the tree's with estimated wires
 # until the final exists, at the typical corner, with the
 # memories and partitions charged their full-rate power. A partition is fed

@@ -12,24 +12,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement
 
-# Estimate wires for the delay steps below, from the placement or, where
-# routes are asked for, from global routes that follow each edit
-set ::routed_estimates [expr { [info exists ::env(CLOCK_ALIGN_ON_ROUTES)] && $::env(CLOCK_ALIGN_ON_ROUTES) }]
-proc begin_edit { } {
-  if { $::routed_estimates } {
-    global_route -start_incremental
-  }
-}
-proc end_edit { } {
-  detailed_placement
-  if { $::routed_estimates } {
-    global_route -end_incremental -allow_congestion
-    estimate_parasitics -global_routing
-  } else {
-    estimate_parasitics -placement
-  }
-}
-
 # Put delay buffers in front of a clock pin or net until a measure of its
 # arrival meets the target, then size the last buffer for the closest match
 # Buffers go in one at a time until the next one would overshoot by more
@@ -39,16 +21,26 @@ proc delay_clock { where target measure cells name } {
   set step 0.0
   set arrival [uplevel #0 $measure]
   while { $arrival + $step / 2.0 < $target } {
-    begin_edit
     set buffer [insert_buffer {*}$where -buffer_cell [lindex $cells 0] \
       -buffer_name ${name}_[expr { [llength $added] + 1 }] -net_name ${name}_net]
     lappend added [get_full_name $buffer]
-    end_edit
+    detailed_placement
+    estimate_parasitics -placement
     set previous $arrival
     set arrival [uplevel #0 $measure]
     set step [expr { $arrival - $previous }]
     if { $step <= 0 } {
       utl::error FLW 974 "A delay buffer at $name did not delay the clock."
+    }
+
+    # Take the buffer out again where it overshoots by more than it gained
+    if { abs($arrival - $target) > abs($previous - $target) } {
+      remove_buffers [get_cells [lindex $added end]]
+      detailed_placement
+      estimate_parasitics -placement
+      set added [lrange $added 0 end-1]
+      set arrival [uplevel #0 $measure]
+      break
     }
   }
   if { [llength $added] > 0 } {
@@ -56,18 +48,17 @@ proc delay_clock { where target measure cells name } {
     set best [lindex $cells 0]
     set best_gap [expr { abs($arrival - $target) }]
     foreach cell [lrange $cells 1 end] {
-      begin_edit
       replace_cell $last $cell
-      end_edit
+      estimate_parasitics -placement
       set gap [expr { abs([uplevel #0 $measure] - $target) }]
       if { $gap < $best_gap } {
         set best $cell
         set best_gap $gap
       }
     }
-    begin_edit
     replace_cell $last $best
-    end_edit
+    detailed_placement
+    estimate_parasitics -placement
     set arrival [uplevel #0 $measure]
     set_dont_touch [get_cells $added]
   }
@@ -85,43 +76,6 @@ if { [info exists ::env(CLOCK_LATENCY_TARGET)] && $::env(CLOCK_LATENCY_TARGET) n
     $::env(CLOCK_DELAY_CELLS) clock_delay] added mean
   utl::info FLW 973 [format "Added %d delay buffers at the clock root: mean sink arrival %.1f ps, target %.1f ps." \
     $added $mean $target]
-}
-
-# Delay each partition's clock pin until its registers meet the top's
-# The tree builder balances a partition by the latest latency that its model
-# gives, but the plan aligns means: the partition's mean, from its own clock
-# report, behind its pin is to fall midway between the top's earliest and
-# latest registers, which must stay near the mean of all sinks. The slice
-# measures on global routes, and the target moves by a bias that the routed
-# layout showed: there the top's tree came out earlier against the partition
-# pins than on global routes.
-if { [info exists ::env(PARTITION_CLOCK_MEANS)] } {
-  if { $::routed_estimates } {
-    lassign $::env(CLOCK_ALIGN_LAYERS) ::env(MIN_ROUTING_LAYER) ::env(MAX_ROUTING_LAYER) \
-      ::env(MIN_CLK_ROUTING_LAYER)
-    source $::env(FASTROUTE_TCL)
-    global_route -allow_congestion
-    estimate_parasitics -global_routing
-  }
-  set partitions [dict keys $::env(PARTITION_CLOCK_MEANS)]
-  lassign [sink_arrivals clk $scene $partitions] earliest latest
-  set top_mean [expr { ($earliest + $latest) / 2.0 }]
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if { $master ni $partitions } {
-      continue
-    }
-    set inner [dict get $::env(PARTITION_CLOCK_MEANS) $master]
-    if { ![string is double -strict $inner] } {
-      utl::error FLW 979 "No clock mean of $master; its clock report has not run."
-    }
-    set pin [get_pins [$inst getName]/clk]
-    set target [expr { $top_mean - $inner + $::env(CLOCK_ROUTE_BIAS) }]
-    lassign [delay_clock [list -load_pins $pin] $target [list clock_arrival $pin clk $scene] \
-      $::env(CLOCK_DELAY_CELLS) [$inst getName]_clock_delay] added arrival
-    utl::info FLW 978 [format "%s: %d delay buffers, clock pin at %.1f ps, aim %.1f ps for top registers centred on %.1f ps." \
-      [$inst getName] $added $arrival $target $top_mean]
-  }
 }
 
 repair_timing_helper

@@ -27,7 +27,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS:_slow.lib=_fast.l
 # none yet stays an empty cell, and so do the memories, which have no layout
 partition_gds = $(wildcard $(PARTITION_VIEWS)/$(1)/final/$(1).gds)
 export ADDITIONAL_GDS = $(call partition_gds,sf_bank) $(call partition_gds,sf_pred)
-export GDS_ALLOW_EMPTY = $(strip fake.*$(foreach block,sf_bank sf_pred,$(if $(call partition_gds,$(block)),,|$(block))))
+empty :=
+space := $(empty) $(empty)
+export GDS_ALLOW_EMPTY = $(subst $(space),,fake.*$(foreach block,sf_bank sf_pred,$(if $(call partition_gds,$(block)),,|$(block))))
 # Bar the weakest cells as synthesis does, but leave the hold buffers (HB)
 override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* HA*xp*_ASAP7* \
   I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* \
@@ -72,20 +74,13 @@ export SCAN_CHAIN_BITS = 36 37 38 39
 
 # Clock tree: the partitions' models carry their trees' latency, which the
 # tree builder balances against the top's registers; repair after the
-# constraints are read again
+# constraints are read again. Nothing is added at the partitions' clock
+# pins: the tree stage times their long branches too loosely to trim them.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export MIN_CLK_ROUTING_LAYER = M5
 export HOLD_SLACK_MARGIN = 5
-
-# Partition means behind their clock pins, from their own clock reports
-partition_mean = $(word 4,$(file <$(PARTITION_VIEWS)/$(1)/clock/summary.txt))
-export PARTITION_CLOCK_MEANS = sf_bank $(call partition_mean,sf_bank) sf_pred $(call partition_mean,sf_pred)
-export CLOCK_DELAY_CELLS = BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L
-export CLOCK_ALIGN_ON_ROUTES = 1
-export CLOCK_ROUTE_BIAS = -20
-export CLOCK_ALIGN_LAYERS = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER)
 
 # Final report: M8 and M9 resistance per micron for the drop analysis
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS_DIR)/final_pre.tcl
