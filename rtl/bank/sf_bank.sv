@@ -59,6 +59,7 @@ module sf_bank
   logic                   reset_n;
   logic [15:0]            way_disable;
   logic [WAYS-1:0]        way_enable;
+  logic [WAYS-1:0]        resolve_way_enable;
   logic [1:0]             sample_select;
   logic                   inject_valid;
   logic [WAY_W-1:0]       inject_way;
@@ -86,6 +87,7 @@ module sf_bank
   logic [3:0]             b2_cluster;
   logic [SET_W-1:0]       b2_set;
   logic [TAG_W-1:0]       b2_tag;
+  logic [TAG_W-1:0]       b2_history_tag;
   logic [SIG_W-1:0]       b2_sig;
   logic [1:0]             b2_insert;
   logic                   b2_sampled;
@@ -108,11 +110,15 @@ module sf_bank
 
   // Tag ways
   logic [WAYS-1:0][1:0]          way_state;
-  logic [WAYS-1:0][TAG_W-1:0]    way_tag;
-  logic [WAYS-1:0][CLUSTERS-1:0] way_presence;
   logic [WAYS-1:0]               way_match;
   logic [WAYS-1:0]               way_single;
   logic [WAYS-1:0]               way_double;
+  logic [WAYS-1:0][CLUSTERS+2:0]     hit_chain;
+  logic [WAYS-1:0][ENTRY_DATA_W-1:0] entry_chain;
+  logic [WAYS-1:0][ENTRY_DATA_W-1:0] scrub_chain;
+  logic [CLUSTERS+2:0]               row_hit;
+  logic [ENTRY_DATA_W-1:0]           row_entry;
+  logic [ENTRY_DATA_W-1:0]           row_scrub;
   logic [SET_W-1:0]              tag_address;
   logic [ENTRY_CHECK_W-1:0]      poison_check;
   logic [ENTRY_W-1:0]            poison_word;
@@ -135,14 +141,19 @@ module sf_bank
   logic [ROW_W-1:0]       row_forwarded;
 
   // History forwarding
-  logic [WAYS-1:0]               forward_valid;
+  logic [WAYS-1:0]               view_data;
+  logic [WAYS-1:0]               view_flags;
+  logic [WAYS-1:0]               view_double;
+  logic [WAYS-1:0]               forward_data;
+  logic [WAYS-1:0]               forward_poison;
   logic [WAYS-1:0][1:0]          forward_state;
-  logic [WAYS-1:0][TAG_W-1:0]    forward_tag;
-  logic [WAYS-1:0][CLUSTERS-1:0] forward_presence;
   logic [WAYS-1:0]               forward_match;
+  logic [WAYS-1:0]               forward_flags;
   logic [WAYS-1:0]               forward_single;
   logic [WAYS-1:0]               forward_double;
+  logic [WAYS-1:0][SLOTS:0]      forward_stage;
   logic [2*WAYS-1:0]             forward_rrpv;
+  logic [SLOTS+1:0][ENTRY_DATA_W-1:0] stage_entry;
 
   // B4 register
   logic                   b4_valid;
@@ -155,38 +166,44 @@ module sf_bank
   logic                   b4_same_set_prev;
   logic                   b4_hit;
   logic [WAYS-1:0]        b4_hit_way;
-  logic [1:0]             b4_hit_state;
-  logic [CLUSTERS-1:0]    b4_hit_presence;
   logic                   b4_allocate;
   logic [WAYS-1:0]        b4_victim_way;
   logic                   b4_victim_live;
-  logic [1:0]             b4_victim_state;
-  logic [TAG_W-1:0]       b4_victim_tag;
-  logic [CLUSTERS-1:0]    b4_victim_presence;
+  logic [WAYS-1:0]        b4_entry_select;
+  logic                   b4_entry_loop;
+  logic [SLOTS:0]         b4_entry_stage;
+  logic [TAG_W-1:0]       evicted_tag;
+  logic [CLUSTERS-1:0]    evicted_presence;
   logic                   b4_poisoned_set;
   logic                   b4_corrected;
-  logic [WAYS-1:0]        b4_single;
+  logic [WAY_W:0]         b4_single_count;
+  logic [WAY_W:0]         b4_poison_count;
   logic [WAYS-1:0]        b4_primary;
   logic [1:0]             b4_new_state;
   logic [CLUSTERS-1:0]    b4_new_presence;
   logic [WAYS-1:0]        b4_scrub;
-  logic [ENTRY_DATA_W-1:0] b4_scrub_data;
+  logic [WAYS-1:0]        b4_scrub_select;
+  logic                   b4_scrub_loop;
+  logic [SLOTS:0]         b4_scrub_stage;
+  logic                   b4_scrub_poison;
+  logic                   b4_queue_moved;
   logic [WAYS-1:0]        b4_poison;
   logic                   b4_rrpv_write;
   logic [2*WAYS-1:0]      b4_rrpv;
   logic [ROW_W-1:0]       b4_row;
 
   // Error injection
-  logic                   armed;
   logic [WAY_W-1:0]       armed_way;
   logic                   armed_double;
+  logic [WAYS-1:0]        armed_single_ways;
+  logic [WAYS-1:0]        armed_double_ways;
 
   // Write queue
   logic                   enqueue;
   logic [WAYS-1:0]        entry_primary;
   logic [ENTRY_W-1:0]     entry_primary_word;
   logic [WAYS-1:0]        entry_scrub;
-  logic [ENTRY_W-1:0]     entry_scrub_word;
+  logic [ENTRY_DATA_W-1:0] entry_scrub_data;
   logic                   entry_sampler;
   logic [ROW_W-1:0]       entry_row;
   logic                   entry_inject;
@@ -208,7 +225,6 @@ module sf_bank
   logic [SLOTS-1:0][WAYS-1:0]      slot_primary;
   logic [SLOTS-1:0][ENTRY_W-1:0]   slot_primary_word;
   logic [SLOTS-1:0][WAYS-1:0]      slot_scrub;
-  logic [SLOTS-1:0][ENTRY_W-1:0]   slot_scrub_word;
   logic [SLOTS-1:0][WAYS-1:0]      slot_poison;
   logic [SLOTS-1:0]                slot_sampler;
   logic [SLOTS-1:0][ROW_W-1:0]     slot_row;
@@ -249,6 +265,12 @@ module sf_bank
 
   assign way_enable = ~way_disable[WAYS-1:0];
 
+  // Keep a copy of the enables beside the victim choice, since the ways'
+  // copy is spread along the whole row
+  always_ff @(posedge clk) begin
+    resolve_way_enable <= ~cfg_way_disable[WAYS-1:0];
+  end
+
   if (WAYS < 16) begin : g_spare_ways
     logic [15:WAYS] unused_way_disable;
     assign unused_way_disable = way_disable[15:WAYS];
@@ -288,7 +310,8 @@ module sf_bank
     b1_insert <= pred_rrpv;
   end
 
-  // Follow the request through capture (B2)
+  // Follow the request through capture (B2). The history compares its own
+  // copy of the tag, since the ways' copy crosses the whole row.
   sf_clock_gate u_b2_gate (
     .clk        (clk),
     .enable     (b1_valid),
@@ -301,6 +324,7 @@ module sf_bank
     b2_cluster <= b1_cluster;
     b2_set <= b1_set;
     b2_tag <= b1_tag;
+    b2_history_tag <= b1_tag;
     b2_sig <= b1_sig;
     b2_insert <= b1_insert;
     b2_sampled <= b1_set[1:0] == sample_select;
@@ -365,11 +389,30 @@ module sf_bank
     inject_ways[write_inject_way] = write_inject;
   end
 
+  // Gather along each half of the row towards the centre: the west half
+  // from way 0 east, the east half from the last way west
   for (genvar w = 0; w < WAYS; w++) begin : g_way
-    logic        read;
-    logic        write;
-    logic [63:0] read_word;
-    logic [63:0] write_word;
+    localparam bit WEST = w < WAYS / 2;
+    localparam bit FIRST = (w == 0) || (w == WAYS - 1);
+    localparam int OUTER = WEST ? w - 1 : w + 1;
+
+    logic                        read;
+    logic                        write;
+    logic [63:0]                 read_word;
+    logic [63:0]                 write_word;
+    logic [CLUSTERS+2:0]         hit_in;
+    logic [ENTRY_DATA_W-1:0]     entry_in;
+    logic [ENTRY_DATA_W-1:0]     scrub_in;
+
+    if (FIRST) begin : g_outer
+      assign hit_in = '0;
+      assign entry_in = '0;
+      assign scrub_in = '0;
+    end else begin : g_inner
+      assign hit_in = hit_chain[OUTER];
+      assign entry_in = entry_chain[OUTER];
+      assign scrub_in = scrub_chain[OUTER];
+    end
 
     assign read = b0_valid && way_enable[w];
     assign write = write_valid && (write_primary[w] || write_scrub[w] || write_poison[w]);
@@ -384,28 +427,46 @@ module sf_bank
     );
 
     sf_bank_way u_way (
-      .clk           (clk),
-      .scan_en       (scan_en),
-      .capture       (b1_valid),
-      .read_word     (read_word),
-      .compare       (b2_valid),
-      .request_tag   (b2_tag),
-      .entry_state   (way_state[w]),
-      .entry_tag     (way_tag[w]),
-      .entry_presence(way_presence[w]),
-      .entry_match   (way_match[w]),
-      .error_single  (way_single[w]),
-      .error_double  (way_double[w]),
-      .write_primary (write_primary[w]),
-      .write_scrub   (write_scrub[w]),
-      .inject_single (inject_ways[w] && !write_inject_double),
-      .inject_double (inject_ways[w] && write_inject_double),
-      .primary_word  (write_primary_word),
-      .scrub_word    (write_scrub_word),
-      .poison_word   (poison_word),
-      .write_word    (write_word)
+      .clk            (clk),
+      .scan_en        (scan_en),
+      .enable         (way_enable[w]),
+      .capture        (b1_valid),
+      .read_word      (read_word),
+      .capture_op     (b1_op),
+      .capture_cluster(b1_cluster),
+      .compare        (b2_valid),
+      .request_tag    (b2_tag),
+      .entry_state    (way_state[w]),
+      .entry_match    (way_match[w]),
+      .error_single   (way_single[w]),
+      .error_double   (way_double[w]),
+      .forward_data   (view_data[w]),
+      .forward_flags  (view_flags[w]),
+      .forward_double (view_double[w]),
+      .hit_in         (hit_in),
+      .hit_out        (hit_chain[w]),
+      .advance        (b3_valid),
+      .entry_select   (b4_entry_select[w]),
+      .entry_in       (entry_in),
+      .entry_out      (entry_chain[w]),
+      .scrub_select   (b4_scrub_select[w]),
+      .scrub_in       (scrub_in),
+      .scrub_out      (scrub_chain[w]),
+      .write_primary  (write_primary[w]),
+      .write_scrub    (write_scrub[w]),
+      .inject_single  (inject_ways[w] && !write_inject_double),
+      .inject_double  (inject_ways[w] && write_inject_double),
+      .primary_word   (write_primary_word),
+      .scrub_word     (write_scrub_word),
+      .poison_word    (poison_word),
+      .write_word     (write_word)
     );
   end
+
+  // Join the two halves of the row at the centre, the west half holding the lower ways
+  assign row_hit = hit_chain[WAYS/2 - 1] | hit_chain[WAYS/2];
+  assign row_entry = entry_chain[WAYS/2 - 1] | entry_chain[WAYS/2];
+  assign row_scrub = scrub_chain[WAYS/2 - 1] | scrub_chain[WAYS/2];
 
   // Read RRPVs a cycle after the tags, and write them from the B4 register.
   // Reading late leaves only the two newest updates to patch in the history.
@@ -451,39 +512,40 @@ module sf_bank
     .scan_en           (scan_en),
     .advance           (b2_valid),
     .request_set       (b2_set),
-    .request_tag       (b2_tag),
+    .request_tag       (b2_history_tag),
     .rrpv_row          (rrpv_read_row),
     .loop_valid        (b4_valid),
+    .loop_enqueue      (enqueue),
     .loop_set          (b4_set),
     .loop_tag          (b4_tag),
     .loop_primary      (b4_primary),
     .loop_state        (b4_new_state),
-    .loop_presence     (b4_new_presence),
     .loop_scrub        (b4_scrub),
-    .loop_scrub_data   (b4_scrub_data),
     .loop_poison       (b4_poison),
     .loop_rrpv_write   (b4_rrpv_write),
     .loop_rrpv         (b4_rrpv),
-    .armed             (armed),
-    .armed_way         (armed_way),
-    .armed_double      (armed_double),
+    .armed_single_ways (armed_single_ways),
+    .armed_double_ways (armed_double_ways),
     .slot_alive        (slot_alive),
     .slot_set          (slot_set),
     .slot_primary      (slot_primary),
     .slot_primary_word (slot_primary_word),
     .slot_scrub        (slot_scrub),
-    .slot_scrub_word   (slot_scrub_word),
     .slot_poison       (slot_poison),
     .slot_inject       (slot_inject),
     .slot_inject_way   (slot_inject_way),
     .slot_inject_double(slot_inject_double),
-    .forward_valid     (forward_valid),
+    .view_data         (view_data),
+    .view_flags        (view_flags),
+    .view_double       (view_double),
+    .forward_data      (forward_data),
+    .forward_poison    (forward_poison),
     .forward_state     (forward_state),
-    .forward_tag       (forward_tag),
-    .forward_presence  (forward_presence),
     .forward_match     (forward_match),
+    .forward_flags     (forward_flags),
     .forward_single    (forward_single),
     .forward_double    (forward_double),
+    .forward_stage     (forward_stage),
     .forward_rrpv      (forward_rrpv)
   );
 
@@ -499,7 +561,7 @@ module sf_bank
   );
 
   // Resolve the lookup (B4)
-  sf_bank_resolve u_resolve (
+  sf_bank_resolve #(.SLOTS(SLOTS)) u_resolve (
     .clk               (clk),
     .rst_n             (reset_n),
     .scan_en           (scan_en),
@@ -513,24 +575,25 @@ module sf_bank
     .request_sampled   (b3_sampled),
     .same_set_prev     (b3_same_set_prev),
     .same_tag_prev     (b3_same_tag_prev),
-    .way_enable        (way_enable),
+    .way_enable        (resolve_way_enable),
     .way_state         (way_state),
-    .way_tag           (way_tag),
-    .way_presence      (way_presence),
     .way_match         (way_match),
     .way_single        (way_single),
     .way_double        (way_double),
-    .forward_valid     (forward_valid),
+    .row_hit           (row_hit),
+    .forward_data      (forward_data),
+    .forward_poison    (forward_poison),
     .forward_state     (forward_state),
-    .forward_tag       (forward_tag),
-    .forward_presence  (forward_presence),
     .forward_match     (forward_match),
+    .forward_flags     (forward_flags),
     .forward_single    (forward_single),
     .forward_double    (forward_double),
+    .forward_stage     (forward_stage),
     .forward_rrpv      (forward_rrpv),
-    .armed             (armed),
-    .armed_way         (armed_way),
-    .armed_double      (armed_double),
+    .stage_entry       (stage_entry[SLOTS:0]),
+    .enqueue           (enqueue),
+    .armed_single_ways (armed_single_ways),
+    .armed_double_ways (armed_double_ways),
     .row_in            (row_forwarded),
     .b4_valid          (b4_valid),
     .b4_op             (b4_op),
@@ -542,22 +605,25 @@ module sf_bank
     .b4_same_set_prev  (b4_same_set_prev),
     .b4_hit            (b4_hit),
     .b4_hit_way        (b4_hit_way),
-    .b4_hit_state      (b4_hit_state),
-    .b4_hit_presence   (b4_hit_presence),
     .b4_allocate       (b4_allocate),
     .b4_victim_way     (b4_victim_way),
     .b4_victim_live    (b4_victim_live),
-    .b4_victim_state   (b4_victim_state),
-    .b4_victim_tag     (b4_victim_tag),
-    .b4_victim_presence(b4_victim_presence),
+    .b4_entry_select   (b4_entry_select),
+    .b4_entry_loop     (b4_entry_loop),
+    .b4_entry_stage    (b4_entry_stage),
     .b4_poisoned_set   (b4_poisoned_set),
     .b4_corrected      (b4_corrected),
-    .b4_single         (b4_single),
+    .b4_single_count   (b4_single_count),
+    .b4_poison_count   (b4_poison_count),
+    .b4_scrub          (b4_scrub),
+    .b4_scrub_select   (b4_scrub_select),
+    .b4_scrub_loop     (b4_scrub_loop),
+    .b4_scrub_stage    (b4_scrub_stage),
+    .b4_scrub_poison   (b4_scrub_poison),
+    .b4_queue_moved    (b4_queue_moved),
     .b4_primary        (b4_primary),
     .b4_new_state      (b4_new_state),
     .b4_new_presence   (b4_new_presence),
-    .b4_scrub          (b4_scrub),
-    .b4_scrub_data     (b4_scrub_data),
     .b4_poison         (b4_poison),
     .b4_rrpv_write     (b4_rrpv_write),
     .b4_rrpv           (b4_rrpv),
@@ -565,7 +631,7 @@ module sf_bank
   );
 
   // Answer, back-invalidate, train and queue the writes (B5)
-  sf_bank_update u_update (
+  sf_bank_update #(.SLOTS(SLOTS)) u_update (
     .clk                 (clk),
     .rst_n               (reset_n),
     .b4_valid            (b4_valid),
@@ -578,38 +644,45 @@ module sf_bank
     .b4_same_set_prev    (b4_same_set_prev),
     .b4_hit              (b4_hit),
     .b4_hit_way          (b4_hit_way),
-    .b4_hit_state        (b4_hit_state),
-    .b4_hit_presence     (b4_hit_presence),
     .b4_allocate         (b4_allocate),
     .b4_victim_way       (b4_victim_way),
     .b4_victim_live      (b4_victim_live),
-    .b4_victim_state     (b4_victim_state),
-    .b4_victim_tag       (b4_victim_tag),
-    .b4_victim_presence  (b4_victim_presence),
     .b4_poisoned_set     (b4_poisoned_set),
     .b4_corrected        (b4_corrected),
-    .b4_single           (b4_single),
+    .b4_single_count     (b4_single_count),
+    .b4_poison_count     (b4_poison_count),
     .b4_primary          (b4_primary),
     .b4_new_state        (b4_new_state),
     .b4_new_presence     (b4_new_presence),
     .b4_scrub            (b4_scrub),
-    .b4_scrub_data       (b4_scrub_data),
+    .b4_scrub_loop       (b4_scrub_loop),
+    .b4_scrub_stage      (b4_scrub_stage),
+    .b4_scrub_poison     (b4_scrub_poison),
+    .b4_entry_loop       (b4_entry_loop),
+    .b4_entry_stage      (b4_entry_stage),
+    .b4_queue_moved      (b4_queue_moved),
     .b4_poison           (b4_poison),
     .b4_row              (b4_row),
+    .row_entry           (row_entry),
+    .row_scrub           (row_scrub),
+    .stage_entry         (stage_entry),
+    .evicted_tag         (evicted_tag),
+    .evicted_presence    (evicted_presence),
     .victim_presence     (victim_presence),
     .last_enqueue_sampler(last_enqueue_sampler),
     .newest_row          (slot_row[0]),
     .inject_valid        (inject_valid),
     .inject_way          (inject_way),
     .inject_double       (inject_double),
-    .armed               (armed),
     .armed_way           (armed_way),
     .armed_double        (armed_double),
+    .armed_single_ways   (armed_single_ways),
+    .armed_double_ways   (armed_double_ways),
     .enqueue             (enqueue),
     .entry_primary       (entry_primary),
     .entry_primary_word  (entry_primary_word),
     .entry_scrub         (entry_scrub),
-    .entry_scrub_word    (entry_scrub_word),
+    .entry_scrub_data    (entry_scrub_data),
     .entry_sampler       (entry_sampler),
     .entry_row           (entry_row),
     .entry_inject        (entry_inject),
@@ -643,7 +716,7 @@ module sf_bank
     .in_primary           (entry_primary),
     .in_primary_word      (entry_primary_word),
     .in_scrub             (entry_scrub),
-    .in_scrub_word        (entry_scrub_word),
+    .in_scrub_data        (entry_scrub_data),
     .in_poison            (b4_poison),
     .in_sampler           (entry_sampler),
     .in_row               (entry_row),
@@ -669,13 +742,13 @@ module sf_bank
     .slot_primary         (slot_primary),
     .slot_primary_word    (slot_primary_word),
     .slot_scrub           (slot_scrub),
-    .slot_scrub_word      (slot_scrub_word),
     .slot_poison          (slot_poison),
     .slot_sampler         (slot_sampler),
     .slot_row             (slot_row),
     .slot_inject          (slot_inject),
     .slot_inject_way      (slot_inject_way),
     .slot_inject_double   (slot_inject_double),
+    .stage_entry          (stage_entry),
     .empty                (queue_empty),
     .last_enqueue_sampler (last_enqueue_sampler)
   );
@@ -688,8 +761,8 @@ module sf_bank
     .test_mode     (test_mode),
     .push          (victim_push),
     .push_set      (b4_set),
-    .push_tag      (b4_victim_tag),
-    .push_presence (b4_victim_presence),
+    .push_tag      (evicted_tag),
+    .push_presence (evicted_presence),
     .release_oldest(release_oldest),
     .lookup_set    (b4_set),
     .lookup_tag    (b4_tag),

@@ -3,96 +3,112 @@
 module sf_bank_resolve
   import sf_pkg::*;
 #(
+  parameter int SLOTS = WRITE_QUEUE_DEPTH,
   parameter int ROW_W = (SIG_W + 2) * WAYS
 ) (
-  input  logic                          clk,
-  input  logic                          rst_n,
-  input  logic                          scan_en,
+  input  logic                             clk,
+  input  logic                             rst_n,
+  input  logic                             scan_en,
 
   // Lookup in B3
-  input  logic                          request_valid,
-  input  logic [2:0]                    request_op,
-  input  logic [3:0]                    request_cluster,
-  input  logic [SET_W-1:0]              request_set,
-  input  logic [TAG_W-1:0]              request_tag,
-  input  logic [SIG_W-1:0]              request_sig,
-  input  logic [1:0]                    request_insert,
-  input  logic                          request_sampled,
-  input  logic                          same_set_prev,
-  input  logic                          same_tag_prev,
-  input  logic [WAYS-1:0]               way_enable,
+  input  logic                             request_valid,
+  input  logic [2:0]                       request_op,
+  input  logic [3:0]                       request_cluster,
+  input  logic [SET_W-1:0]                 request_set,
+  input  logic [TAG_W-1:0]                 request_tag,
+  input  logic [SIG_W-1:0]                 request_sig,
+  input  logic [1:0]                       request_insert,
+  input  logic                             request_sampled,
+  input  logic                             same_set_prev,
+  input  logic                             same_tag_prev,
+  input  logic [WAYS-1:0]                  way_enable,
 
-  // Corrected way contents from B3
-  input  logic [WAYS-1:0][1:0]          way_state,
-  input  logic [WAYS-1:0][TAG_W-1:0]    way_tag,
-  input  logic [WAYS-1:0][CLUSTERS-1:0] way_presence,
-  input  logic [WAYS-1:0]               way_match,
-  input  logic [WAYS-1:0]               way_single,
-  input  logic [WAYS-1:0]               way_double,
+  // State, tag compare and error flags read from each way
+  input  logic [WAYS-1:0][1:0]             way_state,
+  input  logic [WAYS-1:0]                  way_match,
+  input  logic [WAYS-1:0]                  way_single,
+  input  logic [WAYS-1:0]                  way_double,
 
-  // Forwarded contents from the history
-  input  logic [WAYS-1:0]               forward_valid,
-  input  logic [WAYS-1:0][1:0]          forward_state,
-  input  logic [WAYS-1:0][TAG_W-1:0]    forward_tag,
-  input  logic [WAYS-1:0][CLUSTERS-1:0] forward_presence,
-  input  logic [WAYS-1:0]               forward_match,
-  input  logic [WAYS-1:0]               forward_single,
-  input  logic [WAYS-1:0]               forward_double,
-  input  logic [2*WAYS-1:0]             forward_rrpv,
+  // Update of the hit entry gathered along the row from the ways that the
+  // history leaves alone
+  input  logic [CLUSTERS+2:0]              row_hit,
 
-  // Armed error injection
-  input  logic                          armed,
-  input  logic [WAY_W-1:0]              armed_way,
-  input  logic                          armed_double,
+  // History view and the queue stages that hold its entries
+  input  logic [WAYS-1:0]                  forward_data,
+  input  logic [WAYS-1:0]                  forward_poison,
+  input  logic [WAYS-1:0][1:0]             forward_state,
+  input  logic [WAYS-1:0]                  forward_match,
+  input  logic [WAYS-1:0]                  forward_flags,
+  input  logic [WAYS-1:0]                  forward_single,
+  input  logic [WAYS-1:0]                  forward_double,
+  input  logic [WAYS-1:0][SLOTS:0]         forward_stage,
+  input  logic [2*WAYS-1:0]                forward_rrpv,
+  input  logic [SLOTS:0][ENTRY_DATA_W-1:0] stage_entry,
+
+  // The B4 register's update is queued at this edge
+  input  logic                             enqueue,
+
+  // Armed error injection, by way
+  input  logic [WAYS-1:0]                  armed_single_ways,
+  input  logic [WAYS-1:0]                  armed_double_ways,
 
   // Sampler row forwarded from the write queue
-  input  logic [ROW_W-1:0]                  row_in,
+  input  logic [ROW_W-1:0]                 row_in,
 
   // B4 register
-  output logic                          b4_valid,
-  output logic [2:0]                    b4_op,
-  output logic [3:0]                    b4_cluster,
-  output logic [SET_W-1:0]              b4_set,
-  output logic [TAG_W-1:0]              b4_tag,
-  output logic [SIG_W-1:0]              b4_sig,
-  output logic                          b4_sampled,
-  output logic                          b4_same_set_prev,
-  output logic                          b4_hit,
-  output logic [WAYS-1:0]               b4_hit_way,
-  output logic [1:0]                    b4_hit_state,
-  output logic [CLUSTERS-1:0]           b4_hit_presence,
-  output logic                          b4_allocate,
-  output logic [WAYS-1:0]               b4_victim_way,
-  output logic                          b4_victim_live,
-  output logic [1:0]                    b4_victim_state,
-  output logic [TAG_W-1:0]              b4_victim_tag,
-  output logic [CLUSTERS-1:0]           b4_victim_presence,
-  output logic                          b4_poisoned_set,
-  output logic                          b4_corrected,
-  output logic [WAYS-1:0]               b4_single,
-  output logic [WAYS-1:0]               b4_primary,
-  output logic [1:0]                    b4_new_state,
-  output logic [CLUSTERS-1:0]           b4_new_presence,
-  output logic [WAYS-1:0]               b4_scrub,
-  output logic [ENTRY_DATA_W-1:0]       b4_scrub_data,
-  output logic [WAYS-1:0]               b4_poison,
-  output logic                          b4_rrpv_write,
-  output logic [2*WAYS-1:0]             b4_rrpv,
-  output logic [ROW_W-1:0]                  b4_row
+  output logic                             b4_valid,
+  output logic [2:0]                       b4_op,
+  output logic [3:0]                       b4_cluster,
+  output logic [SET_W-1:0]                 b4_set,
+  output logic [TAG_W-1:0]                 b4_tag,
+  output logic [SIG_W-1:0]                 b4_sig,
+  output logic                             b4_sampled,
+  output logic                             b4_same_set_prev,
+  output logic                             b4_hit,
+  output logic [WAYS-1:0]                  b4_hit_way,
+  output logic                             b4_allocate,
+  output logic [WAYS-1:0]                  b4_victim_way,
+  output logic                             b4_victim_live,
+  output logic [WAYS-1:0]                  b4_entry_select,
+  output logic                             b4_entry_loop,
+  output logic [SLOTS:0]                   b4_entry_stage,
+  output logic                             b4_poisoned_set,
+  output logic                             b4_corrected,
+  output logic [WAY_W:0]                   b4_single_count,
+  output logic [WAY_W:0]                   b4_poison_count,
+  output logic [WAYS-1:0]                  b4_scrub,
+  output logic [WAYS-1:0]                  b4_scrub_select,
+  output logic                             b4_scrub_loop,
+  output logic [SLOTS:0]                   b4_scrub_stage,
+  output logic                             b4_scrub_poison,
+  output logic                             b4_queue_moved,
+  output logic [WAYS-1:0]                  b4_primary,
+  output logic [1:0]                       b4_new_state,
+  output logic [CLUSTERS-1:0]              b4_new_presence,
+  output logic [WAYS-1:0]                  b4_poison,
+  output logic                             b4_rrpv_write,
+  output logic [2*WAYS-1:0]                b4_rrpv,
+  output logic [ROW_W-1:0]                 b4_row
 );
 
-  logic                          stage_clk;
-  logic [WAYS-1:0]               armed_ways;
+  localparam int STAGES = SLOTS + 1;
 
-  logic [WAYS-1:0][1:0]          base_state;
-  logic [WAYS-1:0][TAG_W-1:0]    base_tag;
-  logic [WAYS-1:0][CLUSTERS-1:0] base_presence;
-  logic [WAYS-1:0]               base_match;
-  logic [WAYS-1:0]               base_single;
-  logic [WAYS-1:0]               base_double;
+  // New presence, state and write flag of an entry
+  typedef struct packed {
+    logic [CLUSTERS-1:0] presence;
+    logic [1:0]          state;
+    logic                write;
+  } update_t;
+
+  logic                          stage_clk;
+
   logic [WAYS-1:0]               loop_primary;
   logic [WAYS-1:0]               loop_poison;
   logic [WAYS-1:0]               loop_touched;
+  logic [WAYS-1:0]               loop_replaced;
+  logic [WAYS-1:0]               central;
+  logic [WAYS-1:0]               staged;
+  logic [WAYS-1:0]               offered;
   logic [WAYS-1:0][1:0]          state;
   logic [WAYS-1:0]               match;
   logic [WAYS-1:0]               single;
@@ -106,82 +122,51 @@ module sf_bank_resolve
   logic [WAYS-1:0]               candidate;
   logic                          hit;
   logic                          poisoned_set;
-  logic [1:0]                    hit_state;
-  logic [CLUSTERS-1:0]           hit_presence;
-  logic [WAYS:0][CLUSTERS-1:0]   updated_presence;
-  logic [WAYS:0][1:0]            updated_state;
-  logic [WAYS:0]                 updated_write;
+  logic [CLUSTERS-1:0]           cluster_bit;
+  logic                          loop_live;
   logic                          hit_on_loop;
-  logic [CLUSTERS-1:0]           hit_new_presence;
-  logic [1:0]                    hit_new_state;
-  logic                          hit_write;
-  logic [3:0][ENTRY_DATA_W-1:0]  level_entry;
-  logic                          scrub_on_loop;
+  logic [WAYS-1:0]               stage_hit;
+  logic                          hit_on_stage;
+  logic [SLOTS:0]                hit_stage;
+  update_t                       loop_update;
+  update_t                       row_update;
+  update_t                       stage_update [STAGES];
+  update_t                       staged_update;
+  update_t                       hit_update;
 
-  logic [WAYS-1:0]               at_three;
-  logic [WAYS-1:0]               at_two;
-  logic [WAYS-1:0]               at_one;
-  logic [WAYS-1:0]               at_zero;
-  logic [WAYS-1:0]               first_invalid;
-  logic [WAYS-1:0]               first_three;
-  logic [WAYS-1:0]               first_two;
-  logic [WAYS-1:0]               first_one;
-  logic [WAYS-1:0]               first_zero;
-  logic                          any_invalid;
-  logic [1:0]                    highest;
+  logic [4:0][WAYS-1:0]          group;
+  logic [4:0][WAYS-1:0]          first;
+  logic [4:0]                    choose;
   logic [1:0]                    age;
-  logic [WAYS-1:0]               oldest;
+  logic                          any_invalid;
   logic [WAYS-1:0]               victim;
+  logic [WAYS-1:0]               victim_select;
+  logic                          victim_loop;
+  logic [SLOTS:0]                victim_stage;
+  logic [WAYS-1:0]               entry_select;
+  logic                          entry_loop;
+  logic [SLOTS:0]                entry_stage;
 
   logic                          read_op;
   logic                          allocate;
-  logic [CLUSTERS-1:0]           cluster_bit;
   logic [CLUSTERS-1:0]           new_presence;
   logic [1:0]                    new_state;
   logic [WAYS-1:0]               primary;
   logic [2*WAYS-1:0]             new_rrpv;
   logic                          rrpv_write;
-
-  logic [1:0]                    victim_state;
-  logic [TAG_W-1:0]              victim_tag;
-  logic [CLUSTERS-1:0]           victim_presence;
   logic [WAYS-1:0]               single_ways;
+  logic [WAY_W:0]                single_count;
+  logic [WAY_W:0]                poison_count;
   logic [WAYS-1:0]               scrub;
-  logic [ENTRY_DATA_W-1:0]       scrub_data;
+  logic [SLOTS:0]                scrub_stage;
 
-  // Decode the armed injection way
-  always_comb begin
-    armed_ways = '0;
-    armed_ways[armed_way] = armed;
-  end
-
-  // Merge the history over the read data
-  always_comb begin
-    for (int way = 0; way < WAYS; way++) begin
-      if (forward_valid[way]) begin
-        base_state[way] = forward_state[way];
-        base_tag[way] = forward_tag[way];
-        base_presence[way] = forward_presence[way];
-        base_match[way] = forward_match[way];
-        base_single[way] = forward_single[way];
-        base_double[way] = forward_double[way];
-      end else begin
-        base_state[way] = way_state[way];
-        base_tag[way] = way_tag[way];
-        base_presence[way] = way_presence[way];
-        base_match[way] = way_match[way];
-        base_single[way] = way_single[way];
-        base_double[way] = way_double[way];
-      end
-    end
-  end
-
-  // Merge the previous lookup's update into the state of each way. Its
-  // presence and tag are only selected at the end, to keep their fan-out off
-  // the one-cycle loop.
+  // Merge the previous lookup's update and the history over what the ways read
   assign loop_primary = same_set_prev ? b4_primary : '0;
   assign loop_poison = same_set_prev ? b4_poison : '0;
   assign loop_touched = same_set_prev ? (b4_primary | b4_poison | b4_scrub) : '0;
+  assign loop_replaced = loop_primary | loop_poison;
+  assign central = loop_replaced | forward_data;
+  assign staged = forward_data & ~forward_poison & ~loop_replaced;
 
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
@@ -191,16 +176,22 @@ module sf_bank_resolve
       end else if (loop_poison[way]) begin
         state[way] = STATE_POISONED;
         match[way] = 1'b0;
+      end else if (forward_data[way]) begin
+        state[way] = forward_state[way];
+        match[way] = forward_match[way];
       end else begin
-        state[way] = base_state[way];
-        match[way] = base_match[way];
+        state[way] = way_state[way];
+        match[way] = way_match[way];
       end
       if (loop_touched[way]) begin
-        single[way] = armed_ways[way] && !armed_double;
-        double[way] = armed_ways[way] && armed_double;
+        single[way] = armed_single_ways[way];
+        double[way] = armed_double_ways[way];
+      end else if (forward_flags[way]) begin
+        single[way] = forward_single[way];
+        double[way] = forward_double[way];
       end else begin
-        single[way] = base_single[way];
-        double[way] = base_double[way];
+        single[way] = way_single[way];
+        double[way] = way_double[way];
       end
     end
     rrpv = (same_set_prev && b4_rrpv_write) ? b4_rrpv : forward_rrpv;
@@ -222,120 +213,131 @@ module sf_bank_resolve
   assign read_op = (request_op == BOP_READ_SHARED) || (request_op == BOP_READ_UNIQUE);
   assign cluster_bit = CLUSTERS'(1) << request_cluster;
 
-  // Work out the updated entry of every way while the hit is searched
+  // Find a hit on an entry that the centre holds, from registers alone, so
+  // that only the choice among the updates below waits for the ways
+  assign loop_live = (b4_new_state == STATE_SHARED) || (b4_new_state == STATE_EXCLUSIVE);
+  assign hit_on_loop = same_tag_prev && loop_live && (|(loop_primary & way_enable & ~armed_double_ways));
+
   always_comb begin
-    for (int way = 0; way <= WAYS; way++) begin
-      logic [CLUSTERS-1:0] old_presence;
-      logic [1:0]          old_state;
-      logic                has_bit;
-      logic                only_bit;
-      if (way == WAYS) begin
-        old_presence = b4_new_presence;
-        old_state = b4_new_state;
-      end else begin
-        old_presence = base_presence[way];
-        old_state = base_state[way];
-      end
-      has_bit = |(old_presence & cluster_bit);
-      only_bit = (old_presence & ~cluster_bit) == '0;
-      updated_presence[way] = old_presence;
-      updated_state[way] = old_state;
-      updated_write[way] = 1'b0;
-      case (request_op)
-        BOP_READ_SHARED: begin
-          updated_presence[way] = old_presence | cluster_bit;
-          updated_state[way] = only_bit ? STATE_EXCLUSIVE : STATE_SHARED;
-          updated_write[way] = !has_bit || (old_state != (only_bit ? STATE_EXCLUSIVE : STATE_SHARED));
-        end
-        BOP_READ_UNIQUE: begin
-          updated_presence[way] = cluster_bit;
-          updated_state[way] = STATE_EXCLUSIVE;
-          updated_write[way] = !has_bit || !only_bit || (old_state != STATE_EXCLUSIVE);
-        end
-        BOP_EVICT: begin
-          updated_presence[way] = old_presence & ~cluster_bit;
-          updated_state[way] = only_bit ? STATE_INVALID : old_state;
-          updated_write[way] = has_bit;
-        end
-        BOP_INVALIDATE: begin
-          updated_presence[way] = '0;
-          updated_state[way] = STATE_INVALID;
-          updated_write[way] = 1'b1;
-        end
-        default: begin
-          updated_write[way] = 1'b0;
-        end
-      endcase
+    for (int way = 0; way < WAYS; way++) begin
+      stage_hit[way] = staged[way] && way_enable[way] && forward_match[way]
+        && !(loop_touched[way] ? armed_double_ways[way] : forward_double[way])
+        && ((forward_state[way] == STATE_SHARED) || (forward_state[way] == STATE_EXCLUSIVE));
     end
   end
 
-  // Select the hit entry and its update, from the B4 register when the hit is on the way it wrote
-  assign hit_on_loop = |(hit_way & loop_primary);
+  assign hit_on_stage = |stage_hit;
 
+  // Work out the update of every entry that the hit may take while the hit
+  // is searched: the B4 register's and each queue stage's. The ways give
+  // the update of their own entries.
+  sf_bank_entry_update u_loop_update (
+    .op          (request_op),
+    .cluster     (request_cluster),
+    .old_presence(b4_new_presence),
+    .old_state   (b4_new_state),
+    .new_presence(loop_update.presence),
+    .new_state   (loop_update.state),
+    .write       (loop_update.write)
+  );
+
+  for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage_update
+    sf_bank_entry_update u_update (
+      .op          (request_op),
+      .cluster     (request_cluster),
+      .old_presence(stage_entry[stage][15:0]),
+      .old_state   (stage_entry[stage][47:46]),
+      .new_presence(stage_update[stage].presence),
+      .new_state   (stage_update[stage].state),
+      .write       (stage_update[stage].write)
+    );
+  end
+
+  assign row_update = update_t'(row_hit);
+
+  // Select the hit's update
   always_comb begin
-    hit_state = '0;
-    hit_presence = '0;
-    hit_new_presence = '0;
-    hit_new_state = '0;
-    hit_write = 1'b0;
+    hit_stage = '0;
     for (int way = 0; way < WAYS; way++) begin
-      hit_state = hit_state | (hit_way[way] ? state[way] : 2'b00);
-      hit_presence = hit_presence | (hit_way[way] ? base_presence[way] : '0);
-      hit_new_presence = hit_new_presence | (hit_way[way] ? updated_presence[way] : '0);
-      hit_new_state = hit_new_state | (hit_way[way] ? updated_state[way] : 2'b00);
-      hit_write = hit_write | (hit_way[way] && updated_write[way]);
+      hit_stage = hit_stage | (stage_hit[way] ? forward_stage[way] : '0);
+    end
+    staged_update = '0;
+    for (int stage = 0; stage < STAGES; stage++) begin
+      staged_update = staged_update | (hit_stage[stage] ? stage_update[stage] : '0);
     end
     if (hit_on_loop) begin
-      hit_presence = b4_new_presence;
-      hit_new_presence = updated_presence[WAYS];
-      hit_new_state = updated_state[WAYS];
-      hit_write = updated_write[WAYS];
+      hit_update = loop_update;
+    end else if (hit_on_stage) begin
+      hit_update = staged_update;
+    end else begin
+      hit_update = row_update;
     end
   end
 
-  // Group the candidates by RRPV
+  // Group the candidates: invalid ways, then by RRPV from 3 down
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
-      at_three[way] = candidate[way] && (rrpv[2*way +: 2] == 2'd3);
-      at_two[way] = candidate[way] && (rrpv[2*way +: 2] == 2'd2);
-      at_one[way] = candidate[way] && (rrpv[2*way +: 2] == 2'd1);
-      at_zero[way] = candidate[way] && (rrpv[2*way +: 2] == 2'd0);
+      group[0][way] = invalid[way];
+      group[1][way] = candidate[way] && (rrpv[2*way +: 2] == 2'd3);
+      group[2][way] = candidate[way] && (rrpv[2*way +: 2] == 2'd2);
+      group[3][way] = candidate[way] && (rrpv[2*way +: 2] == 2'd1);
+      group[4][way] = candidate[way] && (rrpv[2*way +: 2] == 2'd0);
     end
   end
 
-  sf_bank_first_one #(.WIDTH(WAYS)) u_first_invalid (.request(invalid), .first(first_invalid));
-  sf_bank_first_one #(.WIDTH(WAYS)) u_first_three (.request(at_three), .first(first_three));
-  sf_bank_first_one #(.WIDTH(WAYS)) u_first_two (.request(at_two), .first(first_two));
-  sf_bank_first_one #(.WIDTH(WAYS)) u_first_one (.request(at_one), .first(first_one));
-  sf_bank_first_one #(.WIDTH(WAYS)) u_first_zero (.request(at_zero), .first(first_zero));
+  for (genvar index = 0; index < 5; index++) begin : g_first
+    sf_bank_first_one #(.WIDTH(WAYS)) u_first (.request(group[index]), .first(first[index]));
+  end
 
-  // Choose the victim: the lowest invalid way, else the lowest way at the highest RRPV
+  // Choose the victim: the lowest invalid way, else the lowest way at the
+  // highest RRPV. Everything that follows the victim is selected per group,
+  // so that only the final choice waits for the groups to be known.
   always_comb begin
-    any_invalid = |invalid;
-    if (|at_three) begin
-      highest = 2'd3;
-      oldest = first_three;
-    end else if (|at_two) begin
-      highest = 2'd2;
-      oldest = first_two;
-    end else if (|at_one) begin
-      highest = 2'd1;
-      oldest = first_one;
-    end else begin
-      highest = 2'd0;
-      oldest = first_zero;
+    any_invalid = |group[0];
+    choose[0] = any_invalid;
+    choose[1] = !any_invalid && (|group[1]);
+    choose[2] = !any_invalid && !(|group[1]) && (|group[2]);
+    choose[3] = !any_invalid && !(|group[1]) && !(|group[2]) && (|group[3]);
+    choose[4] = !any_invalid && !(|group[1]) && !(|group[2]) && !(|group[3]);
+    age = (|group[1]) ? 2'd0 : (|group[2]) ? 2'd1 : (|group[3]) ? 2'd2 : 2'd3;
+    victim = '0;
+    victim_select = '0;
+    victim_loop = 1'b0;
+    victim_stage = '0;
+    for (int index = 0; index < 5; index++) begin
+      logic [SLOTS:0] stage;
+      stage = '0;
+      for (int way = 0; way < WAYS; way++) begin
+        stage = stage | ((first[index][way] && staged[way]) ? forward_stage[way] : '0);
+      end
+      victim = victim | (choose[index] ? first[index] : '0);
+      victim_select = victim_select | (choose[index] ? (first[index] & ~central) : '0);
+      victim_loop = victim_loop | (choose[index] && (|(first[index] & loop_primary)));
+      victim_stage = victim_stage | (choose[index] ? stage : '0);
     end
-    age = 2'd3 - highest;
-    victim = any_invalid ? first_invalid : oldest;
+  end
+
+  // Find the entry that B5 needs, the hit's or else the victim's: in the
+  // B4 register, in a queue stage, or in the way's own register
+  always_comb begin
+    if (hit) begin
+      entry_select = hit_way & ~central;
+      entry_loop = hit_on_loop;
+      entry_stage = hit_stage;
+    end else begin
+      entry_select = victim_select;
+      entry_loop = victim_loop;
+      entry_stage = victim_stage;
+    end
   end
 
   // Work out the new entry value
   always_comb begin
     allocate = read_op && !hit && (|candidate);
     if (hit) begin
-      new_presence = hit_new_presence;
-      new_state = hit_new_state;
-      primary = hit_write ? hit_way : '0;
+      new_presence = hit_update.presence;
+      new_state = hit_update.state;
+      primary = hit_update.write ? hit_way : '0;
     end else begin
       new_presence = poisoned_set ? {CLUSTERS{1'b1}} : cluster_bit;
       new_state = STATE_EXCLUSIVE;
@@ -362,30 +364,17 @@ module sf_bank_resolve
     end
   end
 
-  // Select the victim entry, which matters only when no way is invalid. Each
-  // RRPV level selects its own entry, so that only a final choice waits for the
-  // highest level.
+  // Count the corrected and the uncorrectable ways for the error counters
   always_comb begin
-    for (int level = 0; level < 4; level++) begin
-      logic [WAYS-1:0] first;
-      case (level)
-        3: first = first_three;
-        2: first = first_two;
-        1: first = first_one;
-        default: first = first_zero;
-      endcase
-      level_entry[level] = '0;
-      for (int way = 0; way < WAYS; way++) begin
-        level_entry[level] = level_entry[level] | (first[way] ? {state[way], base_tag[way], base_presence[way]} : '0);
-      end
-      if (|(first & loop_primary)) begin
-        level_entry[level] = {b4_new_state, b4_tag, b4_new_presence};
-      end
+    single_count = '0;
+    poison_count = '0;
+    for (int way = 0; way < WAYS; way++) begin
+      single_count = single_count + (WAY_W + 1)'(single_ways[way]);
+      poison_count = poison_count + (WAY_W + 1)'(way_enable[way] && double[way]);
     end
-    {victim_state, victim_tag, victim_presence} = level_entry[highest];
   end
 
-  // Pick one corrected way to write back
+  // Pick one corrected way to write back, and find where its entry is in B5
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
       single_ways[way] = way_enable[way] && single[way] && !double[way];
@@ -394,18 +383,25 @@ module sf_bank_resolve
 
   sf_bank_first_one #(.WIDTH(WAYS)) u_first_scrub (.request(single_ways), .first(scrub));
 
-  assign scrub_on_loop = |(scrub & loop_primary);
-
   always_comb begin
-    scrub_data = '0;
+    scrub_stage = '0;
     for (int way = 0; way < WAYS; way++) begin
-      scrub_data = scrub_data | (scrub[way] ? {state[way], base_tag[way], base_presence[way]} : '0);
+      scrub_stage = scrub_stage | ((scrub[way] && staged[way]) ? forward_stage[way] : '0);
     end
-    if (scrub_on_loop) begin
-      scrub_data = {b4_new_state, b4_tag, b4_new_presence};
+  end
+
+  // Check that at most one way offers its entry as the hit
+  always_comb begin
+    for (int way = 0; way < WAYS; way++) begin
+      offered[way] = way_enable[way] && !forward_data[way]
+        && !(forward_flags[way] ? forward_double[way] : way_double[way])
+        && ((way_state[way] == STATE_SHARED) || (way_state[way] == STATE_EXCLUSIVE)) && way_match[way];
     end
-    if (|(scrub & loop_poison)) begin
-      scrub_data = {STATE_POISONED, {(ENTRY_DATA_W - 2){1'b0}}};
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && request_valid) begin
+      assert ($onehot0(offered));
     end
   end
 
@@ -435,22 +431,25 @@ module sf_bank_resolve
     b4_same_set_prev <= same_set_prev;
     b4_hit <= hit;
     b4_hit_way <= hit_way;
-    b4_hit_state <= hit_state;
-    b4_hit_presence <= hit_presence;
     b4_allocate <= allocate;
     b4_victim_way <= victim;
     b4_victim_live <= allocate && !any_invalid;
-    b4_victim_state <= victim_state;
-    b4_victim_tag <= victim_tag;
-    b4_victim_presence <= victim_presence;
+    b4_entry_select <= entry_select;
+    b4_entry_loop <= entry_loop;
+    b4_entry_stage <= entry_stage;
     b4_poisoned_set <= poisoned_set;
     b4_corrected <= |single_ways;
-    b4_single <= single_ways;
+    b4_single_count <= single_count;
+    b4_poison_count <= poison_count;
+    b4_scrub <= scrub;
+    b4_scrub_select <= scrub & ~central;
+    b4_scrub_loop <= |(scrub & loop_primary);
+    b4_scrub_stage <= scrub_stage;
+    b4_scrub_poison <= |(scrub & (loop_poison | (forward_data & forward_poison)));
+    b4_queue_moved <= enqueue;
     b4_primary <= primary;
     b4_new_state <= new_state;
     b4_new_presence <= new_presence;
-    b4_scrub <= scrub;
-    b4_scrub_data <= scrub_data;
     b4_poison <= way_enable & double;
     b4_rrpv_write <= rrpv_write;
     b4_rrpv <= new_rrpv;

@@ -3,6 +3,7 @@
 module sf_bank_update
   import sf_pkg::*;
 #(
+  parameter int SLOTS = WRITE_QUEUE_DEPTH,
   parameter int ROW_W = (SIG_W + 2) * WAYS
 ) (
   input  logic                      clk,
@@ -19,24 +20,32 @@ module sf_bank_update
   input  logic                      b4_same_set_prev,
   input  logic                      b4_hit,
   input  logic [WAYS-1:0]           b4_hit_way,
-  input  logic [1:0]                b4_hit_state,
-  input  logic [CLUSTERS-1:0]       b4_hit_presence,
   input  logic                      b4_allocate,
   input  logic [WAYS-1:0]           b4_victim_way,
   input  logic                      b4_victim_live,
-  input  logic [1:0]                b4_victim_state,
-  input  logic [TAG_W-1:0]          b4_victim_tag,
-  input  logic [CLUSTERS-1:0]       b4_victim_presence,
   input  logic                      b4_poisoned_set,
   input  logic                      b4_corrected,
-  input  logic [WAYS-1:0]           b4_single,
+  input  logic [WAY_W:0]            b4_single_count,
+  input  logic [WAY_W:0]            b4_poison_count,
   input  logic [WAYS-1:0]           b4_primary,
   input  logic [1:0]                b4_new_state,
   input  logic [CLUSTERS-1:0]       b4_new_presence,
   input  logic [WAYS-1:0]           b4_scrub,
-  input  logic [ENTRY_DATA_W-1:0]   b4_scrub_data,
+  input  logic                      b4_scrub_loop,
+  input  logic [SLOTS:0]            b4_scrub_stage,
+  input  logic                      b4_scrub_poison,
+  input  logic                      b4_entry_loop,
+  input  logic [SLOTS:0]            b4_entry_stage,
+  input  logic                      b4_queue_moved,
   input  logic [WAYS-1:0]           b4_poison,
-  input  logic [ROW_W-1:0]              b4_row,
+  input  logic [ROW_W-1:0]          b4_row,
+
+  // Victim and scrubbed entries from the ways' registers and the queue stages
+  input  logic [ENTRY_DATA_W-1:0]   row_entry,
+  input  logic [ENTRY_DATA_W-1:0]   row_scrub,
+  input  logic [SLOTS+1:0][ENTRY_DATA_W-1:0] stage_entry,
+  output logic [TAG_W-1:0]          evicted_tag,
+  output logic [CLUSTERS-1:0]       evicted_presence,
 
   // Pending victims and the newest queued sampler row
   input  logic [CLUSTERS-1:0]       victim_presence,
@@ -47,16 +56,17 @@ module sf_bank_update
   input  logic                      inject_valid,
   input  logic [WAY_W-1:0]          inject_way,
   input  logic                      inject_double,
-  output logic                      armed,
   output logic [WAY_W-1:0]          armed_way,
   output logic                      armed_double,
+  output logic [WAYS-1:0]           armed_single_ways,
+  output logic [WAYS-1:0]           armed_double_ways,
 
   // Write queue entry
   output logic                      enqueue,
   output logic [WAYS-1:0]           entry_primary,
   output logic [ENTRY_W-1:0]        entry_primary_word,
   output logic [WAYS-1:0]           entry_scrub,
-  output logic [ENTRY_W-1:0]        entry_scrub_word,
+  output logic [ENTRY_DATA_W-1:0]   entry_scrub_data,
   output logic                      entry_sampler,
   output logic [ROW_W-1:0]              entry_row,
   output logic                      entry_inject,
@@ -84,6 +94,16 @@ module sf_bank_update
 );
 
   localparam int FIELD_W = SIG_W + 2;
+  localparam logic [ENTRY_DATA_W-1:0] POISON_DATA = {STATE_POISONED, {(ENTRY_DATA_W - 2){1'b0}}};
+
+  logic [SLOTS+1:0]        entry_position;
+  logic [SLOTS+1:0]        scrub_position;
+  logic [ENTRY_DATA_W-1:0] staged_entry;
+  logic [ENTRY_DATA_W-1:0] staged_scrub;
+  logic [ENTRY_DATA_W-1:0] scrub_data;
+  logic [ENTRY_DATA_W-1:0] entry;
+  logic [1:0]              hit_state;
+  logic [CLUSTERS-1:0]     hit_presence;
 
   logic                 bi_exclusive;
   logic [CLUSTERS-1:0]  cluster_bit;
@@ -94,6 +114,9 @@ module sf_bank_update
 
   logic [ROW_W-1:0]         base_row;
   logic [WAYS-1:0]      row_way;
+  logic                 newest;
+  logic [FIELD_W-1:0]   read_field;
+  logic [FIELD_W-1:0]   newest_field;
   logic [FIELD_W-1:0]   field;
   logic [FIELD_W-1:0]   new_field;
   logic                 freed;
@@ -102,14 +125,39 @@ module sf_bank_update
   logic                 train_up;
 
   logic [WAYS-1:0]      touched;
-  logic [WAYS-1:0]      armed_ways;
+  logic [WAYS-1:0]      inject_ways;
   logic [ENTRY_CHECK_W-1:0] primary_check;
-  logic [ENTRY_CHECK_W-1:0] scrub_check;
   logic [ENTRY_DATA_W-1:0]  primary_data;
-  logic [16:0]              corrected_ways;
-  logic [16:0]              uncorrectable_ways;
   logic [16:0]              corrected_sum;
   logic [16:0]              uncorrectable_sum;
+
+  // Find the hit or victim entry and the scrubbed entry where the centre
+  // holds them: the previous lookup's at stage 0, the history's one stage
+  // deeper if the queue moved
+  assign entry_position = (b4_queue_moved ? {b4_entry_stage, 1'b0} : {1'b0, b4_entry_stage}) | (SLOTS + 2)'(b4_entry_loop);
+  assign scrub_position = (b4_queue_moved ? {b4_scrub_stage, 1'b0} : {1'b0, b4_scrub_stage}) | (SLOTS + 2)'(b4_scrub_loop);
+
+  // Take the entries from a queue stage or from the row
+  always_comb begin
+    staged_entry = '0;
+    staged_scrub = '0;
+    for (int stage = 0; stage < SLOTS + 2; stage++) begin
+      staged_entry = staged_entry | (entry_position[stage] ? stage_entry[stage] : '0);
+      staged_scrub = staged_scrub | (scrub_position[stage] ? stage_entry[stage] : '0);
+    end
+    entry = (|entry_position) ? staged_entry : row_entry;
+    hit_state = entry[47:46];
+    hit_presence = entry[15:0];
+    evicted_tag = entry[45:16];
+    evicted_presence = entry[15:0];
+    if (b4_scrub_poison) begin
+      scrub_data = POISON_DATA;
+    end else if (|scrub_position) begin
+      scrub_data = staged_scrub;
+    end else begin
+      scrub_data = row_scrub;
+    end
+  end
 
   assign cluster_bit = CLUSTERS'(1) << b4_cluster;
   assign read_op = (b4_op == BOP_READ_SHARED) || (b4_op == BOP_READ_UNIQUE);
@@ -120,28 +168,28 @@ module sf_bank_update
     case (b4_op)
       BOP_READ_SHARED: begin
         if (b4_hit) begin
-          snoop = ((b4_hit_state == STATE_EXCLUSIVE) ? (b4_hit_presence & ~cluster_bit) : '0) | (victim_presence & ~cluster_bit);
+          snoop = ((hit_state == STATE_EXCLUSIVE) ? (hit_presence & ~cluster_bit) : '0) | (victim_presence & ~cluster_bit);
         end else begin
           snoop = poisoned_miss ? {CLUSTERS{1'b1}} : (victim_presence & ~cluster_bit);
         end
       end
       BOP_READ_UNIQUE: begin
         if (b4_hit) begin
-          snoop = (b4_hit_presence | victim_presence) & ~cluster_bit;
+          snoop = (hit_presence | victim_presence) & ~cluster_bit;
         end else begin
           snoop = poisoned_miss ? {CLUSTERS{1'b1}} : (victim_presence & ~cluster_bit);
         end
       end
       BOP_QUERY: begin
         if (b4_hit) begin
-          snoop = ((b4_hit_state == STATE_EXCLUSIVE) ? b4_hit_presence : '0) | victim_presence;
+          snoop = ((hit_state == STATE_EXCLUSIVE) ? hit_presence : '0) | victim_presence;
         end else begin
           snoop = poisoned_miss ? {CLUSTERS{1'b1}} : victim_presence;
         end
       end
       BOP_INVALIDATE: begin
         if (b4_hit) begin
-          snoop = b4_hit_presence | victim_presence;
+          snoop = hit_presence | victim_presence;
         end else begin
           snoop = poisoned_miss ? {CLUSTERS{1'b1}} : victim_presence;
         end
@@ -155,15 +203,21 @@ module sf_bank_update
     status[ST_BIT_POISONED] = poisoned_miss;
   end
 
-  // Take the previous lookup's row when it wrote this set
-  assign base_row = (b4_same_set_prev && last_enqueue_sampler) ? newest_row : b4_row;
+  // Take the previous lookup's row when it wrote this set. The field of the
+  // hit or victim way is selected from both rows first, since the choice
+  // between them comes late.
+  assign newest = b4_same_set_prev && last_enqueue_sampler;
+  assign base_row = newest ? newest_row : b4_row;
   assign row_way = b4_hit ? b4_hit_way : b4_victim_way;
 
   always_comb begin
-    field = '0;
+    read_field = '0;
+    newest_field = '0;
     for (int way = 0; way < WAYS; way++) begin
-      field = field | (row_way[way] ? base_row[FIELD_W*way +: FIELD_W] : '0);
+      read_field = read_field | (row_way[way] ? b4_row[FIELD_W*way +: FIELD_W] : '0);
+      newest_field = newest_field | (row_way[way] ? newest_row[FIELD_W*way +: FIELD_W] : '0);
     end
+    field = newest ? newest_field : read_field;
   end
 
   // Train on the sampled set and update its entry
@@ -209,43 +263,42 @@ module sf_bank_update
     .check(primary_check)
   );
 
-  sf_bank_ecc_encode u_scrub_encode (
-    .data (b4_scrub_data),
-    .check(scrub_check)
-  );
-
   assign entry_primary = b4_primary;
   assign entry_primary_word = {primary_check, primary_data};
   assign entry_scrub = b4_scrub & ~b4_primary;
-  assign entry_scrub_word = {scrub_check, b4_scrub_data};
+  assign entry_scrub_data = scrub_data;
   assign entry_sampler = sampler_write;
   assign enqueue = b4_valid && ((|b4_primary) || (|b4_scrub) || (|b4_poison) || sampler_write);
 
-  // Consume an armed injection on the next tag write to its way
+  // Consume an armed injection on the next tag write to its way. The way is
+  // also held decoded, since the loop in B4 reads it for every way.
   always_comb begin
-    armed_ways = '0;
-    armed_ways[armed_way] = armed;
+    inject_ways = '0;
+    inject_ways[inject_way] = 1'b1;
   end
 
   assign touched = b4_primary | b4_scrub | b4_poison;
-  assign entry_inject = b4_valid && (|(armed_ways & touched));
+  assign entry_inject = b4_valid && (|((armed_single_ways | armed_double_ways) & touched));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      armed <= 1'b0;
       armed_way <= '0;
       armed_double <= 1'b0;
+      armed_single_ways <= '0;
+      armed_double_ways <= '0;
     end else if (inject_valid) begin
-      armed <= 1'b1;
       armed_way <= inject_way;
       armed_double <= inject_double;
+      armed_single_ways <= inject_double ? '0 : inject_ways;
+      armed_double_ways <= inject_double ? inject_ways : '0;
     end else if (entry_inject) begin
-      armed <= 1'b0;
+      armed_single_ways <= '0;
+      armed_double_ways <= '0;
     end
   end
 
   // Keep a victim that some cluster may still hold
-  assign victim_push = b4_valid && b4_victim_live && (|b4_victim_presence);
+  assign victim_push = b4_valid && b4_victim_live && (|evicted_presence);
 
   // Register the outputs. Only the two eviction reasons exist, so the upper reason bit is tied.
   assign bi_reason = bi_exclusive ? BI_EVICT_EXCLUSIVE : BI_EVICT_SHARED;
@@ -266,28 +319,20 @@ module sf_bank_update
 
   always_ff @(posedge clk) begin
     rsp_hit <= b4_hit;
-    rsp_presence <= (b4_hit ? b4_hit_presence : '0) | victim_presence;
+    rsp_presence <= (b4_hit ? hit_presence : '0) | victim_presence;
     rsp_snoop <= snoop;
     rsp_status <= status;
     bi_set <= b4_set;
-    bi_tag <= b4_victim_tag;
-    bi_presence <= b4_victim_presence;
-    bi_exclusive <= b4_victim_state == STATE_EXCLUSIVE;
+    bi_tag <= evicted_tag;
+    bi_presence <= evicted_presence;
+    bi_exclusive <= entry[47:46] == STATE_EXCLUSIVE;
     trn_sig <= field[SIG_W-1:0];
     trn_up <= train_up;
   end
 
-  // Count the corrected and the uncorrectable ways
-  always_comb begin
-    corrected_ways = '0;
-    uncorrectable_ways = '0;
-    for (int way = 0; way < WAYS; way++) begin
-      corrected_ways = corrected_ways + 17'(b4_single[way]);
-      uncorrectable_ways = uncorrectable_ways + 17'(b4_poison[way]);
-    end
-    corrected_sum = {1'b0, err_corrected} + corrected_ways;
-    uncorrectable_sum = {1'b0, err_uncorrectable} + uncorrectable_ways;
-  end
+  // Add this lookup's corrected and uncorrectable ways to the counters
+  assign corrected_sum = {1'b0, err_corrected} + 17'(b4_single_count);
+  assign uncorrectable_sum = {1'b0, err_uncorrectable} + 17'(b4_poison_count);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

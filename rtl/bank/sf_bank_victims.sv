@@ -30,6 +30,7 @@ module sf_bank_victims
   logic                           entry_clk;
   logic [COUNT_W-1:0]             count;
   logic [COUNT_W-1:0]             count_after_release;
+  logic [COUNT_W-1:0]             count_after_push;
   logic [DEPTH-1:0][SET_W-1:0]    entry_set;
   logic [DEPTH-1:0][TAG_W-1:0]    entry_tag;
   logic [DEPTH-1:0][CLUSTERS-1:0] entry_presence;
@@ -55,11 +56,14 @@ module sf_bank_victims
 
   assign count_after_release = count - COUNT_W'(release_oldest && (count != '0));
 
+  // Add the late push last
+  assign count_after_push = count_after_release + COUNT_W'(1);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
     end else begin
-      count <= count_after_release + COUNT_W'(push);
+      count <= push ? count_after_push : count_after_release;
     end
   end
 

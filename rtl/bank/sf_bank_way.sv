@@ -1,22 +1,41 @@
-// Tag way capture, correction and compare
+// Tag way capture, correction, compare and gather
 
 module sf_bank_way
   import sf_pkg::*;
 (
   input  logic                    clk,
   input  logic                    scan_en,
+  input  logic                    enable,
 
   // Read side
   input  logic                    capture,
   input  logic [63:0]             read_word,
+  input  logic [2:0]              capture_op,
+  input  logic [3:0]              capture_cluster,
   input  logic                    compare,
   input  logic [TAG_W-1:0]        request_tag,
   output logic [1:0]              entry_state,
-  output logic [TAG_W-1:0]        entry_tag,
-  output logic [CLUSTERS-1:0]     entry_presence,
   output logic                    entry_match,
   output logic                    error_single,
   output logic                    error_double,
+
+  // History view of this way, for the lookup in B3
+  input  logic                    forward_data,
+  input  logic                    forward_flags,
+  input  logic                    forward_double,
+
+  // Update of the hit entry gathered along the row
+  input  logic [CLUSTERS+2:0]     hit_in,
+  output logic [CLUSTERS+2:0]     hit_out,
+
+  // Hit or victim entry and scrubbed entry gathered a cycle later
+  input  logic                    advance,
+  input  logic                    entry_select,
+  input  logic [ENTRY_DATA_W-1:0] entry_in,
+  output logic [ENTRY_DATA_W-1:0] entry_out,
+  input  logic                    scrub_select,
+  input  logic [ENTRY_DATA_W-1:0] scrub_in,
+  output logic [ENTRY_DATA_W-1:0] scrub_out,
 
   // Write side
   input  logic                    write_primary,
@@ -31,10 +50,28 @@ module sf_bank_way
 
   logic                    capture_clk;
   logic                    compare_clk;
+  logic                    advance_clk;
   logic [ENTRY_W-1:0]      captured;
+  logic [2:0]              request_op;
+  logic [3:0]              request_cluster;
   logic [ENTRY_DATA_W-1:0] corrected;
   logic                    single;
   logic                    double;
+  logic [TAG_W-1:0]        entry_tag;
+  logic [CLUSTERS-1:0]     entry_presence;
+  logic [CLUSTERS-1:0]     next_presence;
+  logic [1:0]              next_state;
+  logic                    next_write;
+  logic [CLUSTERS-1:0]     update_presence;
+  logic [1:0]              update_state;
+  logic                    update_write;
+  logic                    held_forward_data;
+  logic                    held_forward_flags;
+  logic                    held_forward_double;
+  logic [ENTRY_DATA_W-1:0] held_entry;
+  logic                    view_double;
+  logic                    live;
+  logic                    hit;
   logic [ENTRY_W-1:0]      selected;
   logic [ENTRY_W-1:0]      flipped;
   logic [63:ENTRY_W]       unused_read_bits;
@@ -49,8 +86,12 @@ module sf_bank_way
     .gated_clk  (capture_clk)
   );
 
+  // Take the operation along with the entry, so that the update below does
+  // not wait for it to cross the row
   always_ff @(posedge capture_clk) begin
     captured <= read_word[ENTRY_W-1:0];
+    request_op <= capture_op;
+    request_cluster <= capture_cluster;
   end
 
   // Correct the entry (B3)
@@ -61,6 +102,17 @@ module sf_bank_way
     .error_double(double)
   );
 
+  // Work out the entry's update by this lookup, in case it hits
+  sf_bank_entry_update u_update (
+    .op          (request_op),
+    .cluster     (request_cluster),
+    .old_presence(corrected[15:0]),
+    .old_state   (corrected[47:46]),
+    .new_presence(next_presence),
+    .new_state   (next_state),
+    .write       (next_write)
+  );
+
   sf_clock_gate u_compare_gate (
     .clk        (clk),
     .enable     (compare),
@@ -68,15 +120,51 @@ module sf_bank_way
     .gated_clk  (compare_clk)
   );
 
-  // Register the corrected entry and its tag compare
+  // Register the corrected entry, its tag compare and update, and the history's view of it
   always_ff @(posedge compare_clk) begin
     entry_state <= corrected[47:46];
     entry_tag <= corrected[45:16];
     entry_presence <= corrected[15:0];
     entry_match <= corrected[45:16] == request_tag;
+    update_presence <= next_presence;
+    update_state <= next_state;
+    update_write <= next_write;
     error_single <= single;
     error_double <= double;
+    held_forward_data <= forward_data;
+    held_forward_flags <= forward_flags;
+    held_forward_double <= forward_double;
   end
+
+  // Offer the entry's update as the hit unless the history holds a newer
+  // entry. A way that the B4 register writes is left to the centre, which
+  // takes the hit from there, and no other way can hold the same live tag.
+  always_comb begin
+    if (held_forward_flags) begin
+      view_double = held_forward_double;
+    end else begin
+      view_double = error_double;
+    end
+  end
+
+  assign live = (entry_state == STATE_SHARED) || (entry_state == STATE_EXCLUSIVE);
+  assign hit = enable && !held_forward_data && !view_double && live && entry_match;
+  assign hit_out = hit_in | (hit ? {update_presence, update_state, update_write} : '0);
+
+  // Hold the entry for the gathers in B5
+  sf_clock_gate u_advance_gate (
+    .clk        (clk),
+    .enable     (advance),
+    .test_enable(scan_en),
+    .gated_clk  (advance_clk)
+  );
+
+  always_ff @(posedge advance_clk) begin
+    held_entry <= {entry_state, entry_tag, entry_presence};
+  end
+
+  assign entry_out = entry_in | (entry_select ? held_entry : '0);
+  assign scrub_out = scrub_in | (scrub_select ? held_entry : '0);
 
   // Select the write word and apply an armed error injection
   always_comb begin

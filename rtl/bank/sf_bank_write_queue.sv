@@ -17,7 +17,7 @@ module sf_bank_write_queue
   input  logic [WAYS-1:0]                   in_primary,
   input  logic [ENTRY_W-1:0]                in_primary_word,
   input  logic [WAYS-1:0]                   in_scrub,
-  input  logic [ENTRY_W-1:0]                in_scrub_word,
+  input  logic [ENTRY_DATA_W-1:0]           in_scrub_data,
   input  logic [WAYS-1:0]                   in_poison,
   input  logic                              in_sampler,
   input  logic [ROW_W-1:0]                      in_row,
@@ -49,13 +49,15 @@ module sf_bank_write_queue
   output logic [SLOTS-1:0][WAYS-1:0]        slot_primary,
   output logic [SLOTS-1:0][ENTRY_W-1:0]     slot_primary_word,
   output logic [SLOTS-1:0][WAYS-1:0]        slot_scrub,
-  output logic [SLOTS-1:0][ENTRY_W-1:0]     slot_scrub_word,
   output logic [SLOTS-1:0][WAYS-1:0]        slot_poison,
   output logic [SLOTS-1:0]                  slot_sampler,
   output logic [SLOTS-1:0][ROW_W-1:0]           slot_row,
   output logic [SLOTS-1:0]                  slot_inject,
   output logic [SLOTS-1:0][WAY_W-1:0]       slot_inject_way,
   output logic [SLOTS-1:0]                  slot_inject_double,
+
+  // Primary entries, with the two last pushed out of the queue
+  output logic [SLOTS+1:0][ENTRY_DATA_W-1:0] stage_entry,
 
   output logic                              empty,
   output logic                              last_enqueue_sampler
@@ -74,12 +76,34 @@ module sf_bank_write_queue
   logic [COUNT_W-1:0] count_after_drop;
   logic [COUNT_W-1:0] count_next;
   logic [1:0]         written_next;
-  logic [COUNT_W-1:0] waiting_next;
+  logic [COUNT_W-1:0] waiting_now;
+  logic [INDEX_W-1:0] head_idle;
+  logic [INDEX_W-1:0] head_after_push;
+  logic               sampler_clk;
+  logic [ROW_W-1:0]   sampler_row;
+  logic [5:0]         sampler_address;
   logic               head_sampler;
   logic               sampler_first_valid;
   logic [INDEX_W-1:0] sampler_first_slot;
   logic               sampler_second_valid;
-  logic [INDEX_W-1:0] sampler_second_slot;
+  logic [SLOTS-1:0][ENTRY_DATA_W-1:0] slot_scrub_data;
+  logic [INDEX_W-1:0]       older;
+  logic                     load_older;
+  logic                     load_new;
+  logic                     write_clk;
+  logic [SET_W-1:0]         next_set;
+  logic [WAYS-1:0]          next_primary;
+  logic [ENTRY_W-1:0]       next_primary_word;
+  logic [WAYS-1:0]          next_scrub;
+  logic [ENTRY_DATA_W-1:0]  next_scrub_data;
+  logic [ENTRY_DATA_W-1:0]  write_scrub_data;
+  logic [ENTRY_CHECK_W-1:0] write_scrub_check;
+  logic [WAYS-1:0]          next_poison;
+  logic                     next_inject;
+  logic [WAY_W-1:0]         next_inject_way;
+  logic                     next_inject_double;
+  logic                     next_sampler;
+  logic [1:0][ENTRY_DATA_W-1:0] shadow_entry;
 
   // Store entries in a shift register that moves on every enqueue
   sf_clock_gate u_entry_gate (
@@ -94,7 +118,7 @@ module sf_bank_write_queue
     slot_primary[0] <= in_primary;
     slot_primary_word[0] <= in_primary_word;
     slot_scrub[0] <= in_scrub;
-    slot_scrub_word[0] <= in_scrub_word;
+    slot_scrub_data[0] <= in_scrub_data;
     slot_poison[0] <= in_poison;
     slot_sampler[0] <= in_sampler;
     slot_row[0] <= in_row;
@@ -106,7 +130,7 @@ module sf_bank_write_queue
       slot_primary[index] <= slot_primary[index - 1];
       slot_primary_word[index] <= slot_primary_word[index - 1];
       slot_scrub[index] <= slot_scrub[index - 1];
-      slot_scrub_word[index] <= slot_scrub_word[index - 1];
+      slot_scrub_data[index] <= slot_scrub_data[index - 1];
       slot_poison[index] <= slot_poison[index - 1];
       slot_sampler[index] <= slot_sampler[index - 1];
       slot_row[index] <= slot_row[index - 1];
@@ -114,7 +138,19 @@ module sf_bank_write_queue
       slot_inject_way[index] <= slot_inject_way[index - 1];
       slot_inject_double[index] <= slot_inject_double[index - 1];
     end
+    shadow_entry[0] <= slot_primary_word[SLOTS-1][ENTRY_DATA_W-1:0];
+    shadow_entry[1] <= shadow_entry[0];
   end
+
+  // Keep the entries pushed out of the last slot for two more pushes. A
+  // lookup that found a written entry in the history reads it up to two
+  // edges later, and a push may move it out of the queue meanwhile.
+  for (genvar index = 0; index < SLOTS; index++) begin : g_stage
+    assign stage_entry[index] = slot_primary_word[index][ENTRY_DATA_W-1:0];
+  end
+
+  assign stage_entry[SLOTS] = shadow_entry[0];
+  assign stage_entry[SLOTS+1] = shadow_entry[1];
 
   // Issue the head entry into a free slot
   assign write_valid = any_waiting && slot_free;
@@ -125,9 +161,12 @@ module sf_bank_write_queue
   assign drop = written_after_issue == 3'd3;
   assign count_after_drop = count - COUNT_W'(drop);
 
-  assign count_next = count_after_drop + COUNT_W'(enqueue);
   assign written_next = drop ? 2'd2 : written_after_issue[1:0];
-  assign waiting_next = count_next - COUNT_W'(written_next);
+  assign waiting_now = count_after_drop - COUNT_W'(written_next);
+
+  // Work out the next count and head for both values of a late enqueue
+  assign count_next = enqueue ? count_after_drop + COUNT_W'(1) : count_after_drop;
+  assign head_idle = (waiting_now == '0) ? '0 : INDEX_W'(waiting_now - COUNT_W'(1));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -137,7 +176,7 @@ module sf_bank_write_queue
       last_enqueue_sampler <= 1'b0;
     end else begin
       count <= count_next;
-      any_waiting <= waiting_next != '0;
+      any_waiting <= enqueue || (waiting_now != '0);
       written <= written_next;
       last_enqueue_sampler <= enqueue & in_sampler;
     end
@@ -145,7 +184,7 @@ module sf_bank_write_queue
 
   // Register the head slot so that the write path starts at a flop
   always_ff @(posedge clk) begin
-    head <= (waiting_next == '0) ? '0 : INDEX_W'(waiting_next - COUNT_W'(1));
+    head <= enqueue ? INDEX_W'(waiting_now) : head_idle;
   end
 
   // Check the write slot contract
@@ -159,33 +198,68 @@ module sf_bank_write_queue
     assign slot_alive[index] = COUNT_W'(index) < count;
   end
 
-  // Read the head entry for its tag write
+  // Hold the entry to write next in a register, so that the macros' write
+  // data does not wait for a slot to be selected. It is the next older
+  // waiting entry once the head is written, or the new entry when nothing
+  // else waits.
+  assign older = head - INDEX_W'(1);
+  assign load_older = write_valid && (head != '0);
+  assign load_new = enqueue && (write_valid ? (head == '0) : !any_waiting);
+
   always_comb begin
-    write_set = '0;
-    write_primary = '0;
-    write_primary_word = '0;
-    write_scrub = '0;
-    write_scrub_word = '0;
-    write_poison = '0;
-    write_inject = 1'b0;
-    write_inject_way = '0;
-    write_inject_double = 1'b0;
-    head_sampler = 1'b0;
+    next_set = in_set;
+    next_primary = in_primary;
+    next_primary_word = in_primary_word;
+    next_scrub = in_scrub;
+    next_scrub_data = in_scrub_data;
+    next_poison = in_poison;
+    next_inject = in_inject;
+    next_inject_way = in_inject_way;
+    next_inject_double = in_inject_double;
+    next_sampler = in_sampler;
     for (int index = 0; index < SLOTS; index++) begin
-      if (head == INDEX_W'(index)) begin
-        write_set = slot_set[index];
-        write_primary = slot_primary[index];
-        write_primary_word = slot_primary_word[index];
-        write_scrub = slot_scrub[index];
-        write_scrub_word = slot_scrub_word[index];
-        write_poison = slot_poison[index];
-        write_inject = slot_inject[index];
-        write_inject_way = slot_inject_way[index];
-        write_inject_double = slot_inject_double[index];
-        head_sampler = slot_sampler[index];
+      if (load_older && (older == INDEX_W'(index))) begin
+        next_set = slot_set[index];
+        next_primary = slot_primary[index];
+        next_primary_word = slot_primary_word[index];
+        next_scrub = slot_scrub[index];
+        next_scrub_data = slot_scrub_data[index];
+        next_poison = slot_poison[index];
+        next_inject = slot_inject[index];
+        next_inject_way = slot_inject_way[index];
+        next_inject_double = slot_inject_double[index];
+        next_sampler = slot_sampler[index];
       end
     end
   end
+
+  sf_clock_gate u_write_gate (
+    .clk        (clk),
+    .enable     (load_older || load_new),
+    .test_enable(scan_en),
+    .gated_clk  (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_set <= next_set;
+    write_primary <= next_primary;
+    write_primary_word <= next_primary_word;
+    write_scrub <= next_scrub;
+    write_scrub_data <= next_scrub_data;
+    write_poison <= next_poison;
+    write_inject <= next_inject;
+    write_inject_way <= next_inject_way;
+    write_inject_double <= next_inject_double;
+    head_sampler <= next_sampler;
+  end
+
+  // Encode the scrubbed entry on its way to the macros
+  sf_bank_ecc_encode u_scrub_encode (
+    .data (write_scrub_data),
+    .check(write_scrub_check)
+  );
+
+  assign write_scrub_word = {write_scrub_check, write_scrub_data};
 
   // Follow the entry to its sampler write two edges later
   always_ff @(posedge clk) begin
@@ -198,23 +272,38 @@ module sf_bank_write_queue
     end
   end
 
+  assign head_after_push = head + INDEX_W'(1);
+
   always_ff @(posedge clk) begin
-    sampler_first_slot <= head + INDEX_W'(enqueue);
-    sampler_second_slot <= sampler_first_slot + INDEX_W'(enqueue);
+    sampler_first_slot <= enqueue ? head_after_push : head;
   end
 
-  assign sampler_write_valid = sampler_second_valid;
+  // Hold the row and its address for the write, read from the slot a cycle
+  // early so that the macro's write data comes straight from a register
+  sf_clock_gate u_sampler_gate (
+    .clk        (clk),
+    .enable     (sampler_first_valid),
+    .test_enable(scan_en),
+    .gated_clk  (sampler_clk)
+  );
 
   always_comb begin
-    sampler_write_address = '0;
-    sampler_write_row = '0;
+    sampler_row = '0;
+    sampler_address = '0;
     for (int index = 0; index < SLOTS; index++) begin
-      if (sampler_second_slot == INDEX_W'(index)) begin
-        sampler_write_address = slot_set[index][SET_W-1:2];
-        sampler_write_row = slot_row[index];
+      if (sampler_first_slot == INDEX_W'(index)) begin
+        sampler_row = slot_row[index];
+        sampler_address = slot_set[index][SET_W-1:2];
       end
     end
   end
+
+  always_ff @(posedge sampler_clk) begin
+    sampler_write_row <= sampler_row;
+    sampler_write_address <= sampler_address;
+  end
+
+  assign sampler_write_valid = sampler_second_valid;
 
   assign empty = !any_waiting && !sampler_first_valid && !sampler_second_valid;
 
