@@ -7,6 +7,7 @@ rtl/common/sf_sram_64x256.sv
 rtl/bank/sf_bank_ecc_encode.sv
 rtl/bank/sf_bank_ecc_decode.sv
 rtl/bank/sf_bank_first_one.sv
+rtl/bank/sf_bank_entry_update.sv
 rtl/bank/sf_bank_way.sv
 rtl/bank/sf_bank_row_forward.sv
 rtl/bank/sf_bank_history.sv

@@ -9,6 +9,7 @@
   "rtl/bank/sf_bank_ecc_encode.sv",
   "rtl/bank/sf_bank_ecc_decode.sv",
   "rtl/bank/sf_bank_first_one.sv",
+  "rtl/bank/sf_bank_entry_update.sv",
   "rtl/bank/sf_bank_way.sv",
   "rtl/bank/sf_bank_row_forward.sv",
   "rtl/bank/sf_bank_history.sv",
