@@ -101,6 +101,7 @@ module sf_bank
   logic [1:0]             b3_insert;
   logic                   b3_sampled;
   logic                   b3_same_set_prev;
+  logic                   b3_same_set_copy;
   logic                   b3_same_tag_prev;
 
   // Initialization
@@ -266,9 +267,11 @@ module sf_bank
   assign way_enable = ~way_disable[WAYS-1:0];
 
   // Keep a copy of the enables beside the victim choice, since the ways'
-  // copy is spread along the whole row
+  // copy is spread along the whole row. The copy follows a cycle later,
+  // which is safe because the enables change only before the first request,
+  // and a request reaches B4 four cycles after B0.
   always_ff @(posedge clk) begin
-    resolve_way_enable <= ~cfg_way_disable[WAYS-1:0];
+    resolve_way_enable <= way_enable;
   end
 
   if (WAYS < 16) begin : g_spare_ways
@@ -347,6 +350,7 @@ module sf_bank
     b3_insert <= b2_insert;
     b3_sampled <= b2_sampled;
     b3_same_set_prev <= b3_valid && (b3_set == b2_set);
+    b3_same_set_copy <= b3_valid && (b3_set == b2_set);
     b3_same_tag_prev <= b3_tag == b2_tag;
   end
 
@@ -574,6 +578,7 @@ module sf_bank
     .request_insert    (b3_insert),
     .request_sampled   (b3_sampled),
     .same_set_prev     (b3_same_set_prev),
+    .same_set_copy     (b3_same_set_copy),
     .same_tag_prev     (b3_same_tag_prev),
     .way_enable        (resolve_way_enable),
     .way_state         (way_state),

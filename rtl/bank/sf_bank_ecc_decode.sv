@@ -3,10 +3,11 @@
 module sf_bank_ecc_decode
   import sf_pkg::*;
 (
-  input  logic [ENTRY_W-1:0]      word,
-  output logic [ENTRY_DATA_W-1:0] data,
-  output logic                    error_single,
-  output logic                    error_double
+  input  logic [ENTRY_DATA_W-1:0]  read_data,
+  input  logic [ENTRY_CHECK_W-1:0] syndrome,
+  output logic [ENTRY_DATA_W-1:0]  data,
+  output logic                     error_single,
+  output logic                     error_double
 );
 
   // Check-bit pattern of one data bit
@@ -29,19 +30,9 @@ module sf_bank_ecc_decode
     end
   endfunction
 
-  logic [ENTRY_CHECK_W-1:0] recomputed;
-  logic [ENTRY_CHECK_W-1:0] syndrome;
   logic [ENTRY_DATA_W-1:0]  flip;
   logic                     check_bit_error;
   logic                     odd_weight;
-
-  // Recompute the check bits
-  sf_bank_ecc_encode u_encode (
-    .data (word[ENTRY_DATA_W-1:0]),
-    .check(recomputed)
-  );
-
-  assign syndrome = recomputed ^ word[ENTRY_W-1:ENTRY_DATA_W];
 
   // Locate a data bit error
   for (genvar index = 0; index < ENTRY_DATA_W; index++) begin : g_flip
@@ -58,7 +49,7 @@ module sf_bank_ecc_decode
   end
 
   assign odd_weight = ^syndrome;
-  assign data = word[ENTRY_DATA_W-1:0] ^ flip;
+  assign data = read_data ^ flip;
   assign error_single = odd_weight & (check_bit_error | (|flip));
   assign error_double = (|syndrome) & ~error_single;
 

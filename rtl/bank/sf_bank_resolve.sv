@@ -20,6 +20,7 @@ module sf_bank_resolve
   input  logic [1:0]                       request_insert,
   input  logic                             request_sampled,
   input  logic                             same_set_prev,
+  input  logic                             same_set_copy,
   input  logic                             same_tag_prev,
   input  logic [WAYS-1:0]                  way_enable,
 
@@ -160,10 +161,11 @@ module sf_bank_resolve
   logic [WAYS-1:0]               scrub;
   logic [SLOTS:0]                scrub_stage;
 
-  // Merge the previous lookup's update and the history over what the ways read
+  // Merge the previous lookup's update and the history over what the ways
+  // read. The same-set flag comes in two copies to halve its load.
   assign loop_primary = same_set_prev ? b4_primary : '0;
   assign loop_poison = same_set_prev ? b4_poison : '0;
-  assign loop_touched = same_set_prev ? (b4_primary | b4_poison | b4_scrub) : '0;
+  assign loop_touched = same_set_copy ? (b4_primary | b4_poison | b4_scrub) : '0;
   assign loop_replaced = loop_primary | loop_poison;
   assign central = loop_replaced | forward_data;
   assign staged = forward_data & ~forward_poison & ~loop_replaced;
@@ -194,7 +196,7 @@ module sf_bank_resolve
         double[way] = way_double[way];
       end
     end
-    rrpv = (same_set_prev && b4_rrpv_write) ? b4_rrpv : forward_rrpv;
+    rrpv = (same_set_copy && b4_rrpv_write) ? b4_rrpv : forward_rrpv;
   end
 
   // Classify the ways

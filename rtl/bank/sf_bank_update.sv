@@ -121,6 +121,8 @@ module sf_bank_update
   logic [FIELD_W-1:0]   new_field;
   logic                 freed;
   logic                 sampler_write;
+  logic                 hit_valid;
+  logic                 hit_reref;
   logic                 train;
   logic                 train_up;
 
@@ -222,8 +224,6 @@ module sf_bank_update
 
   // Train on the sampled set and update its entry
   always_comb begin
-    freed = b4_hit && (|b4_primary) && (b4_new_state == STATE_INVALID);
-    sampler_write = 1'b0;
     train = 1'b0;
     train_up = 1'b0;
     new_field = field;
@@ -232,18 +232,36 @@ module sf_bank_update
         if (field[13] && !field[12]) begin
           train = 1'b1;
           train_up = 1'b1;
-          sampler_write = 1'b1;
           new_field[12] = 1'b1;
         end
       end else if (b4_allocate) begin
         train = field[13] && !field[12];
-        sampler_write = 1'b1;
         new_field = {1'b1, 1'b0, b4_sig};
       end else if (freed) begin
-        sampler_write = field[13];
         new_field[13] = 1'b0;
       end
     end
+  end
+
+  // Decide the sampler write from the hit way's valid and re-referenced bits
+  // alone, since it sets the queue's count late in the cycle. An allocation
+  // always writes, a training hit sets the re-referenced bit, and a freed
+  // entry clears a valid one.
+  assign freed = b4_hit && (|b4_primary) && (b4_new_state == STATE_INVALID);
+
+  always_comb begin
+    hit_valid = 1'b0;
+    hit_reref = 1'b0;
+    for (int way = 0; way < WAYS; way++) begin
+      if (newest) begin
+        hit_valid = hit_valid | (b4_hit_way[way] && newest_row[FIELD_W*way + 13]);
+        hit_reref = hit_reref | (b4_hit_way[way] && newest_row[FIELD_W*way + 12]);
+      end else begin
+        hit_valid = hit_valid | (b4_hit_way[way] && b4_row[FIELD_W*way + 13]);
+        hit_reref = hit_reref | (b4_hit_way[way] && b4_row[FIELD_W*way + 12]);
+      end
+    end
+    sampler_write = b4_sampled && ((b4_hit && read_op && hit_valid && !hit_reref) || b4_allocate || (freed && hit_valid));
   end
 
   always_comb begin

@@ -51,7 +51,9 @@ module sf_bank_way
   logic                    capture_clk;
   logic                    compare_clk;
   logic                    advance_clk;
-  logic [ENTRY_W-1:0]      captured;
+  logic [ENTRY_CHECK_W-1:0] recomputed;
+  logic [ENTRY_DATA_W-1:0] captured;
+  logic [ENTRY_CHECK_W-1:0] syndrome;
   logic [2:0]              request_op;
   logic [3:0]              request_cluster;
   logic [ENTRY_DATA_W-1:0] corrected;
@@ -78,7 +80,13 @@ module sf_bank_way
 
   assign unused_read_bits = read_word[63:ENTRY_W];
 
-  // Capture the macro output (B2)
+  // Capture the macro output and its syndrome (B2). The check bits are
+  // recomputed before the register, where the macro's output leaves time.
+  sf_bank_ecc_encode u_check (
+    .data (read_word[ENTRY_DATA_W-1:0]),
+    .check(recomputed)
+  );
+
   sf_clock_gate u_capture_gate (
     .clk        (clk),
     .enable     (capture),
@@ -89,14 +97,16 @@ module sf_bank_way
   // Take the operation along with the entry, so that the update below does
   // not wait for it to cross the row
   always_ff @(posedge capture_clk) begin
-    captured <= read_word[ENTRY_W-1:0];
+    captured <= read_word[ENTRY_DATA_W-1:0];
+    syndrome <= recomputed ^ read_word[ENTRY_W-1:ENTRY_DATA_W];
     request_op <= capture_op;
     request_cluster <= capture_cluster;
   end
 
   // Correct the entry (B3)
   sf_bank_ecc_decode u_decode (
-    .word        (captured),
+    .read_data   (captured),
+    .syndrome    (syndrome),
     .data        (corrected),
     .error_single(single),
     .error_double(double)
