@@ -62,28 +62,28 @@ module sf_bank_history
 
   localparam int SOURCES = SLOTS + 1;
 
-  logic                                 advance_clk;
-  logic                                 delayed_valid;
-  logic [SET_W-1:0]                     delayed_set;
-  logic [2*WAYS-1:0]                    delayed_rrpv;
-  logic [2*WAYS-1:0]                    rrpv_next;
+  logic              advance_clk;
+  logic              delayed_valid;
+  logic [SET_W-1:0]  delayed_set;
+  logic [2*WAYS-1:0] delayed_rrpv;
+  logic [2*WAYS-1:0] rrpv_next;
 
-  logic [SOURCES-1:0]                   source_hit;
-  logic [SOURCES-1:0][WAYS-1:0]         source_primary;
-  logic [SOURCES-1:0][WAYS-1:0]         source_scrub;
-  logic [SOURCES-1:0][WAYS-1:0]         source_poison;
-  logic [SOURCES-1:0][1:0]              source_state;
-  logic [SOURCES-1:0][TAG_W-1:0]        source_tag;
-  logic [SOURCES-1:0]                   source_match;
-  logic [SOURCES-1:0][WAYS-1:0]         source_single;
-  logic [SOURCES-1:0][WAYS-1:0]         source_double;
-  logic [SOURCES-1:0][SLOTS:0]          source_stage;
+  logic [SOURCES-1:0]            source_hit;
+  logic [SOURCES-1:0][WAYS-1:0]  source_primary;
+  logic [SOURCES-1:0][WAYS-1:0]  source_scrub;
+  logic [SOURCES-1:0][WAYS-1:0]  source_poison;
+  logic [SOURCES-1:0][1:0]       source_state;
+  logic [SOURCES-1:0][TAG_W-1:0] source_tag;
+  logic [SOURCES-1:0]            source_match;
+  logic [SOURCES-1:0][WAYS-1:0]  source_single;
+  logic [SOURCES-1:0][WAYS-1:0]  source_double;
+  logic [SOURCES-1:0][SLOTS:0]   source_stage;
 
-  logic [WAYS-1:0]                      poison_next;
-  logic [WAYS-1:0]                      single_next;
-  logic [WAYS-1:0][1:0]                 state_next;
-  logic [WAYS-1:0]                      match_next;
-  logic [WAYS-1:0][SLOTS:0]             stage_next;
+  logic [WAYS-1:0]          poison_next;
+  logic [WAYS-1:0]          single_next;
+  logic [WAYS-1:0][1:0]     state_next;
+  logic [WAYS-1:0]          match_next;
+  logic [WAYS-1:0][SLOTS:0] stage_next;
 
   // Gather the sources, the B4 register first. A source's entry is found in
   // B4 at the queue stage where it will be after this edge: the B4 register

@@ -40,7 +40,7 @@ module sf_bank_update
   input  logic [WAYS-1:0]           b4_poison,
   input  logic [ROW_W-1:0]          b4_row,
 
-  // Victim and scrubbed entries from the ways' registers and the queue stages
+  // Hit or victim entry and scrubbed entry from the row, and the queue stages
   input  logic [ENTRY_DATA_W-1:0]   row_entry,
   input  logic [ENTRY_DATA_W-1:0]   row_scrub,
   input  logic [SLOTS+1:0][ENTRY_DATA_W-1:0] stage_entry,
@@ -105,29 +105,29 @@ module sf_bank_update
   logic [1:0]              hit_state;
   logic [CLUSTERS-1:0]     hit_presence;
 
-  logic                 bi_exclusive;
-  logic [CLUSTERS-1:0]  cluster_bit;
-  logic                 read_op;
-  logic                 poisoned_miss;
-  logic [CLUSTERS-1:0]  snoop;
-  logic [STATUS_W-1:0]  status;
+  logic                bi_exclusive;
+  logic [CLUSTERS-1:0] cluster_bit;
+  logic                read_op;
+  logic                poisoned_miss;
+  logic [CLUSTERS-1:0] snoop;
+  logic [STATUS_W-1:0] status;
 
-  logic [ROW_W-1:0]         base_row;
-  logic [WAYS-1:0]      row_way;
-  logic                 newest;
-  logic [FIELD_W-1:0]   read_field;
-  logic [FIELD_W-1:0]   newest_field;
-  logic [FIELD_W-1:0]   field;
-  logic [FIELD_W-1:0]   new_field;
-  logic                 freed;
-  logic                 sampler_write;
-  logic                 hit_valid;
-  logic                 hit_reref;
-  logic                 train;
-  logic                 train_up;
+  logic [ROW_W-1:0]   base_row;
+  logic [WAYS-1:0]    row_way;
+  logic               newest;
+  logic [FIELD_W-1:0] read_field;
+  logic [FIELD_W-1:0] newest_field;
+  logic [FIELD_W-1:0] field;
+  logic [FIELD_W-1:0] new_field;
+  logic               freed;
+  logic               sampler_write;
+  logic               hit_valid;
+  logic               hit_reref;
+  logic               train;
+  logic               train_up;
 
-  logic [WAYS-1:0]      touched;
-  logic [WAYS-1:0]      inject_ways;
+  logic [WAYS-1:0]          touched;
+  logic [WAYS-1:0]          inject_ways;
   logic [ENTRY_CHECK_W-1:0] primary_check;
   logic [ENTRY_DATA_W-1:0]  primary_data;
   logic [16:0]              corrected_sum;

@@ -48,35 +48,35 @@ module sf_bank_way
   output logic [63:0]             write_word
 );
 
-  logic                    capture_clk;
-  logic                    compare_clk;
-  logic                    advance_clk;
+  logic                     capture_clk;
+  logic                     compare_clk;
+  logic                     advance_clk;
   logic [ENTRY_CHECK_W-1:0] recomputed;
-  logic [ENTRY_DATA_W-1:0] captured;
+  logic [ENTRY_DATA_W-1:0]  captured;
   logic [ENTRY_CHECK_W-1:0] syndrome;
-  logic [2:0]              request_op;
-  logic [3:0]              request_cluster;
-  logic [ENTRY_DATA_W-1:0] corrected;
-  logic                    single;
-  logic                    double;
-  logic [TAG_W-1:0]        entry_tag;
-  logic [CLUSTERS-1:0]     entry_presence;
-  logic [CLUSTERS-1:0]     next_presence;
-  logic [1:0]              next_state;
-  logic                    next_write;
-  logic [CLUSTERS-1:0]     update_presence;
-  logic [1:0]              update_state;
-  logic                    update_write;
-  logic                    held_forward_data;
-  logic                    held_forward_flags;
-  logic                    held_forward_double;
-  logic [ENTRY_DATA_W-1:0] held_entry;
-  logic                    view_double;
-  logic                    live;
-  logic                    hit;
-  logic [ENTRY_W-1:0]      selected;
-  logic [ENTRY_W-1:0]      flipped;
-  logic [63:ENTRY_W]       unused_read_bits;
+  logic [2:0]               request_op;
+  logic [3:0]               request_cluster;
+  logic [ENTRY_DATA_W-1:0]  corrected;
+  logic                     single;
+  logic                     double;
+  logic [TAG_W-1:0]         entry_tag;
+  logic [CLUSTERS-1:0]      entry_presence;
+  logic [CLUSTERS-1:0]      next_presence;
+  logic [1:0]               next_state;
+  logic                     next_write;
+  logic [CLUSTERS-1:0]      update_presence;
+  logic [1:0]               update_state;
+  logic                     update_write;
+  logic                     held_forward_data;
+  logic                     held_forward_flags;
+  logic                     held_forward_double;
+  logic [ENTRY_DATA_W-1:0]  held_entry;
+  logic                     view_double;
+  logic                     live;
+  logic                     hit;
+  logic [ENTRY_W-1:0]       selected;
+  logic [ENTRY_W-1:0]       flipped;
+  logic [63:ENTRY_W]        unused_read_bits;
 
   assign unused_read_bits = read_word[63:ENTRY_W];
 
@@ -130,7 +130,7 @@ module sf_bank_way
     .gated_clk  (compare_clk)
   );
 
-  // Register the corrected entry, its tag compare and update, and the history's view of it
+  // Register the corrected entry, its compare and update, and the history's view
   always_ff @(posedge compare_clk) begin
     entry_state <= corrected[47:46];
     entry_tag <= corrected[45:16];
