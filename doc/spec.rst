@@ -288,16 +288,22 @@ earlier ones.
 The events of one cycle that fall in one row form one row update. Each half of the
 predictor (``sig[11]``) queues up to four row updates, which wait for a macro read
 port that the lookups leave free, and then write both copies under the write mask.
-An event that is not dropped is visible to every lookup presented to the predictor
-8 or more cycles after the event reached it. A lookup inside that window may see the
-old or the new value. The predictor takes four events each cycle and never stalls.
-A row update that finds its half's queue full is dropped with its events, and events
-that arrive during a clear or the reset sweep are dropped too.
+The predictor takes four events each cycle and never stalls. A half takes the
+updates of a cycle in the order of their first events, and the one of rank *r* (0
+for the first) is accepted when *n* + *r* < 4. Here *n* is the number of that half's
+updates from earlier cycles still queued in the next cycle, one that leaves the
+queue in that cycle included. An update that is not accepted is dropped with its
+events, and events that arrive during a clear or the reset sweep are dropped too.
 
-The top reads the counter for an allocating request at E1, right after it leaves
-the port register, and turns it into an insertion value with the thresholds. The bank gets that value on
-``pred_rrpv`` one cycle behind the request, also when the request waited in its
-queue.
+An event that is not dropped is visible to every lookup presented to the predictor
+8 or more cycles after the event reached it, plus one cycle for each cycle in which
+both lookups address the event's half, because its queue then has no read port. A
+lookup inside that window may see the old or the new value.
+
+The top reads the counter for an allocating request at E1, right after it leaves the
+port register, and turns it into an insertion value with the thresholds. The bank
+gets that value on ``pred_rrpv`` one cycle behind the request, also when the request
+waited in its queue.
 
 Error handling
 ==============
@@ -362,16 +368,16 @@ way-disable masks, the sampled sets and the insertion thresholds, clear the
 predictor, read the error counts and arm error injection. The packet format and the
 register map are in *Snoop filter slice ports and registers*, section Configuration.
 
-A packet is applied only when everything accepted before it has finished, so that
-no lookup sees half a change. From the edge that accepts the packet until it has
-been answered, both ``req0_ready`` and ``req1_ready`` are low. A port 1 request
-accepted at the same edge waits in its port register and is issued after the
-packet. Once each bank queue ahead of the packet, each bank pipeline and write queue (``cfg_idle``) and the
-training path to the predictor are empty, the packet is applied and answered on
-response port 0, and port 1 reopens. With responses accepted at once and credits
-available, the drain takes about 25 cycles and the answer leaves at most 48 cycles
-after the packet was accepted. A PRED_CLEAR write is answered when its sweep of 128
-rows has ended, at most 180 cycles after it was accepted.
+A packet is applied only when everything accepted before it has finished, so that no
+lookup sees half a change. From the edge that accepts the packet until it has been
+answered, both ``req0_ready`` and ``req1_ready`` are low. A port 1 request accepted
+at the same edge waits in its port register and is issued after the packet. Once
+each bank queue ahead of the packet, each bank pipeline and write queue
+(``cfg_idle``) and the training path to the predictor are empty, the packet is
+applied and answered on response port 0, and both ports reopen. With responses accepted
+at once and credits available, the drain takes about 25 cycles and the answer leaves
+at most 48 cycles after the packet was accepted. A PRED_CLEAR write is answered when
+its sweep of 128 rows has ended, at most 180 cycles after it was accepted.
 
 The way-disable masks and SAMPLE_SELECT can be written only before the first lookup
 after reset. The first lookup is the first accepted request that is not a
@@ -430,12 +436,24 @@ These rules hold at the ports whatever the timing inside the slice.
   also for two requests accepted at the same edge. The one exception is a
   configuration packet, which is ordered ahead of a port 1 request accepted at the
   same edge.
-- Responses on the two ports are not ordered against each other, so the mesh stop
-  cannot tell from them which of two requests to one line was served first. It
-  therefore sends a request for a line on the port of that line's unanswered
-  requests, and uses either port only when none is unanswered. Otherwise a grant
-  can reach its cluster after the snoop that the later request sent to it, and two
-  clusters end up owning the line.
+- Responses on the two ports are not ordered against each other, and the snoops
+  that they carry must act in lookup order. The mesh stop therefore sends each
+  further request to a line on the port of that line's unanswered requests, and
+  uses either port only when none is unanswered (an address bit can choose the
+  port). Otherwise an INVALIDATE can free an entry, a read on the other port can
+  miss and be granted E, and that grant can leave before the INVALIDATE's snoop,
+  so two clusters end up owning the line.
+- The mesh stop applies responses and back-invalidations to the clusters in the
+  order in which they leave the slice.
+- A READ_SHARED requester is granted E only when the response's presence names no
+  cluster other than its own. A held victim's presence in the response forces S,
+  because the victim's holders keep their copies until the back-invalidation
+  reaches them. The entry may still say EXCLUSIVE, which only causes a spare snoop
+  later.
+- A snoop that finds a fill pending at its target is held and applied when the fill
+  lands. An invalidating snoop drops the fill, and a downgrading snoop makes it land
+  in S. A back-invalidation acts on the copy that a cluster holds when it arrives
+  and leaves a pending fill alone.
 - Responses on one port may leave out of order across banks, and the requester
   matches them by transaction ID. Responses of one bank to one port leave in issue
   order.
@@ -461,8 +479,11 @@ These rules hold at the ports whatever the timing inside the slice.
 
 The message protocol and the bank pipeline are model-checked at the smallest size at
 which requests collide (2 ports, 2 clusters, one set of 2 ways, one credit). The
+rules above on ports, grants, snoops and back-invalidations, and the pipeline
+figures in sections Pipeline and latency and Queues and flow control, are those on
+which the models pass. Without any one of them a model finds a failing case. The
 document *Protocol and pipeline model checking* gives the models, what they leave
-out, what they found and the tests that their counterexamples became.
+out, and the tests that their counterexamples became.
 
 Pipeline and latency
 ====================
@@ -525,9 +546,13 @@ and takes the updated tags, presence, RRPVs and sampler row by forwarding, so
 age-and-victim for one set and the forward to the next request take one cycle. Tag
 and sampler writes wait in the write queue for a free macro slot. A forwarding
 history holds each update from B4 until three cycles after its macro write, which
-covers each lookup that read the macros before that write. The sampler row, which
-has no write mask, is part of the loop and the history, so a write-back from stale
-data never clears a re-referenced bit.
+covers each lookup that read the macros before that write. Two cycles are too few.
+The RRPV word is written at B5 through its own port, and a read at the same edge
+returns the old word, so RRPV updates go through the history too. The sampler row,
+which has no write mask, is part of the loop and the history, so a write-back from
+stale data never clears a re-referenced bit. The victim buffer is matched in B4 and
+takes the B4 result at the same edge, so the next lookup sees the victim of the
+lookup ahead of it without forwarding.
 
 Peak throughput is two accepted requests a cycle, one on each port, and a bank issues
 at most one lookup a cycle. A bank whose lookups all write takes one lookup in two
@@ -604,13 +629,15 @@ The write-due contract keeps the write queue bounded. The bank pulses
 that lookup's B5. The top registers the pulse once and keeps a count of owed slots.
 In a cycle in which the owed count plus the registered pulse is not zero, the top
 sends that bank no request, and the count drops by one. A cycle with no request at
-the bank's pins also lets the bank write. Up to seven more requests can reach the
-bank between the lookup that creates the first entry and the first free slot that
-it earns, and from then on the slots come one a cycle while entries are owed. The
-queue is sized at six entries (``WRITE_QUEUE_DEPTH``) for that loop, and the bank
-asserts that it never overflows. A queue of two entries, as first planned, overflows
-on consecutive misses. The pipeline model gives the least depth that the contract
-needs (*Protocol and pipeline model checking*).
+the bank's pins also lets the bank write. Each registered pulse takes the issue
+slot of its own cycle, so the owed count never rises above zero under this
+contract, and the count is kept as a guard. Up to seven more requests can reach
+the bank between the lookup that creates the first entry and the first free slot
+that it earns. The pipeline model finds that queues of two and three entries
+overflow and that four is the least depth that never does, so the queue of six
+entries (``WRITE_QUEUE_DEPTH``) keeps two of margin. The bank asserts that it never
+overflows. While the queue holds an entry, at most three cycles in a row pass
+without a queued write.
 
 A bank writes an evicted line with a non-zero presence into its victim buffer in the
 same cycle as it sends the back-invalidation. The entry stays there until the top
@@ -755,7 +782,7 @@ them. They are set again from each later synthesis, and layout may move them.
    * - Utilization
      - 62%
      - 64%
-     - about 57% in the strip
+     - about 31% in the strip
    * - Core needed, planned cells
      - 32,214 um\ :sup:`2`
      - 3,552 um\ :sup:`2`
@@ -767,7 +794,8 @@ them. They are set again from each later synthesis, and layout may move them.
 
 The planned counts assumed about 0.115 um\ :sup:`2` a cell. The first synthesis
 gives about half the planned cells in each partition, and the scan flops add about
-2% to the bank's area.
+2% to the bank's area. Later syntheses move these figures by a few percent, and the
+floorplan scripts derive the sizes below afresh from each one.
 
 The bank's width is set by its macro row. The 16 tag macros stand in 8 facing
 pairs, MY on the left of a pair and R0 on the right, so that both turn their pins
@@ -799,24 +827,26 @@ about 30.0 x 106.1 um with its margins.
      - 30.0 x 106.1
      - one counter pair, then 64%
    * - West strip
-     - 40.0
-     - predictor and a bus band of 10 um
+     - 54.8
+     - predictor 29.8, a column of top logic 15, a bus band 10
    * - Slice outline
-     - 455.3 x 325.4
-     - 40.0 + 414.2 + margins wide, width / 1.4 high
+     - 470.1 x 335.9
+     - 54.8 + 414.2 + margins wide, width / 1.4 high
    * - Bank stack
      - 291.7
      - 4 x 69.9 + 3 channels of 4 um, at most 12 um each
    * - Spare height
-     - 32.6
+     - 43.1
      - split north and south of the bank stack
 
 The slice is as wide as the strip and a bank, and its height follows from the
-1.4:1 outline. The four banks take 291.7 um of the 324.3 um core height, so the
-outline has room for banks up to 78 um high, as the plan's estimate was. The top
-logic (3,741 um\ :sup:`2`) goes into the strip north and south of the predictor,
-about 6,580 um\ :sup:`2` at 57%, and into the spare rows at the north and south
-edges.
+1.4:1 outline. The four banks take 291.7 um of the 334.8 um core height, so the
+outline has room for banks up to 80 um high, more than the plan's estimate of 78 um.
+The top logic (3,741 um\ :sup:`2`) goes into a column of 15 um between the
+predictor and the bus band, which keeps the crossbar and the port logic next to
+the ports at mid-height and shortens the worst paths of the placed top, and into
+the strip north and south of the predictor. That is about 11,900 um\ :sup:`2`
+of strip at 31%, with the spare rows at the north and south edges besides.
 
 Banks 1 and 3 are placed MX, so the logic bands of banks 0 and 1 face each other
 across their channel, and so do those of banks 2 and 3. Each bank's 253 signal pins
@@ -824,13 +854,14 @@ are on its own west edge, on M4, 0.239 um apart. No top-level bus crosses a
 partition, and the top routes over partitions only on M7.
 
 The predictor is placed against the west edge at mid-height and mirrored (MY), so
-that its pins face east across the bus band. The request and response ports are on
-the edge just north and south of it, beside the crossbar and the port registers
-that feed it. The predictor covers no bank's pin edge, because the 10 um bus band
-runs between the strip and the whole bank column. The band carries the buses of the
-outer banks past the inner ones. At the height of bank 1 it holds bank 0's 253
-signals and some of bank 1's, on about 640 vertical tracks (M3, M5 and M7 over
-10 um) less the supply straps, so it runs at about half its capacity.
+that its pins face east, toward the column of top logic and the bus band. The
+request and response ports are on the edge just north and south of it, beside the
+crossbar and the port registers that feed it. The predictor covers no bank's pin
+edge, because the 10 um bus band runs between the strip and the whole bank column.
+The band carries the buses of the outer banks past the inner ones. At the height of
+bank 1 it holds bank 0's 253 signals and some of bank 1's, on about 640 vertical
+tracks (M3, M5 and M7 over 10 um) less the supply straps, so it runs at about half
+its capacity.
 
 The farthest tag macro is about 400 um east of its bank's pins. B1 carries the set
 index there in one cycle, and B5 brings the results back.
@@ -1026,8 +1057,8 @@ default), runs each test under a watchdog, prints its progress, and ends with
        ordering of back-invalidations against responses, holders tracked for each
        core, the figures below
 
-Each run is chosen with ``+test=NAME``. The review findings that each run covers are
-listed in *Snoop filter slice design review*.
+Each run is chosen with ``+test=NAME``. The review findings that each run is meant
+to check are listed in *Snoop filter slice design review*.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -1063,6 +1094,32 @@ listed in *Snoop filter slice design review*.
    * -
      - ``reset``
      - resets in mid-traffic and a request in the first cycle after initialization
+   * - ``sf_pred_tb``
+     - ``random``
+     - mixed lookups and training with merges on hot rows
+   * -
+     - ``saturate``
+     - saturation at 0 and 7, where the order of one cycle's events matters
+   * -
+     - ``merge``
+     - events merged on one counter and on one row, within a cycle and over cycles
+   * -
+     - ``collide``
+     - lookups of the row that training is writing, inside and after the window
+   * -
+     - ``clear``
+     - clear sweeps with lookups during them and events that must be dropped
+   * -
+     - ``reset``
+     - resets in mid-traffic and during the sweep, then a lookup and events in the
+       first ready cycle
+   * -
+     - ``overflow``
+     - one half's training queue filled while lookups take both of its read ports
+   * -
+     - ``starve``
+     - training visible within the window while lookups hold every read port of
+       its half
    * - ``sf_slice_tb``
      - ``workload``
      - the workload above, with the sustained figure and the activity for power
@@ -1101,10 +1158,6 @@ listed in *Snoop filter slice design review*.
      - ``directed``
      - the counterexamples of the protocol model as directed cases, then traffic
 
-The predictor bench drives two lookups and four training events a cycle, with
-merges on one counter and one row, saturation at 0 and 7, clear and reset sweeps,
-``cfg_busy``, lookups that meet training on one row within and after the 8-cycle
-window, and the drop rule of a full training queue.
 
 The slice bench prints these lines, which the sign-off goals read:
 
@@ -1133,8 +1186,13 @@ gives the activity for power, and prints no latency figure.
 
 Each reset is tested alone, in mid-traffic, and with an access in the first cycle
 after initialization ends. The protocol and pipeline models run outside CI (``make
-model``). The project's own scripts cover a scan shift simulation through every
+model``). The project's own scripts run a scan shift simulation through every
 chain, a short four-state simulation in which no control output is unknown after
 reset, flat timing across both levels with extracted parasitics, clock insertion and
 skew across both levels, and the floorplan and scan targets of the placed design.
 The sign-off command checks each level (``sf_bank``, ``sf_pred`` and ``sf_slice``).
+
+Of these, the two models have been run with every fix in place and pass, and each
+fails with its fix removed (*Protocol and pipeline model checking*). Results of the
+benches on the RTL, of the flow and of sign-off are kept in the run records under
+``runs/``, and none of them is claimed here.
