@@ -467,7 +467,7 @@ module sf_bank
     );
   end
 
-  // Join the two halves of the row at the centre, the west half holding the lower ways
+  // Join the two halves of the row at the centre
   assign row_hit = hit_chain[WAYS/2 - 1] | hit_chain[WAYS/2];
   assign row_entry = entry_chain[WAYS/2 - 1] | entry_chain[WAYS/2];
   assign row_scrub = scrub_chain[WAYS/2 - 1] | scrub_chain[WAYS/2];
