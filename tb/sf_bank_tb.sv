@@ -18,7 +18,6 @@ module sf_bank_tb;
   localparam int RELEASE_GUARD_BEFORE = 8;
   localparam int RELEASE_GUARD_AFTER = 3;
   localparam int MAX_GAP = 8;
-  localparam int QUIET_CYCLES = 40;
 
   typedef struct {
     bit [2:0]  op;

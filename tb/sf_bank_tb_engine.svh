@@ -69,6 +69,8 @@ class sf_bank_tb_engine;
     longint       last_set_cycle [256];
     bit [29:0]    fresh_tag_next = 30'h0100_0000;
     int           last_injected_set = -1;
+    bit [29:0]    last_injected_tag = '0;
+    int           quiet_cycles = 0;
     sf_bank_result_t last_result;
     bit           cycle_open = 1'b0;
 
@@ -432,7 +434,8 @@ class sf_bank_tb_engine;
         end
         if (model.last_injected_set() >= 0) begin
           last_injected_set = model.last_injected_set();
-          quiet_until[last_injected_set] = cycle_count + QUIET_CYCLES;
+          last_injected_tag = model.entry_tag[last_injected_set][model.inject_way];
+          quiet_until[last_injected_set] = cycle_count + quiet_cycles;
           $display("cycle %0d: injected %s error written to way %0d of set %0d", cycle_count,
                    model.inject_double ? "double" : "single", model.inject_way, last_injected_set);
         end

@@ -257,11 +257,13 @@
     end
   endtask
 
-  // Let the injected set rest, then hit it with a lookup and close followers
+  // Let the injected set rest for the chosen time, then look it up with close followers,
+  // half of the time starting with the line whose word took the error
   task detect_burst(traffic_t traffic, int followers);
-    request_t request;
-    traffic_t step;
-    bit [7:0] set;
+    request_t  request;
+    traffic_t  step;
+    bit [7:0]  set;
+    bit [29:0] tag;
     set = 8'(last_injected_set);
     step = traffic;
     step.lookups = 1;
@@ -273,9 +275,11 @@
       end
     end
     for (int i = 0; i <= followers; i++) begin
-      request = make_request(pick_op(traffic), cluster_map[random_range(3, 0)], set,
-                             pool_tag[set].size() > 0 ? pool_tag[set][random_range(pool_tag[set].size() - 1, 0)]
-                                                     : valid_tag_or_fresh(set),
+      tag = pool_tag[set].size() > 0 ? pool_tag[set][random_range(pool_tag[set].size() - 1, 0)] : valid_tag_or_fresh(set);
+      if (i == 0 && percent(50)) begin
+        tag = last_injected_tag;
+      end
+      request = make_request(pick_op(traffic), cluster_map[random_range(3, 0)], set, tag,
                              2'(random_range(3, 1)), 12'(random_word()));
       if (i > 0) begin
         idle(random_range(3, 0));
@@ -617,17 +621,27 @@
     traffic.cluster_count = 4;
     run_traffic(traffic);
 
-    // Single errors, each found by a lookup with close followers
-    for (int i = 0; i < 12; i++) begin
+    // Single errors on every way, each found after a rest of 0 to 10 cycles, while the
+    // injected word still sits in the forwarding history, and a few after longer rests;
+    // lookups see an injected word as if it had been written at once
+    for (int i = 0; i < 11 * WAYS; i++) begin
+      quiet_cycles = i / WAYS;
+      inject(i % WAYS, 1'b0);
+      traffic_until_injected(traffic);
+      detect_burst(traffic, random_range(3, 1));
+    end
+    for (int i = 0; i < 8; i++) begin
+      quiet_cycles = random_range(40, 11);
       inject(random_range(WAYS - 1, 0), 1'b0);
       traffic_until_injected(traffic);
       detect_burst(traffic, random_range(3, 1));
     end
-    require(corrected_answers >= 8, $sformatf("only %0d lookups corrected an error", corrected_answers));
+    require(corrected_answers >= WAYS, $sformatf("only %0d lookups corrected an error", corrected_answers));
 
     // Double errors poison ways
-    for (int i = 0; i < 10; i++) begin
-      inject(random_range(WAYS - 1, 0), 1'b1);
+    for (int i = 0; i < 3 * WAYS; i++) begin
+      quiet_cycles = (i < 2 * WAYS) ? random_range(10, 0) : random_range(40, 11);
+      inject(i % WAYS, 1'b1);
       traffic_until_injected(traffic);
       detect_burst(traffic, random_range(3, 1));
     end
@@ -643,7 +657,7 @@
         send(make_request(BOP_READ_SHARED, cluster_map[0], set, fresh_tag()));
       end
       require(last_injected_set == set, "injection landed outside the chosen set");
-      idle(QUIET_CYCLES);
+      idle(random_range(40, 0));
       send(make_request(BOP_QUERY, cluster_map[1], set, fresh_tag()));
       require(last_result.status[ST_BIT_POISONED] && last_result.snoop == 16'hffff, "poisoned set not reported");
     end
@@ -651,7 +665,8 @@
     require(!last_result.writes && last_result.snoop == 16'hffff, "miss in a fully poisoned set");
     send(make_request(BOP_EVICT, cluster_map[2], set, fresh_tag()));
 
-    // Random traffic with injections now and then
+    // Random traffic with injections now and then, with no rest
+    quiet_cycles = 0;
     for (int i = 0; i < 6; i++) begin
       inject(random_range(WAYS - 1, 0), 1'(random_word()));
       traffic.lookups = 400;
@@ -678,6 +693,7 @@
       traffic.cluster_count = 6;
       run_traffic(traffic);
       if (m == 0) begin
+        quiet_cycles = random_range(40, 0);
         inject(0, 1'b0);
         traffic_until_injected(traffic);
         detect_burst(traffic, 1);
@@ -694,6 +710,8 @@
   // Training events on re-reference and on eviction of sampled lines
   task test_sampler();
     traffic_t  traffic;
+    bit [29:0] lines [6];
+    bit [11:0] sigs [6];
     bit [7:0]  set;
     bit [29:0] first;
     bit [29:0] second;
@@ -726,6 +744,29 @@
       end
       require(train_count >= 2, "evicting unreferenced sampled lines did not train down");
       send(make_request(BOP_EVICT, 4'd1, set, model.entry_tag[set][0]));
+
+      // Re-reference and evict sampled lines long after their sampler writes reached the macro
+      set = 8'((((set >> 2) + 1) % 64 << 2) | select);
+      for (int w = 0; w < 6; w++) begin
+        lines[w] = fresh_tag();
+        sigs[w] = 12'(random_word());
+        send(make_request(BOP_READ_SHARED, 4'(w), set, lines[w], 2'd3, sigs[w]));
+      end
+      idle(30);
+      for (int w = 0; w < 3; w++) begin
+        send(make_request(BOP_READ_SHARED, 4'(w + 8), set, lines[w]));
+        require(last_result.trn_valid && last_result.trn_up && last_result.trn_sig == sigs[w],
+                "late re-reference did not train up");
+        idle(30);
+      end
+      for (int w = 0; w < 3; w++) begin
+        send(make_request(BOP_READ_UNIQUE, 4'(w + 12), set, lines[w]));
+        require(!last_result.trn_valid, "second late re-reference trained again");
+      end
+      idle(30);
+      for (int i = 0; i < WAYS + 3; i++) begin
+        send(make_request(BOP_READ_SHARED, 4'(i), set, fresh_tag(), 2'd3, 12'(random_word())));
+      end
 
       // Random traffic, half of it on sampled sets
       make_pool(6, 18, 3);
