@@ -514,19 +514,24 @@ leaves when ``rsp*_valid`` is first high.
        ``pred_rrpv`` one cycle behind its request)
    * - E4
      - bank
-     - B1, set index driven east to the 18 macros, which read at this edge
+     - B1, set index driven east to the 16 tag macros, which read at this edge
    * - E5
      - bank
-     - B2, read data captured beside each macro
+     - B2, tag words captured beside each macro with their syndromes; the RRPV
+       macro reads the set of B1
    * - E6
      - bank
-     - B3, SEC-DED correction and tag compare for each way, beside its macro
+     - B3, SEC-DED correction, tag compare and the entry's own update for each way,
+       beside its macro; the sampler macro reads the set of B2
    * - E7
      - bank
-     - B4, forwarding patch, hit resolve, aging, victim and insertion value
+     - B4, hit resolved from each way's flags, the hit's update taken from the row
+       gather, the previous lookup or a write-queue stage, forwarding patch, aging,
+       victim and insertion value
    * - E8
      - bank
-     - B5, writes queued, and response, back-invalidation and training launched west
+     - B5, hit or victim entry and scrubbed entry gathered along the row, writes
+       queued, and response, back-invalidation and training launched west
    * - E9
      - top
      - response return register
