@@ -16,15 +16,28 @@ module sf_pred_tb;
   localparam int SWEEP_MAX_CYCLES = 160;
   localparam int TRAINING_QUEUE_DEPTH = 4;
   localparam int RESET_GRACE = 1;
-  localparam int HISTORY_KEEP = 16;
   localparam int BUSY_FALL_CYCLES = 24;
 
   // One step of a counter's history
   typedef struct {
     longint   cycle;
+    longint   open;
     longint   seq;
     bit [2:0] value;
   } step_t;
+
+  // An accepted row update, with its half's free-port count when it arrived
+  typedef struct {
+    longint cycle;
+    longint open;
+  } update_t;
+
+  // Queue acceptance of a row update
+  typedef enum int {
+    VERDICT_DROP,
+    VERDICT_ACCEPT,
+    VERDICT_OPEN
+  } verdict_t;
 
   // A lookup waiting for its prediction
   typedef struct {

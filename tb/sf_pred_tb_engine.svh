@@ -30,9 +30,9 @@ class sf_pred_tb_engine;
   // Lookups waiting for their predictions
   lookup_t      lookup_ring [RING][2];
 
-  // Conservative estimate of each half's training queue
-  longint       queue_arrival [2][$];
-  int           queue_limit = 2;
+  // Free read-port cycles of each half, and its accepted row updates not yet surely written
+  longint       open_cycles [2];
+  update_t      queued [2][$];
   int           streak [2];
   int           streak_limit = 2;
 
@@ -58,6 +58,8 @@ class sf_pred_tb_engine;
   longint       counter_merge_count = 0;
   longint       saturated_count = 0;
   longint       window_count = 0;
+  longint       window_end_count = 0;
+  longint       queue_drop_count = 0;
   longint       old_seen_count = 0;
   longint       clear_lookup_count = 0;
 
@@ -109,7 +111,7 @@ class sf_pred_tb_engine;
     end
     seq_next++;
     for (int h = 0; h < 2; h++) begin
-      queue_arrival[h].delete();
+      queued[h].delete();
       streak[h] = 0;
     end
   endfunction
@@ -127,31 +129,79 @@ class sf_pred_tb_engine;
     return history[sig][index].value;
   endfunction
 
-  // Last step of a counter that reached the predictor at or before a cycle
-  function longint seq_at(bit [11:0] sig, longint cycle);
+  // Last step of a counter that a lookup presented now must see. An event's window
+  // closes once its half has had 8 cycles with a free read port, counted from the
+  // event's own cycle up to the cycle before the lookup.
+  function longint seq_at(bit [11:0] sig);
     longint seq;
     seq = base_seq[sig];
     foreach (history[sig][i]) begin
-      if (history[sig][i].cycle <= cycle) begin
+      if (open_cycles[sig[11]] - history[sig][i].open >= VISIBLE_AFTER) begin
         seq = history[sig][i].seq;
       end
     end
     return seq;
   endfunction
 
+  // Count a lookup presented exactly where one of its counter's windows closes
+  function bit at_window_end(bit [11:0] sig);
+    foreach (history[sig][i]) begin
+      if (open_cycles[sig[11]] - history[sig][i].open == VISIBLE_AFTER) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // Record a counter's value after this cycle's row update
   function void record_step(bit [11:0] sig, bit [2:0] value);
     step_t step;
     step.cycle = cycle_count;
+    step.open = open_cycles[sig[11]];
     step.seq = last_seq[sig] + 1;
     step.value = value;
     history[sig].push_back(step);
     last_seq[sig] = step.seq;
-    while (history[sig].size() > 0 && history[sig][0].cycle < cycle_count - HISTORY_KEEP) begin
+
+    // Fold steps that every lookup still in flight must see into the base value
+    while (history[sig].size() > 0 &&
+           open_cycles[sig[11]] - history[sig][0].open > VISIBLE_AFTER + LOOKUP_LATENCY) begin
       base_value[sig] = history[sig][0].value;
       base_seq[sig] = history[sig][0].seq;
       void'(history[sig].pop_front());
     end
+  endfunction
+
+  function bit half_blocked(stimulus_t stimulus, bit half);
+    return stimulus.lookup_valid[0] && stimulus.lookup_valid[1] &&
+           stimulus.lookup_sig[0][11] == half && stimulus.lookup_sig[1][11] == half;
+  endfunction
+
+  // Judge the row update of rank r in a half by the queue rule n + r < 4. The stated
+  // rules fix n only within bounds: an update from an earlier cycle surely still
+  // counts when its half has had no free read port since it arrived, and surely no
+  // longer counts once its window has closed for a lookup presented now.
+  function verdict_t queue_verdict(bit half, bit blocked, int rank, longint now);
+    int     surely_queued;
+    int     maybe_queued;
+    longint open_after;
+    surely_queued = 0;
+    maybe_queued = 0;
+    open_after = open_cycles[half] + !blocked;
+    foreach (queued[half][i]) begin
+      if (queued[half][i].cycle >= now) begin
+        continue;
+      end
+      maybe_queued += (open_cycles[half] - queued[half][i].open < VISIBLE_AFTER);
+      surely_queued += (queued[half][i].open == open_after);
+    end
+    if (maybe_queued + rank < TRAINING_QUEUE_DEPTH) begin
+      return VERDICT_ACCEPT;
+    end
+    if (surely_queued + rank >= TRAINING_QUEUE_DEPTH) begin
+      return VERDICT_DROP;
+    end
+    return VERDICT_OPEN;
   endfunction
 
   // Compare the predictions of this cycle with what their lookups may see
@@ -240,36 +290,79 @@ class sf_pred_tb_engine;
     cycle_open = 1'b1;
   endtask
 
-  task drive_cycle(stimulus_t stimulus, bit [3:0] drop = 4'b0000);
+  task drive_cycle(stimulus_t stimulus);
     cycle_open = 1'b0;
-    apply_cycle(stimulus, drop);
+    apply_cycle(stimulus);
   endtask
 
-  task cycle(stimulus_t stimulus, bit [3:0] drop = 4'b0000);
+  task cycle(stimulus_t stimulus);
     begin_cycle();
-    drive_cycle(stimulus, drop);
+    drive_cycle(stimulus);
   endtask
 
   // Drive lookups, events and clear, and log what the predictor accepts
-  function void apply_cycle(stimulus_t stimulus, bit [3:0] drop);
+  function void apply_cycle(stimulus_t stimulus);
     bit        accepted [4];
     bit        counted [4];
     bit [7:0]  rows [$];
+    bit        row_accepted [$];
+    int        rank [2];
+    bit        blocked [2];
     bit        drop_all;
-    int        free;
+    bit        found;
+    bit        half;
+    verdict_t  verdict;
 
     // Lookups need a ready predictor
     if (in_reset || (sweeping && !clear_sweep)) begin
       stimulus.lookup_valid[0] = 1'b0;
       stimulus.lookup_valid[1] = 1'b0;
     end
+    for (int h = 0; h < 2; h++) begin
+      blocked[h] = half_blocked(stimulus, h);
+      rank[h] = 0;
+    end
 
-    // Drop the events that the rules drop, apply the rest in port order
+    // Form the row updates in the order of their first events and judge each by its queue
     drop_all = in_reset || sweeping || stimulus.clear;
     for (int e = 0; e < 4; e++) begin
-      accepted[e] = stimulus.event_valid[e] && !drop_all && !drop[e];
-      dropped_count += stimulus.event_valid[e] && !accepted[e];
+      accepted[e] = 1'b0;
       event_count += stimulus.event_valid[e];
+      if (!stimulus.event_valid[e] || drop_all) begin
+        dropped_count += stimulus.event_valid[e];
+        continue;
+      end
+      half = stimulus.event_sig[e][11];
+      found = 1'b0;
+      foreach (rows[i]) begin
+        if (!found && rows[i] == stimulus.event_sig[e][11:4]) begin
+          found = 1'b1;
+          accepted[e] = row_accepted[i];
+          row_merge_count += row_accepted[i];
+        end
+      end
+      if (!found) begin
+        verdict = queue_verdict(half, blocked[half], rank[half], cycle_count);
+        if (verdict == VERDICT_OPEN) begin
+          fail($sformatf("stimulus check: row update %h of rank %0d may or may not find queue room",
+                         stimulus.event_sig[e][11:4], rank[half]));
+        end
+        accepted[e] = (verdict == VERDICT_ACCEPT);
+        rows.push_back(stimulus.event_sig[e][11:4]);
+        row_accepted.push_back(accepted[e]);
+        rank[half]++;
+        if (accepted[e]) begin
+          queued[half].push_back('{cycle: cycle_count, open: open_cycles[half]});
+          update_count++;
+        end
+      end
+      if (!accepted[e]) begin
+        dropped_count++;
+        queue_drop_count++;
+        if (trace) begin
+          $display("cycle %0d: event %0d on counter %h dropped, queue full", cycle_count, e, stimulus.event_sig[e]);
+        end
+      end
     end
     for (int e = 0; e < 4; e++) begin
       counted[e] = 1'b0;
@@ -286,7 +379,6 @@ class sf_pred_tb_engine;
     end
     model.train(accepted, stimulus.event_sig, stimulus.event_up);
     for (int e = 0; e < 4; e++) begin
-      bit new_row;
       if (!accepted[e]) begin
         continue;
       end
@@ -301,32 +393,22 @@ class sf_pred_tb_engine;
           end
         end
       end
-      new_row = 1'b1;
-      foreach (rows[i]) begin
-        new_row &= (rows[i] != stimulus.event_sig[e][11:4]);
-      end
-      if (new_row) begin
-        rows.push_back(stimulus.event_sig[e][11:4]);
-        queue_arrival[stimulus.event_sig[e][11]].push_back(cycle_count);
-        update_count++;
-      end else begin
-        row_merge_count++;
-      end
     end
 
-    // Lookups: the window runs from the last step 8 cycles back to this cycle's
+    // Lookups: any value from the last step whose window has closed to this cycle's
     for (int p = 0; p < 2; p++) begin
       lookup_t entry;
       entry.valid = stimulus.lookup_valid[p];
       entry.optional = 1'b0;
       entry.sig = stimulus.lookup_sig[p];
-      entry.first_seq = seq_at(entry.sig, cycle_count - VISIBLE_AFTER);
+      entry.first_seq = seq_at(entry.sig);
       entry.last_seq = last_seq[entry.sig];
       entry.allow_init = sweeping && clear_sweep || stimulus.clear;
       entry.old_value = model.lookup(entry.sig);
       entry.cycle = cycle_count;
       lookup_ring[slot(cycle_count + LOOKUP_LATENCY)][p] = entry;
       lookup_count += entry.valid;
+      window_end_count += entry.valid && !entry.allow_init && at_window_end(entry.sig);
       clear_lookup_count += entry.valid && entry.allow_init;
     end
 
@@ -359,15 +441,12 @@ class sf_pred_tb_engine;
       $display("cycle %0d: clear", cycle_count);
     end
 
-    // Serve the estimated queues where a read port is left free
+    // Count the cycles with a free read port, and forget updates whose windows have closed
     for (int h = 0; h < 2; h++) begin
-      free = 0;
-      for (int p = 0; p < 2; p++) begin
-        free += !(stimulus.lookup_valid[p] && stimulus.lookup_sig[p][11] == h);
-      end
-      streak[h] = (free == 0) ? streak[h] + 1 : 0;
-      if (free > 0 && queue_arrival[h].size() > 0 && queue_arrival[h][0] <= cycle_count - 2) begin
-        void'(queue_arrival[h].pop_front());
+      streak[h] = blocked[h] ? streak[h] + 1 : 0;
+      open_cycles[h] += !blocked[h];
+      while (queued[h].size() > 0 && open_cycles[h] - queued[h][0].open >= VISIBLE_AFTER) begin
+        void'(queued[h].pop_front());
       end
     end
   endfunction
@@ -570,32 +649,41 @@ class sf_pred_tb_engine;
     end
   endfunction
 
-  // Keep a stimulus inside the estimated queue room and away from long port starvation
+  // Keep a stimulus away from long port starvation, and remove the row updates whose
+  // acceptance the stated rules leave open
   function stimulus_t limit_load(stimulus_t stimulus);
-    bit [7:0] rows [2][$];
-    bit       known;
+    bit [7:0]  rows [$];
+    bit        kept [$];
+    int        rank [2];
+    bit        found;
     bit [11:0] sig;
+    longint    now;
+
+    // The stimulus is for the next cycle unless this one is open
+    now = cycle_open ? cycle_count : cycle_count + 1;
+    for (int h = 0; h < 2; h++) begin
+      if (streak[h] >= streak_limit && half_blocked(stimulus, h)) begin
+        stimulus.lookup_sig[1][11] = !h;
+      end
+      rank[h] = 0;
+    end
     for (int e = 0; e < 4; e++) begin
       if (!stimulus.event_valid[e]) begin
         continue;
       end
       sig = stimulus.event_sig[e];
-      known = 1'b0;
-      foreach (rows[sig[11]][i]) begin
-        known |= (rows[sig[11]][i] == sig[11:4]);
-      end
-      if (!known) begin
-        if (queue_arrival[sig[11]].size() + rows[sig[11]].size() >= queue_limit) begin
-          stimulus.event_valid[e] = 1'b0;
-          continue;
+      found = 1'b0;
+      foreach (rows[i]) begin
+        if (!found && rows[i] == sig[11:4]) begin
+          found = 1'b1;
+          stimulus.event_valid[e] = kept[i];
         end
-        rows[sig[11]].push_back(sig[11:4]);
       end
-    end
-    for (int h = 0; h < 2; h++) begin
-      if (streak[h] >= streak_limit && stimulus.lookup_valid[0] && stimulus.lookup_valid[1] &&
-          stimulus.lookup_sig[0][11] == h && stimulus.lookup_sig[1][11] == h) begin
-        stimulus.lookup_sig[1][11] = !h;
+      if (!found) begin
+        rows.push_back(sig[11:4]);
+        kept.push_back(queue_verdict(sig[11], half_blocked(stimulus, sig[11]), rank[sig[11]], now) != VERDICT_OPEN);
+        stimulus.event_valid[e] = kept[kept.size() - 1];
+        rank[sig[11]] += stimulus.event_valid[e];
       end
     end
     return stimulus;
@@ -670,6 +758,8 @@ class sf_pred_tb_engine;
              row_merge_count, counter_merge_count, saturated_count);
     $display("summary: lookups inside a training window %0d, of which saw an older value %0d, during a clear %0d",
              window_count, old_seen_count, clear_lookup_count);
+    $display("summary: lookups where a window closed %0d, events dropped by a full queue %0d",
+             window_end_count, queue_drop_count);
     $display("BENCH PASS");
     $finish;
   endtask

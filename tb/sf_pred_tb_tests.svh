@@ -254,11 +254,14 @@
     bit [7:0]  rows [8];
     bit [7:0]  other_rows [2];
     bit [11:0] watched [$];
-    longint    fill_cycle;
+    longint    drops_before;
+    int        drops_expected;
     bit        half;
+    bit        partial;
     make_hot_rows(4);
-    for (int round = 0; round < 6; round++) begin
+    for (int round = 0; round < 8; round++) begin
       half = round % 2;
+      partial = (round / 2) % 2;
       run_random(500, 70, 25, 30);
       drain();
 
@@ -270,46 +273,61 @@
       other_rows[0] = {!half, 7'(random_word())};
       other_rows[1] = {!half, 7'(other_rows[0][6:0] + 1)};
       watched.delete();
+      drops_before = queue_drop_count;
+      drops_expected = 0;
 
-      // Starve the half, then fill its queue with exactly four row updates
+      // Starve the half for 36 cycles, and fill its queue with four row updates in two cycles
       for (int i = 0; i < 36; i++) begin
-        bit [3:0] drop;
         stimulus = quiet();
-        drop = 4'b0000;
         stimulus.lookup_valid[0] = 1'b1;
         stimulus.lookup_sig[0] = {idle_row, 4'(random_word())};
         stimulus.lookup_valid[1] = 1'b1;
         stimulus.lookup_sig[1] = {idle_row, 4'(random_word())};
         case (i)
           3: begin
-            stimulus = events_into(stimulus, '{{rows[0], 4'd1}, {rows[0], 4'd2}, {rows[1], 4'd3}, {rows[2], 4'd4}});
-            fill_cycle = cycle_count + 1;
+            if (partial) begin
+              stimulus = events_into(stimulus, '{{rows[0], 4'd1}, {other_rows[0], 4'd6}, {rows[1], 4'd3}});
+            end else begin
+              stimulus = events_into(stimulus, '{{rows[0], 4'd1}, {rows[0], 4'd2}, {rows[1], 4'd3}, {rows[2], 4'd4}});
+            end
           end
           4: begin
-            stimulus = events_into(stimulus, '{{rows[3], 4'd5}, {other_rows[0], 4'd6}});
+            // Two queued updates leave room for ranks 0 and 1 only
+            if (partial) begin
+              stimulus = events_into(stimulus, '{{rows[2], 4'd5}, {rows[3], 4'd7}, {rows[2], 4'd5}, {rows[4], 4'd8}});
+              drops_expected += 1;
+            end else begin
+              stimulus = events_into(stimulus, '{{rows[3], 4'd5}, {other_rows[0], 4'd6}});
+            end
           end
           5: begin
             stimulus = events_into(stimulus, '{{rows[4], 4'd7}, {rows[5], 4'd8}, {rows[6], 4'd9}, {rows[7], 4'd10}});
-            drop = 4'b1111;
+            drops_expected += 4;
           end
           6: begin
             stimulus = events_into(stimulus, '{{rows[0], 4'd1}, {other_rows[1], 4'd11}, {rows[0], 4'd1}});
-            drop = 4'b0101;
+            drops_expected += 2;
+          end
+          35: begin
+            // The last starved cycle: an update that leaves in the next cycle still counts
+            stimulus = events_into(stimulus, '{{rows[random_range(7, 0)], 4'(random_word())}});
+            drops_expected += 1;
           end
           default: begin
             if (i > 6 && i < 30 && percent(40)) begin
               stimulus = events_into(stimulus, '{{rows[random_range(7, 0)], 4'(random_word())}});
-              drop = 4'b0001;
+              drops_expected += 1;
             end
           end
         endcase
         begin_cycle();
         if (i > 5 && seen_cfg_busy !== 1'b1) begin
-          fail($sformatf("seen_cfg_busy low with row updates waiting in a starved queue (cycle %0d of the starvation)", i));
+          fail($sformatf("cfg_busy low with row updates waiting in a starved queue (cycle %0d of the starvation)", i));
         end
-        drive_cycle(stimulus, drop);
+        drive_cycle(stimulus);
       end
-      require(fill_cycle > 0, "queue was never filled");
+      require(queue_drop_count - drops_before == drops_expected,
+              $sformatf("queue rule dropped %0d events, the run expected %0d", queue_drop_count - drops_before, drops_expected));
 
       // Free the ports, then read every trained counter exactly
       drain();
@@ -321,7 +339,8 @@
       watched.push_back({other_rows[0], 4'd6});
       watched.push_back({other_rows[1], 4'd11});
       settle(watched, watched.size() * 2);
-      $display("cycle %0d: overflow round %0d of half %0d checked", cycle_count, round, half);
+      $display("cycle %0d: overflow round %0d of half %0d checked, %0d events dropped", cycle_count, round, half,
+               drops_expected);
     end
   endtask
 
@@ -335,26 +354,44 @@
     return stimulus;
   endfunction
 
-  // Training must become visible within the window while lookups hold every read port of its half
+  // Training must become visible when its window closes, with lookups holding both read
+  // ports of its half for a while before and inside the window
   task test_starve();
     stimulus_t stimulus;
     bit [11:0] target;
+    int        starve_cycles;
+    int        open_after_event;
+    bit        blocked;
+    int        port;
+    longint    ends_before;
     make_hot_rows(2);
+    ends_before = window_end_count;
     for (int round = 0; round < 40; round++) begin
       target = {hot_row[round % 2], 4'(random_word())};
+      starve_cycles = random_range(16, 0);
       drain();
-      for (int i = 0; i < VISIBLE_AFTER + 16; i++) begin
+      open_after_event = 0;
+      for (int i = 0; open_after_event < VISIBLE_AFTER + 4; i++) begin
         stimulus = quiet();
         if (i == 2) begin
           stimulus = events_of('{target}, '{1'(round % 3 != 0)});
         end
-        stimulus.lookup_valid[0] = 1'b1;
-        stimulus.lookup_sig[0] = target;
-        stimulus.lookup_valid[1] = 1'b1;
-        stimulus.lookup_sig[1] = percent(50) ? target : {target[11:4], 4'(random_word())};
+
+        // Look the target up every cycle, with the other port in its half or not
+        blocked = (i < 2 + starve_cycles) || percent(30);
+        port = random_range(1, 0);
+        stimulus.lookup_valid[port] = 1'b1;
+        stimulus.lookup_sig[port] = target;
+        stimulus.lookup_valid[1 - port] = 1'b1;
+        stimulus.lookup_sig[1 - port] = {blocked ? target[11] : !target[11], 11'(random_word())};
         cycle(stimulus);
+        if (i >= 2 && !blocked) begin
+          open_after_event++;
+        end
       end
     end
+    require(window_end_count - ends_before >= 40,
+            $sformatf("only %0d lookups where a window closed", window_end_count - ends_before));
 
     // Random traffic with no limit on starvation streaks
     streak_limit = 1000;
