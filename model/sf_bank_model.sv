@@ -197,7 +197,7 @@ package sf_bank_model_pkg;
             result.snoop = (old_state == STATE_EXCLUSIVE) ? (old_presence & ~cluster_bit) : 16'h0;
             result.snoop |= pending & ~cluster_bit;
             new_presence = old_presence | cluster_bit;
-            new_state = (((new_presence | pending) & ~cluster_bit) == 16'h0) ? STATE_EXCLUSIVE : STATE_SHARED;
+            new_state = (new_presence == cluster_bit) ? STATE_EXCLUSIVE : STATE_SHARED;
             rrpv_value[set][hit_way] = 2'd0;
           end
           BOP_READ_UNIQUE: begin
@@ -280,11 +280,8 @@ package sf_bank_model_pkg;
               victim_presence.push_back(result.bi_presence);
             end
 
-            // Insert the new line, shared while a held victim names another cluster
+            // Insert the new line
             entry_state[set][alloc_way] = STATE_EXCLUSIVE;
-            if (!set_poisoned && op == BOP_READ_SHARED && (pending & ~cluster_bit) != 16'h0) begin
-              entry_state[set][alloc_way] = STATE_SHARED;
-            end
             entry_tag[set][alloc_way] = tag;
             entry_presence[set][alloc_way] = set_poisoned ? 16'hffff : cluster_bit;
             rrpv_value[set][alloc_way] = insert_rrpv;

@@ -502,60 +502,6 @@
     end
   endtask
 
-  // A READ_SHARED that meets a held victim of another cluster leaves the line shared, on
-  // an allocating miss and on a hit. Once the victim is released a QUERY and a READ_SHARED
-  // by a third cluster snoop nobody, where an exclusive line would snoop the reader.
-  task check_grant_by_presence();
-    bit [7:0]  set;
-    bit [29:0] lines [16];
-    bit [3:0]  holder;
-    bit [3:0]  reader;
-    bit [3:0]  third;
-    bit [15:0] expected_snoop;
-    bit        own;
-    bit        hit_case;
-    for (int round = 0; round < 8; round++) begin
-      own = (round >= 6);
-      hit_case = (round % 2 == 1);
-      holder = cluster_map[0];
-      reader = own ? holder : cluster_map[1];
-      third = cluster_map[2];
-      release_all();
-      set = empty_set();
-
-      // Fill a set, then evict its way 0 while the credit is withheld
-      for (int w = 0; w < WAYS; w++) begin
-        lines[w] = fresh_tag();
-        send(make_request(BOP_READ_SHARED, (w == 0) ? holder : cluster_map[3], set, lines[w], 2'd1));
-      end
-      withhold = 1'b1;
-      send(make_request(BOP_READ_SHARED, cluster_map[3], set, fresh_tag(), 2'd1));
-      require(last_result.bi_valid && last_result.bi_tag == lines[0], "grant case: fill did not evict way 0");
-
-      // Re-request the held victim with READ_SHARED, by a miss or by a hit after a READ_UNIQUE
-      if (hit_case) begin
-        send(make_request(BOP_READ_UNIQUE, reader, set, lines[0], 2'd1, 12'(random_word())));
-        require(!last_result.hit, "grant case: READ_UNIQUE of a held victim hit");
-      end
-      send(make_request(BOP_READ_SHARED, reader, set, lines[0], 2'd1, 12'(random_word())));
-      require(last_result.hit == hit_case, "grant case: READ_SHARED hit flag");
-      require(last_result.presence == (hit_case ? ((16'b1 << reader) | (16'b1 << holder)) : (16'b1 << holder)),
-              "grant case: READ_SHARED did not see the held victim");
-      release_all();
-
-      // Probe the stored state after the victim has left
-      expected_snoop = own ? (16'b1 << reader) : 16'h0;
-      send(make_request(BOP_QUERY, third, set, lines[0]));
-      require(last_result.hit && last_result.snoop == expected_snoop,
-              $sformatf("grant case %0d: QUERY snoop %h, expected %h", round, last_result.snoop, expected_snoop));
-      send(make_request(BOP_READ_SHARED, third, set, lines[0], 2'd1, 12'(random_word())));
-      require(last_result.hit && last_result.snoop == expected_snoop,
-              $sformatf("grant case %0d: READ_SHARED snoop %h, expected %h", round, last_result.snoop, expected_snoop));
-      $display("cycle %0d: grant case %0d (%s, victim held by %s) checked", cycle_count, round,
-               hit_case ? "hit" : "miss", own ? "the reader" : "another cluster");
-    end
-  endtask
-
   // Pending victims answer with their presence until released
   task test_victims();
     traffic_t  traffic;
@@ -579,7 +525,6 @@
     traffic.same_set_percent = 0;
     run_traffic(traffic);
     release_all();
-    check_grant_by_presence();
 
     // Hold eight victims, then re-request each with every operation that needs no reservation
     withhold = 1'b1;
