@@ -526,6 +526,57 @@
     query_passes_lock = 1'b0;
     lock_mode = LOCK_BANK;
 
+    // Full sets in every bank, so that each further miss evicts a held line
+    for (int b = 0; b < BANKS; b++) begin
+      for (int n = 0; n < WAYS; n++) begin
+        send(b / 2, OP_READ_SHARED, make_line(b, 8'h2b, 30'h000c_0000 + 30'(n)), 40 + n % 16);
+      end
+    end
+    wait_idle();
+
+    // Withheld credits stop evicting lookups only once the back-invalidation
+    // queue behind the credits is full
+    $display("[%s] cycle %0d: evicting misses against withheld credits", test_name, cycle);
+    credit_hold = 1'b1;
+    start_count = response_count;
+    for (int n = 0; n < 32; n++) begin
+      send((n % 4) / 2, OP_READ_SHARED, make_line(n % 4, 8'h2b, 30'h000d_0000 + 30'(n)), 64 + n % 32);
+    end
+    wait_cycles(200);
+    $display("[%s] cycle %0d: %0d evicting misses answered with credits withheld", test_name, cycle,
+             response_count - start_count);
+    if (response_count - start_count < BI_CREDITS + BI_QUEUE_DEPTH) begin
+      fail($sformatf("%0d evicting misses answered with credits withheld, expected at least %0d",
+                     response_count - start_count, BI_CREDITS + BI_QUEUE_DEPTH));
+    end
+    credit_hold = 1'b0;
+    last_response_cycle = cycle;
+    wait_idle(8000);
+
+    // Back-invalidations that queued behind withheld credits leave when the
+    // credits return, but each still waits for the responses of its bank
+    // that response port 0 holds back
+    for (int round = 0; round < 2; round++) begin
+      $display("[%s] cycle %0d: credits return while port 0 holds responses", test_name, cycle);
+      credit_hold = 1'b1;
+      rsp_ready_pct[0] = 0;
+      for (int n = 0; n < 14; n++) begin
+        if (round == 0) begin
+          send(0, OP_READ_SHARED, make_line(1, 8'h2b, 30'h000e_0000 + 30'(n)), 80 + n % 16);
+        end
+        send(1, OP_READ_SHARED, make_line(2 + n % 2, 8'h2b, 30'h000e_1000 + 30'(round * 64 + n)), 96 + n % 16);
+        if (round == 1) begin
+          send(0, OP_READ_SHARED, make_line(n % 2, 8'h2b, 30'h000e_2000 + 30'(n)), 80 + n % 16);
+        end
+      end
+      wait_cycles(120);
+      credit_hold = 1'b0;
+      wait_cycles(150);
+      rsp_ready_pct[0] = 100;
+      last_response_cycle = cycle;
+      wait_idle(8000);
+    end
+
     // Stop response port 1 long enough to fill its queue
     rsp_ready_pct[1] = 0;
     traffic_on[0] = 1'b1;
