@@ -141,7 +141,9 @@
       // One row in consecutive cycles, each a separate row update
       for (int i = 0; i < 4; i++) begin
         stimulus_t stimulus;
-        stimulus = events_of('{row_a[i], row_a[(i + 1) % 4]}, '{u[i], !u[i]});
+        bit flipped;
+        flipped = !u[i];
+        stimulus = events_of('{row_a[i], row_a[(i + 1) % 4]}, '{u[i], flipped});
         stimulus.lookup_valid[0] = 1'b1;
         stimulus.lookup_sig[0] = row_a[i];
         cycle(stimulus);
@@ -168,7 +170,11 @@
       for (int i = -2; i < VISIBLE_AFTER + 4; i++) begin
         stimulus = quiet();
         if (i == 0 || (i == 1 && percent(50))) begin
-          stimulus = events_of('{target, neighbour}, '{1'(random_word()), 1'(random_word())});
+          bit up_target;
+          bit up_neighbour;
+          up_target = 1'(random_word());
+          up_neighbour = 1'(random_word());
+          stimulus = events_of('{target, neighbour}, '{up_target, up_neighbour});
         end
 
         // Alternate the ports on the target so one read port of its half stays free
