@@ -11,16 +11,30 @@ define place_views
 	cp $(call results,$(1))/$(1).lef $(call results,$(1))/$(1)_slow.lib $(call results,$(1))/$(1)_fast.lib build/$(1)/place/
 endef
 
+# Views of a partition from its clock tree stage, whose models carry the
+# tree's latency, so that the top can build its tree before the partition routes
+define cts_views
+	cp $(call results,$(1))/4_cts.sdc $(call results,$(1))/4_cts.sdc.full
+	grep -v '^set_driving_cell' $(call results,$(1))/4_cts.sdc.full > $(call results,$(1))/4_cts.sdc
+	$(call orfs,$(1)) do-generate_abstract ABSTRACT_SOURCE=4_cts CORNERS=slow
+	$(call orfs,$(1)) do-generate_abstract ABSTRACT_SOURCE=4_cts CORNERS=fast
+	mv $(call results,$(1))/4_cts.sdc.full $(call results,$(1))/4_cts.sdc
+	cp $(call results,$(1))/$(1).lef $(call results,$(1))/$(1)_slow.lib $(call results,$(1))/$(1)_fast.lib build/$(1)/cts/
+endef
+
 # LEFs that a level's picture needs: technology, cells, macros and partitions
 picture_lefs = $(ASAP7_TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(1)) \
-  $(foreach block,$(BLOCKS_$(1)),$(firstword $(wildcard build/$(block)/final/$(block).lef build/$(block)/place/$(block).lef)))
+  $(foreach block,$(BLOCKS_$(1)),build/$(block)/$(call view_stage,$(block))/$(block).lef)
 
 define flow_rules
 
-.PHONY: views-place-$(1) report-place-$(1) picture-$(1)
+.PHONY: views-place-$(1) views-cts-$(1) report-place-$(1) picture-$(1)
 
 views-place-$(1): build/$(1)/place/$(1).def
 	$$(call place_views,$(1))
+
+views-cts-$(1): build/$(1)/cts/$(1).def
+	$$(call cts_views,$(1))
 
 report-place-$(1): build/$(1)/place/$(1).def
 	$$(call orfs,$(1)) run RUN_SCRIPT=$(abspath flow/scripts/placed_report.tcl) \
@@ -38,3 +52,84 @@ PICTURE_WIDTH_sf_pred = 160
 PICTURE_WIDTH_sf_slice = 700
 
 $(foreach level,$(LEVELS),$(eval $(call flow_rules,$(level))))
+
+# Clock insertion and skew against the clock plan, at the slow corner. A
+# partition is measured on its last stage alone. The slice is measured across
+# both levels on the final netlists and parasitics of every level once they
+# exist, else on its own last stage with the partitions' own figures.
+clock_stage = $(lastword $(foreach stage,cts final,$(wildcard build/$(1)/$(stage)/$(1).def)))
+clock_libs = $(SLOW_CELL_LIBS) $(sort $(foreach level,$(LEVELS),$(call macro_libs,$(level))))
+clock_odb = $(call results,$(1))/$(if $(findstring /final/,$(call clock_stage,$(1))),6_final,4_cts).odb
+CLOCK_BANKS = u_bank0 u_bank1 u_bank2 u_bank3
+CLOCK_PREDICTOR = u_pred
+slice_flat = $(and $(wildcard build/sf_slice/final/sf_slice.spef),$(wildcard build/sf_bank/final/sf_bank.spef),$(wildcard build/sf_pred/final/sf_pred.spef))
+
+define clock_rules
+
+.PHONY: clock-$(1)
+clock-$(1):
+	@test -n "$$(call clock_stage,$(1))" || { echo "$(1) has no clock tree yet"; exit 1; }
+	$(if $(filter $(1),sf_pred),@test -f build/sf_bank/clock/summary.txt || { echo "the predictor is matched to the mean of make clock-sf_bank; run that first"; exit 1; })
+	mkdir -p build/$(1)/clock
+	@CLOCK_LEVEL=$(1) CLOCK_CORNER=slow CLOCK_LIBS='$$(clock_libs) $$(if $$(filter $(1),$(TOP)),$$(filter %_slow.lib,$$(call read_views,$(1))))' \
+	CLOCK_RC_TCL=$(ASAP7_DIR)/setRC.tcl \
+	CLOCK_SUMMARY=build/$(1)/clock/summary.txt \
+	CLOCK_MATCH_MEAN='$$(if $$(filter $(1),sf_pred),$$(word 4,$$(file <build/sf_bank/clock/summary.txt)))' \
+	CLOCK_PARTITION_SUMMARIES='sf_bank build/sf_bank/clock/summary.txt sf_pred build/sf_pred/clock/summary.txt' \
+	$$(if $$(and $$(filter $(1),$(TOP)),$$(slice_flat)), \
+	  CLOCK_NETLISTS='build/sf_slice/final/sf_slice.v build/sf_bank/final/sf_bank.v build/sf_pred/final/sf_pred.v' \
+	  CLOCK_SPEFS='. build/sf_slice/final/sf_slice.spef $$(foreach bank,$$(CLOCK_BANKS),$$(bank) build/sf_bank/final/sf_bank.spef) $$(CLOCK_PREDICTOR) build/sf_pred/final/sf_pred.spef', \
+	  CLOCK_ODB=$$(call clock_odb,$(1)) \
+	  $$(if $$(findstring /final/,$$(call clock_stage,$(1))),CLOCK_SPEFS='. build/$(1)/final/$(1).spef')) \
+	$(LAYPNR) -exit -no_init flow/scripts/clock_report.tcl 2>&1 | tee build/$(1)/clock/report.txt | grep -E '^(PASS|FAIL|CLOCK|sinks|all levels|partition|  )'; \
+	grep -q '^CLOCK REPORT PASSED' build/$(1)/clock/report.txt
+
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call clock_rules,$(level))))
+
+# The slice's tree aligns the partitions' clock pins to their own means
+$(foreach partition,$(PARTITIONS),$(eval build/$(partition)/clock/summary.txt: \
+  $(call clock_stage,$(partition)) ; $$(MAKE) --no-print-directory clock-$(partition)))
+build/$(TOP)/stamps/cts: $(foreach partition,$(PARTITIONS),build/$(partition)/clock/summary.txt)
+
+# Static IR drop on the final layout, or on the tree's with estimated wires
+# until the final exists, at the typical corner, with the
+# memories and partitions charged their full-rate power. A partition is fed
+# over its M6 pins and holds 0.8% of the supply; the slice is fed over its
+# M9 straps and holds 2.2%, the partitions' powers from their own runs.
+IR_SUPPLY_VOLTS = 0.7
+IR_BUDGET_PCT_sf_bank = 0.8
+IR_BUDGET_PCT_sf_pred = 0.8
+IR_BUDGET_PCT_sf_slice = 2.2
+IR_MACRO_POWER = fakeram_256x64 0.0018 fakeram7_64x256 0.0025 fakeregfile_128x64 0.0015
+TYPICAL_CELL_LIBS = $(foreach vt,$(VT_FLAVORS),$(foreach family,SEQ INVBUF SIMPLE AO OA, \
+  $(firstword $(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(family)_$(vt)_TT_*.lib*))))
+partition_power = $(shell sed -n 's/^total power \([0-9.e+-]*\) W$$/\1/p' build/$(1)/ir/power.txt 2>/dev/null)
+
+define ir_rules
+
+.PHONY: ir-$(1)
+ir-$(1): $$(call clock_stage,$(1))
+	mkdir -p build/$(1)/ir
+	$(if $(filter $(1),$(TOP)),@for block in $(BLOCKS_$(1)); do test -s build/$$$$block/ir/power.txt \
+	  || { echo "the slice draws the power that make ir-$$$$block finds; run that first"; exit 1; }; done)
+	IR_LEVEL=$(1) IR_SUPPLY_VOLTS=$(IR_SUPPLY_VOLTS) IR_BUDGET_PCT=$(IR_BUDGET_PCT_$(1)) \
+	IR_OUT=build/$(1)/ir/ir \
+	IR_LIBS='$(TYPICAL_CELL_LIBS) $(call macro_libs,$(1)) $(filter %_slow.lib,$(call read_views,$(1)))' \
+	$$(if $$(findstring /final/,$$(call clock_stage,$(1))), \
+	  IR_ODB=build/$(1)/final/$(1).odb IR_SDC=build/$(1)/final/$(1).sdc IR_SPEF=build/$(1)/final/$(1).spef, \
+	  IR_ODB=$$(call results,$(1))/4_cts.odb IR_SDC=$$(call results,$(1))/4_cts.sdc IR_SPEF=) \
+	IR_RC_TCL=$(ASAP7_DIR)/setRC.tcl \
+	IR_LAYER_RESISTANCE='$(shell sed -n 's/^export UPPER_LAYER_RESISTANCE = //p' flow/$(1)/config.mk)' \
+	IR_INSTANCE_POWER='$(IR_MACRO_POWER) $(foreach block,$(BLOCKS_$(1)),$(block) $(call partition_power,$(block)))' \
+	IR_SOURCE_TYPE=$(if $(filter $(1),$(TOP)),STRAPS,FULL) \
+	$(LAYPNR) -exit -no_init flow/scripts/ir_report.tcl > build/$(1)/ir/ir.log 2>&1 || true
+	@sed -n 's/^Total power *: *\([0-9.e+-]*\) W$$$$/total power \1 W/p' build/$(1)/ir/ir.log | head -1 > build/$(1)/ir/power.txt
+	@grep -E '^(static|charged|VDD|VSS|PASS|FAIL|IR REPORT)' build/$(1)/ir/ir.log
+	@cat build/$(1)/ir/power.txt
+	@grep -q '^IR REPORT PASSED' build/$(1)/ir/ir.log
+
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call ir_rules,$(level))))

@@ -30,7 +30,7 @@ set pair_width [expr { 2 * $tag_width + $channel }]
 set middle_width [expr { [inst_width $rrpv] + $channel + [inst_width $sampler] }]
 set pair_count [expr { [llength $ways] / 2 }]
 set row_width [expr { $pair_count * $pair_width + $middle_width }]
-set row_llx [expr { $core_urx - $row_width }]
+set row_llx [expr { $core_urx - $row_width - $::env(BANK_TRACK_RESERVE) }]
 if { $row_llx - $core_llx < $::env(BANK_WEST_STRIP) - 0.1 } {
   utl::error FLW 903 [format "The macro row (%.1f um) leaves %.1f um at the west end." \
     $row_width [expr { $row_llx - $core_llx }]]
@@ -38,13 +38,12 @@ if { $row_llx - $core_llx < $::env(BANK_WEST_STRIP) - 0.1 } {
 utl::info FLW 904 [format "Macro row %.2f um wide, %.2f um left for request logic." \
   $row_width [expr { $row_llx - $core_llx }]]
 
-# Place a macro flush with the north edge of the core and return its east edge
-# Macros of neighbouring pairs abut, so x stays as computed; y snaps to the
-# rows so that the rows below stop a whole row short of the macro.
+# Place a macro against the north edge of the core and return its east edge
+# Macros of neighbouring pairs abut but for the step onto the track grid,
+# which moves each one less than a track pitch east, and its pins down.
 proc place_north { inst x orient top } {
   set x [expr { round($x * 1000) / 1000.0 }]
-  set y [snap_row_down [expr { $top - [inst_height $inst] }]]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  lassign [place_on_tracks $inst $x [expr { $top - [inst_height $inst] }] $orient] x
   $inst setPlacementStatus FIRM
   return [expr { $x + [inst_width $inst] }]
 }
@@ -52,16 +51,20 @@ proc place_north { inst x orient top } {
 # Place the tag pairs west of the middle, the middle group, then the rest
 # Each pair faces its pin channel: the west macro is mirrored (MY) so that
 # its pins, which are on the macro's left edge, turn east into the channel.
-set x $row_llx
+# Neighbouring pairs stand a small gap apart: on the track grid they cannot
+# abut exactly, and a sliver under the M4 spacing between their edges breaks
+# the spacing rules between the macros' own shapes.
+set gap $::env(BANK_MACRO_GAP)
+set x [expr { $row_llx - $gap }]
 set middle_pair [expr { $pair_count / 2 }]
 for { set pair 0 } { $pair < $pair_count } { incr pair } {
   if { $pair == $middle_pair } {
-    set x [place_north $rrpv $x MY $core_ury]
+    set x [place_north $rrpv [expr { $x + $gap }] MY $core_ury]
     set x [place_north $sampler [expr { $x + $channel }] R0 $core_ury]
   }
   set west [dict get $tags [lindex $ways [expr { 2 * $pair }]]]
   set east [dict get $tags [lindex $ways [expr { 2 * $pair + 1 }]]]
-  set x [place_north $west $x MY $core_ury]
+  set x [place_north $west [expr { $x + $gap }] MY $core_ury]
   set x [place_north $east [expr { $x + $channel }] R0 $core_ury]
 }
 

@@ -20,24 +20,34 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG*
+# Bar the weakest cells as synthesis does, but leave the hold buffers (HB)
+override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* HA*xp*_ASAP7* \
+  I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* \
+  DFFHQx4* DFFLQ* SDFL* ICG*
 
 # Floorplan: the macro row and request strip set the width, 62% of the core
-# from synthesized cells and macros the height; the first outline is redrawn
+# from synthesized cells and macros the height. Every horizontal wire of the
+# logic band crosses under the macro row, so the band's height sets the
+# routing capacity: a 12 um request strip and 6 um pin channels make the
+# bank 377 x 78 um, where 32 and 8 made it 415 x 71 um, and cut the global
+# router's overflow at placement from 92,500 to 12,000 tracks.
 export CORE_UTILIZATION = 62
 export CORE_ASPECT_RATIO = 0.19
 export CORE_MARGIN = 0.54
-export BANK_WEST_STRIP = 32
+export BANK_WEST_STRIP = 12
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS_DIR)/floorplan_pre.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS_DIR)/bank_floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS_DIR)/bank_pins.tcl
 
 # Macros: eight facing tag pairs and the middle group along the north edge
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS_DIR)/bank_macros.tcl
-export BANK_PIN_CHANNEL = 8.0
+export BANK_PIN_CHANNEL = 6.0
+export BANK_TRACK_RESERVE = 2.0
+export BANK_MACRO_GAP = 0.1
 export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
@@ -50,6 +60,8 @@ export TAP_CHECK_DISTANCE = 30
 export PDN_TCL = $(FLOW_SCRIPTS_DIR)/partition_pdn.tcl
 export PDN_M5_PITCH = 5.4
 export PDN_M6_PITCH = 10.8
+export PDN_M6_UNDER_MACROS = 1
+export PDN_MACRO_M5_PITCH = 2.7
 
 # Layers
 export MIN_ROUTING_LAYER = M2
@@ -64,3 +76,9 @@ export SCAN_CHAIN_BITS = 0 1 2 3 4 5 6 7
 export PRE_CTS_TCL = $(FLOW_SCRIPTS_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export MIN_CLK_ROUTING_LAYER = M5
+
+# Hold the output ports to the cells' slew limit, which the slice checks at
+# the partition's pins
+export PORT_MAX_TRANSITION = 320
+export HOLD_SLACK_MARGIN = 5

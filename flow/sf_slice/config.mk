@@ -12,16 +12,26 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/sf_slice/flow.sdc
 export FLOW_SDC = $(SDC_FILE)
 
 # Libraries: slow corner, LVT first, with the partitions' own views, from
-# their final layouts or else from their placed ones
+# their final layouts, else from their trees, else from their placed layouts
 PARTITION_VIEWS ?= $(PROJECT_DIR)/build
-partition_view = $(firstword $(wildcard $(foreach stage,final place,$(PARTITION_VIEWS)/$(1)/$(stage)/$(1)$(2))))
+partition_view = $(firstword $(wildcard $(foreach stage,final cts place,$(PARTITION_VIEWS)/$(1)/$(stage)/$(1)$(2))))
 export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT
 export ADDITIONAL_LEFS = $(call partition_view,sf_bank,.lef) $(call partition_view,sf_pred,.lef)
 export ADDITIONAL_LIBS = $(call partition_view,sf_bank,_slow.lib) $(call partition_view,sf_pred,_slow.lib)
+export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS:_slow.lib=_fast.lib)
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG*
+
+# Merge the partitions' final layouts into the GDS; a partition that has
+# none yet stays an empty cell, and so do the memories, which have no layout
+partition_gds = $(wildcard $(PARTITION_VIEWS)/$(1)/final/$(1).gds)
+export ADDITIONAL_GDS = $(call partition_gds,sf_bank) $(call partition_gds,sf_pred)
+export GDS_ALLOW_EMPTY = $(strip fake.*$(foreach block,sf_bank sf_pred,$(if $(call partition_gds,$(block)),,|$(block))))
+# Bar the weakest cells as synthesis does, but leave the hold buffers (HB)
+override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* HA*xp*_ASAP7* \
+  I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* \
+  DFFHQx4* DFFLQ* SDFL* ICG*
 
 # Floorplan: 1.4:1 outline around the bank column and the west strip, which
 # holds the predictor and a bus band; the first outline is redrawn
@@ -32,6 +42,7 @@ export SLICE_ASPECT_RATIO = 1.4
 export SLICE_LOGIC_COLUMN = 15.0
 export SLICE_BUS_BAND = 10.0
 export SLICE_BANK_CHANNEL = 4.0
+export SLICE_STACK_GAP = 8.0
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS_DIR)/floorplan_pre.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS_DIR)/slice_floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_SCRIPTS_DIR)/slice_pins.tcl
@@ -45,10 +56,10 @@ export TAP_DISTANCE = 25
 export TAP_ROW_MIN_WIDTH = 14
 export TAP_CHECK_DISTANCE = 30
 export PDN_TCL = $(FLOW_SCRIPTS_DIR)/slice_pdn.tcl
-export PDN_M5_PITCH = 5.4
-export PDN_M6_PITCH = 10.8
+export PDN_M5_PITCH = 2.7
+export PDN_M6_PITCH = 5.4
 export PDN_M8_PITCH = 21.6
-export PDN_M9_PITCH = 21.6
+export PDN_M9_PITCH = 10.8
 
 # Layers
 export MIN_ROUTING_LAYER = M2
@@ -58,3 +69,24 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS_DIR)/scan_stitch.tcl
 export SCAN_CHAIN_BITS = 36 37 38 39
+
+# Clock tree: the partitions' models carry their trees' latency, which the
+# tree builder balances against the top's registers; repair after the
+# constraints are read again
+export PRE_CTS_TCL = $(FLOW_SCRIPTS_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export MIN_CLK_ROUTING_LAYER = M5
+export HOLD_SLACK_MARGIN = 5
+
+# Partition means behind their clock pins, from their own clock reports
+partition_mean = $(word 4,$(file <$(PARTITION_VIEWS)/$(1)/clock/summary.txt))
+export PARTITION_CLOCK_MEANS = sf_bank $(call partition_mean,sf_bank) sf_pred $(call partition_mean,sf_pred)
+export CLOCK_DELAY_CELLS = BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L
+export CLOCK_ALIGN_ON_ROUTES = 1
+export CLOCK_ROUTE_BIAS = -20
+export CLOCK_ALIGN_LAYERS = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER)
+
+# Final report: M8 and M9 resistance per micron for the drop analysis
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS_DIR)/final_pre.tcl
+export UPPER_LAYER_RESISTANCE = M8 8.4e-3 M9 8.9e-3
