@@ -226,7 +226,12 @@ if { $level ne "sf_slice" } {
   set pins {}
   foreach partition $partitions {
     if { $flat } {
-      set loads [get_pins -of_objects [get_nets $partition/$clock_port] -leaf -filter "direction == input"]
+      set loads {}
+      foreach pin [get_pins -of_objects [get_nets $partition/$clock_port]] {
+        if { ![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input" } {
+          lappend loads $pin
+        }
+      }
     } else {
       set loads [get_pins $partition/$clock_port]
     }

@@ -80,6 +80,33 @@ if { [info exists ::env(CLOCK_LATENCY_TARGET)] && $::env(CLOCK_LATENCY_TARGET) n
 
 repair_timing_helper
 
+# Put the same delay in front of every partition's clock pin
+# The tree builder balances a partition by the latest latency that its model
+# gives, and the mean of all sinks, three quarters of them in the
+# partitions, then falls off the middle of the top's registers by as much
+# as the partitions' own spread. A buffer at each partition pin moves all
+# partitions alike and keeps their pins together.
+if { [info exists ::env(CLOCK_PARTITION_BUFFERS)] && $::env(CLOCK_PARTITION_BUFFERS) > 0 } {
+  set count 0
+  foreach inst [$block getInsts] {
+    set pin [get_pins -quiet [$inst getName]/clk]
+    if { ![[$inst getMaster] isBlock] || $pin eq "" } {
+      continue
+    }
+    set added {}
+    for { set number 1 } { $number <= $::env(CLOCK_PARTITION_BUFFERS) } { incr number } {
+      set buffer [insert_buffer -load_pins $pin -buffer_cell $::env(CLOCK_PARTITION_CELL) \
+        -buffer_name [$inst getName]_clock_delay -net_name [$inst getName]_clock_delay_net]
+      lappend added [get_full_name $buffer]
+    }
+    set_dont_touch [get_cells $added]
+    incr count
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  utl::info FLW 978 "Put $::env(CLOCK_PARTITION_BUFFERS) delay buffers in front of the clock pins of $count partitions."
+}
+
 # Repair the slew and load limits that setup repair may leave behind, since
 # a partition's views are written from this stage before it is routed
 # A partition's output ports carry no slew limit of their own, but the

@@ -74,13 +74,16 @@ export SCAN_CHAIN_BITS = 36 37 38 39
 
 # Clock tree: the partitions' models carry their trees' latency, which the
 # tree builder balances against the top's registers; repair after the
-# constraints are read again. Nothing is added at the partitions' clock
-# pins: the tree stage times their long branches too loosely to trim them.
+# constraints are read again. The partitions' clock pins each get the
+# same buffer, which the routed banks' 48 ps of internal skew asks for; the
+# tree stage times their long branches too loosely to trim them one by one.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export MIN_CLK_ROUTING_LAYER = M5
 export HOLD_SLACK_MARGIN = 5
+export CLOCK_PARTITION_BUFFERS = 1
+export CLOCK_PARTITION_CELL = BUFx24_ASAP7_75t_L
 
 # Final report: M8 and M9 resistance per micron for the drop analysis
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS_DIR)/final_pre.tcl
