@@ -33,8 +33,9 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* A*xp*_ASAP7* F*xp*_ASAP7* HA*xp*_A
 # from synthesized cells and macros the height. Every horizontal wire of the
 # logic band crosses under the macro row, so the band's height sets the
 # routing capacity: a 12 um request strip and 6 um pin channels make the
-# bank 377 x 78 um, where 32 and 8 made it 415 x 71 um, and cut the global
-# router's overflow at placement from 92,500 to 12,000 tracks.
+# bank about 378 x 77 um, where 32 and 8 made it about 415 x 71 um, and cut
+# the global router's overflow at placement from 92,500 to 12,000 tracks
+# on the same netlist.
 export CORE_UTILIZATION = 62
 export CORE_ASPECT_RATIO = 0.19
 export CORE_MARGIN = 0.54

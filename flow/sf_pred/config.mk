@@ -73,10 +73,10 @@ export MIN_CLK_ROUTING_LAYER = M5
 # the partition's pins
 export PORT_MAX_TRANSITION = 320
 
-# Match the registers' mean clock arrival to the bank's (259 ps at the slow
-# corner behind its pin at the tree stage) with buffers at the root of the
+# Match the registers' mean clock arrival to the bank's (285 ps at the slow
+# corner behind its pin, routed) with buffers at the root of the
 # tree; routing takes some 17 ps off the tree stage's figure, so the aim is
 # that much higher
-export CLOCK_LATENCY_TARGET = 274
+export CLOCK_LATENCY_TARGET = 302
 export CLOCK_DELAY_CELLS = BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 5
