@@ -74,15 +74,18 @@ export SCAN_CHAIN_BITS = 36 37 38 39
 
 # Clock tree: the partitions' models carry their trees' latency, which the
 # tree builder balances against the top's registers; repair after the
-# constraints are read again. The partitions' clock pins each get the
-# same buffer, which the routed banks' 48 ps of internal skew asks for; the
-# tree stage times their long branches too loosely to trim them one by one.
+# constraints are read again. The tree stage times the partitions' long
+# branches too loosely to trim them one by one, so every partition pin gets
+# the same number of buffers, set from the routed slice's clock report: the
+# top's registers must sit within 20 ps of the mean of all sinks, three
+# quarters of them in the partitions. With the present partitions none is
+# needed (the top's registers sit 16.5 ps from the mean).
 export PRE_CTS_TCL = $(FLOW_SCRIPTS_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export MIN_CLK_ROUTING_LAYER = M5
 export HOLD_SLACK_MARGIN = 5
-export CLOCK_PARTITION_BUFFERS = 1
+export CLOCK_PARTITION_BUFFERS = 0
 export CLOCK_PARTITION_CELL = BUFx24_ASAP7_75t_L
 
 # Final report: M8 and M9 resistance per micron for the drop analysis
