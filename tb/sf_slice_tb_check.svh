@@ -59,6 +59,9 @@
     if (r.kind == KIND_LOOKUP && predict_from_snapshot) begin
       r.insert_override = int'(model.insertion_value(counter_snapshot[sf_slice_model::signature(r.addr, r.core,
                                                                                                 r.opcode)]));
+      if (r.opcode == OP_READ_SHARED || r.opcode == OP_READ_UNIQUE) begin
+        insert_count[r.insert_override]++;
+      end
       if (cycle > burst_start + 7) begin
         fail($sformatf("%s: taken %0d cycles into its burst, too late to know which counter value it read",
                        describe(r), cycle - burst_start));

@@ -749,6 +749,10 @@
     wait_idle();
   endtask
 
+  // Ways left enabled in the predictor run
+  localparam int PREDICTED_WAYS = 4;
+  localparam bit [15:0] PREDICTED_WAYS_MASK = 16'h000f;
+
   // Insertion that follows the predictor, before and after a clear
   task automatic run_pred_clear();
     bit [45:0] first;
@@ -756,9 +760,18 @@
     bit [45:0] predicted;
     bit [11:0] sig;
     int        sets [$];
+    bit [31:0] all_ways;
+    all_ways = 32'((longint'(1) << WAYS) - 1);
     lock_mode = LOCK_BANK;
     max_cycles = 30000;
     start_slice(1'b1);
+
+    // Keep four ways in every bank, so that the victim of a miss depends on the
+    // insertion values of the few lines in its set
+    for (int b = 0; b < BANKS; b++) begin
+      config_write(8'(REG_WAY_DISABLE0 + b), all_ways & ~32'(PREDICTED_WAYS_MASK));
+    end
+    wait_idle();
 
     // Random bursts whose insertion follows the predictor. Every lookup of a
     // burst is taken within a few cycles, before any training event of the
@@ -768,7 +781,7 @@
     config_write(REG_THRESHOLDS, 32'h0000_0032);
     wait_idle();
     sets = '{8'h14, 8'h10, 8'h54, 8'h15};
-    make_shared_signature_pool(sets, 2 * WAYS);
+    make_shared_signature_pool(sets, 2 * PREDICTED_WAYS);
     core_span = 8;
     victim_pct = 10;
     weight[CHOICE_READ_SHARED] = 60;
@@ -797,6 +810,8 @@
     wait_idle();
     predict_from_snapshot = 1'b0;
     traffic_defaults();
+    $display("[%s] cycle %0d: reads predicted near %0d, intermediate %0d, distant %0d", test_name, cycle,
+             insert_count[1], insert_count[2], insert_count[3]);
 
     // Clear the trained counters
     config_write(REG_PRED_CLEAR, 32'h1);
@@ -848,14 +863,14 @@
     bit [45:0] extra;
     bank = bank_of(predicted);
     set = set_of(predicted);
-    for (int w = 0; w < WAYS; w++) begin
+    for (int w = 0; w < PREDICTED_WAYS; w++) begin
       filler.push_back(make_line(bank, set, tag_base + 30'(w)));
       send(w % 2, OP_READ_SHARED, filler[w], 40 + w % 16);
     end
     wait_idle();
     send(0, OP_EVICT, filler[0], 40);
     send(0, OP_EVICT, filler[1], 41);
-    for (int w = 2; w < WAYS; w++) begin
+    for (int w = 2; w < PREDICTED_WAYS; w++) begin
       send(w % 2, OP_READ_SHARED, filler[w], 56 + w % 8);
     end
     wait_idle();
@@ -896,6 +911,8 @@
 
   // Misses streamed into one bank from both ports
   task automatic run_single_bank();
+    longint start_count;
+    real    rate;
     lock_mode = LOCK_SET;
     start_slice(1'b1);
 
@@ -918,6 +935,29 @@
     wait_cycles(200);
     check_stream_rate(600, "misses to one set of bank 1 for each port");
     stop_traffic();
+    wait_idle();
+
+    // Hits that change nothing write nothing, so one bank takes one a cycle,
+    // also in a sampled set once every line has been re-referenced
+    for (int n = 0; n < WAYS; n++) begin
+      send(0, OP_READ_SHARED, make_line(2, 8'h30, 30'h000f_0000 + 30'(n)), 8);
+    end
+    wait_idle();
+    for (int n = 0; n < WAYS; n++) begin
+      send(0, OP_READ_UNIQUE, make_line(2, 8'h30, 30'h000f_0000 + 30'(n)), 8);
+    end
+    wait_idle();
+    for (int n = 0; n < 400; n++) begin
+      send(0, OP_READ_UNIQUE, make_line(2, 8'h30, 30'h000f_0000 + 30'(n % WAYS)), 8);
+    end
+    wait_cycles(50);
+    start_count = port_accepted[0];
+    wait_cycles(300);
+    rate = real'(port_accepted[0] - start_count) / 300.0;
+    $display("[%s] hits that change nothing: %0.3f lookups a cycle", test_name, rate);
+    if (rate < 0.75) begin
+      fail($sformatf("hits that change nothing run at %0.3f a cycle, as if each took a write slot", rate));
+    end
     wait_idle();
 
     // Mixed operations on a few sets of bank 2, sampled ones included

@@ -170,6 +170,7 @@
   // Predictor counters as the lookups of a burst read them
   bit       predict_from_snapshot;
   bit [2:0] counter_snapshot [4096];
+  int       insert_count [4];
   longint   burst_start;
 
   // Last response taken on each port, for directed checks
@@ -218,6 +219,9 @@
     drain_check = 1'b0;
     predict_from_snapshot = 1'b0;
     burst_start = 0;
+    for (int v = 0; v < 4; v++) begin
+      insert_count[v] = 0;
+    end
     for (int p = 0; p < 2; p++) begin
       offer_valid[p] = 1'b0;
       offer_txn[p] = 0;
