@@ -1,0 +1,134 @@
+==========
+Flow runs
+==========
+
+One row for each run that decided something. Timing is at the slow corner in
+``func`` mode, with scan flops, clock gates, 5% OCV, the 10% macro derate and the
+30 ps uncertainty in, before any clock tree unless the stage says otherwise.
+Overflow is the global router's count of tracks over capacity, run on the placed
+layout. The record of each run is in the file named in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 12 10 10 10 10 10 12 16
+
+   * - Run
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Record
+   * - r01
+     - all
+     - synthesis
+     - see record
+     - see record
+     - not run
+     - not run
+     - not run
+     - 30,442 / 6,542 / 21,966
+     - ``r01_first_synthesis.rst``
+   * - r02
+     - sf_bank
+     - placement
+     - -90.5
+     - -2.08
+     - not run
+     - 81,564
+     - not run
+     - 37,838
+     - ``r02_first_placement.rst``
+   * - r02
+     - sf_pred
+     - placement
+     - +113.7
+     - 0
+     - not run
+     - 0
+     - not run
+     - 6,808
+     - ``r02_first_placement.rst``
+   * - r02
+     - sf_slice
+     - placement
+     - -362.4
+     - -12.24
+     - not run
+     - 63
+     - not run
+     - 25,329
+     - ``r02_first_placement.rst``
+   * - r03
+     - sf_bank
+     - placement
+     - -44.3
+     - -0.81
+     - not run
+     - 63,595
+     - not run
+     - 41,260
+     - ``r03_bank_congestion.rst``
+   * - r04
+     - sf_bank
+     - placement
+     - -26.0
+     - -0.33
+     - not run
+     - 3,804
+     - not run
+     - 29,944 synthesized
+     - ``r04_bank_rework.rst``
+   * - r05
+     - sf_slice
+     - placement
+     - +39.1
+     - 0
+     - not run
+     - not read
+     - not run
+     - not read
+     - ``r05_top_timing.rst``
+   * - r06
+     - sf_bank
+     - placement
+     - see record
+     - see record
+     - not run
+     - 12,000
+     - not run
+     - not read
+     - ``r06_bank_outline.rst``
+   * - r07
+     - sf_bank
+     - placement
+     - +77.5
+     - 0
+     - not run
+     - 2,220
+     - not run
+     - 33,047
+     - ``r07_placed_all_levels.rst``
+   * - r07
+     - sf_pred
+     - placement
+     - +132.3
+     - 0
+     - not run
+     - 0
+     - not run
+     - 6,812
+     - ``r07_placed_all_levels.rst``
+   * - r07
+     - sf_slice
+     - placement
+     - +71.4
+     - 0
+     - not run
+     - not read
+     - not run
+     - 24,815
+     - ``r07_placed_all_levels.rst``
