@@ -1,0 +1,30 @@
+=============================
+Checks seen failing on purpose
+=============================
+
+Each check that the project writes was run once on a bad input, and failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Check
+     - Bad input
+     - Result
+   * - Floorplan and scan check (``make checks-sf_pred``)
+     - a copy of the placed predictor with ``scan_in[0]`` moved off the west edge
+       and one scan input connection deleted
+     - exit 1: "off the west edge: scan_in[0]", 3 chains found instead of 4, 177
+       flops on no chain
+   * - Protocol model (``make model``)
+     - write queue depth 2
+     - the run fails with a queue overflow
+   * - Model counterexamples (``make -C model/murphi counterexamples``)
+     - empty case files
+     - fails: the traces differ from their committed cases
+   * - Predictor bench
+     - a window that ignores blocked cycles, no drops expected, a queue depth of 3
+     - each fails
+   * - Bank bench
+     - the write-queue stage shift of B5 broken in the RTL
+     - every run tried fails
