@@ -1,0 +1,55 @@
+==========================
+Sign-off report excerpts
+==========================
+
+Lines of the sign-off command's own output, from runs with ``--only`` on the sources
+of the commits named. No whole sign-off run has been made yet.
+
+Bank, lock, design and bench (commit 18bfa39)::
+
+   PASS  design     14 of 14 items passed
+   PASS  bench      13 of 13 items passed
+
+Predictor, lock, design and bench (commit 8cb2077)::
+
+   PASS  design     14 of 14 items passed
+   PASS  bench      11 of 11 items passed
+
+Slice, design and bench (commit a76568a)::
+
+   PASS  design     14 of 14 items passed
+   PASS  bench      15 of 15 items passed
+   figures: bench_sustained_lookups_per_cycle=1.625 bench_peak_lookups_per_cycle=2.0 bench_bank0_latency_cycles=10.0
+   figures: bench_bank1_latency_cycles=10.0 bench_bank2_latency_cycles=10.0 bench_bank3_latency_cycles=10.0
+
+Bank mutants (commit 18bfa39)::
+
+   PASS  mutants      2 of 2 items passed, 220 s
+           note: survivor 0 (all): rtl/bank/sf_bank_ecc_decode.sv:47: g_way[12].u_way.syndrome[4] inverted in 'syndrome == (ENTRY_CHECK_W'(1) << position)', in the
+           note: survivor 3 (all): rtl/bank/sf_bank_entry_update.sv:20: u_resolve.g_stage_update[6].u_update.cluster_bit[3] stuck at 0 in 'old_presence & cluster_b
+           note: survivor 18 (all): rtl/bank/sf_bank_ecc_decode.sv:53: g_way[7].u_way.u_decode.flip[3] stuck at 1 in '|flip', in the logic of g_way[7].u_way.u_deco
+           note: survivor 94 (control): rtl/bank/sf_bank_resolve.sv:353: 'hit && read_op' stuck at 1 in '(hit && read_op) || allocate', in the logic of u_resolve.r
+           note: survivor 106 (control): rtl/bank/sf_bank_update.sv:257: 'b4_hit_way[way] && newest_row[FIELD_W*way + 13]' stuck at 1 in 'hit_valid | (b4_hit_way[w
+
+Predictor mutants (commit 8cb2077)::
+
+   PASS  mutants      2 of 2 items passed, 44 s
+           note: survivor 96 (control): rtl/pred/sf_pred.sv:225: 'lookup0_high || high_read0' stuck at 1 in '!test_mode && (lookup0_high || high_read0)', in the lo
+           note: survivor 99 (control): rtl/pred/sf_pred.sv:331: lookup1_valid_q stuck at 1 as the condition of 'prd1_ctr <= lookup1_row[{lookup1_slot_q, 2'b00} +:
+
+Slice mutants (commit 18bfa39)::
+
+   FAIL  mutants      1 of 2 items passed, 941 s
+           fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent, 1 set aside); see mutants/mutants.csv
+           note: survivor 1 (all): rtl/bank/sf_bank_history.sv:142: 'source_primary[source][way] || source_scrub[source][way]' stuck at 1, in the logic of u_bank0.
+           note: survivor 11 (all): rtl/pred/sf_pred_lane.sv:291: u_pred.u_lane_hi.t4_slots_q[2] inverted (Yosys's $dff, pin Q, bit 2 of 16)
+           note: survivor 13 (all): rtl/top/sf_slice_issue.sv:219: 'response_granted[p][j] && response_based[p][i + 4 - j]' inverted in 'response_level_next[p][i] 
+           note: survivor 31 (all): rtl/bank/sf_bank_history.sv:138: bit 1 of a constant inverted in 'source_primary[source][way] ? source_state[source] : STATE_PO
+           note: survivor 92 (control): rtl/bank/sf_bank_update.sv:256: 'hit_valid | (b4_hit_way[way] && newest_row[FIELD_W*way + 13])' inverted in 'if (newest) be
+           note: survivor 93 (control): rtl/bank/sf_bank_update.sv:257: u_bank1.u_resolve.b4_hit_way[5] stuck at 1 in 'b4_hit_way[way] && newest_row[FIELD_W*way + 
+           note: survivor 95 (control): rtl/bank/sf_bank.sv:358: u_bank1.reset_n stuck at 1 in 'if (!reset_n) begin', in the logic of u_bank1.b3_valid
+           note: survivor 98 (control): rtl/bank/sf_bank.sv:426: u_bank3.g_way[2].read stuck at 1 in 'read || write', in the logic of u_bank3.g_way[2].u_tag.ce
+           note: survivor 102 (control): rtl/top/sf_slice_issue.sv:76: u_issue.bi_level_q[9] stuck at 1 in '!bi_level_q[BI_SLOTS - k]', in the logic of u_issue.bi_
+           note: survivor 104 (control): rtl/top/sf_slice_bank_queue.sv:79: 'age_q[k] != 2'd2' inverted as the condition of 'end else if (age_q[k] != 2'd2) begin',
+           note: survivor 109 (control): rtl/bank/sf_bank_update.sv:258: 'b4_hit_way[way] && newest_row[FIELD_W*way + 12]' stuck at 0, in the logic of u_bank1.u_up
+
