@@ -352,6 +352,8 @@ if { $level ne "sf_slice" } {
   # Top registers, port registers among them, at the mean over all sinks
   set times [dict values [dict get $sinks .]]
   set worst [tcl::mathfunc::max {*}[lmap time $times { expr { abs($time - $overall_mean) } }]]
+  puts [format "partition .         %5d sinks, insertion %.1f to %.1f ps, mean %.1f ps" [llength $times] \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [mean $times]]
   verdict [expr { $worst <= $top_register_window }] \
     [format "%d top registers within %.1f ps of the mean of all sinks, at most %d" [llength $times] $worst \
       $top_register_window]

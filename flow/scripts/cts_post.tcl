@@ -107,6 +107,35 @@ if { [info exists ::env(CLOCK_PARTITION_BUFFERS)] && $::env(CLOCK_PARTITION_BUFF
   utl::info FLW 978 "Put $::env(CLOCK_PARTITION_BUFFERS) delay buffers in front of the clock pins of $count partitions."
 }
 
+# Put a buffer at every port that meets logic gates with no buffer on its net
+# Port buffering can leave a port whose only load is a gate, but the level
+# above, and sign-off, want a buffer between each port and its logic; a port
+# register needs none.
+set bare 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net == "NULL" || [$net getSigType] in {CLOCK POWER GROUND} } {
+    continue
+  }
+  set cells {}
+  foreach iterm [$net getITerms] {
+    lappend cells [[[$iterm getInst] getMaster] getName]
+  }
+  set logic [lsearch -all -inline -not -regexp $cells {^(BUF|HB|INV|TIE|SDF|DFF)}]
+  if { [llength $logic] == 0 || [lsearch -regexp $cells {^(BUF|HB|INV)}] >= 0 } {
+    continue
+  }
+  set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
+  insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER_CELL) \
+    -buffer_name ${name}_port_buffer -net_name ${name}_port_net
+  incr bare
+}
+if { $bare > 0 } {
+  detailed_placement
+  estimate_parasitics -placement
+}
+utl::info FLW 979 "Buffered $bare ports that met logic gates directly."
+
 # Repair the slew and load limits that setup repair may leave behind, since
 # a partition's views are written from this stage before it is routed
 # A partition's output ports carry no slew limit of their own, but the

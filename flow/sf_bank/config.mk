@@ -85,4 +85,8 @@ export MIN_CLK_ROUTING_LAYER = M5
 # Hold the output ports to the cells' slew limit, which the slice checks at
 # the partition's pins
 export PORT_MAX_TRANSITION = 320
-export HOLD_SLACK_MARGIN = 5
+
+# Repair hold to 10 ps: at 5 one scan shift path came out 1.2 ps short at
+# the slow corner once routed and extracted
+export HOLD_SLACK_MARGIN = 10
+export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_L

@@ -78,14 +78,16 @@ export SCAN_CHAIN_BITS = 36 37 38 39
 # branches too loosely to trim them one by one, so every partition pin gets
 # the same number of buffers, set from the routed slice's clock report: the
 # top's registers must sit within 20 ps of the mean of all sinks, three
-# quarters of them in the partitions. With the present partitions none is
-# needed (the top's registers sit 16.5 ps from the mean).
+# quarters of them in the partitions. With none the top's registers came
+# 8 to 22 ps after the mean (429 to 446 ps against 424), so each pin gets
+# one large buffer.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export MIN_CLK_ROUTING_LAYER = M5
 export HOLD_SLACK_MARGIN = 10
-export CLOCK_PARTITION_BUFFERS = 0
+export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_L
+export CLOCK_PARTITION_BUFFERS = 1
 export CLOCK_PARTITION_CELL = BUFx24_ASAP7_75t_L
 
 # Final report: M8 and M9 resistance per micron for the drop analysis
