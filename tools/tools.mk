@@ -2,6 +2,8 @@
 
 GATESYN = gatesyn
 LAYPNR = /usr/local/bin/laypnr
+# The layout tool as a Tcl shell, for scripts outside this folder
+LAYOUT_SHELL = $(LAYPNR)
 POPPY = poppy
 EQCHECK = eqcheck
 
