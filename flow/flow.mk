@@ -81,7 +81,7 @@ clock-$(1):
 	  CLOCK_SPEFS='. build/sf_slice/final/sf_slice.spef $$(foreach bank,$$(CLOCK_BANKS),$$(bank) build/sf_bank/final/sf_bank.spef) $$(CLOCK_PREDICTOR) build/sf_pred/final/sf_pred.spef', \
 	  CLOCK_ODB=$$(call clock_odb,$(1)) \
 	  $$(if $$(findstring /final/,$$(call clock_stage,$(1))),CLOCK_SPEFS='. build/$(1)/final/$(1).spef')) \
-	$(LAYPNR) -exit -no_init flow/scripts/clock_report.tcl 2>&1 | tee build/$(1)/clock/report.txt | grep -E '^(PASS|FAIL|CLOCK|sinks|all levels|partition|  )'; \
+	$(LAYOUT_SHELL) -exit -no_init flow/scripts/clock_report.tcl 2>&1 | tee build/$(1)/clock/report.txt | grep -E '^(PASS|FAIL|CLOCK|sinks|all levels|partition|  )'; \
 	grep -q '^CLOCK REPORT PASSED' build/$(1)/clock/report.txt
 
 endef
@@ -119,7 +119,7 @@ ir-$(1): $$(call clock_stage,$(1))
 	IR_LAYER_RESISTANCE='$(shell sed -n 's/^export UPPER_LAYER_RESISTANCE = //p' flow/$(1)/config.mk)' \
 	IR_INSTANCE_POWER='$(IR_MACRO_POWER) $(foreach block,$(BLOCKS_$(1)),$(block) $(call partition_power,$(block)))' \
 	IR_SOURCE_TYPE=$(if $(filter $(1),$(TOP)),STRAPS,FULL) \
-	$(LAYPNR) -exit -no_init flow/scripts/ir_report.tcl > build/$(1)/ir/ir.log 2>&1 || true
+	$(LAYOUT_SHELL) -exit -no_init flow/scripts/ir_report.tcl > build/$(1)/ir/ir.log 2>&1 || true
 	@sed -n 's/^Total power *: *\([0-9.e+-]*\) W$$$$/total power \1 W/p' build/$(1)/ir/ir.log | head -1 > build/$(1)/ir/power.txt
 	@grep -E '^(static|charged|VDD|VSS|PASS|FAIL|IR REPORT)' build/$(1)/ir/ir.log
 	@cat build/$(1)/ir/power.txt
