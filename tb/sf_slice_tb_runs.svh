@@ -937,6 +937,23 @@
     stop_traffic();
     wait_idle();
 
+    // Misses that wait in a bank queue keep their own insertion value: with
+    // every insertion near, a queued miss inserted distant would become the
+    // next victim
+    config_write(REG_THRESHOLDS, 32'h0000_0000);
+    wait_idle();
+    for (int first = 0; first < 2; first++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        for (int n = 0; n < WAYS + 6; n++) begin
+          send((n < WAYS / 2) ? first : 1 - first, OP_READ_SHARED,
+               make_line(b, 8'h41 + 8 * first + 4 * b, 30'h0010_0000 + 30'(n)), 16 + n % 16);
+        end
+      end
+      wait_idle();
+    end
+    config_write(REG_THRESHOLDS, 32'h0000_00f8);
+    wait_idle();
+
     // Hits that change nothing write nothing, so one bank takes one a cycle,
     // also in a sampled set once every line has been re-referenced
     for (int n = 0; n < WAYS; n++) begin
