@@ -77,9 +77,6 @@ flow_tool_vars = OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(abspath build/$(1)
   CTS_ARGS='-max_skew $(CTS_MAX_SKEW)'
 
 
-# Run a layout script in a fresh session of the router, for the layout's own reports
-LAYOUT_SCRIPT = $(LAYPNR) -exit -no_init
-
 # write_layout LEVEL ODB FOLDER: DEF and Verilog of a stage, for checks and equivalence
 define write_layout
 	mkdir -p $(3)
