@@ -175,14 +175,17 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # A partition's timing views, one corner a session, from an SDC without the
-# port driver, which the views would otherwise count into every arc
+# port driver, which the views would otherwise count into every arc; the
+# typical one is for the top's power and drop
 define abstracts
 	cp $(call results,$(1))/6_final.sdc $(call results,$(1))/6_final.sdc.full
 	grep -v '^set_driving_cell' $(call results,$(1))/6_final.sdc.full > $(call results,$(1))/6_final.sdc
 	$(call orfs,$(1)) do-generate_abstract CORNERS=slow
 	$(call orfs,$(1)) do-generate_abstract CORNERS=fast
+	$(call orfs,$(1)) do-generate_abstract CORNERS=typ TYP_LIB_FILES='$(TYPICAL_CELL_LIBS) $(call macro_libs,$(1))'
 	mv $(call results,$(1))/6_final.sdc.full $(call results,$(1))/6_final.sdc
-	cp $(call results,$(1))/$(1).lef $(call results,$(1))/$(1)_slow.lib $(call results,$(1))/$(1)_fast.lib build/$(1)/final/
+	cp $(call results,$(1))/$(1).lef $(call results,$(1))/$(1)_slow.lib $(call results,$(1))/$(1)_fast.lib \
+	  $(call results,$(1))/$(1)_typ.lib build/$(1)/final/
 endef
 
 # Floorplan and scan targets, on the core before macros cut its rows and on the placed layout

@@ -38,14 +38,14 @@ model = ["tb/macros/fakeram7_64x256.sv"]
 name = "sf_bank"
 lef = "build/sf_bank/final/sf_bank.lef"
 gds = "build/sf_bank/final/sf_bank.gds"
-lib = { slow = "build/sf_bank/final/sf_bank_slow.lib", fast = "build/sf_bank/final/sf_bank_fast.lib" }
+lib = { slow = "build/sf_bank/final/sf_bank_slow.lib", fast = "build/sf_bank/final/sf_bank_fast.lib", typical = "build/sf_bank/final/sf_bank_typ.lib" }
 
 # Predictor partition
 [[macro]]
 name = "sf_pred"
 lef = "build/sf_pred/final/sf_pred.lef"
 gds = "build/sf_pred/final/sf_pred.gds"
-lib = { slow = "build/sf_pred/final/sf_pred_slow.lib", fast = "build/sf_pred/final/sf_pred_fast.lib" }
+lib = { slow = "build/sf_pred/final/sf_pred_slow.lib", fast = "build/sf_pred/final/sf_pred_fast.lib", typical = "build/sf_pred/final/sf_pred_typ.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
