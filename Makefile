@@ -91,8 +91,12 @@ last_netlist = $(lastword build/$(1)/synth/$(1).v $(wildcard $(foreach stage,pla
 
 # Remove a stage's results and exports and those after it, so that the flow
 # redoes them and no later export outlives its layout
+# The later stages' stamps go too: make remembers that their exports existed,
+# and would otherwise take them as up to date when the stage's output came out
+# the same as before.
 clear_from = rm -rf $(foreach number,$(wordlist $(1),6,1 2 3 4 5 6),$(call results,$(2))/$(number)_*) \
-  $(foreach stage,$(wordlist $(1),6,floorplan floorplan place cts route final),build/$(2)/$(stage))
+  $(foreach stage,$(wordlist $(1),6,floorplan floorplan place cts route final),build/$(2)/$(stage)) \
+  $(foreach stage,$(wordlist $(word $(1),2 3 4 5 6 7),6,- place - cts route final),build/$(2)/stamps/$(stage))
 
 define level_rules
 

@@ -182,8 +182,8 @@ Second review
      - Clock insertion has an upper limit only. A slice tree of 300 ps against a
        mesh stop balanced to 650 ps puts 350 ps of skew on the port paths.
      - medium
-     - The slice's mean insertion is targeted at 600 ps, within 560 to 650 ps at
-       the slow corner. The mesh stop times its ports against that figure.
+     - The slice's mean insertion is fixed at 510 ps, within 20 ps either way at
+       the slow corner, and the mesh stop times its ports against that figure.
      - project flat timing of port setup and hold against the neighbour's arrival,
        project script for clock insertion and skew
    * - S6

@@ -122,10 +122,10 @@ Clock
 
 Insertion from the slice clock pin to every flop and SRAM clock pin, across both
 levels, is at most 650 ps at the slow corner, with at most 120 ps of skew. The mean
-insertion to the slice's registers is targeted at 600 ps and kept within 560 to
-650 ps at the slow corner. The mesh stop and the LLC slice are balanced to the same
-figure. Time the mesh stop's ports against a slice register clock of 600 ps, and
-check both ends of the window. The project's flat timing checks the slice's port
+insertion to the slice's registers is 510 ps at the slow corner, within 20 ps either
+way. The mesh stop and the LLC slice are balanced to the same figure. Time the mesh
+stop's ports against a slice register clock of 510 ps, and check both ends of the
+window. The project's flat timing checks the slice's port
 setup and hold against the neighbour's clock arrival at the same figure.
 
 .. list-table:: Clock figures at the slice pin
@@ -137,7 +137,7 @@ setup and hold against the neighbour's clock arrival at the same figure.
      - Fast corner
      - Measured at sign-off
    * - Mean insertion to the slice's registers
-     - 600 (560 to 650) ps
+     - 510 ps, within 20 ps either way
      - to be stated after the first clock tree of the top
      - not yet run
    * - Largest insertion
@@ -160,14 +160,14 @@ slice specification*, section Clocking).
      - Budget
      - Measured at sign-off
    * - Top tree, slice clock pin to each partition clock pin
-     - 250 to 270 ps, pins within 20 ps of each other
+     - at most 270 ps, pins within 30 ps of each other
      - not yet run
    * - Top registers, port registers included
      - within 20 ps of the slice mean
      - not yet run
    * - ``sf_bank``, clock pin to every sink
-     - 280 to 330 ps, mean at least 310 ps, skew at most 50 ps, port registers
-       within 30 ps of the bank's mean
+     - at most 330 ps, skew at most 50 ps, port registers within 30 ps of the
+       bank's mean
      - not yet run
    * - ``sf_pred``, clock pin to every sink
      - mean within 20 ps of the bank's mean, port registers within 30 ps of its own

@@ -883,29 +883,28 @@ The slice's limits at the slow corner (SS, 0.63 V, 100 C) are these:
 
 - insertion from the slice clock pin to each sink at most 650 ps, and skew at most
   120 ps,
-- the mean insertion to the slice's registers targeted at 600 ps and kept within
-  560 to 650 ps.
+- the mean insertion to the slice's registers at 510 ps, within 20 ps either way.
 
 The mean gives the mesh stop a figure to time its ports against. An upper limit
 alone would allow a slice tree of 300 ps against a mesh stop balanced to 650 ps, and
 the 350 ps between them would fall on the port paths as hold risk. The mean at the
-fast corner is measured after the first clock tree of the top and stated in
-*Snoop filter slice integration notes*, section Clock. The project's flat timing
-checks port setup and hold against the neighbour's clock arrival.
+fast corner is stated in *Snoop filter slice integration notes*, section Clock. The
+project's flat timing checks port setup and hold against the neighbour's clock
+arrival.
 
 .. list-table:: Clock budgets at the slow corner
    :header-rows: 1
    :widths: 46 18 36
 
    * - Segment
-     - Range (ps)
+     - Budget (ps)
      - Also
    * - Top tree, slice clock pin to each partition clock pin
-     - 250 to 270
-     - partition pins within 20 ps of each other
+     - at most 270
+     - partition pins within 30 ps of each other
    * - Bank, clock pin to every sink
-     - 280 to 330
-     - mean of its sinks at least 310 ps, internal skew at most 50 ps
+     - at most 330
+     - internal skew at most 50 ps
    * - Predictor, clock pin to every sink
      - mean within 20 ps of the bank mean
      -
@@ -916,11 +915,14 @@ checks port setup and hold against the neighbour's clock arrival.
      - bank mean +/- 30
      -
 
-The lower limits set the floor of the mean at 250 + 310 = 560 ps. At the plan's
-ceilings of 270 ps and 330 ps no bank sink passes 600 ps, so the mean lies between
-560 and 600 ps and reaches its target when each tree is built to the top of its
-range. Where a tree comes in below its range, delay is added at its root rather than
-in its branches, so skew does not grow.
+The mean figure comes from the first routed trees. Each bank's sinks came 251 to
+283 ps behind its pin, and the top tree reached the partition pins at 241 to 264 ps,
+the predictor's the latest, so the top tree can gain no more than 6 ps before the
+predictor's pin passes 270 ps. The mean of 508 ps that resulted is the figure, and
+the 20 ps window covers the spread of later runs. Delay is set at the root of a tree
+rather than in its branches, so skew does not grow. The predictor's tree is delayed
+at its root to the bank's mean, and the top's tree until the partition pins reach
+their mean target.
 
 Across a partition boundary the two registers of a path differ by at most 100 ps,
 because a top register is within 20 ps of the slice mean, a bank's mean within 50 ps

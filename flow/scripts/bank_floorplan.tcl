@@ -13,7 +13,8 @@ set sampler [[ord::get_db] findMaster fakeram7_64x256]
 set tag_count [llength [find_insts_of_master fakeram_256x64]]
 set row_width [expr { $tag_count * [dbu_to_um [$tag getWidth]] \
   + [dbu_to_um [$rrpv getWidth]] + [dbu_to_um [$sampler getWidth]] \
-  + ($tag_count / 2 + 1) * $::env(BANK_PIN_CHANNEL) + $::env(BANK_TRACK_RESERVE) }]
+  + ($tag_count / 2) * $::env(BANK_PIN_CHANNEL) + $::env(BANK_MIDDLE_CHANNEL) \
+  + $::env(BANK_TRACK_RESERVE) }]
 set_core_width [expr { $row_width + $::env(BANK_WEST_STRIP) }] \
   $::env(CORE_UTILIZATION) $::env(CORE_MARGIN)
 

@@ -27,7 +27,8 @@ set sampler [find_one_inst fakeram7_64x256 {u_sampler[./]u_macro$}]
 set channel $::env(BANK_PIN_CHANNEL)
 set tag_width [inst_width [dict get $tags [lindex $ways 0]]]
 set pair_width [expr { 2 * $tag_width + $channel }]
-set middle_width [expr { [inst_width $rrpv] + $channel + [inst_width $sampler] }]
+set middle_channel $::env(BANK_MIDDLE_CHANNEL)
+set middle_width [expr { [inst_width $rrpv] + $middle_channel + [inst_width $sampler] }]
 set pair_count [expr { [llength $ways] / 2 }]
 set row_width [expr { $pair_count * $pair_width + $middle_width }]
 set row_llx [expr { $core_urx - $row_width - $::env(BANK_TRACK_RESERVE) }]
@@ -60,7 +61,7 @@ set middle_pair [expr { $pair_count / 2 }]
 for { set pair 0 } { $pair < $pair_count } { incr pair } {
   if { $pair == $middle_pair } {
     set x [place_north $rrpv [expr { $x + $gap }] MY $core_ury]
-    set x [place_north $sampler [expr { $x + $channel }] R0 $core_ury]
+    set x [place_north $sampler [expr { $x + $middle_channel }] R0 $core_ury]
   }
   set west [dict get $tags [lindex $ways [expr { 2 * $pair }]]]
   set east [dict get $tags [lindex $ways [expr { 2 * $pair + 1 }]]]

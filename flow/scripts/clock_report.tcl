@@ -6,6 +6,8 @@ set skew_limit 120
 set partition_pin_limit 270
 set partition_pin_spread 30
 set bank_insertion_limit 330
+set slice_mean_target 510
+set slice_mean_window 20
 set bank_skew_limit 50
 set predictor_match 20
 set top_register_window 20
@@ -13,6 +15,9 @@ set port_register_window 30
 
 set level $::env(CLOCK_LEVEL)
 set corner $::env(CLOCK_CORNER)
+
+# The insertion ranges hold at the slow corner; skew holds at every corner
+set ranges [expr { $corner eq "slow" }]
 set clock_port clk
 set failures 0
 
@@ -181,9 +186,11 @@ foreach { pin time } [concat [lrange $ranked 0 9] [lrange $ranked end-9 end]] {
 # Check a partition alone, or the slice across both levels
 if { $level ne "sf_slice" } {
   set times [dict values [dict get $sinks .]]
-  if { $level eq "sf_bank" } {
+  if { $level eq "sf_bank" && $ranges } {
     verdict [expr { [tcl::mathfunc::max {*}$times] <= $bank_insertion_limit }] \
       [format "bank insertion %.1f ps, at most %d" [tcl::mathfunc::max {*}$times] $bank_insertion_limit]
+  }
+  if { $level eq "sf_bank" } {
     verdict [expr { [spread $times] <= $bank_skew_limit }] \
       [format "bank skew %.1f ps, at most %d" [spread $times] $bank_skew_limit]
   }
@@ -245,8 +252,11 @@ if { $level ne "sf_slice" } {
     puts [format "partition %-10s clock pin %.1f ps" $partition $time]
   }
   set pin_times [dict values $pins]
-  verdict [expr { [tcl::mathfunc::max {*}$pin_times] <= $partition_pin_limit }] \
-    [format "top tree to the partition pins %.1f ps, at most %d" [tcl::mathfunc::max {*}$pin_times] $partition_pin_limit]
+  if { $ranges } {
+    verdict [expr { [tcl::mathfunc::max {*}$pin_times] <= $partition_pin_limit }] \
+      [format "top tree to the partition pins %.1f ps, at most %d" [tcl::mathfunc::max {*}$pin_times] \
+        $partition_pin_limit]
+  }
   verdict [expr { [spread $pin_times] <= $partition_pin_spread }] \
     [format "partition pins within %.1f ps of each other, at most %d" [spread $pin_times] $partition_pin_spread]
 
@@ -290,7 +300,11 @@ if { $level ne "sf_slice" } {
   }
   set overall_mean [expr { $sum / $total }]
   puts [format "all levels: %d sinks, insertion %.1f to %.1f ps, mean %.1f ps" $total $earliest $latest $overall_mean]
-  verdict [expr { $latest <= $insertion_limit }] [format "insertion %.1f ps, at most %d" $latest $insertion_limit]
+  if { $ranges } {
+    verdict [expr { $latest <= $insertion_limit }] [format "insertion %.1f ps, at most %d" $latest $insertion_limit]
+    verdict [expr { abs($overall_mean - $slice_mean_target) <= $slice_mean_window }] \
+      [format "mean insertion %.1f ps, within %d ps of %d" $overall_mean $slice_mean_window $slice_mean_target]
+  }
   verdict [expr { $latest - $earliest <= $skew_limit }] \
     [format "skew %.1f ps, at most %d" [expr { $latest - $earliest }] $skew_limit]
 
@@ -302,8 +316,10 @@ if { $level ne "sf_slice" } {
       continue
     }
     lappend bank_means $average
-    verdict [expr { $high <= $bank_insertion_limit }] \
-      [format "%s insertion %.1f ps, at most %d" $partition $high $bank_insertion_limit]
+    if { $ranges } {
+      verdict [expr { $high <= $bank_insertion_limit }] \
+        [format "%s insertion %.1f to %.1f ps, at most %d" $partition $low $high $bank_insertion_limit]
+    }
     verdict [expr { $high - $low <= $bank_skew_limit }] \
       [format "%s skew %.1f ps, at most %d" $partition [expr { $high - $low }] $bank_skew_limit]
   }

@@ -65,21 +65,6 @@ proc delay_clock { where target measure cells name } {
   return [list [llength $added] $arrival]
 }
 
-# Delay the whole tree until its mean sink arrival meets the target
-# The predictor's registers are matched to the bank's mean, so buffers are
-# put between the clock port and the root of the tree.
-set scene [lindex $::env(CORNERS) 0]
-if { [info exists ::env(CLOCK_LATENCY_TARGET)] && $::env(CLOCK_LATENCY_TARGET) ne "" } {
-  set target $::env(CLOCK_LATENCY_TARGET)
-  set port_net [[[$block findBTerm clk] getNet] getName]
-  lassign [delay_clock [list -net $port_net] $target [list mean_sink_arrival clk $scene] \
-    $::env(CLOCK_DELAY_CELLS) clock_delay] added mean
-  utl::info FLW 973 [format "Added %d delay buffers at the clock root: mean sink arrival %.1f ps, target %.1f ps." \
-    $added $mean $target]
-}
-
-repair_timing_helper
-
 # Put the same delay in front of every partition's clock pin
 # The tree builder balances a partition by the latest latency that its model
 # gives, and the mean of all sinks, three quarters of them in the
@@ -106,6 +91,37 @@ if { [info exists ::env(CLOCK_PARTITION_BUFFERS)] && $::env(CLOCK_PARTITION_BUFF
   estimate_parasitics -placement
   utl::info FLW 978 "Put $::env(CLOCK_PARTITION_BUFFERS) delay buffers in front of the clock pins of $count partitions."
 }
+
+# Delay the whole tree until its mean arrival meets the target
+# The predictor's registers are matched to the bank's mean, and the slice's
+# partition pins are brought up to the top tree's budget, so buffers go
+# between the clock port and the root of the tree, where they add no skew.
+proc mean_partition_pin_arrival { scene } {
+  set times {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      lappend times [clock_arrival [get_pins [$inst getName]/clk] clk $scene]
+    }
+  }
+  if { [llength $times] == 0 } {
+    utl::error FLW 972 "No partition clock pin to measure."
+  }
+  return [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
+}
+set scene [lindex $::env(CORNERS) 0]
+if { [info exists ::env(CLOCK_LATENCY_TARGET)] && $::env(CLOCK_LATENCY_TARGET) ne "" } {
+  set target $::env(CLOCK_LATENCY_TARGET)
+  set measure [list mean_sink_arrival clk $scene]
+  if { [info exists ::env(CLOCK_LATENCY_AT)] && $::env(CLOCK_LATENCY_AT) eq "partition_pins" } {
+    set measure [list mean_partition_pin_arrival $scene]
+  }
+  set port_net [[[$block findBTerm clk] getNet] getName]
+  lassign [delay_clock [list -net $port_net] $target $measure $::env(CLOCK_DELAY_CELLS) clock_delay] added mean
+  utl::info FLW 973 [format "Added %d delay buffers at the clock root: mean arrival %.1f ps, target %.1f ps." \
+    $added $mean $target]
+}
+
+repair_timing_helper
 
 # Put a buffer at every port that meets logic gates with no buffer on its net
 # Port buffering can leave a port whose only load is a gate, but the level

@@ -51,8 +51,12 @@ if { [llength $macro_masters] > 0 } {
   define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
     -halo {0 0 0 0}
   if { [info exists ::env(PDN_MACRO_M5_PITCH)] } {
+    set macro_offset 0.3
+    if { [info exists ::env(PDN_MACRO_M5_OFFSET)] } {
+      set macro_offset $::env(PDN_MACRO_M5_OFFSET)
+    }
     add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 \
-      -pitch $::env(PDN_MACRO_M5_PITCH) -offset 0.3
+      -pitch $::env(PDN_MACRO_M5_PITCH) -offset $macro_offset
     add_pdn_connect -grid macros -layers {M5 M6}
   }
   add_pdn_connect -grid macros -layers {M4 M5}

@@ -47,6 +47,10 @@ export IO_CONSTRAINTS = $(FLOW_SCRIPTS_DIR)/bank_pins.tcl
 # Macros: eight facing tag pairs and the middle group along the north edge
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS_DIR)/bank_macros.tcl
 export BANK_PIN_CHANNEL = 6.0
+# The re-reference array and the sampler face one channel with more pins
+# than a tag pair's: at 6 um the router left up to 55 faults at the array's
+# pins in some runs
+export BANK_MIDDLE_CHANNEL = 9.0
 export BANK_TRACK_RESERVE = 2.0
 export BANK_MACRO_GAP = 0.1
 export MACRO_PLACE_HALO = 2 2
@@ -65,7 +69,12 @@ export PDN_TCL = $(FLOW_SCRIPTS_DIR)/partition_pdn.tcl
 export PDN_M5_PITCH = 2.7
 export PDN_M6_PITCH = 5.4
 export PDN_M6_UNDER_MACROS = 1
-export PDN_MACRO_M5_PITCH = 2.7
+# Straps over the macros every 5.4 um, from 1 um in, so that no pair lands on
+# a macro's pin edge and the signal wires that cross the re-reference array
+# find tracks: at 2.7 um, from 0.3 um, the last pair sat on its pins, and
+# the router left 23 to 47 spacing faults and shorts over and beside it
+export PDN_MACRO_M5_PITCH = 5.4
+export PDN_MACRO_M5_OFFSET = 1.0
 
 # Layers
 export MIN_ROUTING_LAYER = M2
@@ -81,6 +90,7 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export MIN_CLK_ROUTING_LAYER = M5
+
 
 # Hold the output ports to the cells' slew limit, which the slice checks at
 # the partition's pins

@@ -73,12 +73,10 @@ export MIN_CLK_ROUTING_LAYER = M5
 # the partition's pins
 export PORT_MAX_TRANSITION = 320
 
-# Match the registers' mean clock arrival to the bank's (274 ps at the slow
-# corner behind its pin, routed) with buffers at the root of the tree.
-# Routing takes some 4 ps off the tree stage's figure, and in the slice, on
-# its parasitics, the predictor's registers come about 3 ps later than
-# alone and the banks' 3 ps earlier, so the aim sits 10 ps above the bank
-export CLOCK_LATENCY_TARGET = 284
+# Match the registers' mean clock arrival to the bank's (267 ps at the slow
+# corner behind its pin, routed) with buffers at the root of the tree;
+# routing took some 6 ps off the tree stage's figure
+export CLOCK_LATENCY_TARGET = 276
 export CLOCK_DELAY_CELLS = BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 5
 export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_L

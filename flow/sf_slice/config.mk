@@ -90,6 +90,12 @@ export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_L
 export CLOCK_PARTITION_BUFFERS = 1
 export CLOCK_PARTITION_CELL = BUFx24_ASAP7_75t_L
 
+# Bring the partition pins up to the top tree's budget of 250 to 270 ps with
+# buffers at the root, which move the top's registers alike
+export CLOCK_LATENCY_TARGET = 265
+export CLOCK_LATENCY_AT = partition_pins
+export CLOCK_DELAY_CELLS = BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+
 # Final report: M8 and M9 resistance per micron for the drop analysis
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS_DIR)/final_pre.tcl
 export UPPER_LAYER_RESISTANCE = M8 8.4e-3 M9 8.9e-3
