@@ -66,6 +66,7 @@ export SCAN_CHAIN_BITS = 0 1 2 3
 # Clock tree: memories on the register tree, repair after the constraints are read again
 export PRE_CTS_TCL = $(FLOW_SCRIPTS_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS_DIR)/cts_post.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS_DIR)/grt_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export MIN_CLK_ROUTING_LAYER = M5
 
