@@ -128,3 +128,21 @@ ir-$(1): $$(call clock_stage,$(1))
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call ir_rules,$(level))))
+
+# Routing, supply and macro figures of a final layout, and its last slack,
+# against the bars and the pending list
+flow_metrics = $(abspath build/$(1)/orfs)/logs/asap7/$(1)/base
+
+define route_check_rules
+
+.PHONY: route-check-$(1)
+route-check-$(1): build/$(1)/final/$(1).def
+	LAYOUT_ODB=build/$(1)/final/$(1).odb $(LAYOUT_SHELL) -exit -no_init scripts/route_check.tcl \
+	  > build/$(1)/final/route_check.txt 2>&1
+	$(PYTHON) scripts/route_check.py --level $(1) --layout build/$(1)/final/route_check.txt \
+	  --route-metrics $(call flow_metrics,$(1))/5_2_route.json --final-metrics $(call flow_metrics,$(1))/6_report.json \
+	  --pending signoff/pending
+
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call route_check_rules,$(level))))

@@ -28,3 +28,12 @@ Each check that the project writes was run once on a bad input, and failed.
    * - Bank bench
      - the write-queue stage shift of B5 broken in the RTL
      - every run tried fails
+   * - Route check (``scripts/route_check.py``)
+     - the bank's router metrics edited to 23 DRC violations and its layout figures to
+       2 unrouted nets; the layout figures cut before their last line
+     - exit 1 with "FAIL: router DRC violations 23" and "FAIL: unrouted nets 2";
+       exit 1 with "did not finish"
+   * - Clock report (``make clock-sf_bank``)
+     - the bank's first routed tree, whose sinks came 258 to 305 ps behind its pin,
+       against the floor of 280 ps that an earlier version of the report held
+     - exit 1 with "FAIL: bank insertion from 258.5 ps, at least 280"
