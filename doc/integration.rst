@@ -260,13 +260,14 @@ is 5.6 mV and 15.4 mV. The analysis adds each macro at full access rate (1.8 mW 
 a 256x64, 2.5 mW for a 64x256, 1.5 mW for a 128x64).
 
 The top's mesh is fed from the chip's bumps on a 50 um grid. M9 straps run north to
-south, a VDD and a VSS strap 1.6 um wide in each pair and a pair every 21.6 um, and
-M8 straps run east to west at the same pitch. The bump sites are at x = 25, 75, ...,
+south, a VDD and a VSS strap 1.6 um wide in each pair and a pair every 10.8 um, and
+M8 straps run east to west with a pair every 21.6 um. The bump sites are at x = 25, 75, ...,
 425 um and y = 25, 75, ..., 325 um from the slice's south-west corner, 63 sites in
 all. VDD and VSS alternate along each row and each column (VDD at x = 25, y = 25),
 which gives 32 VDD and 31 VSS sites. The IR analysis of the top is fed at one point
 for each site, on the nearest M9 strap of that site's supply, which is never more
-than 10.8 um away. If the chip's bump grid has another origin, the sites move with
+than 10.8 um away. ``scripts/bump_sources.py`` writes these points from the final
+layout into the sign-off configuration. If the chip's bump grid has another origin, the sites move with
 it and keep their pitch.
 
 The partitions' supply pins are their M6 straps, and the top drops vias through M7

@@ -58,3 +58,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# Back-invalidation reason, whose upper bit no reason code uses
+[[allow]]
+what = "constant_output"
+names = ["bi_reason[1]"]
+reason = "bi_reason has two codes, 0 for a shared victim and 1 for an exclusive one; bit 1 is reserved and held at 0"

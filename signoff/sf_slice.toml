@@ -1,4 +1,4 @@
-include = "signoff/sf_slice.limits.toml"
+include = ["signoff/sf_slice.limits.toml", "signoff/sf_slice.power.toml"]
 design = "design.json"
 
 [files]

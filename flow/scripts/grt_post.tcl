@@ -9,5 +9,14 @@ global_route -start_incremental
 repair_design_helper
 detailed_placement
 global_route -end_incremental
+
+# Repair hold again, since the resized cells can be faster than before
+# One scan path of the bank came out 0.3 ps short at the fast corner when
+# design repair was the last step here.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+global_route -end_incremental
 estimate_parasitics -global_routing
 write_guides $::env(RESULTS_DIR)/route.guide
