@@ -73,6 +73,7 @@ orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   FLOW_VARIANT=base \
   NUM_CORES=$(THREADS) \
   $(call flow_tool_vars,$(1)) \
+  CLOCK_PARTITION_MEANS='$(call partition_clock_means,$(1))' \
   -o $(call results,$(1))/1_2_yosys.v \
   -o $(call results,$(1))/1_2_yosys.sdc
 # Partition views for the top: those of the final layout, or with
@@ -85,6 +86,11 @@ block_views = $(foreach block,$(BLOCKS_$(1)),$(call partition_views,$(block),$(P
 view_stage = $(firstword $(foreach stage,final cts place,$(if $(wildcard build/$(1)/$(stage)/$(1).lef),$(stage))) place)
 read_views = $(foreach block,$(BLOCKS_$(1)),$(call partition_views,$(block),$(call view_stage,$(block))) \
   $(if $(filter final,$(call view_stage,$(block))),build/$(block)/final/$(block).gds))
+
+# Partitions' mean clock arrival behind their pins, from their clock
+# reports, which the top's tree balances its own registers against
+partition_clock_summaries = $(foreach block,$(BLOCKS_$(1)),build/$(block)/clock/summary.txt)
+partition_clock_means = $(foreach block,$(BLOCKS_$(1)),$(block) $(word 4,$(file <build/$(block)/clock/summary.txt)))
 
 # The netlist after the last stage that has run
 last_netlist = $(lastword build/$(1)/synth/$(1).v $(wildcard $(foreach stage,place cts route final,build/$(1)/$(stage)/$(1).v)))
@@ -130,8 +136,9 @@ build/$(1)/place/$(1).def: build/$(1)/stamps/place
 	$$(call write_layout,$(1),$$(call results,$(1))/3_place.odb,build/$(1)/place)
 
 cts-$(1): build/$(1)/cts/$(1).def
-build/$(1)/stamps/cts: build/$(1)/place/$(1).def FORCE
-	$$(call stamp,$$(call results,$(1))/3_place.odb $$(call stage_files,$(1),cts),$$(flow_settings))
+build/$(1)/stamps/cts: build/$(1)/place/$(1).def $(call partition_clock_summaries,$(1)) FORCE
+	$$(call stamp,$$(call results,$(1))/3_place.odb $$(call stage_files,$(1),cts) \
+	  $(call partition_clock_summaries,$(1)),$$(flow_settings))
 build/$(1)/cts/$(1).def: build/$(1)/stamps/cts
 	$$(call clear_from,4,$(1))
 	$$(call orfs,$(1)) cts

@@ -146,3 +146,9 @@ route-check-$(1): build/$(1)/final/$(1).def
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call route_check_rules,$(level))))
+
+# A partition's clock summary comes from its clock report on the final layout
+build/sf_bank/clock/summary.txt: build/sf_bank/final/sf_bank.def
+	$(MAKE) --no-print-directory clock-sf_bank
+build/sf_pred/clock/summary.txt: build/sf_pred/final/sf_pred.def build/sf_bank/clock/summary.txt
+	$(MAKE) --no-print-directory clock-sf_pred

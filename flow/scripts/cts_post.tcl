@@ -33,8 +33,28 @@ proc delay_clock { where target measure cells name } {
       utl::error FLW 974 "A delay buffer at $name did not delay the clock."
     }
 
-    # Take the buffer out again where it overshoots by more than it gained
+    # Take the buffer out again where it overshoots by more than it gained,
+    # unless a smaller cell in its place comes nearer than none
     if { abs($arrival - $target) > abs($previous - $target) } {
+      set best ""
+      set best_gap [expr { abs($previous - $target) }]
+      foreach cell [lrange $cells 1 end] {
+        replace_cell [lindex $added end] $cell
+        estimate_parasitics -placement
+        set gap [expr { abs([uplevel #0 $measure] - $target) }]
+        if { $gap < $best_gap } {
+          set best $cell
+          set best_gap $gap
+        }
+      }
+      if { $best ne "" } {
+        replace_cell [lindex $added end] $best
+        detailed_placement
+        estimate_parasitics -placement
+        set arrival [uplevel #0 $measure]
+        set_dont_touch [get_cells $added]
+        return [list [llength $added] $arrival]
+      }
       remove_buffers [get_cells [lindex $added end]]
       detailed_placement
       estimate_parasitics -placement
@@ -90,6 +110,33 @@ if { [info exists ::env(CLOCK_PARTITION_BUFFERS)] && $::env(CLOCK_PARTITION_BUFF
   detailed_placement
   estimate_parasitics -placement
   utl::info FLW 978 "Put $::env(CLOCK_PARTITION_BUFFERS) delay buffers in front of the clock pins of $count partitions."
+
+}
+
+# Delay each partition's pin until the partition's own sinks meet the top's
+# registers on average
+# The tree builder reaches the partitions by their models' latency, which
+# differs from their routed trees, and left the top's registers up to 35 ps
+# from the mean of all sinks, against 20. Each partition's mean behind its
+# pin comes from its own clock report, and the target allows for the delay
+# that routing adds to the partition pins beyond the top's registers.
+if { [info exists ::env(CLOCK_PARTITION_MEANS)] && $::env(CLOCK_PARTITION_MEANS) ne "" } {
+  set scene [lindex $::env(CORNERS) 0]
+  set masters [dict keys $::env(CLOCK_PARTITION_MEANS)]
+  set top_mean [mean_sink_arrival clk $scene $masters]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if { ![[$inst getMaster] isBlock] || ![dict exists $::env(CLOCK_PARTITION_MEANS) $master] } {
+      continue
+    }
+    set pin [get_pins [$inst getName]/clk]
+    set target [expr { $top_mean - [dict get $::env(CLOCK_PARTITION_MEANS) $master] \
+      - $::env(CLOCK_PARTITION_ROUTE_GAIN) }]
+    lassign [delay_clock [list -load_pins $pin] $target [list clock_arrival $pin clk $scene] \
+      $::env(CLOCK_DELAY_CELLS) [$inst getName]_clock_match] added arrival
+    utl::info FLW 977 [format "%s: %d delay buffers, pin at %.1f ps against %.1f ps for the top's registers at %.1f ps." \
+      [$inst getName] $added $arrival $target $top_mean]
+  }
 }
 
 # Delay the whole tree until its mean arrival meets the target

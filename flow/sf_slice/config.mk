@@ -73,14 +73,13 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS_DIR)/scan_stitch.tcl
 export SCAN_CHAIN_BITS = 36 37 38 39
 
 # Clock tree: the partitions' models carry their trees' latency, which the
-# tree builder balances against the top's registers; repair after the
-# constraints are read again. The tree stage times the partitions' long
-# branches too loosely to trim them one by one, so every partition pin gets
-# the same number of buffers, set from the routed slice's clock report: the
-# top's registers must sit within 20 ps of the mean of all sinks, three
-# quarters of them in the partitions. With none the top's registers came
-# 8 to 22 ps after the mean (429 to 446 ps against 424), so each pin gets
-# one large buffer.
+# tree builder balances against the top's registers; each partition pin is
+# then delayed until its own sinks meet the top's registers on average, and
+# the whole tree until the partition pins reach their target. Repair after
+# the constraints are read again.
+# Routing added 31 ps to the partition pins against 19 ps to the top's
+# registers over the tree stage's estimate
+export CLOCK_PARTITION_ROUTE_GAIN = 12
 export PRE_CTS_TCL = $(FLOW_SCRIPTS_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS_DIR)/cts_post.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS_DIR)/grt_post.tcl
@@ -88,8 +87,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export MIN_CLK_ROUTING_LAYER = M5
 export HOLD_SLACK_MARGIN = 10
 export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_L
-export CLOCK_PARTITION_BUFFERS = 1
-export CLOCK_PARTITION_CELL = BUFx24_ASAP7_75t_L
 
 # Bring the partition pins up to the top tree's budget of 250 to 270 ps with
 # buffers at the root, which move the top's registers alike
