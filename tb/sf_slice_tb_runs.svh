@@ -851,6 +851,90 @@
     wait_idle();
     predicted = first ^ 46'd2;
     check_victim(predicted, 30'h0006_0000, 1'b1);
+
+    // A first re-reference right behind a sampler write trains once only
+    for (int b = 0; b < BANKS; b++) begin
+      check_rereference_behind_write(b);
+    end
+  endtask
+
+  // Re-reference a sampled line in the cycle after another lookup of its set
+  // wrote the sampler row. The re-referenced bit must reach the sampler, so a
+  // later hit trains nothing and the counter rises by one only. A neighbour
+  // line of the same page then shows the counter through its insertion value.
+  task automatic check_rereference_behind_write(int bank);
+    bit [45:0] reused;
+    bit [45:0] newcomer;
+    bit [45:0] predicted;
+    bit [45:0] first;
+    bit [45:0] rival;
+    bit [45:0] filler [2];
+    bit [45:0] extra;
+    bit [7:0]  set;
+    bit [11:0] sig;
+    config_write(REG_PRED_CLEAR, 32'h1);
+    wait_idle();
+    config_write(REG_THRESHOLDS, 32'h0000_0032);
+    wait_idle();
+
+    // Allocate the line, then re-reference it behind an allocation in its set
+    set = 8'ha0 + 8'(bank * 16);
+    reused = make_line(bank, set, 30'h0012_3400 + 30'(bank));
+    newcomer = make_line(bank, set, 30'h0012_3500 + 30'(bank));
+    sig = sf_slice_model::signature(reused, 7'd3, OP_READ_SHARED);
+    send(0, OP_READ_SHARED, reused, 3);
+    wait_idle();
+    send(0, OP_READ_SHARED, newcomer, 9);
+    send(0, OP_READ_SHARED, reused, 4);
+    wait_idle();
+    wait_cycles(20);
+
+    // Hit again once every write has reached the macros
+    send(0, OP_READ_SHARED, reused, 5);
+    wait_idle();
+    wait_cycles(20);
+    if (model.pred_model.lookup(sig) != 3'd2) begin
+      fail($sformatf("bench: signature %h trained to %0d, not 2", sig, model.pred_model.lookup(sig)));
+    end
+
+    // Set of the neighbour line: way 1 at 2, ways 2 and 3 promoted to 0, way 0 free
+    predicted = reused ^ 46'd1;
+    if (sf_slice_model::signature(predicted, 7'd3, OP_READ_SHARED) != sig) begin
+      fail("bench: neighbour line has another signature");
+    end
+    first = make_line(bank_of(predicted), set_of(predicted), 30'h0013_0000);
+    rival = make_line(bank_of(predicted), set_of(predicted), 30'h0013_0001);
+    filler[0] = make_line(bank_of(predicted), set_of(predicted), 30'h0013_0002);
+    filler[1] = make_line(bank_of(predicted), set_of(predicted), 30'h0013_0003);
+    extra = make_line(bank_of(predicted), set_of(predicted), 30'h0013_0004);
+    send(1, OP_READ_SHARED, first, 40);
+    wait_idle();
+    config_write(REG_THRESHOLDS, 32'h0000_00f0);
+    wait_idle();
+    send(1, OP_READ_SHARED, rival, 48);
+    send(1, OP_READ_SHARED, filler[0], 56);
+    send(1, OP_READ_SHARED, filler[1], 64);
+    wait_idle();
+    send(1, OP_READ_SHARED, filler[0], 72);
+    send(1, OP_READ_SHARED, filler[1], 80);
+    send(1, OP_EVICT, first, 40);
+    wait_idle();
+    config_write(REG_THRESHOLDS, 32'h0000_0032);
+    wait_idle();
+
+    // Counter 2 inserts the neighbour at 2, so aging makes it the victim ahead of way 1
+    send(1, OP_READ_SHARED, predicted, 3);
+    wait_idle();
+    last_bi_addr = '0;
+    send(1, OP_READ_SHARED, extra, 88);
+    wait_idle();
+    if (last_bi_addr != predicted) begin
+      fail($sformatf("bank %0d: victim %h, expected the neighbour %h of a line re-referenced once", bank,
+                     last_bi_addr, predicted));
+    end else begin
+      $display("[%s] cycle %0d: bank %0d trained once by a re-reference behind a sampler write", test_name, cycle,
+               bank);
+    end
   endtask
 
   // Fill the set of a predicted line so that the next miss picks a victim between
