@@ -845,6 +845,7 @@
     // Predicted line inserted near: the other new line is the victim
     predicted = first ^ 46'd1;
     check_victim(predicted, 30'h0005_0000, 1'b0);
+    check_queued_insertion(first);
 
     // After a clear the predicted line is inserted distant again and is the victim
     config_write(REG_PRED_CLEAR, 32'h1);
@@ -856,6 +857,47 @@
     for (int b = 0; b < BANKS; b++) begin
       check_rereference_behind_write(b);
     end
+  endtask
+
+  // Misses that wait in a bank queue behind the other port's traffic keep their
+  // own insertion value, while the requests after them on their port read a
+  // trained counter. The waiting misses are inserted distant into a full set,
+  // so each one is the next victim, and a near value would move the victim.
+  task automatic check_queued_insertion(bit [45:0] trained);
+    bit [45:0] mates [$];
+    bit [45:0] line;
+    bit [7:0]  set;
+    int        count;
+    lock_mode = LOCK_SET;
+
+    // Lines of the trained page outside bank 1 and the sets used so far
+    for (int k = 0; k < 64; k++) begin
+      line = {trained[45:6], 6'(k)};
+      set = set_of(line);
+      if (bank_of(line) != 1 && set != 8'h50 && set != 8'h51 && set != 8'h52 && line != trained) begin
+        mates.push_back(line);
+      end
+    end
+
+    // Fill one set of bank 1 for each port
+    for (int w = 0; w < PREDICTED_WAYS; w++) begin
+      send(0, OP_READ_SHARED, make_line(1, 8'h33, 30'h0021_0000 + 30'(w)), 9);
+      send(1, OP_READ_SHARED, make_line(1, 8'h37, 30'h0022_0000 + 30'(w)), 17);
+    end
+    wait_idle();
+
+    // Port 1 keeps bank 1 busy while port 0 alternates waiting misses and near lines
+    count = (mates.size() < 24) ? mates.size() : 24;
+    for (int n = 0; n < count; n++) begin
+      send(1, OP_READ_SHARED, make_line(1, 8'h37, 30'h0022_0100 + 30'(n)), 17 + n % 8);
+      send(1, OP_READ_SHARED, make_line(1, 8'h37, 30'h0022_0200 + 30'(n)), 25 + n % 8);
+      send(0, OP_READ_SHARED, make_line(1, 8'h33, 30'h0021_0100 + 30'(n)), 9);
+      send(0, OP_READ_SHARED, mates[n], 3);
+    end
+    wait_idle();
+    $display("[%s] cycle %0d: %0d misses waited in bank 1's queue behind near lines of their port", test_name, cycle,
+             count);
+    lock_mode = LOCK_BANK;
   endtask
 
   // Re-reference a sampled line in the cycle after another lookup of its set
