@@ -1035,6 +1035,72 @@
     end
   endtask
 
+  // Alternate misses, which write their set's sampler row, with hits on a
+  // re-referenced line of the same set, which write nothing. Each miss evicts
+  // the one way left at 3, so the hit line keeps its way. The bank then takes
+  // two lookups in three slots, whichever way the hit line is in, and a rate of
+  // one in two cycles would mean that the hits took write slots too.
+  task automatic check_hits_behind_writes(int bank);
+    bit [45:0] resident [WAYS];
+    bit [45:0] line;
+    real       rate;
+    real       slowest;
+    int        slowest_way;
+    int        churn_way;
+    longint    start_count;
+    bit [7:0]  set;
+    set = 8'he8;
+    slowest = 1.0;
+    slowest_way = -1;
+
+    // Fill the set, then re-reference every way but the last, which takes the misses first
+    for (int w = 0; w < WAYS; w++) begin
+      resident[w] = make_line(bank, set, 30'h0030_0000 + 30'(w));
+      send(0, OP_READ_SHARED, resident[w], 8 * w);
+    end
+    wait_idle();
+    for (int w = 0; w < WAYS - 1; w++) begin
+      send(0, OP_READ_SHARED, resident[w], 8 * w + 1);
+    end
+    wait_idle();
+
+    for (int phase = 0; phase < 2; phase++) begin
+      // Move the misses to way 0 for the second phase, and re-reference the line left in the last way
+      if (phase == 1) begin
+        send(0, OP_INVALIDATE, resident[0], 2);
+        send(0, OP_READ_SHARED, line, 8 * (WAYS - 1) + 1);
+        resident[WAYS - 1] = line;
+        wait_idle();
+      end
+      churn_way = (phase == 0) ? WAYS - 1 : 0;
+      for (int w = 0; w < WAYS; w++) begin
+        if (w == churn_way) begin
+          continue;
+        end
+        for (int n = 0; n < 24; n++) begin
+          line = make_line(bank, set, 30'h0031_0000 + 30'(phase * 4096 + w * 64 + n));
+          send(0, OP_READ_SHARED, line, 8 * (WAYS - 1) + n % 8);
+          send(0, OP_READ_SHARED, resident[w], 8 * w + 1);
+        end
+        wait_cycles(16);
+        start_count = port_accepted[0];
+        wait_cycles(30);
+        rate = real'(port_accepted[0] - start_count) / 30.0;
+        if (rate < slowest) begin
+          slowest = rate;
+          slowest_way = w;
+        end
+        wait_idle();
+      end
+    end
+    $display("[%s] bank %0d: misses alternating with hits that write nothing, slowest %0.3f lookups a cycle (way %0d)",
+             test_name, bank, slowest, slowest_way);
+    if (slowest < 0.52) begin
+      fail($sformatf("bank %0d: misses alternating with hits on way %0d run at %0.3f a cycle, as if every lookup wrote",
+                     bank, slowest_way, slowest));
+    end
+  endtask
+
   // Misses streamed into one bank from both ports
   task automatic run_single_bank();
     longint start_count;
@@ -1102,6 +1168,11 @@
       fail($sformatf("hits that change nothing run at %0.3f a cycle, as if each took a write slot", rate));
     end
     wait_idle();
+
+    // Hits that change nothing right behind a sampler write still take no slot
+    for (int b = 0; b < BANKS; b++) begin
+      check_hits_behind_writes(b);
+    end
 
     // Mixed operations on a few sets of bank 2, sampled ones included
     traffic_mode = TRAFFIC_POOL;
