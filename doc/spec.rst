@@ -1155,10 +1155,13 @@ to check are listed in *Snoop filter slice design review*.
    * -
      - ``pred_clear``
      - training through sampled sets and PRED_CLEAR, with thresholds that expose
-       the counters
+       the counters, a re-reference in the cycle after a sampler write, and
+       misses that wait in a bank queue while later requests of their port read
+       other counters
    * -
      - ``single_bank``
-     - a stream of misses to one bank
+     - a stream of misses to one bank, and hits that write nothing, alone and
+       right behind sampler writes in each way
    * -
      - ``directed``
      - the counterexamples of the protocol model as directed cases, then traffic
