@@ -28,3 +28,9 @@ Each check that the project writes was run once on a bad input, and failed.
    * - Bank bench
      - the write-queue stage shift of B5 broken in the RTL
      - every run tried fails
+   * - Slice bench, predictor and single-bank runs
+     - the sign-off command's mutants that drop the re-referenced bit of a hit
+       right behind a sampler write, hold a bank queue entry's age at zero, and
+       write a sampler row for a hit that changes nothing
+     - ``+test=pred_clear`` fails on the first two with victims that differ from
+       the model, ``+test=single_bank`` on the third at 0.467 lookups a cycle

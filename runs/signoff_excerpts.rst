@@ -15,12 +15,12 @@ Predictor, lock, design and bench (commit 8cb2077)::
    PASS  design     14 of 14 items passed
    PASS  bench      11 of 11 items passed
 
-Slice, design and bench (commit a76568a)::
+Slice, design and bench (commit 23f7af7)::
 
-   PASS  design     14 of 14 items passed
-   PASS  bench      15 of 15 items passed
-   figures: bench_sustained_lookups_per_cycle=1.625 bench_peak_lookups_per_cycle=2.0 bench_bank0_latency_cycles=10.0
-   figures: bench_bank1_latency_cycles=10.0 bench_bank2_latency_cycles=10.0 bench_bank3_latency_cycles=10.0
+   PASS  design       14 of 14 items passed, 7 s
+   PASS  bench        15 of 15 items passed, 98 s
+   figures: bench_sustained_lookups_per_cycle=1.625 bench_peak_lookups_per_cycle=2 bench_bank0_latency_cycles=10
+   figures: bench_bank1_latency_cycles=10 bench_bank2_latency_cycles=10 bench_bank3_latency_cycles=10
 
 Bank mutants (commit 18bfa39)::
 
@@ -37,19 +37,40 @@ Predictor mutants (commit 8cb2077)::
            note: survivor 96 (control): rtl/pred/sf_pred.sv:225: 'lookup0_high || high_read0' stuck at 1 in '!test_mode && (lookup0_high || high_read0)', in the lo
            note: survivor 99 (control): rtl/pred/sf_pred.sv:331: lookup1_valid_q stuck at 1 as the condition of 'prd1_ctr <= lookup1_row[{lookup1_slot_q, 2'b00} +:
 
-Slice mutants (commit 18bfa39)::
+Slice mutants (commit 23f7af7)::
 
-   FAIL  mutants      1 of 2 items passed, 941 s
-           fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent, 1 set aside); see mutants/mutants.csv
+   PASS  mutants      2 of 2 items passed, 933 s
+           all: 90 % (at least 85), 27 of 30 caught (2 others proved equivalent)
+           control: 80 % (at least 70), 16 of 20 caught (0 others proved equivalent, 1 set aside)
            note: survivor 1 (all): rtl/bank/sf_bank_history.sv:142: 'source_primary[source][way] || source_scrub[source][way]' stuck at 1, in the logic of u_bank0.
-           note: survivor 11 (all): rtl/pred/sf_pred_lane.sv:291: u_pred.u_lane_hi.t4_slots_q[2] inverted (Yosys's $dff, pin Q, bit 2 of 16)
-           note: survivor 13 (all): rtl/top/sf_slice_issue.sv:219: 'response_granted[p][j] && response_based[p][i + 4 - j]' inverted in 'response_level_next[p][i] 
+           note: survivor 2 (all): rtl/bank/sf_bank_entry_update.sv:21: u_bank2.g_way[13].u_way.u_update.cluster_bit[12] inverted in '~cluster_bit', in the logic o
            note: survivor 31 (all): rtl/bank/sf_bank_history.sv:138: bit 1 of a constant inverted in 'source_primary[source][way] ? source_state[source] : STATE_PO
-           note: survivor 92 (control): rtl/bank/sf_bank_update.sv:256: 'hit_valid | (b4_hit_way[way] && newest_row[FIELD_W*way + 13])' inverted in 'if (newest) be
+           note: control: set aside by rule, without proof, and redrawn: 101. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
            note: survivor 93 (control): rtl/bank/sf_bank_update.sv:257: u_bank1.u_resolve.b4_hit_way[5] stuck at 1 in 'b4_hit_way[way] && newest_row[FIELD_W*way + 
            note: survivor 95 (control): rtl/bank/sf_bank.sv:358: u_bank1.reset_n stuck at 1 in 'if (!reset_n) begin', in the logic of u_bank1.b3_valid
            note: survivor 98 (control): rtl/bank/sf_bank.sv:426: u_bank3.g_way[2].read stuck at 1 in 'read || write', in the logic of u_bank3.g_way[2].u_tag.ce
            note: survivor 102 (control): rtl/top/sf_slice_issue.sv:76: u_issue.bi_level_q[9] stuck at 1 in '!bi_level_q[BI_SLOTS - k]', in the logic of u_issue.bi_
-           note: survivor 104 (control): rtl/top/sf_slice_bank_queue.sv:79: 'age_q[k] != 2'd2' inverted as the condition of 'end else if (age_q[k] != 2'd2) begin',
-           note: survivor 109 (control): rtl/bank/sf_bank_update.sv:258: 'b4_hit_way[way] && newest_row[FIELD_W*way + 12]' stuck at 0, in the logic of u_bank1.u_up
 
+Bank coverage (commit 8b66ba2)::
+
+   PASS  coverage     3 of 3 items passed, 29 s
+           lines: 99.688 % (at least 90), 638 of 640 covered; not rtl/bank/sf_bank_update.sv:155, rtl/bank/sf_bank_update.sv:156
+           branches: 98.485 % (at least 90), 195 of 198 covered; not rtl/bank/sf_bank_update.sv:155 (elsif), rtl/bank/sf_bank_update.sv:360 (cond_then), rtl/bank/sf_bank_update.sv:361 (cond_then)
+
+Predictor coverage (commit 8b66ba2)::
+
+   PASS  coverage     3 of 3 items passed, 19 s
+           lines: 100 % (at least 90), 168 of 168 covered
+           branches: 100 % (at least 90), 64 of 64 covered
+
+Slice coverage (commit 23f7af7)::
+
+   PASS  coverage     3 of 3 items passed, 121 s
+           lines: 100 % (at least 90), 1395 of 1395 covered
+           branches: 99.567 % (at least 90), 460 of 462 covered; not rtl/bank/sf_bank_update.sv:360 (cond_then), rtl/bank/sf_bank_update.sv:361 (cond_then)
+
+The branches left open at both levels are the saturation of the error counts at
+0xFFFF, which needs 65,535 lookups with errors in one bank, far more than a run
+of the bench can make. The bank bench also leaves the write-back of a corrected
+word into a way that the lookup ahead had just poisoned, which the slice bench
+reaches.
