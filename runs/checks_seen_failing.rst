@@ -37,3 +37,9 @@ Each check that the project writes was run once on a bad input, and failed.
      - the bank's first routed tree, whose sinks came 258 to 305 ps behind its pin,
        against the floor of 280 ps that an earlier version of the report held
      - exit 1 with "FAIL: bank insertion from 258.5 ps, at least 280"
+   * - Slice bench, predictor and single-bank runs
+     - the sign-off command's mutants that drop the re-referenced bit of a hit
+       right behind a sampler write, hold a bank queue entry's age at zero, and
+       write a sampler row for a hit that changes nothing
+     - ``+test=pred_clear`` fails on the first two with victims that differ from
+       the model, ``+test=single_bank`` on the third at 0.467 lookups a cycle

@@ -845,12 +845,138 @@
     // Predicted line inserted near: the other new line is the victim
     predicted = first ^ 46'd1;
     check_victim(predicted, 30'h0005_0000, 1'b0);
+    check_queued_insertion(first);
 
     // After a clear the predicted line is inserted distant again and is the victim
     config_write(REG_PRED_CLEAR, 32'h1);
     wait_idle();
     predicted = first ^ 46'd2;
     check_victim(predicted, 30'h0006_0000, 1'b1);
+
+    // A first re-reference right behind a sampler write trains once only
+    for (int b = 0; b < BANKS; b++) begin
+      check_rereference_behind_write(b);
+    end
+  endtask
+
+  // Misses that wait in a bank queue behind the other port's traffic keep their
+  // own insertion value, while the requests after them on their port read a
+  // trained counter. The waiting misses are inserted distant into a full set,
+  // so each one is the next victim, and a near value would move the victim.
+  task automatic check_queued_insertion(bit [45:0] trained);
+    bit [45:0] mates [$];
+    bit [45:0] line;
+    bit [7:0]  set;
+    int        count;
+    lock_mode = LOCK_SET;
+
+    // Lines of the trained page outside bank 1 and the sets used so far
+    for (int k = 0; k < 64; k++) begin
+      line = {trained[45:6], 6'(k)};
+      set = set_of(line);
+      if (bank_of(line) != 1 && set != 8'h50 && set != 8'h51 && set != 8'h52 && line != trained) begin
+        mates.push_back(line);
+      end
+    end
+
+    // Fill one set of bank 1 for each port
+    for (int w = 0; w < PREDICTED_WAYS; w++) begin
+      send(0, OP_READ_SHARED, make_line(1, 8'h33, 30'h0021_0000 + 30'(w)), 9);
+      send(1, OP_READ_SHARED, make_line(1, 8'h37, 30'h0022_0000 + 30'(w)), 17);
+    end
+    wait_idle();
+
+    // Port 1 keeps bank 1 busy while port 0 alternates waiting misses and near lines
+    count = (mates.size() < 24) ? mates.size() : 24;
+    for (int n = 0; n < count; n++) begin
+      send(1, OP_READ_SHARED, make_line(1, 8'h37, 30'h0022_0100 + 30'(n)), 17 + n % 8);
+      send(1, OP_READ_SHARED, make_line(1, 8'h37, 30'h0022_0200 + 30'(n)), 25 + n % 8);
+      send(0, OP_READ_SHARED, make_line(1, 8'h33, 30'h0021_0100 + 30'(n)), 9);
+      send(0, OP_READ_SHARED, mates[n], 3);
+    end
+    wait_idle();
+    $display("[%s] cycle %0d: %0d misses waited in bank 1's queue behind near lines of their port", test_name, cycle,
+             count);
+    lock_mode = LOCK_BANK;
+  endtask
+
+  // Re-reference a sampled line in the cycle after another lookup of its set
+  // wrote the sampler row. The re-referenced bit must reach the sampler, so a
+  // later hit trains nothing and the counter rises by one only. A neighbour
+  // line of the same page then shows the counter through its insertion value.
+  task automatic check_rereference_behind_write(int bank);
+    bit [45:0] reused;
+    bit [45:0] newcomer;
+    bit [45:0] predicted;
+    bit [45:0] first;
+    bit [45:0] rival;
+    bit [45:0] filler [2];
+    bit [45:0] extra;
+    bit [7:0]  set;
+    bit [11:0] sig;
+    config_write(REG_PRED_CLEAR, 32'h1);
+    wait_idle();
+    config_write(REG_THRESHOLDS, 32'h0000_0032);
+    wait_idle();
+
+    // Allocate the line, then re-reference it behind an allocation in its set
+    set = 8'ha0 + 8'(bank * 16);
+    reused = make_line(bank, set, 30'h0012_3400 + 30'(bank));
+    newcomer = make_line(bank, set, 30'h0012_3500 + 30'(bank));
+    sig = sf_slice_model::signature(reused, 7'd3, OP_READ_SHARED);
+    send(0, OP_READ_SHARED, reused, 3);
+    wait_idle();
+    send(0, OP_READ_SHARED, newcomer, 9);
+    send(0, OP_READ_SHARED, reused, 4);
+    wait_idle();
+    wait_cycles(20);
+
+    // Hit again once every write has reached the macros
+    send(0, OP_READ_SHARED, reused, 5);
+    wait_idle();
+    wait_cycles(20);
+    if (model.pred_model.lookup(sig) != 3'd2) begin
+      fail($sformatf("bench: signature %h trained to %0d, not 2", sig, model.pred_model.lookup(sig)));
+    end
+
+    // Set of the neighbour line: way 1 at 2, ways 2 and 3 promoted to 0, way 0 free
+    predicted = reused ^ 46'd1;
+    if (sf_slice_model::signature(predicted, 7'd3, OP_READ_SHARED) != sig) begin
+      fail("bench: neighbour line has another signature");
+    end
+    first = make_line(bank_of(predicted), set_of(predicted), 30'h0013_0000);
+    rival = make_line(bank_of(predicted), set_of(predicted), 30'h0013_0001);
+    filler[0] = make_line(bank_of(predicted), set_of(predicted), 30'h0013_0002);
+    filler[1] = make_line(bank_of(predicted), set_of(predicted), 30'h0013_0003);
+    extra = make_line(bank_of(predicted), set_of(predicted), 30'h0013_0004);
+    send(1, OP_READ_SHARED, first, 40);
+    wait_idle();
+    config_write(REG_THRESHOLDS, 32'h0000_00f0);
+    wait_idle();
+    send(1, OP_READ_SHARED, rival, 48);
+    send(1, OP_READ_SHARED, filler[0], 56);
+    send(1, OP_READ_SHARED, filler[1], 64);
+    wait_idle();
+    send(1, OP_READ_SHARED, filler[0], 72);
+    send(1, OP_READ_SHARED, filler[1], 80);
+    send(1, OP_EVICT, first, 40);
+    wait_idle();
+    config_write(REG_THRESHOLDS, 32'h0000_0032);
+    wait_idle();
+
+    // Counter 2 inserts the neighbour at 2, so aging makes it the victim ahead of way 1
+    send(1, OP_READ_SHARED, predicted, 3);
+    wait_idle();
+    last_bi_addr = '0;
+    send(1, OP_READ_SHARED, extra, 88);
+    wait_idle();
+    if (last_bi_addr != predicted) begin
+      fail($sformatf("bank %0d: victim %h, expected the neighbour %h of a line re-referenced once", bank,
+                     last_bi_addr, predicted));
+    end else begin
+      $display("[%s] cycle %0d: bank %0d trained once by a re-reference behind a sampler write", test_name, cycle,
+               bank);
+    end
   endtask
 
   // Fill the set of a predicted line so that the next miss picks a victim between
@@ -906,6 +1032,72 @@
     end
     if (share < 0.4 || share > 0.6) begin
       fail($sformatf("%s: port 0 had %0.2f of the lookups, expected an even share", what, share));
+    end
+  endtask
+
+  // Alternate misses, which write their set's sampler row, with hits on a
+  // re-referenced line of the same set, which write nothing. Each miss evicts
+  // the one way left at 3, so the hit line keeps its way. The bank then takes
+  // two lookups in three slots, whichever way the hit line is in, and a rate of
+  // one in two cycles would mean that the hits took write slots too.
+  task automatic check_hits_behind_writes(int bank);
+    bit [45:0] resident [WAYS];
+    bit [45:0] line;
+    real       rate;
+    real       slowest;
+    int        slowest_way;
+    int        churn_way;
+    longint    start_count;
+    bit [7:0]  set;
+    set = 8'he8;
+    slowest = 1.0;
+    slowest_way = -1;
+
+    // Fill the set, then re-reference every way but the last, which takes the misses first
+    for (int w = 0; w < WAYS; w++) begin
+      resident[w] = make_line(bank, set, 30'h0030_0000 + 30'(w));
+      send(0, OP_READ_SHARED, resident[w], 8 * w);
+    end
+    wait_idle();
+    for (int w = 0; w < WAYS - 1; w++) begin
+      send(0, OP_READ_SHARED, resident[w], 8 * w + 1);
+    end
+    wait_idle();
+
+    for (int phase = 0; phase < 2; phase++) begin
+      // Move the misses to way 0 for the second phase, and re-reference the line left in the last way
+      if (phase == 1) begin
+        send(0, OP_INVALIDATE, resident[0], 2);
+        send(0, OP_READ_SHARED, line, 8 * (WAYS - 1) + 1);
+        resident[WAYS - 1] = line;
+        wait_idle();
+      end
+      churn_way = (phase == 0) ? WAYS - 1 : 0;
+      for (int w = 0; w < WAYS; w++) begin
+        if (w == churn_way) begin
+          continue;
+        end
+        for (int n = 0; n < 24; n++) begin
+          line = make_line(bank, set, 30'h0031_0000 + 30'(phase * 4096 + w * 64 + n));
+          send(0, OP_READ_SHARED, line, 8 * (WAYS - 1) + n % 8);
+          send(0, OP_READ_SHARED, resident[w], 8 * w + 1);
+        end
+        wait_cycles(16);
+        start_count = port_accepted[0];
+        wait_cycles(30);
+        rate = real'(port_accepted[0] - start_count) / 30.0;
+        if (rate < slowest) begin
+          slowest = rate;
+          slowest_way = w;
+        end
+        wait_idle();
+      end
+    end
+    $display("[%s] bank %0d: misses alternating with hits that write nothing, slowest %0.3f lookups a cycle (way %0d)",
+             test_name, bank, slowest, slowest_way);
+    if (slowest < 0.52) begin
+      fail($sformatf("bank %0d: misses alternating with hits on way %0d run at %0.3f a cycle, as if every lookup wrote",
+                     bank, slowest_way, slowest));
     end
   endtask
 
@@ -976,6 +1168,11 @@
       fail($sformatf("hits that change nothing run at %0.3f a cycle, as if each took a write slot", rate));
     end
     wait_idle();
+
+    // Hits that change nothing right behind a sampler write still take no slot
+    for (int b = 0; b < BANKS; b++) begin
+      check_hits_behind_writes(b);
+    end
 
     // Mixed operations on a few sets of bank 2, sampled ones included
     traffic_mode = TRAFFIC_POOL;
