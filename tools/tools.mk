@@ -122,3 +122,9 @@ define simulate
 	[ $$number -gt 0 ] || { echo "no run in the bench of $(1)"; failed=1; }; \
 	exit $$failed
 endef
+
+# gate_sim FILES TOP LOG PLUSARGS: a gate-level bench without timing, from
+# unknown state; the file list sets the include folders
+define gate_sim
+$(POPPY) sim -nospecify --timescale 1ns/1ps --threads $(THREADS) --build-threads $(THREADS) -f $(1) --top $(2) --seed 1 $(4) > $(3) 2>&1
+endef
