@@ -53,7 +53,8 @@ synth: $(foreach level,$(LEVELS),synth-$(level))
 
 help:
 	@echo "synth-LEVEL floorplan-LEVEL place-LEVEL cts-LEVEL route-LEVEL final-LEVEL, LEVEL one of $(LEVELS)"
-	@echo "equiv-LEVEL checks-LEVEL early-LEVEL sim-LEVEL model signoff clean"
+	@echo "equiv-LEVEL checks-LEVEL early-LEVEL sim-LEVEL scan-LEVEL model signoff clean"
+	@echo "scan-LEVEL takes NETLIST_LEVEL for another netlist than the level's last"
 
 # Rewrite a stamp only when the content of its inputs or its settings change
 define stamp
@@ -96,7 +97,8 @@ clear_from = rm -rf $(foreach number,$(wordlist $(1),6,1 2 3 4 5 6),$(call resul
 
 define level_rules
 
-.PHONY: synth-$(1) $(foreach stage,$(STAGES),$(stage)-$(1)) equiv-$(1) checks-$(1) early-$(1) sim-$(1)
+.PHONY: synth-$(1) $(foreach stage,$(STAGES),$(stage)-$(1)) equiv-$(1) checks-$(1) early-$(1) sim-$(1) \
+  scan-$(1)
 
 synth-$(1): build/$(1)/synth/$(1).v
 build/$(1)/stamps/synth: FORCE
@@ -163,6 +165,12 @@ equiv-$(1): $$(call last_netlist,$(1))
 sim-$(1):
 	$$(call simulate,$(1))
 
+scan-$(1): $(GATE_CELLS)
+	@failed=0; \
+	$(if $(BLOCKS_$(1)),$$(call scan_check,$(1),build/$(1)/scan/top,$$(NETLIST_$(1)),,$$(call block_netlists,$(1)),$$(call scan_bits,$(1))); \
+	$$(call scan_check,$(1),build/$(1)/scan/flat,$$(NETLIST_$(1)),$$(call block_netlists,$(1)),,),$$(call scan_check,$(1),build/$(1)/scan,$$(NETLIST_$(1)),,,)); \
+	exit $$$$failed
+
 early-$(1): $$(or $$(wildcard build/$(1)/place/$(1).def),build/$(1)/synth/$(1).v)
 	signoff run signoff/$(1).toml --early $$< --out build/$(1)/signoff-early -j $$(THREADS)
 
@@ -172,7 +180,43 @@ checks-$(1): build/$(1)/synth/$(1).v build/$(1)/floorplan/$(1).def build/$(1)/pl
 
 endef
 
+# Gate-level checks: the netlist of each level is its last unless NETLIST_LEVEL
+# names another, and the top links those of its partitions
+GATE_CELLS = build/cells/asap7_cells.v
+GATE_MODELS = $(sort $(wildcard tb/macros/*.sv))
+GATE_SIM_SECONDS = 900
+$(foreach level,$(LEVELS),$(eval NETLIST_$(level) ?= $$(call last_netlist,$(level))))
+block_netlists = $(foreach block,$(BLOCKS_$(1)),$(NETLIST_$(block)))
+scan_bits = $(shell sed -n -e 's/^export SCAN_CHAIN_BITS *= *//p' flow/$(1)/config.mk)
+
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Cell models of every threshold flavor, from the kit's, with the project's clock gate model
+$(GATE_CELLS): scripts/cell_models.py $(GATE_MODELS)
+	mkdir -p $(@D)
+	$(PYTHON) scripts/cell_models.py $(ASAP7_DIR)/verilog/stdcell --flavors $(foreach vt,$(VT_FLAVORS),$(call vt_tag,$(vt))) \
+	  --skip $(GATE_MODELS) --out $@
+
+# scan_check LEVEL FOLDER NETLIST LINKED EMPTY BITS: trace the chains of the
+# netlist (those on BITS, or all), then flush a pattern through them; sets
+# failed=1 on a failure
+define scan_check
+rm -rf $(2); mkdir -p $(2); start=$$(date +%s); this=0; \
+echo "scan chains of $(1) in $(3) $(4)"; \
+$(PYTHON) scripts/gate_bench.py scan --top $(1) --netlist $(3) --link $(4) --stub $(5) \
+  $(if $(6),--chains '$(6)') --cells $(GATE_CELLS) --models $(GATE_MODELS) \
+  --bench tb/gates/scan_shift_tb.sv --out $(2) 2>&1 | tee $(2)/trace.log || this=1; \
+if [ -f $(2)/files.f ]; then \
+  echo "shift simulation, log in $(2)/sim.log"; \
+  timeout $(GATE_SIM_SECONDS) $(call gate_sim,$(2)/files.f,scan_shift_tb,$(2)/sim.log) || { echo "simulator exit $$?"; this=1; }; \
+  grep -E '^(SCAN CHAIN|shifting)' $(2)/sim.log || true; \
+  $(PYTHON) scripts/gate_bench.py verdict scan $(2)/sim.log --chains $(2)/chains.tsv || this=1; \
+else \
+  this=1; \
+fi; \
+echo "scan check of $(1) in $(2): $$([ $$this = 0 ] && echo passed || echo FAILED), $$(($$(date +%s) - start)) s"; \
+[ $$this = 0 ] || failed=1
+endef
 
 # A partition's timing views, one corner a session, from an SDC without the
 # port driver, which the views would otherwise count into every arc; the
