@@ -53,8 +53,8 @@ synth: $(foreach level,$(LEVELS),synth-$(level))
 
 help:
 	@echo "synth-LEVEL floorplan-LEVEL place-LEVEL cts-LEVEL route-LEVEL final-LEVEL, LEVEL one of $(LEVELS)"
-	@echo "equiv-LEVEL checks-LEVEL early-LEVEL sim-LEVEL scan-LEVEL model signoff clean"
-	@echo "scan-LEVEL takes NETLIST_LEVEL for another netlist than the level's last"
+	@echo "equiv-LEVEL checks-LEVEL early-LEVEL sim-LEVEL scan-LEVEL resetx-LEVEL model signoff clean"
+	@echo "scan-LEVEL and resetx-LEVEL take NETLIST_LEVEL for another netlist than the level's last"
 
 # Rewrite a stamp only when the content of its inputs or its settings change
 define stamp
@@ -98,7 +98,7 @@ clear_from = rm -rf $(foreach number,$(wordlist $(1),6,1 2 3 4 5 6),$(call resul
 define level_rules
 
 .PHONY: synth-$(1) $(foreach stage,$(STAGES),$(stage)-$(1)) equiv-$(1) checks-$(1) early-$(1) sim-$(1) \
-  scan-$(1)
+  scan-$(1) resetx-$(1)
 
 synth-$(1): build/$(1)/synth/$(1).v
 build/$(1)/stamps/synth: FORCE
@@ -171,6 +171,11 @@ scan-$(1): $(GATE_CELLS)
 	$$(call scan_check,$(1),build/$(1)/scan/flat,$$(NETLIST_$(1)),$$(call block_netlists,$(1)),,),$$(call scan_check,$(1),build/$(1)/scan,$$(NETLIST_$(1)),,,)); \
 	exit $$$$failed
 
+resetx-$(1): $(GATE_CELLS)
+	@failed=0; \
+	$$(call resetx_check,$(1),build/$(1)/resetx,$$(NETLIST_$(1)),$$(call block_netlists,$(1))); \
+	exit $$$$failed
+
 early-$(1): $$(or $$(wildcard build/$(1)/place/$(1).def),build/$(1)/synth/$(1).v)
 	signoff run signoff/$(1).toml --early $$< --out build/$(1)/signoff-early -j $$(THREADS)
 
@@ -215,6 +220,26 @@ else \
   this=1; \
 fi; \
 echo "scan check of $(1) in $(2): $$([ $$this = 0 ] && echo passed || echo FAILED), $$(($$(date +%s) - start)) s"; \
+[ $$this = 0 ] || failed=1
+endef
+
+# resetx_check LEVEL FOLDER NETLIST LINKED: reset the netlist from unknown
+# state and check its control outputs; sets failed=1 on a failure.
+# RESETX_FIELDS=known drives the idle data fields to 0 instead of x.
+RESETX_FIELDS ?= unknown
+define resetx_check
+rm -rf $(2); mkdir -p $(2); start=$$(date +%s); this=0; \
+echo "reset of $(1) from unknown state in $(3) $(4)"; \
+$(PYTHON) scripts/gate_bench.py reset --top $(1) --netlist $(3) --link $(4) --need $(BLOCKS_$(1)) \
+  --cells $(GATE_CELLS) --models $(GATE_MODELS) --bench tb/gates/$(1)_reset_x_tb.sv --out $(2) || this=1; \
+if [ $$this = 0 ]; then \
+  echo "reset simulation, log in $(2)/sim.log"; \
+  timeout $(GATE_SIM_SECONDS) $(call gate_sim,$(2)/files.f,$(1)_reset_x_tb,$(2)/sim.log,$(if $(filter known,$(RESETX_FIELDS)),+known_fields)) \
+    || { echo "simulator exit $$?"; this=1; }; \
+  grep -E '^(RESETX OUTPUT|not checked|ERROR|reset|initialization|both|response|prediction)' $(2)/sim.log || true; \
+  $(PYTHON) scripts/gate_bench.py verdict resetx $(2)/sim.log || this=1; \
+fi; \
+echo "reset check of $(1) in $(2): $$([ $$this = 0 ] && echo passed || echo FAILED), $$(($$(date +%s) - start)) s"; \
 [ $$this = 0 ] || failed=1
 endef
 
