@@ -28,3 +28,16 @@ Each check that the project writes was run once on a bad input, and failed.
    * - Bank bench
      - the write-queue stage shift of B5 broken in the RTL
      - every run tried fails
+   * - Scan shift check (``make scan-sf_bank``)
+     - a copy of the placed bank netlist with the scan input of the 401st flop of
+       chain 3 tied to 0 (``scripts/netlist_fault.py cut-chain NETLIST --top
+       sf_bank --chain 3 --position 400``), given as ``NETLIST_sf_bank``
+     - exit 2: the trace reports "the chain ends after 400 flops" and 539 scan
+       flops on no chain, and the bench reports chain 3 "the marker never reached
+       scan_out", SCAN FAIL
+   * - Reset check (``make resetx-sf_pred``)
+     - a copy of the predictor's final netlist with every pin on ``rst_n`` tied
+       high (``scripts/netlist_fault.py tie-reset``), given as ``NETLIST_sf_pred``
+     - exit 2: ``cfg_busy`` unknown in all 2,020 cycles checked, from the fourth
+       rising edge of the reset on, and the reset sweep never ends, RESETX FAIL
+

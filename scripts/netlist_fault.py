@@ -1,0 +1,63 @@
+#!/usr/bin/env python3
+"""Faulty netlist copies for the gate-level checks."""
+
+import argparse
+import re
+import sys
+
+from gate_bench import Chains
+from gate_netlist import Design, read_modules
+
+
+def instance_span(text, name):
+    declaration = re.compile(r"^\s*\w+\s+\\?" + re.escape(name) + r"\s*\(", re.MULTILINE)
+    match = declaration.search(text)
+    if match is None:
+        raise SystemExit(f"FAIL: no instance {name} in the netlist")
+    return match.start(), text.index(";", match.end())
+
+
+def cut_chain(args, text):
+    design = Design(read_modules([args.netlist]), args.top)
+    flops, _, error = Chains(design).trace(args.chain)
+    if error or args.position >= len(flops):
+        raise SystemExit(f"FAIL: chain {args.chain} has {len(flops)} flops ({error or 'ok'})")
+    name = flops[args.position].name
+    start, end = instance_span(text, name)
+    body, count = re.subn(r"\.SI\([^)]*\)", ".SI(1'b0)", text[start:end])
+    if count != 1:
+        raise SystemExit(f"FAIL: {name} has no SI connection")
+    print(f"tied the scan input of {name}, flop {args.position} of chain {args.chain}, to 0")
+    return text[:start] + body + text[end:]
+
+
+def tie_reset(args, text):
+    header_end = text.index(";")
+    body, count = re.subn(r"\.(\w+)\(\s*rst_n\s*\)", r".\1(1'b1)", text[header_end:])
+    if count == 0:
+        raise SystemExit("FAIL: nothing in the netlist is connected to rst_n")
+    print(f"tied {count} pins on rst_n high")
+    return text[:header_end] + body
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("fault", choices=["cut-chain", "tie-reset"])
+    parser.add_argument("netlist")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--chain", type=int, default=0, help="scan bit of the chain to cut")
+    parser.add_argument("--position", type=int, default=0, help="flop of the chain whose scan input is tied")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    with open(args.netlist) as netlist:
+        text = netlist.read()
+    text = cut_chain(args, text) if args.fault == "cut-chain" else tie_reset(args, text)
+    with open(args.out, "w") as out:
+        out.write(text)
+    print(f"wrote {args.out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
