@@ -287,6 +287,8 @@ signoff:
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --out build/signoff/$$level -j $(THREADS) || failed=1; \
 	  $(MAKE) checks-$$level equiv-$$level || failed=1; \
+	  $(MAKE) scan-$$level || failed=1; \
+	  $(MAKE) resetx-$$level || failed=1; \
 	done; \
 	exit $$failed
 
