@@ -132,3 +132,13 @@ layout. The record of each run is in the file named in the last column.
      - not run
      - 24,815
      - ``r07_placed_all_levels.rst``
+   * - r08
+     - all
+     - gate-level scan and reset checks on the placed and final netlists
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 195,471 flat, final
+     - ``r08_gate_checks.rst``
