@@ -187,8 +187,9 @@ def scan(args):
     gates = [instance for _, instance in design.leaves if chains.kind(instance) == "clock gate"]
     plain = [flop for flop in flops if chains.kind(flop) == "flop"]
     unchained = [flop for flop in flops if flop.name not in chained and chains.kind(flop) == "scan flop"]
-    wrong_enable = [instance for instance in [flop for flop in flops if flop.name in chained] + gates
-                    if "SE" not in instance.pins or not chains.enable_reaches(design.root(instance.pins["SE"][0]), scan_en)]
+    enabled = [flop for flop in flops if flop.name in chained] + gates
+    wrong_enable = [instance for instance in enabled if "SE" not in instance.pins
+                    or not chains.enable_reaches(design.root(instance.pins["SE"][0]), scan_en)]
     print(f"{len(flops)} flops ({len(plain)} without scan), {len(chained)} on the chains checked, "
           f"{len(gates)} clock gates")
     for label, instances in (("flops without scan", plain), ("scan flops on no chain", unchained),
@@ -245,7 +246,8 @@ def verdict(args):
     except OSError as error:
         print(f"FAIL: {error}")
         return 1
-    pattern = re.compile(rf"^{args.kind.upper()} (CHAIN|OUTPUT) (\S+) (.*) result=(PASS|FAIL)$")
+    word = args.kind.upper()
+    pattern = re.compile(rf"^{word} (CHAIN|OUTPUT) (\S+) (.*) result=(PASS|FAIL)$")
     results = {}
     for line in lines:
         match = pattern.match(line)
@@ -255,7 +257,7 @@ def verdict(args):
     if args.chains:
         with open(args.chains) as table:
             expected = [line.split("\t")[0] for line in table.read().splitlines()[1:]]
-    verdicts = [line.strip() for line in lines if line.strip() in (f"{args.kind.upper()} PASS", f"{args.kind.upper()} FAIL")]
+    verdicts = [line.strip() for line in lines if line.strip() in (f"{word} PASS", f"{word} FAIL")]
     problems = []
     if not results:
         problems.append("no result line in the log")
@@ -264,7 +266,7 @@ def verdict(args):
             if bit not in results:
                 problems.append(f"no result for chain {bit}")
     problems += [f"{name} failed" for name, result in results.items() if result != "PASS"]
-    if verdicts != [f"{args.kind.upper()} PASS"]:
+    if verdicts != [f"{word} PASS"]:
         problems.append(f"the bench's verdict is {' '.join(verdicts) or 'missing'}")
     for problem in problems:
         print(f"FAIL: {problem}")
@@ -299,7 +301,7 @@ def main():
     args = parser.parse_args()
     try:
         return {"scan": scan, "reset": reset, "verdict": verdict}[args.command](args)
-    except ValueError as error:
+    except (ValueError, OSError) as error:
         print(f"FAIL: {error}")
         return 1
 
