@@ -157,11 +157,11 @@ module sf_bank_reset_x_tb;
 
     // Wait for the initialization sweep
     waited = 0;
-    while (phase != RUNNING && waited < INIT_LIMIT) begin
+    while ((cfg_init_done !== 1'b1) && waited < INIT_LIMIT) begin
       @(negedge clk);
       waited++;
     end
-    if (phase != RUNNING) begin
+    if (cfg_init_done !== 1'b1) begin
       sequence_error($sformatf("cfg_init_done did not rise within %0d cycles of reset", INIT_LIMIT));
     end else begin
       $display("initialization done %0d cycles after reset", waited);

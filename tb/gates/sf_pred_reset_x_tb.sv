@@ -134,11 +134,11 @@ module sf_pred_reset_x_tb;
 
     // Wait for the reset sweep
     waited = 0;
-    while (phase != RUNNING && waited < INIT_LIMIT) begin
+    while ((cfg_busy !== 1'b0) && waited < INIT_LIMIT) begin
       @(negedge clk);
       waited++;
     end
-    if (phase != RUNNING) begin
+    if (cfg_busy !== 1'b0) begin
       sequence_error($sformatf("cfg_busy did not fall within %0d cycles of reset", INIT_LIMIT));
     end else begin
       $display("reset sweep done %0d cycles after reset", waited);

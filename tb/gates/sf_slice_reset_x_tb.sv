@@ -165,11 +165,11 @@ module sf_slice_reset_x_tb;
 
     // Wait for both request ports to open
     waited = 0;
-    while (phase != RUNNING && waited < READY_LIMIT) begin
+    while ((req0_ready !== 1'b1 || req1_ready !== 1'b1) && waited < READY_LIMIT) begin
       @(negedge clk);
       waited++;
     end
-    if (phase != RUNNING) begin
+    if (req0_ready !== 1'b1 || req1_ready !== 1'b1) begin
       sequence_error($sformatf("the request ports did not open within %0d cycles of reset", READY_LIMIT));
     end else begin
       $display("both request ports ready %0d cycles after reset", waited);
