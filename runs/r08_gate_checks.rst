@@ -4,10 +4,11 @@ r08: scan shift and reset checks on the gate netlists
 
 The scan shift check (``make scan-LEVEL``) and the four-state reset check (``make
 resetx-LEVEL``) were run on the placed and the final netlist of every level, with 3
-threads. The netlists were built from commit 8b66ba2 with uncommitted layout
-settings in the checkout, so each one is named below by the first 12 hex digits of
-its SHA-256. The slice's runs link the final netlists of the bank (0de8248a53d7)
-and the predictor (f5adc8b91d32), whose views the slice's layout was built on.
+threads. The flow built these netlists between commits 8b66ba2 and bb1cbdc, partly
+with layout settings that were not yet committed, so each one is named below by the
+first 12 hex digits of its SHA-256. The slice's final netlist was built from
+bb1cbdc. The slice's runs link the final netlists of the bank (f8efd77a2ca0) and
+the predictor (ba1a033e07b5), whose views the slice's layout was built on.
 
 Scan shift
 ==========
@@ -38,15 +39,15 @@ chained flop and clock gate is driven from ``scan_en``.
      - 939 each
      - all
      - pass
-     - 3.5
+     - 3.7
    * - sf_bank
      - final
-     - 0de8248a53d7
+     - f8efd77a2ca0
      - 0 to 7
      - 939 each
      - all
      - pass
-     - 5.1
+     - 4.4
    * - sf_pred
      - place
      - 3096e34ada62
@@ -54,10 +55,10 @@ chained flop and clock gate is driven from ``scan_en``.
      - 229, 229, 229, 230
      - 0 to 2
      - pass
-     - 1.3
+     - 1.2
    * - sf_pred
      - final
-     - f5adc8b91d32
+     - ba1a033e07b5
      - 0 to 3
      - 229, 229, 229, 230
      - 0 to 2
@@ -65,15 +66,15 @@ chained flop and clock gate is driven from ``scan_en``.
      - 1.3
    * - sf_slice, top alone
      - place
-     - 5771d4fcde2c
+     - a0cdd312bf2a
      - 36 to 39
      - 1,953 each
      - all
      - pass
-     - 34.6 with the flat run
+     - 27.5 with the flat run
    * - sf_slice, flat
      - place
-     - 5771d4fcde2c
+     - a0cdd312bf2a
      - 0 to 39
      - as above
      - as above
@@ -81,15 +82,15 @@ chained flop and clock gate is driven from ``scan_en``.
      -
    * - sf_slice, top alone
      - final
-     - 0b73e8ac223c
+     - bb0ee224611e
      - 36 to 39
      - 1,953 each
      - all
      - pass
-     - 29.9 with the flat run
+     - 25.0 with the flat run
    * - sf_slice, flat
      - final
-     - 0b73e8ac223c
+     - bb0ee224611e
      - 0 to 39
      - as above
      - as above
@@ -99,7 +100,7 @@ chained flop and clock gate is driven from ``scan_en``.
 In the flat run chains 0 to 31 are the four banks' chains and 32 to 35 the
 predictor's, with the same lengths as at their own level. From the final flat run::
 
-  195471 cells, 5 linked partitions, 0 left empty
+  196797 cells, 5 linked partitions, 0 left empty
   38777 flops (0 without scan), 38777 on the chains checked, 359 clock gates
   shifting 40 chains for 4179 cycles, longest chain 1953 flops in the netlist
   SCAN CHAIN 36 length=1953 netlist=1953 inverting=1  result=PASS
@@ -128,12 +129,12 @@ Handshakes, allows.
      - Final
    * - sf_bank
      - 18 (8 control and status)
-     - ``cfg_init_done`` after 259 cycles
+     - ``cfg_init_done`` after 258 cycles
      - pass
      - pass
    * - sf_pred
      - 5 (3 control and status)
-     - ``cfg_busy`` low after 130 cycles
+     - ``cfg_busy`` low after 129 cycles
      - pass
      - pass
    * - sf_slice
@@ -143,7 +144,7 @@ Handshakes, allows.
      - fail
    * - sf_slice, idle fields 0
      - 18 (5 control)
-     - both ports after 263 cycles
+     - both ports after 262 cycles
      - pass
      - pass
 
@@ -158,12 +159,15 @@ With ``crowded_q`` zero the ready is 1 for every value of the fold, but the netl
 forms it as a sum of products (``AO331`` and ``AO33``) of the decoded fold and the
 inverted ``crowded_q`` bits, so an unknown fold gives an unknown ready. Port 0's
 select came out as a product of sums (``OA331``) whose known terms hide the fold, so
-``req0_ready`` stays known. The ready is right for any address in silicon, but a
-four-state simulation of the chip that leaves the request fields undriven will see
-``req1_ready`` unknown. With the idle fields driven to 0 (``RESETX_FIELDS=known``)
-every output is known, and both first READ_SHARED requests are answered with hit 0,
-presence 0, snoop 0 and status 0. Nothing in the RTL or the flow was changed, and
-the failure stands in ``signoff/pending``.
+``req0_ready`` stays known. The same bench on the slice's RTL (the files of
+``designs/sf_slice.f`` with the macro models) passes with the fields unknown.
+
+The ready is right for any address in silicon, but a four-state simulation of the
+chip that leaves the request fields undriven will see ``req1_ready`` unknown. With
+the idle fields driven to 0 (``RESETX_FIELDS=known``) every output of the slice is
+known, and both first READ_SHARED requests are answered with hit 0, presence 0,
+snoop 0 and status 0. Nothing in the RTL or the flow was changed, and the failure
+stands in ``signoff/pending``.
 
 Not checked
 ===========
@@ -173,5 +177,6 @@ timing checks of the ``shift`` and ``capture`` modes. The cell models give each 
 a 10 ps clock to output, so that the buffers of the clock tree, which take no time,
 cannot race the data. Capture (``test_mode`` high, ``scan_en`` low), ``scan_out``
 in function mode, a reset in mid-traffic and the clock tree and routed netlists
-(``cts``, ``route``) were not run here. The checks seen failing on bad inputs are
+(``cts``, ``route``) were not run here. No back-invalidation or training event
+leaves in these short runs, so the data outputs of those ports were never checked. The checks seen failing on bad inputs are
 in ``checks_seen_failing.rst``.
