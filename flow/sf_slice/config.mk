@@ -83,12 +83,19 @@ export SCAN_CHAIN_BITS = 36 37 38 39
 # one large buffer.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS_DIR)/cts_post.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS_DIR)/grt_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export MIN_CLK_ROUTING_LAYER = M5
 export HOLD_SLACK_MARGIN = 10
 export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_L
 export CLOCK_PARTITION_BUFFERS = 1
 export CLOCK_PARTITION_CELL = BUFx24_ASAP7_75t_L
+
+# Bring the partition pins up to the top tree's budget of 250 to 270 ps with
+# buffers at the root, which move the top's registers alike
+export CLOCK_LATENCY_TARGET = 265
+export CLOCK_LATENCY_AT = partition_pins
+export CLOCK_DELAY_CELLS = BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 
 # Final report: M8 and M9 resistance per micron for the drop analysis
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS_DIR)/final_pre.tcl
