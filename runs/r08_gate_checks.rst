@@ -4,11 +4,12 @@ r08: scan shift and reset checks on the gate netlists
 
 The scan shift check (``make scan-LEVEL``) and the four-state reset check (``make
 resetx-LEVEL``) were run on the placed and the final netlist of every level, with 3
-threads. The flow built these netlists between commits 8b66ba2 and bb1cbdc, partly
-with layout settings that were not yet committed, so each one is named below by the
-first 12 hex digits of its SHA-256. The slice's final netlist was built from
-bb1cbdc. The slice's runs link the final netlists of the bank (f8efd77a2ca0) and
-the predictor (ba1a033e07b5), whose views the slice's layout was built on.
+threads. The flow built these netlists at commit 8c2a973, with layout settings in
+the checkout that were not yet committed, so each one is named below by the first
+12 hex digits of its SHA-256. The slice's runs link the final netlists of the bank
+(e5f380edba55) and the predictor (8f0183fca57e), whose views the slice's layout was
+built on. Earlier netlists of the same levels from commits 8b66ba2 to bb1cbdc gave
+the same results.
 
 Scan shift
 ==========
@@ -39,15 +40,15 @@ chained flop and clock gate is driven from ``scan_en``.
      - 939 each
      - all
      - pass
-     - 3.7
+     - 4.1
    * - sf_bank
      - final
-     - f8efd77a2ca0
+     - e5f380edba55
      - 0 to 7
      - 939 each
      - all
      - pass
-     - 4.4
+     - 4.6
    * - sf_pred
      - place
      - 3096e34ada62
@@ -58,7 +59,7 @@ chained flop and clock gate is driven from ``scan_en``.
      - 1.2
    * - sf_pred
      - final
-     - ba1a033e07b5
+     - 8f0183fca57e
      - 0 to 3
      - 229, 229, 229, 230
      - 0 to 2
@@ -66,15 +67,15 @@ chained flop and clock gate is driven from ``scan_en``.
      - 1.3
    * - sf_slice, top alone
      - place
-     - a0cdd312bf2a
+     - 80b8891636cd
      - 36 to 39
      - 1,953 each
      - all
      - pass
-     - 27.5 with the flat run
+     - 29.0 with the flat run
    * - sf_slice, flat
      - place
-     - a0cdd312bf2a
+     - 80b8891636cd
      - 0 to 39
      - as above
      - as above
@@ -82,15 +83,15 @@ chained flop and clock gate is driven from ``scan_en``.
      -
    * - sf_slice, top alone
      - final
-     - bb0ee224611e
+     - cbd74b208bf5
      - 36 to 39
      - 1,953 each
      - all
      - pass
-     - 25.0 with the flat run
+     - 30.9 with the flat run
    * - sf_slice, flat
      - final
-     - bb0ee224611e
+     - cbd74b208bf5
      - 0 to 39
      - as above
      - as above
@@ -100,7 +101,7 @@ chained flop and clock gate is driven from ``scan_en``.
 In the flat run chains 0 to 31 are the four banks' chains and 32 to 35 the
 predictor's, with the same lengths as at their own level. From the final flat run::
 
-  196797 cells, 5 linked partitions, 0 left empty
+  200977 cells, 5 linked partitions, 0 left empty
   38777 flops (0 without scan), 38777 on the chains checked, 359 clock gates
   shifting 40 chains for 4179 cycles, longest chain 1953 flops in the netlist
   SCAN CHAIN 36 length=1953 netlist=1953 inverting=1  result=PASS
@@ -176,7 +177,9 @@ The simulation has no timing, so shift at 100 MHz and capture at speed rest on t
 timing checks of the ``shift`` and ``capture`` modes. The cell models give each flop
 a 10 ps clock to output, so that the buffers of the clock tree, which take no time,
 cannot race the data. Capture (``test_mode`` high, ``scan_en`` low), ``scan_out``
-in function mode, a reset in mid-traffic and the clock tree and routed netlists
-(``cts``, ``route``) were not run here. No back-invalidation or training event
-leaves in these short runs, so the data outputs of those ports were never checked. The checks seen failing on bad inputs are
-in ``checks_seen_failing.rst``.
+in function mode and a reset in mid-traffic were not run. The clock tree and routed
+netlists of the same flow runs (routed: bank 9145dbb1298b, predictor b7083ed686cf,
+slice 5a1f830c5224) gave the same results and are not tabled. No back-invalidation
+or training event leaves in these short runs, so the data outputs of those ports
+were never checked. The checks seen failing on bad inputs are in
+``checks_seen_failing.rst``.

@@ -140,5 +140,5 @@ layout. The record of each run is in the file named in the last column.
      - not read
      - not read
      - not read
-     - 196,797 flat, final
+     - 200,977 flat, final
      - ``r08_gate_checks.rst``
