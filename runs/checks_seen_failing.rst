@@ -28,6 +28,15 @@ Each check that the project writes was run once on a bad input, and failed.
    * - Bank bench
      - the write-queue stage shift of B5 broken in the RTL
      - every run tried fails
+   * - Route check (``scripts/route_check.py``)
+     - the bank's router metrics edited to 23 DRC violations and its layout figures to
+       2 unrouted nets; the layout figures cut before their last line
+     - exit 1 with "FAIL: router DRC violations 23" and "FAIL: unrouted nets 2";
+       exit 1 with "did not finish"
+   * - Clock report (``make clock-sf_bank``)
+     - the bank's first routed tree, whose sinks came 258 to 305 ps behind its pin,
+       against the floor of 280 ps that an earlier version of the report held
+     - exit 1 with "FAIL: bank insertion from 258.5 ps, at least 280"
    * - Scan shift check (``make scan-sf_bank``)
      - a copy of the placed bank netlist with the scan input of the 401st flop of
        chain 3 tied to 0 (``scripts/netlist_fault.py cut-chain NETLIST --top
@@ -40,4 +49,3 @@ Each check that the project writes was run once on a bad input, and failed.
        high (``scripts/netlist_fault.py tie-reset``), given as ``NETLIST_sf_pred``
      - exit 2: ``cfg_busy`` unknown in all 2,020 cycles checked, from the fourth
        rising edge of the reset on, and the reset sweep never ends, RESETX FAIL
-
