@@ -128,3 +128,72 @@ ir-$(1): $$(call clock_stage,$(1))
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call ir_rules,$(level))))
+
+# Flat timing of the slice across both levels, beside each level alone, one
+# session for every mode and corner. Netlists and parasitics are the flow's
+# final ones; a level named in FLAT_SIGNOFF_LEVELS takes those that sign-off
+# wrote, and FLAT_NETLIST_LEVEL or FLAT_SPEF_LEVEL_CORNER name any other.
+FLAT_RESULTS ?= build
+FLAT_SIGNOFF_LEVELS ?=
+FLAT_CONSTRAINTS ?= constraints
+FLAT_MODES = func capture shift
+FLAT_CORNERS = slow fast
+FLAT_MESH_MODES = func capture
+FLAT_RUNS = flat $(PARTITIONS) $(TOP)
+FLAT_JOBS = 2
+FLAT_THREADS = 2
+FAST_CELL_LIBS = $(subst _SS_nldm_,_FF_nldm_,$(SLOW_CELL_LIBS))
+signoff_corner_slow = SS
+signoff_corner_fast = FF
+flat_cell_libs = $(if $(filter slow,$(1)),$(SLOW_CELL_LIBS),$(FAST_CELL_LIBS))
+flat_netlist = $(or $(FLAT_NETLIST_$(1)),$(if $(filter $(1),$(FLAT_SIGNOFF_LEVELS)), \
+  $(FLAT_RESULTS)/signoff/$(1)/layout/final.v,$(FLAT_RESULTS)/$(1)/final/$(1).v))
+flat_spef = $(or $(FLAT_SPEF_$(1)_$(2)),$(if $(filter $(1),$(FLAT_SIGNOFF_LEVELS)), \
+  $(FLAT_RESULTS)/signoff/$(1)/parasitics/$(signoff_corner_$(2)).spef,$(FLAT_RESULTS)/$(1)/final/$(1).spef))
+flat_view = $(or $(FLAT_VIEW_$(1)_$(2)),$(FLAT_RESULTS)/$(1)/final/$(1)_$(2).lib)
+flat_instances = $(CLOCK_BANKS) $(CLOCK_PREDICTOR)
+flat_instance_level = $(if $(filter $(1),$(CLOCK_PREDICTOR)),sf_pred,sf_bank)
+
+# Inputs of one session: RUN MODE CORNER
+flat_design = $(if $(filter flat,$(1)),$(TOP),$(1))
+flat_libs = $(call flat_cell_libs,$(3)) $(if $(filter flat,$(1)),$(sort $(foreach level,$(LEVELS),$(call macro_libs,$(level)))), \
+  $(call macro_libs,$(1)) $(if $(filter $(TOP),$(1)),$(foreach block,$(BLOCKS_$(TOP)),$(call flat_view,$(block),$(3)))))
+flat_netlists = $(if $(filter flat,$(1)),$(foreach level,$(TOP) $(PARTITIONS),$(call flat_netlist,$(level))),$(call flat_netlist,$(1)))
+flat_spefs = . $(call flat_spef,$(call flat_design,$(1)),$(3)) \
+  $(if $(filter flat,$(1)),$(foreach instance,$(flat_instances),$(instance) $(call flat_spef,$(call flat_instance_level,$(instance)),$(3))))
+flat_sdc = $(FLAT_CONSTRAINTS)/$(call flat_design,$(1))/$(2).sdc
+
+define flat_session_rule
+build/flat/$(2)_$(3)/$(1).summary: flow/scripts/flat_timing.tcl $(call flat_libs,$(1),$(2),$(3)) $(call flat_netlists,$(1)) \
+  $(filter-out . $(flat_instances),$(call flat_spefs,$(1),$(2),$(3))) $(wildcard $(FLAT_CONSTRAINTS)/$(call flat_design,$(1))/*.sdc) FORCE
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	@echo "flat timing: $(1) in $(2) at the $(3) corner, log in build/flat/$(2)_$(3)/$(1).log"
+	@FLAT_RUN=$(1) FLAT_DESIGN=$(call flat_design,$(1)) FLAT_MODE=$(2) FLAT_CORNER=$(3) \
+	FLAT_LIBS='$(call flat_libs,$(1),$(2),$(3))' \
+	FLAT_NETLISTS='$(call flat_netlists,$(1))' \
+	FLAT_SPEFS='$(call flat_spefs,$(1),$(2),$(3))' \
+	FLAT_SDC=$(call flat_sdc,$(1),$(2)) \
+	FLAT_PARTITIONS='$(if $(filter $(PARTITIONS),$(1)),,$(flat_instances))' \
+	FLAT_MESH=$(if $(and $(filter flat,$(1)),$(filter $(2),$(FLAT_MESH_MODES))),1,0) \
+	FLAT_SUMMARY=$$@ FLAT_PATHS=build/flat/$(2)_$(3)/$(1).paths \
+	$(LAYOUT_SHELL) -threads $(FLAT_THREADS) -exit -no_init flow/scripts/flat_timing.tcl \
+	  > build/flat/$(2)_$(3)/$(1).log 2>&1 || { tail -20 build/flat/$(2)_$(3)/$(1).log; exit 1; }
+	@test -s $$@ || { echo "$(1) in $(2) at the $(3) corner wrote no summary"; exit 1; }
+endef
+
+flat_summaries = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(foreach run,$(FLAT_RUNS), \
+  build/flat/$(mode)_$(corner)/$(run).summary)))
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(foreach run,$(FLAT_RUNS), \
+  $(eval $(call flat_session_rule,$(run),$(mode),$(corner))))))
+
+.PHONY: flat-timing flat-sessions
+flat-sessions: $(flat_summaries)
+
+flat-timing:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j$(FLAT_JOBS) flat-sessions; \
+	echo "sessions took $$(( $$(date +%s) - start )) s with $(FLAT_JOBS) at a time of $(FLAT_THREADS) threads"
+	$(PYTHON) scripts/flat_timing_table.py build/flat --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) \
+	  --mesh-modes $(FLAT_MESH_MODES) --instances $(flat_instances) --pending signoff/pending \
+	  | tee build/flat/table.txt
