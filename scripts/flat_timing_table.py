@@ -146,6 +146,13 @@ def main():
                 print(f"{label:16} {level + ' ' + alone_kind:25} {figures[0]:>11} {figures[1]} {figures[2]}"
                       f" {figures[3]:>11} {figures[4]} {figures[5]}")
 
+            # A path from a partition view back to the same view would leave and
+            # re-enter the partition, and the flat figures inside it would hold it
+            for instance in args.instances:
+                for check in CHECKS:
+                    if (f"inside_{instance}", check) in alone["sf_slice"].slack:
+                        problems.append(f"{alone['sf_slice'].path}: a {check} path leaves {instance} and comes back")
+
             # Judge every flat figure, TNS included
             kinds = [f"inside_{instance}" for instance in args.instances] + ["internal", "crossing", "inputs", "outputs"]
             kinds += [f"{side}_{instance}" for instance in args.instances for side in ("into", "out")]
@@ -195,6 +202,7 @@ def main():
         print(f"LISTED MISS: {text}")
     for text in misses:
         print(f"MISS: {text}")
+    problems = list(dict.fromkeys(problems))
     for text in problems:
         print(f"FAIL: {text}")
     if problems or misses:

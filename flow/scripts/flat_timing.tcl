@@ -125,7 +125,9 @@ foreach who $owners {
 group_path -name inputs -from [all_inputs -no_clocks]
 group_path -name outputs -to [all_outputs]
 
-# Name the kind of a path from its ends and the pins that it passes
+# Name the kind of a path from its ends. A path that leaves a partition and
+# comes back to it would count as inside; the slice timed with partition
+# views has such a path exactly where one exists.
 proc category { path_end } {
   set start [get_property $path_end startpoint]
   set end [get_property $path_end endpoint]
@@ -138,11 +140,6 @@ proc category { path_end } {
   set from [owner [get_full_name $start]]
   if { $from ne [owner [get_full_name $end]] } {
     return crossing
-  }
-  foreach point [get_property $path_end points] {
-    if { [owner [get_full_name [get_property $point pin]]] ne $from } {
-      return crossing
-    }
   }
   return [expr { $from eq "." ? "internal" : "inside_$from" }]
 }
@@ -170,6 +167,9 @@ proc measure { delay options } {
   }
   dict for { key slack } $worst_at {
     set kind [lindex $key 0]
+    if { ![dict exists $found $kind] } {
+      dict set found $kind [list $slack 0.0 0 - [lindex $key 1]]
+    }
     lassign [dict get $found $kind] wns tns failing from to
     dict set found $kind [list $wns [expr { $tns + $slack }] [incr failing] $from $to]
   }
