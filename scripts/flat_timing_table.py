@@ -81,12 +81,18 @@ class Summary:
         return None
 
 
-def pending_keys(path):
-    keys = set()
+def pending_rows(path):
+    rows = {}
     for line in pathlib.Path(path).read_text().splitlines():
         if line.strip():
-            keys.add(line.split()[0])
-    return keys
+            key, _, text = line.partition(" ")
+            rows[key] = text
+    return rows
+
+
+def is_listed(pending, key, slack):
+    """A miss is listed only under its key and with its present figure."""
+    return key in pending and f"{slack:.2f} ps" in pending[key]
 
 
 def cell(value):
@@ -106,7 +112,7 @@ def main():
     problems = []
     misses = []
     listed = []
-    pending = pending_keys(args.pending)
+    pending = pending_rows(args.pending)
     level_of = {instance: ("sf_pred" if instance.endswith("pred") else "sf_bank") for instance in args.instances}
 
     for mode in args.modes:
@@ -171,7 +177,7 @@ def main():
                     key = f"flat_timing_{mode}_{corner}_{check}"
                     text = (f"{key}: flat {check} WNS {worst[0]:.2f} ps in {worst[2]} paths "
                             f"({worst[3]} -> {worst[4]})")
-                    (listed if key in pending else misses).append(text)
+                    (listed if is_listed(pending, key, worst[0]) else misses).append(text)
 
             # Ports against the mesh stop's registers
             if mode in args.mesh_modes:
@@ -195,7 +201,7 @@ def main():
                                 key = f"flat_mesh_{mode}_{corner}_{check}"
                                 text = (f"{key}: {direction} {check} slack {slack:.2f} ps with the mesh stop at "
                                         f"{at:.1f} ps ({start} -> {end})")
-                                (listed if key in pending else misses).append(text)
+                                (listed if is_listed(pending, key, slack) else misses).append(text)
             print()
 
     for text in listed:
