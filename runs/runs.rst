@@ -132,3 +132,13 @@ layout. The record of each run is in the file named in the last column.
      - not run
      - 24,815
      - ``r07_placed_all_levels.rst``
+   * - r09
+     - sf_slice, flat
+     - final
+     - +71.6
+     - 0
+     - +16.7, -0.3 at the fast corner
+     - not read
+     - not run
+     - not read
+     - ``r09_flat_timing.rst``
