@@ -53,7 +53,7 @@ synth: $(foreach level,$(LEVELS),synth-$(level))
 
 help:
 	@echo "synth-LEVEL floorplan-LEVEL place-LEVEL cts-LEVEL route-LEVEL final-LEVEL, LEVEL one of $(LEVELS)"
-	@echo "equiv-LEVEL checks-LEVEL early-LEVEL sim-LEVEL model signoff clean"
+	@echo "equiv-LEVEL checks-LEVEL early-LEVEL sim-LEVEL clock-LEVEL ir-LEVEL flat-timing model signoff clean"
 
 # Rewrite a stamp only when the content of its inputs or its settings change
 define stamp
@@ -223,6 +223,7 @@ signoff:
 	  signoff run signoff/$$level.toml --out build/signoff/$$level -j $(THREADS) || failed=1; \
 	  $(MAKE) checks-$$level equiv-$$level || failed=1; \
 	done; \
+	$(MAKE) flat-timing || failed=1; \
 	exit $$failed
 
 clean:

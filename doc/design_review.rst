@@ -184,8 +184,8 @@ Second review
      - medium
      - The slice's mean insertion is fixed at 510 ps, within 20 ps either way at
        the slow corner, and the mesh stop times its ports against that figure.
-     - project flat timing of port setup and hold against the neighbour's arrival,
-       project script for clock insertion and skew
+     - project flat timing of port setup and hold against the neighbour's arrival
+       (``make flat-timing``, run r09), project script for clock insertion and skew
    * - S6
      - The lookup that finds a word uncorrectable answers from what is left and
        reports the line that the word held as absent, with no snoop target.

@@ -126,7 +126,10 @@ insertion to the slice's registers is 510 ps at the slow corner, within 20 ps ei
 way. The mesh stop and the LLC slice are balanced to the same figure. Time the mesh
 stop's ports against a slice register clock of 510 ps, and check both ends of the
 window. The project's flat timing checks the slice's port
-setup and hold against the neighbour's clock arrival at the same figure.
+setup and hold against the neighbour's clock arrival at the same figure. Until a
+figure is stated for the fast corner, it takes the mesh stop there at the slice's
+own measured mean, with the same window of 20 ps either way, and derates the mesh
+stop's insertion by 5% early and late as it does the slice's own clock paths.
 
 .. list-table:: Clock figures at the slice pin
    :header-rows: 1
