@@ -39,8 +39,10 @@ The command was this, with the copies in ``/var/cache/gerbil-flat/main``::
 
     make flat-timing FLAT_RESULTS=/var/cache/gerbil-flat/main FLAT_SIGNOFF_LEVELS=sf_bank
 
-The 24 sessions (four runs for each of six mode and corner pairs) took 110 s, two at
-a time with 2 threads each, and the whole target 1 min 50 s. Every loaded net had
+The 24 sessions (four runs for each of six mode and corner pairs) ran two at a time
+with 2 threads each. They took 110 s on the shared machine under a load of about
+10, and 77 s in a second run of the same inputs, which gave the same figures. The
+table takes under a second. Every loaded net had
 parasitics in every session. The mean clock arrival at the slice's registers,
 measured flat, is 507.9 ps at the slow corner and 310.0 ps at the fast corner.
 
