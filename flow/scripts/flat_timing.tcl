@@ -1,6 +1,6 @@
 # Flat timing across levels
 
-# Mesh stop figures at the slice's west edge, in ps
+# Mesh stop figures and clock uncertainty, in ps
 set mesh_insertion 510
 set mesh_window 20
 set mesh_input_budget 380
@@ -194,6 +194,7 @@ proc overall { found } {
   return $result
 }
 
+# Print one figure and keep it for the table
 proc record { check kind figure } {
   global summary
   if { $figure eq "" } {
