@@ -53,7 +53,7 @@ synth: $(foreach level,$(LEVELS),synth-$(level))
 
 help:
 	@echo "synth-LEVEL floorplan-LEVEL place-LEVEL cts-LEVEL route-LEVEL final-LEVEL, LEVEL one of $(LEVELS)"
-	@echo "equiv-LEVEL checks-LEVEL early-LEVEL sim-LEVEL scan-LEVEL resetx-LEVEL model signoff clean"
+	@echo "equiv-LEVEL checks-LEVEL early-LEVEL sim-LEVEL clock-LEVEL ir-LEVEL route-check-LEVEL scan-LEVEL resetx-LEVEL flat-timing model signoff clean"
 	@echo "scan-LEVEL and resetx-LEVEL take NETLIST_LEVEL for another netlist than the level's last"
 
 # Rewrite a stamp only when the content of its inputs or its settings change
@@ -301,6 +301,7 @@ signoff:
 	  $(MAKE) scan-$$level || failed=1; \
 	  $(MAKE) resetx-$$level || failed=1; \
 	done; \
+	$(MAKE) flat-timing || failed=1; \
 	exit $$failed
 
 clean:
