@@ -76,8 +76,10 @@ module sf_slice_port #(
     end
   end
 
+  // Register the bank only while a request is offered, so that address fields
+  // that are left unknown between transfers do not reach req_ready
   always_ff @(posedge clk) begin
-    ready_bank_q <= accept_bank;
+    ready_bank_q <= req_valid ? accept_bank : 2'd0;
   end
 
   assign req_ready = open_q && ((crowded_q & (4'd1 << ready_bank_q)) == 4'd0);
