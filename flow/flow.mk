@@ -28,7 +28,7 @@ picture_lefs = $(ASAP7_TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(1)) \
 
 define flow_rules
 
-.PHONY: views-place-$(1) views-cts-$(1) report-place-$(1) picture-$(1)
+.PHONY: views-place-$(1) views-cts-$(1) report-place-$(1) picture-$(1) picture-routed-$(1)
 
 views-place-$(1): build/$(1)/place/$(1).def
 	$$(call place_views,$(1))
@@ -43,6 +43,11 @@ report-place-$(1): build/$(1)/place/$(1).def
 picture-$(1): build/$(1)/place/$(1).def
 	PICTURE_LEFS='$$(call picture_lefs,$(1))' PICTURE_DEF=build/$(1)/place/$(1).def \
 	PICTURE_WIDTH=$(PICTURE_WIDTH_$(1)) PICTURE_FILE=doc/img/$(1)_placed.png \
+	  klayout -zz -r flow/scripts/picture.py
+
+picture-routed-$(1): build/$(1)/final/$(1).def
+	PICTURE_LEFS='$$(call picture_lefs,$(1))' PICTURE_DEF=build/$(1)/final/$(1).def \
+	PICTURE_WIDTH=$(PICTURE_WIDTH_$(1)) PICTURE_FILE=doc/img/$(1)_routed.png \
 	  klayout -zz -r flow/scripts/picture.py
 
 endef
