@@ -103,8 +103,8 @@ slice's own logic.
      - Electrical
    * - all functional ports
      - ``func``, ``capture``
-     - 0 to 380
-     - 0 to 430
+     - -30 to 380
+     - -30 to 430
      - driver BUFx4_ASAP7_75t_L, load 5 fF
    * - all ports
      - ``shift``
@@ -115,7 +115,12 @@ slice's own logic.
 The first figure of each range is the hold side (the ``-min`` delay), and the second
 the setup side. An input budget of 380 ps leaves 952 - 30 - 380 = 542 ps for the
 path from the pin to the port register, and an output budget of 430 ps leaves 492 ps
-from the output register to the pin.
+from the output register to the pin. The hold side of the functional ports is held
+30 ps beyond the mean clock arrival. That covers the 20 ps window of the mesh stop's
+clock around the slice's mean (section Clock) and most of the 5% derate on the mesh
+stop's own insertion, which reaches 16 ps at the fast corner. The slice's flat
+timing times the ports against the mesh stop's clock at both ends of the window
+with that derate, and found no miss (run r10).
 
 Clock
 =====
