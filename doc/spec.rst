@@ -871,6 +871,39 @@ its capacity.
 The farthest tag macro is about 400 um east of its bank's pins. B1 carries the set
 index there in one cycle, and B5 brings the results back.
 
+Outline at RTL freeze
+---------------------
+
+The RTL is frozen at commit 3e80e6f. A later RTL change needs a reason from a
+report, a review or a failing test. The outlines of the first routed layouts, sized
+from the utilization targets, are these.
+
+.. list-table:: Outlines
+   :header-rows: 1
+   :widths: 30 30 20 20
+
+   * - Level
+     - Die (um)
+     - Area (um\ :sup:`2`)
+     - Utilization at floorplan
+   * - ``sf_bank``
+     - 381.24 x 75.87
+     - 28,925
+     - 62%
+   * - ``sf_pred``
+     - 25.81 x 125.82
+     - 3,248
+     - 64%
+   * - ``sf_slice``
+     - 465.59 x 332.64 (1.400:1)
+     - 154,874
+     - not set, outline from the strip and the bank
+
+The table of main sizes gives the planning estimate, and this one the layout. The
+channel that the re-reference array and the sampler share is 9 um, not the 6 um of
+the other pin channels, which made the bank 3 um wider than its first placed
+layout.
+
 Clocking
 ========
 

@@ -152,3 +152,33 @@ layout. The record of each run is in the file named in the last column.
      - not run
      - not read
      - ``r09_flat_timing.rst``
+   * - r10
+     - sf_bank
+     - final, sign-off
+     - +72.2
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 40,243
+     - ``r10_routed_signoff.rst``
+   * - r10
+     - sf_pred
+     - final, sign-off
+     - +78.6
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 7,414
+     - ``r10_routed_signoff.rst``
+   * - r10
+     - sf_slice
+     - final
+     - +28.8
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - not read
+     - ``r10_routed_signoff.rst``

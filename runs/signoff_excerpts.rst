@@ -2,8 +2,86 @@
 Sign-off report excerpts
 ==========================
 
-Lines of the sign-off command's own output, from runs with ``--only`` on the sources
-of the commits named. No whole sign-off run has been made yet.
+Lines of the sign-off command's own output. The whole runs are those of run r10;
+the others are runs with ``--only`` on the sources of the commits named.
+
+Bank, whole run (commit 3e80e6f)::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 19 s
+   PASS  size         2 of 2 items passed, 29 s
+   PASS  grid         7 of 7 items passed, 30 s
+   PASS  structure    7 of 7 items passed, 35 s
+   PASS  design       14 of 14 items passed, 58 s
+   PASS  lvs          7 of 7 items passed, 148 s
+   PASS  crossings    4 of 4 items passed, 233 s
+   PASS  equiv        6 of 6 items passed, 294 s
+   PASS  parasitics   3 of 3 items passed, 323 s
+   PASS  electrical   19 of 19 items passed, 323 s
+   PASS  slack        54 of 54 items passed, 325 s
+   PASS  corners      14 of 14 items passed, 325 s
+   PASS  rtl          7 of 7 items passed, 374 s
+   PASS  coverage     3 of 3 items passed, 505 s
+   PASS  macros       15 of 15 items passed, 505 s
+   PASS  bench        13 of 13 items passed, 602 s
+   PASS  power        3 of 3 items passed, 628 s
+   PASS  exceptions   3 of 3 items passed, 684 s
+   PASS  constrained  26 of 26 items passed, 685 s
+   PASS  clocks       15 of 15 items passed, 685 s
+   PASS  sdc          29 of 29 items passed, 685 s
+   PASS  ir           2 of 2 items passed, 707 s
+   PASS  routing      6 of 6 items passed, 743 s
+   PASS  gatesim      20 of 20 items passed, 744 s
+   PASS  drc          3 of 3 items passed, 828 s
+   PASS  mutants      2 of 2 items passed, 915 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       12 figures were written to runs/signoff.csv, not compared
+   figures: synth_cells=29926 die_area_um2=28925 core_area_um2=11599 cell_area_um2=5874.9 wire_length_um=5.2827e+05 power
+   SIGNOFF PASS sf_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Predictor, whole run (commit 3e80e6f)::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 5 s
+   PASS  grid         7 of 7 items passed, 7 s
+   PASS  size         2 of 2 items passed, 24 s
+   PASS  structure    6 of 6 items passed, 26 s
+   PASS  design       14 of 14 items passed, 32 s
+   PASS  equiv        6 of 6 items passed, 46 s
+   PASS  crossings    4 of 4 items passed, 52 s
+   PASS  lvs          7 of 7 items passed, 57 s
+   PASS  rtl          6 of 6 items passed, 61 s
+   PASS  parasitics   3 of 3 items passed, 93 s
+   PASS  electrical   19 of 19 items passed, 93 s
+   PASS  corners      14 of 14 items passed, 94 s
+   PASS  slack        54 of 54 items passed, 94 s
+   PASS  bench        11 of 11 items passed, 174 s
+   PASS  coverage     3 of 3 items passed, 210 s
+   PASS  routing      6 of 6 items passed, 226 s
+   PASS  power        3 of 3 items passed, 256 s
+   PASS  constrained  26 of 26 items passed, 268 s
+   PASS  clocks       15 of 15 items passed, 269 s
+   PASS  exceptions   3 of 3 items passed, 269 s
+   PASS  sdc          29 of 29 items passed, 269 s
+   PASS  macros       7 of 7 items passed, 269 s
+   PASS  ir           2 of 2 items passed, 274 s
+   PASS  gatesim      16 of 16 items passed, 290 s
+   PASS  mutants      2 of 2 items passed, 311 s
+   PASS  drc          3 of 3 items passed, 321 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       12 figures were written to runs/signoff.csv, not compared
+   figures: synth_cells=6512 die_area_um2=3247.7 core_area_um2=1362.2 cell_area_um2=986.28 wire_length_um=62608 power_mw=
+   SIGNOFF PASS sf_pred: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 Bank, lock, design and bench (commit 18bfa39)::
 
