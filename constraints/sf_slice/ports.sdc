@@ -67,3 +67,9 @@ if {$sdc_mode ne "shift"} {
   set_input_delay {*}$outside -max $enable_delay [get_ports scan_en]
   set_input_delay {*}$outside -min -$clock_window [get_ports scan_en]
 }
+
+# Hold each bank's reserved reason bit at its tied value
+# Bit 1 of a bank's bi_reason is tied low inside the bank, so the bank's
+# timing view gives that pin no arc from the clock, and the register that
+# takes it at the top would count as unconstrained.
+set_case_analysis 0 [get_pins {u_bank*/bi_reason[1]}]
