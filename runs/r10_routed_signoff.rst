@@ -3,9 +3,9 @@ r10: routed layouts of every level and their sign-off
 =====================================================
 
 Every level was taken from synthesis to GDS with the flow at four threads (the
-count that CI uses), at the commits from 32f77fc to 0f4a531, and the partitions
+count that CI uses), at the commits from 32f77fc to 62370ed, and the partitions
 were run through the whole sign-off command. The layout figures below are those of
-0f4a531 for the slice and of 3e80e6f for the partitions, whose layouts did not change
+62370ed for the slice and of 3e80e6f for the partitions, whose layouts did not change
 after it.
 
 Clock trees
@@ -20,15 +20,16 @@ routed skew from 55 to 31 ps. The predictor is delayed at its root to the bank's
 mean. At the top, each partition pin is delayed until the partition's own mean,
 from its clock report, meets the top's registers, less the 12 ps that routing adds
 to the partition pins, and the whole tree is then delayed at its root. With a
-fixed buffer at each partition pin instead, the top's registers came 23 to 35 ps
-from the mean of all sinks in three runs.
+fixed buffer at each partition pin, or with the pins matched to the latest one, the
+top's registers came 19 to 35 ps from the mean of all sinks in five runs, against
+20 ps, and the pins up to 34 ps apart, against 30 ps.
 
 .. code-block:: text
 
-   partition u_bank0     7531 sinks, 252.8 to 283.8 ps behind its pin, mean 267.6 ps
-   partition u_pred       925 sinks, 242.7 to 269.1 ps behind its pin, mean 265.1 ps
-   all levels: 38861 sinks, insertion 492.5 to 524.6 ps, mean 509.3 ps
-   PASS: mean insertion 509.3 ps, within 20 ps of 510
+   partition u_bank0     7531 sinks, 252.4 to 283.4 ps behind its pin, mean 267.2 ps
+   partition u_pred       925 sinks, 245.5 to 271.9 ps behind its pin, mean 267.9 ps
+   all levels: 38861 sinks, insertion 492.1 to 534.3 ps, mean 515.1 ps
+   PASS: mean insertion 515.1 ps, within 20 ps of 510
    CLOCK REPORT PASSED
 
 Routing
@@ -49,7 +50,7 @@ Flat timing (``make flat-timing``) timed the slice's ports against the mesh stop
 clock at the stated mean and 20 ps either side. With the hold side of the port
 budgets at the mean, outputs missed hold by up to 17.3 ps at the fast corner and the
 late end of the window, and with it 20 ps past the mean by 2.3 ps. At 30 ps every
-port passes, and the slice's worst setup slack fell from +45 to +29 ps in the flow.
+port passes, and the slice's worst setup slack fell from +45 to +26 ps in the flow.
 
 Results
 =======
@@ -69,11 +70,11 @@ Results
    * - Worst setup slack, all modes and corners
      - +72.2 ps
      - +78.6 ps
-     - +28.8 ps (flow)
+     - +26.1 ps (flow)
    * - Worst hold slack
      - +6.0 ps
      - +7.4 ps
-     - +8.4 ps (flow)
+     - +9.1 ps (flow)
    * - Router faults
      - 0
      - 0

@@ -175,9 +175,9 @@ layout. The record of each run is in the file named in the last column.
    * - r10
      - sf_slice
      - final
-     - +28.8
+     - +26.1
      - 0
-     - +8.4
+     - +9.1
      - 0
      - 0
      - not read
