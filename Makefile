@@ -298,6 +298,7 @@ signoff:
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --out build/signoff/$$level -j $(THREADS) || failed=1; \
 	  $(MAKE) checks-$$level equiv-$$level || failed=1; \
+	  $(MAKE) route-check-$$level clock-$$level || failed=1; \
 	  $(MAKE) scan-$$level || failed=1; \
 	  $(MAKE) resetx-$$level || failed=1; \
 	done; \
