@@ -83,6 +83,42 @@ Predictor, whole run (commit 3e80e6f)::
    figures: synth_cells=6512 die_area_um2=3247.7 core_area_um2=1362.2 cell_area_um2=986.28 wire_length_um=62608 power_mw=
    SIGNOFF PASS sf_pred: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
+Slice, whole run (commit 62370ed layout)::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 37 s
+   PASS  size         2 of 2 items passed, 39 s
+   PASS  structure    6 of 6 items passed, 41 s
+   PASS  design       14 of 14 items passed, 60 s
+   PASS  equiv        6 of 6 items passed, 120 s
+   PASS  grid         7 of 7 items passed, 222 s
+   PASS  crossings    4 of 4 items passed, 278 s
+   PASS  rtl          6 of 6 items passed, 682 s
+   PASS  parasitics   3 of 3 items passed, 685 s
+   PASS  electrical   19 of 19 items passed, 686 s
+   PASS  corners      14 of 14 items passed, 687 s
+   PASS  slack        54 of 54 items passed, 691 s
+   PASS  bench        15 of 15 items passed, 766 s
+   PASS  macros       11 of 11 items passed, 874 s
+   PASS  coverage     3 of 3 items passed, 894 s
+   PASS  power        3 of 3 items passed, 951 s
+   PASS  routing      6 of 6 items passed, 1172 s
+   PASS  lvs          7 of 7 items passed, 1239 s
+   PASS  ir           2 of 2 items passed, 1388 s
+   PASS  exceptions   3 of 3 items passed, 1620 s
+   PASS  constrained  26 of 26 items passed, 1621 s
+   PASS  clocks       15 of 15 items passed, 1621 s
+   PASS  sdc          29 of 29 items passed, 1622 s
+   FAIL  gatesim      0 of 24 items passed, 1777 s
+   fail synth/test=workload: fails from seed2, seed3, ones: %Error: sf_bank.sv:791: Assertion failed in sf_slice_tb.dut.u
+   fail synth/test=peak: fails from seed2, seed3, ones: %Error: sf_bank.sv:791: Assertion failed in sf_slice_tb.dut.u_u_b
+
+The run had not ended when this record was written: the checks not shown (drc,
+mutants, levels, goals, record and the rest) had not reported.
+
 Bank, lock, design and bench (commit 18bfa39)::
 
    PASS  design     14 of 14 items passed
