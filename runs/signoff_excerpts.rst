@@ -116,8 +116,12 @@ Slice, whole run (commit 62370ed layout)::
    fail synth/test=workload: fails from seed2, seed3, ones: %Error: sf_bank.sv:791: Assertion failed in sf_slice_tb.dut.u
    fail synth/test=peak: fails from seed2, seed3, ones: %Error: sf_bank.sv:791: Assertion failed in sf_slice_tb.dut.u_u_b
 
-The run had not ended when this record was written: the checks not shown (drc,
-mutants, levels, goals, record and the rest) had not reported.
+   PASS  mutants      2 of 2 items passed, 3853 s
+
+The run had not ended when this record was written: drc, levels, goals, record
+and the rest had not reported. A second whole run of the bank on the same layout,
+made after its first run's folder was emptied, ended with "SIGNOFF PASS sf_bank:
+28 passed", its record check within 2% of ``runs/signoff.csv``.
 
 Bank, lock, design and bench (commit 18bfa39)::
 
