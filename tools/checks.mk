@@ -5,14 +5,15 @@
 POPPY = poppy
 EQCHECK = eqcheck
 
-# prove LEVEL NETLIST: equivalence of a netlist with the level's RTL, in build/LEVEL/equiv
+# prove LEVEL NETLIST [LIST STAGES FOLDER]: equivalence of a netlist with the
+# level's RTL, or with the RTL of another file list, in build/LEVEL/equiv
 define prove
-	@echo "equivalence of $(2) with the RTL of $(1)"
+	@echo "equivalence of $(2) with the RTL of $(or $(3),designs/$(1).f)"
 	@EQUIV_TOP=$(1) \
 	EQUIV_NETLIST=$(2) \
-	EQUIV_FILE_LIST=designs/$(1).f \
-	EQUIV_STAGES=build/$(1)/synth/stages \
-	EQUIV_WORK=build/$(1)/equiv \
+	EQUIV_FILE_LIST=$(or $(3),designs/$(1).f) \
+	EQUIV_STAGES=$(or $(4),build/$(1)/synth/stages) \
+	EQUIV_WORK=$(or $(5),build/$(1)/equiv) \
 	EQUIV_LIBS='$(SLOW_CELL_LIBS) $(call macro_libs,$(1))' \
 	EQUIV_BLACKBOXES='$(BLOCKS_$(1))' \
 	EQUIV_THREADS=$(THREADS) \

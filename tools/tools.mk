@@ -31,18 +31,20 @@ SYNTH_EFFORT = medium
 SYNTH_MARGIN = 0.05
 SYNTH_CLOCK_GATE = ICGx1_ASAP7_75t_$(FIRST_VT_TAG)
 SYNTH_DONT_USE = $(filter-out ICG%,$(DONT_USE_CELLS))
-synth_inputs = tools/synth.tcl designs/$(1).f $(call sources,$(1)) $(wildcard constraints/$(1)/*.sdc) \
+# synth_inputs LEVEL LIST: what a synthesis of the level from that file list reads
+synth_inputs = tools/synth.tcl $(2) $(call list_sources,$(2)) $(wildcard constraints/$(1)/*.sdc) \
   $(call macro_libs,$(1))
 
-# synthesize LEVEL: netlist, reports and equivalence stages in build/LEVEL/synth
+# synthesize LEVEL FOLDER LIST: netlist, reports and equivalence stages of the
+# level from the RTL of that file list, in FOLDER
 define synthesize
-	rm -rf build/$(1)/synth
-	mkdir -p build/$(1)/synth
-	@echo "synthesis of $(1): log in build/$(1)/synth/synth.log"
+	rm -rf $(2)
+	mkdir -p $(2)
+	@echo "synthesis of $(1): log in $(2)/synth.log"
 	@SYNTH_TOP=$(1) \
-	SYNTH_OUT=build/$(1)/synth \
+	SYNTH_OUT=$(2) \
 	SYNTH_THREADS=$(THREADS) \
-	SYNTH_FILE_LIST=designs/$(1).f \
+	SYNTH_FILE_LIST=$(3) \
 	SYNTH_SDC=constraints/$(1)/func.sdc \
 	SYNTH_SDC_DIR=/opt/signoff \
 	SYNTH_CELL_LIBS='$(SLOW_CELL_LIBS)' \
@@ -57,14 +59,14 @@ define synthesize
 	SYNTH_TIE_LOW='TIELOx1_ASAP7_75t_$(FIRST_VT_TAG) L' \
 	SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	SYNTH_MARGIN=$(SYNTH_MARGIN) \
-	$(GATESYN) --run-record build/$(1)/synth/run.json tools/synth.tcl > build/$(1)/synth/synth.log 2>&1 \
-	  || { grep -E '^(ERROR|Warning)' build/$(1)/synth/synth.log | tail -20; exit 1; }
-	@grep -E '\[(FLOW-04[012]|PROOF-001)\]' build/$(1)/synth/synth.log
+	$(GATESYN) --run-record $(2)/run.json tools/synth.tcl > $(2)/synth.log 2>&1 \
+	  || { grep -E '^(ERROR|Warning)' $(2)/synth.log | tail -20; exit 1; }
+	@grep -E '\[(FLOW-04[012]|PROOF-001)\]' $(2)/synth.log
 	@{ sed -n -e 's/.*\[FLOW-040\].* met with \([0-9.]*\) ps to spare.*/layout_estimate \1/p' \
-	     -e 's/.*\[FLOW-040\].* missed by \([0-9.]*\) ps.*/layout_estimate -\1/p' build/$(1)/synth/synth.log; \
-	   sed -n -e 's/^worst slack \([-0-9.]*\)$$/ideal_clocks \1/p' build/$(1)/synth/results.txt; } > build/$(1)/synth/slack.txt
-	@$(PYTHON) scripts/cell_summary.py build/$(1)/synth/$(1).v --slack build/$(1)/synth/slack.txt \
-	  | tee build/$(1)/synth/summary.txt
+	     -e 's/.*\[FLOW-040\].* missed by \([0-9.]*\) ps.*/layout_estimate -\1/p' $(2)/synth.log; \
+	   sed -n -e 's/^worst slack \([-0-9.]*\)$$/ideal_clocks \1/p' $(2)/results.txt; } > $(2)/slack.txt
+	@$(PYTHON) scripts/cell_summary.py $(2)/$(1).v --slack $(2)/slack.txt \
+	  | tee $(2)/summary.txt
 endef
 
 # Place and route: the flow runs on the router's own binary, which reads the
