@@ -366,7 +366,9 @@ module sf_bank_resolve
     end
   end
 
-  // Count the corrected and the uncorrectable ways for the error counters
+  // Count the corrected and the uncorrectable ways for the error counters.
+  // Bit 2 of the uncorrectable count's B4 copy holds whether four or more ways
+  // were poisoned, since the counter needs only whether there was any.
   always_comb begin
     single_count = '0;
     poison_count = '0;
@@ -456,7 +458,7 @@ module sf_bank_resolve
     b4_poisoned_set <= poisoned_set;
     b4_corrected <= |single_ways;
     b4_single_count <= single_count;
-    b4_poison_count <= poison_count;
+    b4_poison_count <= {poison_count[WAY_W:3], poison_count > 3, poison_count[1:0]};
     b4_scrub <= scrub;
     b4_scrub_select <= scrub & ~central;
     b4_scrub_loop <= |(scrub & loop_primary);

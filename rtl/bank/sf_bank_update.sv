@@ -351,7 +351,7 @@ module sf_bank_update
   // Add one to each count that this lookup's kind of error meets, however
   // many of the set's ways it corrects or poisons
   assign corrected_sum = {1'b0, err_corrected} + 17'(b4_single_count != '0);
-  assign uncorrectable_sum = {1'b0, err_uncorrectable} + 17'(b4_poison_count != '0);
+  assign uncorrectable_sum = {1'b0, err_uncorrectable} + 17'(b4_poison_count[2:0] != '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
