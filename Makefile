@@ -49,7 +49,16 @@ TOP_LAYER_sf_pred = M6
 TOP_LAYER_sf_slice = M7
 
 # Sources of a level, in the order of its file list
-sources = $(shell sed -e 's://.*::' designs/$(1).f)
+list_sources = $(shell sed -e 's://.*::' $(1))
+sources = $(call list_sources,designs/$(1).f)
+
+# Release 1.2 changes the bank in metal alone: its base layers are synthesized
+# from release 1.1's RTL and laid out as in release 1.1, and a scripted stage
+# then applies the change list to the routed layout. Sign-off compares the
+# result with the RTL of designs/sf_bank.f, synthesized again.
+SYNTH_LIST_sf_bank = designs/sf_bank_base.f
+ECO_sf_bank = flow/eco/sf_bank.tsv
+synth_list = $(or $(SYNTH_LIST_$(1)),designs/$(1).f)
 
 include tools/tools.mk
 include flow/flow.mk
@@ -109,7 +118,7 @@ orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 PARTITION_VIEW_STAGE ?= final
 partition_views = build/$(1)/$(2)/$(1).lef build/$(1)/$(2)/$(1)_slow.lib build/$(1)/$(2)/$(1)_fast.lib
 block_views = $(foreach block,$(BLOCKS_$(1)),$(call partition_views,$(block),$(PARTITION_VIEW_STAGE)))
-view_stage = $(firstword $(foreach stage,final cts place,$(if $(wildcard build/$(1)/$(stage)/$(1).lef),$(stage))) place)
+view_stage = $(firstword $(foreach stage,base final cts place,$(if $(wildcard build/$(1)/$(stage)/$(1).lef),$(stage))) place)
 read_views = $(foreach block,$(BLOCKS_$(1)),$(call partition_views,$(block),$(call view_stage,$(block))) \
   $(if $(filter final,$(call view_stage,$(block))),build/$(block)/final/$(block).gds))
 
@@ -132,6 +141,23 @@ clear_from = rm -rf $(foreach number,$(wordlist $(1),6,1 2 3 4 5 6),$(call resul
   $(foreach stage,$(wordlist $(1),6,floorplan floorplan place cts route final),build/$(2)/$(stage)) \
   $(foreach stage,$(wordlist $(word $(1),2 3 4 5 6 7),6,- place - cts route final),build/$(2)/stamps/$(stage))
 
+# The level synthesized again from its own RTL, which sign-off and the
+# equivalence check compare the changed layout with
+define resynth_rules
+.PHONY: resynth-$(1)
+resynth-$(1): build/$(1)/resynth/$(1).v
+build/$(1)/stamps/resynth: FORCE
+	$$(call stamp,$$(call synth_inputs,$(1),designs/$(1).f) tools/tools.mk,$$(VT_FLAVORS) $$(DONT_USE_CELLS) $$(SYNTH_EFFORT))
+build/$(1)/resynth/$(1).v: build/$(1)/stamps/resynth
+	$$(call synthesize,$(1),build/$(1)/resynth,designs/$(1).f)
+
+# The final netlist against the base layers' RTL, which the change must break
+# at the registers that it changes; the prover's points are in the folder
+.PHONY: equiv-base-$(1)
+equiv-base-$(1): build/$(1)/final/$(1).v
+	$$(call prove,$(1),$$<,$(SYNTH_LIST_$(1)),build/$(1)/synth/stages,build/$(1)/equiv_base)
+endef
+
 define level_rules
 
 .PHONY: synth-$(1) $(foreach stage,$(STAGES),$(stage)-$(1)) equiv-$(1) checks-$(1) early-$(1) sim-$(1) \
@@ -139,9 +165,11 @@ define level_rules
 
 synth-$(1): build/$(1)/synth/$(1).v
 build/$(1)/stamps/synth: FORCE
-	$$(call stamp,$$(call synth_inputs,$(1)) tools/tools.mk,$$(VT_FLAVORS) $$(DONT_USE_CELLS) $$(SYNTH_EFFORT))
+	$$(call stamp,$$(call synth_inputs,$(1),$$(call synth_list,$(1))) tools/tools.mk,$$(VT_FLAVORS) $$(DONT_USE_CELLS) $$(SYNTH_EFFORT))
 build/$(1)/synth/$(1).v: build/$(1)/stamps/synth
-	$$(call synthesize,$(1))
+	$$(call synthesize,$(1),build/$(1)/synth,$$(call synth_list,$(1)))
+
+$(if $(ECO_$(1)),$(call resynth_rules,$(1)))
 
 floorplan-$(1): build/$(1)/floorplan/$(1).def
 build/$(1)/stamps/floorplan: build/$(1)/synth/$(1).v $(call block_views,$(1)) FORCE
@@ -183,13 +211,16 @@ build/$(1)/route/$(1).def: build/$(1)/stamps/route
 
 final-$(1): build/$(1)/final/$(1).def
 build/$(1)/stamps/final: build/$(1)/route/$(1).def FORCE
-	$$(call stamp,$$(call stage_results,$(1))/5_route.odb $$(call stage_files,$(1),final) \
-	  $(if $(BLOCKS_$(1)),flow/scripts/gds_libraries.py),$$(flow_settings))
+	$$(call stamp,$$(call stage_results,$(1))/5_route.odb $$(call stage_files,$(1),final) flow/base/$(1).sha256 \
+	  $(if $(ECO_$(1)),$(ECO_$(1)) flow/scripts/eco_metal.tcl) \
+	  $(if $(BLOCKS_$(1)),flow/scripts/gds_libraries.py $(foreach block,$(BLOCKS_$(1)),build/$(block)/final/$(block).gds)),$$(flow_settings))
 build/$(1)/final/$(1).def: build/$(1)/stamps/final
 	$$(call clear_from,6,$(1))
 	$$(call orfs,$(1)) finish
+	$$(call base_layout,$(1))
+	$(if $(ECO_$(1)),$$(call metal_change,$(1)))
 	mkdir -p build/$(1)/final
-	$(if $(filter $(1),$(PARTITIONS)),$$(call abstracts,$(1)))
+	$(if $(filter $(1),$(PARTITIONS)),$$(call abstracts,$(1),build/$(1)/final))
 	for kind in odb v sdc spef $(if $(BLOCKS_$(1)),,gds) def; do cp $$(call results,$(1))/6_final.$$$$kind build/$(1)/final/$(1).$$$$kind; done
 	$(if $(BLOCKS_$(1)),$$(call merged_gds,$(1)))
 
@@ -200,7 +231,7 @@ $(if $(filter $(1),$(PARTITIONS)),$(call partition_views,$(1),cts) &: build/$(1)
 	$$(call cts_views,$(1)))
 
 equiv-$(1): $$(call last_netlist,$(1))
-	$$(call prove,$(1),$$<)
+	$$(call prove,$(1),$$<,,$(if $(ECO_$(1)),build/$(1)/resynth/stages))
 
 sim-$(1):
 	$$(call simulate,$(1))
@@ -287,7 +318,7 @@ endef
 
 # A partition's timing views, one corner a session, from an SDC without the
 # port driver, which the views would otherwise count into every arc; the
-# typical one is for the top's power and drop
+# typical one is for the top's power and drop. abstracts LEVEL FOLDER
 define abstracts
 	cp $(call results,$(1))/6_final.sdc $(call results,$(1))/6_final.sdc.full
 	grep -v '^set_driving_cell' $(call results,$(1))/6_final.sdc.full > $(call results,$(1))/6_final.sdc
@@ -298,9 +329,33 @@ define abstracts
 	mv $(call results,$(1))/6_final.sdc.full $(call results,$(1))/6_final.sdc
 	$(if $(filter $(1),$(PARTITIONS)),$(PYTHON) scripts/split_supply_pins.py $(call results,$(1))/$(1).lef \
 	  --layer $(TOP_LAYER_$(1)) --piece $(SUPPLY_PIN_PIECE_UM) --overlap $(SUPPLY_PIN_OVERLAP_UM))
+	mkdir -p $(2)
 	cp $(call results,$(1))/$(1).lef $(call results,$(1))/$(1)_slow.lib $(call results,$(1))/$(1)_fast.lib \
-	  $(call results,$(1))/$(1)_typ.lib build/$(1)/final/
+	  $(call results,$(1))/$(1)_typ.lib $(2)/
 endef
+
+# The layout of release 1.1 that the flow has just rebuilt: its DEF and
+# netlist must equal those of release 1.1's run by checksum
+define base_layout
+	rm -rf build/$(1)/base
+	mkdir -p build/$(1)/base
+	for kind in odb v sdc spef def gds; do cp $(call results,$(1))/6_final.$$kind build/$(1)/base/$(1).$$kind; done
+	sha256sum --check --strict flow/base/$(1).sha256 \
+	  || { echo "the rebuilt base layout of $(1) is not release 1.1's"; exit 1; }
+endef
+
+# The metal change on the routed base layout: the release 1.1 views stay in
+# build/LEVEL/base for the slice's own layout, and the final report and GDS
+# are written again from the changed layout
+define metal_change
+	$(call abstracts,$(1),build/$(1)/base)
+	$(call orfs,$(1)) run RUN_SCRIPT=$(abspath flow/scripts/eco_metal.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_START_ODB=$(abspath build/$(1)/base/$(1).odb) ECO_CHANGES=$(abspath $(ECO_$(1))) \
+	  ECO_OUT_ODB=$(call results,$(1))/6_1_fill.odb ECO_NETS=$(abspath build/$(1)/base/eco_nets.txt)
+	rm -f $(call results,$(1))/6_final.* $(call results,$(1))/6_1_merged.gds
+	$(call orfs,$(1)) do-6_final.sdc do-6_report do-gds
+endef
+
 
 # A partition's supply straps are its pins, and the top's drop analysis joins
 # a pin's current at the pin's centre. The abstract gives each strap as
@@ -337,7 +392,7 @@ HANDOFF_FILES_PER_LEVEL = 12
 handoff_sdc_libs = $(SLOW_CELL_LIBS) $(call macro_libs,$(1)) $(foreach block,$(BLOCKS_$(1)),build/$(block)/final/$(block)_slow.lib)
 
 $(call partition_views,$(TOP),final) build/$(TOP)/final/$(TOP)_typ.lib &: build/$(TOP)/final/$(TOP).def
-	$(call abstracts,$(TOP))
+	$(call abstracts,$(TOP),build/$(TOP)/final)
 
 define handoff_level
 	mkdir -p $(HANDOFF)/$(1) $(HANDOFF)/logs
@@ -388,7 +443,7 @@ signoff:
 	@test -z "$$(git status --porcelain --untracked-files=no)" || { echo "commit or stash the changes first"; git status --short; exit 1; }
 	rm -rf $(foreach level,$(LEVELS),build/$(level)) build/signoff $(SIGNOFF_LOGS) build/flat
 	mkdir -p $(SIGNOFF_LOGS)
-	$(MAKE) $(foreach level,$(LEVELS),synth-$(level))
+	$(MAKE) $(foreach level,$(LEVELS),synth-$(level)) $(foreach level,$(LEVELS),$(if $(ECO_$(level)),resynth-$(level)))
 	$(MAKE) -j2 $(foreach level,$(PARTITIONS),final-$(level))
 	$(MAKE) final-$(TOP)
 	failed=0; pids=""; \

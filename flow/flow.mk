@@ -153,13 +153,15 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call route_fill_rules,$(level))))
 
-# Spare cells of a final netlist against the list that placement wrote
+# Spare cells of a final netlist against the list that placement wrote and
+# the metal change list, whose spares and pins are in use
 define spare_check_rules
 
 .PHONY: spare-check-$(1)
 spare-check-$(1): build/$(1)/final/$(1).def
 	$(PYTHON) scripts/spare_check.py --level $(1) --list $$(call results,$(1))/5_1_grt_spares.tsv \
-	  --netlist build/$(1)/final/$(1).v --summary build/$(1)/synth/summary.txt --lef $(CELL_LEFS)
+	  --netlist build/$(1)/final/$(1).v --summary build/$(1)/synth/summary.txt --lef $(CELL_LEFS) \
+	  $(if $(ECO_$(1)),--changes $(ECO_$(1)))
 
 endef
 

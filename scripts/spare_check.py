@@ -51,6 +51,20 @@ def read_list(path):
     return base, share, groups, rows
 
 
+def read_changes(path):
+    """A metal change list: instance, pin and the net that the pin moved to."""
+    changes = []
+    with open(path) as listing:
+        for number, line in enumerate(listing.read().splitlines(), 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.split("\t")
+            if len(fields) != 3:
+                raise SystemExit(f"FAIL: {path} line {number} is not instance, pin and net: {line!r}")
+            changes.append(tuple(fields))
+    return changes
+
+
 def read_summary(path):
     with open(path) as summary:
         for line in summary:
@@ -119,6 +133,28 @@ def check(args):
     print(f"{len(leaves)} cells in the netlist")
 
     listed = {row["name"] for row in rows}
+    kinds_of = {row["name"]: row["kind"] for row in rows}
+
+    # The metal change: each listed pin on its net, and the spares that it uses
+    changes = read_changes(args.changes) if args.changes else []
+    changed_pins = {(instance, pin): net for instance, pin, net in changes}
+    used = sorted({instance for instance, _, _ in changes if instance in listed and kinds_of[instance] != "tie"})
+    if args.changes:
+        print(f"change list {args.changes}: {len(changes)} pins, {len(used)} spares used")
+        astray = []
+        for (name, pin), net in sorted(changed_pins.items()):
+            instance = leaves.get(name)
+            bits = instance.pins.get(pin, []) if instance else []
+            if not bits or design.root(bits[0]) != design.root(net):
+                astray.append(f"{name}/{pin} is not on {net}")
+        for item in astray[:5]:
+            print(f"  {item}")
+        verdict(not astray, f"{len(astray)} of the change list's {len(changes)} pins off their listed net")
+        for kind in KINDS:
+            if kind == "tie":
+                continue
+            kind_used = sum(1 for name in used if kinds_of[name] == kind)
+            print(f"spares {kind}: {kind_used} used, {counts.get(kind, 0) - kind_used} left")
     found = {}
     missing, wrong, floating, untied, driving = [], [], [], [], []
     for row in rows:
@@ -131,6 +167,8 @@ def check(args):
             continue
         found[row["kind"]] = found.get(row["kind"], 0) + 1
         for pin, direction in directions[row["master"]].items():
+            if (row["name"], pin) in changed_pins:
+                continue
             bits = instance.pins.get(pin, [])
             if direction == "INPUT":
                 if not bits:
@@ -146,6 +184,7 @@ def check(args):
                          if other is not instance]
                 if row["kind"] == "tie":
                     loads = [load for load in loads if load.split("/")[0] not in listed]
+                loads = [load for load in loads if tuple(load.split("/", 1)) not in changed_pins]
                 if loads or net in ports:
                     driving.append(f"{row['name']}/{pin} drives {', '.join(loads[:3]) or 'a port'}")
 
@@ -173,6 +212,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="final netlist of the level")
     parser.add_argument("--summary", required=True, help="cell summary of the synthesized netlist")
     parser.add_argument("--lef", nargs="+", required=True, help="cell LEFs")
+    parser.add_argument("--changes", help="metal change list whose spares and pins are in use")
     args = parser.parse_args()
     try:
         check(args)

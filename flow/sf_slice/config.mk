@@ -12,9 +12,10 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/sf_slice/flow.sdc
 export FLOW_SDC = $(SDC_FILE)
 
 # Libraries: slow corner, LVT first, with the partitions' own views, from
-# their final layouts, else from their trees, else from their placed layouts
+# the release 1.1 layout that a metal change started from, else from their
+# final layouts, else from their trees, else from their placed layouts
 PARTITION_VIEWS ?= $(PROJECT_DIR)/build
-partition_view = $(firstword $(wildcard $(foreach stage,final cts place,$(PARTITION_VIEWS)/$(1)/$(stage)/$(1)$(2))))
+partition_view = $(firstword $(wildcard $(foreach stage,base final cts place,$(PARTITION_VIEWS)/$(1)/$(stage)/$(1)$(2))))
 export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT
 export ADDITIONAL_LEFS = $(call partition_view,sf_bank,.lef) $(call partition_view,sf_pred,.lef)
