@@ -69,7 +69,7 @@ synth: $(foreach level,$(LEVELS),synth-$(level))
 
 help:
 	@echo "synth-LEVEL floorplan-LEVEL place-LEVEL cts-LEVEL route-LEVEL final-LEVEL, LEVEL one of $(LEVELS)"
-	@echo "equiv-LEVEL checks-LEVEL early-LEVEL sim-LEVEL clock-LEVEL clock-fast-LEVEL route-check-LEVEL spare-check-LEVEL route-fill-LEVEL"
+	@echo "equiv-LEVEL checks-LEVEL early-LEVEL sim-LEVEL clock-LEVEL clock-fast-LEVEL route-check-LEVEL spare-check-LEVEL route-fill-LEVEL layout-compare-LEVEL"
 	@echo "scan-LEVEL resetx-LEVEL flat-timing scan-enable-timing handoff model bench-mutants signoff clean"
 	@echo "scan-LEVEL and resetx-LEVEL take NETLIST_LEVEL for another netlist than the level's last"
 

@@ -167,6 +167,21 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call spare_check_rules,$(level))))
 
+# A level's final layout against its release base: cells, power grid, pins
+# and floorplan the same, and the nets that differ with the layers, and so
+# the masks, that they change. The base is the last release's final DEF, in
+# build/LEVEL/base.
+define layout_compare_rules
+
+.PHONY: layout-compare-$(1)
+layout-compare-$(1): build/$(1)/final/$(1).def
+	$(PYTHON) scripts/layout_compare.py build/$(1)/base/$(1).def build/$(1)/final/$(1).def \
+	  --tech-lef $(ASAP7_TECH_LEF) --level $(1) --report build/$(1)/final/layout_compare.txt
+
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call layout_compare_rules,$(level))))
+
 # The kit memories inside a level's partitions, drawn from their LEF pins, and
 # the M4 width rule on the level's whole GDS; it stands in for sign-off's drc
 # item rule/M4.W.3 at the slice, which judges those memories without their
