@@ -96,12 +96,8 @@ def statements(path):
         raise LayoutError(f"{path}: no END DESIGN, so the file is cut short")
 
 
-def join(*parts):
-    return " ".join(part for part in parts if part)
-
-
-def point_text(values):
-    return "( " + join(*map(str, values)) + " )"
+def tidy(shape):
+    return " ".join(" ".join(shape).split())
 
 
 def count(number, noun):
@@ -186,6 +182,7 @@ class Layout:
         self.read = collections.Counter()
         self.vias = {}
         self.via_layers = {}
+        self.metals = {}
         self.sections = collections.defaultdict(collections.Counter)
         self.components = {}
         self.pins = {}
@@ -272,6 +269,17 @@ class Layout:
         if layers is None:
             layers = self.technology.vias.get(name)
         return layers
+
+    def via_metals(self, name):
+        """Lower and upper metal of a via, or None where it is unknown."""
+        if name not in self.metals:
+            layers = self.layers_of_via(name)
+            metals = None
+            if layers is not None:
+                metals = self.technology.sort(layers - self.technology.cut)
+                metals = (metals[0], metals[-1]) if metals else ("", "")
+            self.metals[name] = metals
+        return self.metals[name]
 
     # Components by name
     def component(self, tokens, number):
@@ -421,9 +429,9 @@ class Layout:
                         raise self.error(number, f"net {name}, '*' in a first point")
                     point = (last[0] if x == "*" else x, last[1] if y == "*" else y, extension)
                     if last is not None:
-                        ends = sorted([(int(last[0]), int(last[1]), last[2]), (int(point[0]), int(point[1]), point[2])])
-                        shapes.append(("wire", layer, join(option, width, point_text(ends[0]),
-                                                           point_text(ends[1]), mask)))
+                        first, second = (last, point) if last <= point else (point, last)
+                        shapes.append(("wire", layer, f"{option} {width} ( {first[0]} {first[1]} {first[2]} ) "
+                                                      f"( {second[0]} {second[1]} {second[2]} ) {mask}"))
                         drawn = True
                         mask = ""
                     last = point
@@ -437,7 +445,7 @@ class Layout:
                     x, y = int(last[0]), int(last[1])
                     corners = [int(value) for value in tokens[index + 2:index + 6]]
                     box = (x + corners[0], y + corners[1], x + corners[2], y + corners[3])
-                    shapes.append(("rect", layer, join(option, "RECT", point_text(box), mask)))
+                    shapes.append(("rect", layer, f"{option} RECT ( {box[0]} {box[1]} {box[2]} {box[3]} ) {mask}"))
                     drawn = True
                     mask = ""
                     index += 7
@@ -446,14 +454,14 @@ class Layout:
                         raise self.error(number, f"net {name}, unparsed VIRTUAL")
                     target = (tokens[index + 2], tokens[index + 3])
                     target = (last[0] if target[0] == "*" else target[0], last[1] if target[1] == "*" else target[1], "")
-                    shapes.append(("virtual", "", join(option, point_text(last), "VIRTUAL", point_text(target))))
+                    shapes.append(("virtual", "", f"{option} ( {last[0]} {last[1]} ) VIRTUAL ( {target[0]} {target[1]} )"))
                     last = target
                     index += 5
                 elif token in ("NEW", "+"):
                     break
                 else:
-                    via_layers = self.layers_of_via(token)
-                    if via_layers is None:
+                    metals = self.via_metals(token)
+                    if metals is None:
                         raise self.error(number, f"net {name}, '{token}' is no via "
                                           "of VIAS or the technology LEF, nor a routing keyword")
                     if last is None:
@@ -464,18 +472,19 @@ class Layout:
                         orientation = tokens[index]
                         index += 1
                     if index < length and tokens[index] == "DO":
-                        orientation = join(orientation, *tokens[index:index + 7])
+                        orientation += " " + " ".join(tokens[index:index + 7])
                         index += 7
-                    shapes.append(("via", token, join(option, point_text(last[:2]), orientation, mask)))
+                    shapes.append(("via", token, f"{option} ( {last[0]} {last[1]} ) {orientation} {mask}"))
                     drawn = True
                     mask = ""
 
                     # Follow the via to its other metal
-                    metals = self.technology.sort(via_layers - self.technology.cut)
-                    if len(metals) == 2 and layer in metals:
-                        layer = metals[1] if layer == metals[0] else metals[0]
+                    if layer == metals[0]:
+                        layer = metals[1]
+                    elif layer == metals[1]:
+                        layer = metals[0]
             if not drawn and last is not None:
-                shapes.append(("wire", layer, join(option, width, point_text(last), mask)))
+                shapes.append(("wire", layer, f"{option} {width} ( {last[0]} {last[1]} {last[2]} ) {mask}"))
             if index < length and tokens[index] == "NEW":
                 index += 1
                 continue
@@ -614,8 +623,8 @@ class Comparison:
             only_base = sum((old[2] - new[2]).values())
             only_final = sum((new[2] - old[2]).values())
             if only_base or only_final:
-                samples = [f"\n    base:  {' '.join(shape)}" for shape in list((old[2] - new[2]).elements())[:3]]
-                samples += [f"\n    final: {' '.join(shape)}" for shape in list((new[2] - old[2]).elements())[:3]]
+                samples = [f"\n    base:  {tidy(shape)}" for shape in list((old[2] - new[2]).elements())[:3]]
+                samples += [f"\n    final: {tidy(shape)}" for shape in list((new[2] - old[2]).elements())[:3]]
                 items.append(f"special net {name}: {count(only_base + only_final, 'shape')} differ "
                              f"({only_base} only in base, {only_final} only in final)" + "".join(samples))
         self.verdict(items, f"SPECIALNETS equal ({len(base)} nets, {shapes} shapes in base)")
@@ -681,12 +690,11 @@ def write_report(path, paths, comparison, level, items, masks, technology, verdi
                              f"{' '.join(order(item['final'])) or '-':16}  {item['change']}\n")
 
             # List differing shapes by net
-            report.write("\nShapes that differ (- base only, + final only)\n")
             for item in items:
                 if item["lost"] or item["gained"]:
-                    report.write(f"{item['name']}\n")
-                    shown = [f"  - {' '.join(shape)}" for shape in item["lost"]]
-                    shown += [f"  + {' '.join(shape)}" for shape in item["gained"]]
+                    report.write(f"\nShapes of {item['name']} that differ (- base only, + final only)\n")
+                    shown = [f"  - {tidy(shape)}" for shape in item["lost"]]
+                    shown += [f"  + {tidy(shape)}" for shape in item["gained"]]
                     for line in shown[:limit]:
                         report.write(line + "\n")
                     if len(shown) > limit:
