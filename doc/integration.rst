@@ -763,6 +763,12 @@ Make the fix on the final database of the level, in a session of its own:
    ``global_route -end_incremental`` and ``detailed_route``.
 6. Check the result with sign-off's ``[frozen]`` check with ``keep =
    ["base_layers"]`` against the hand-off layout, and time it at both corners.
+7. Compare the fix's final DEF with the release's in ``build/LEVEL/base`` (``make
+   layout-compare-LEVEL``). It fails on any cell added, removed, resized, renamed
+   or moved, and on a change to the power grid, the pins or the floorplan. Its
+   report, ``build/LEVEL/final/layout_compare.txt``, lists each net whose
+   connections or routing changed with the metal and via layers that changed, and
+   their union, which is the list of masks that the fix needs.
 
 Note that ``make spare-check-LEVEL`` fails on a spare that a fix has used, because
 its inputs are no longer tied. Remove the used cells from the fix's copy of the
