@@ -179,3 +179,18 @@ Each check that the project writes was run once on a bad input, and failed.
      - exit 1: "FAIL: 49504 M4 edges of shapes under 481 nm long are an even
        multiple of 24 nm tall", two edges at each of the 6,188 memory pin vias of
        each of the four banks
+   * - Layout compare (``scripts/layout_compare.py``, run by ``make
+       layout-compare-LEVEL``)
+     - copies of the release 1.1 bank's final DEF with ``_32161_`` moved by one
+       site, ``_32171_`` resized from INVx2 to INVx3, ``_32178_`` renamed in its
+       component and nets, a BUFx2 added, one VDD stripe moved by 54 nm, pin
+       ``bi_valid`` moved by 54 nm, an unknown word in a route, and the file cut
+       short at 30 MB; a copy with one M2 segment of ``bi_valid`` moved to M4
+     - exit 1 each: "moved _32161_ (INVx2_ASAP7_75t_L): (52488 25380) -> (52542
+       25380)", "resized _32171_: INVx2_ASAP7_75t_L -> INVx3_ASAP7_75t_L",
+       "renamed _32178_ -> _32178_eco", "added eco_added_buffer", "special net VDD:
+       2 shapes differ", "pin bi_valid: FIXED ( 42 37164 ) N -> FIXED ( 42 37218 )
+       N", "'BOGUS' is no via of VIAS or the technology LEF, nor a routing
+       keyword", "ends inside NETS", LAYOUT COMPARE FAILED; the DEF against itself
+       passes with an empty mask list, and the changed route passes with
+       ``bi_valid`` listed, layers M2 and M4 and the mask list M2 M4
