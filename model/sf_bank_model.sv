@@ -125,6 +125,8 @@ package sf_bank_model_pkg;
       bit        sampler_write;
       bit        sampled;
       bit        set_poisoned;
+      bit        met_single;
+      bit        met_double;
       bit        allocating;
       bit        freed;
       int        row;
@@ -146,21 +148,31 @@ package sf_bank_model_pkg;
       last_way = -1;
 
       // Check and correct every enabled way
+      met_single = 1'b0;
+      met_double = 1'b0;
       for (int w = 0; w < WAYS; w++) begin
         if (way_enabled(w) && entry_error[set][w] == ERROR_SINGLE) begin
           result.status[ST_BIT_CORRECTED] = 1'b1;
-          corrected_count = saturating_increment(corrected_count);
+          met_single = 1'b1;
           entry_error[set][w] = ERROR_NONE;
           tag_write[w] = 1'b1;
         end
         if (way_enabled(w) && entry_error[set][w] == ERROR_DOUBLE) begin
-          uncorrectable_count = saturating_increment(uncorrectable_count);
+          met_double = 1'b1;
           entry_error[set][w] = ERROR_NONE;
           entry_state[set][w] = STATE_POISONED;
           entry_tag[set][w] = '0;
           entry_presence[set][w] = '0;
           tag_write[w] = 1'b1;
         end
+      end
+
+      // Count one of each kind for the lookup, however many words it met
+      if (met_single) begin
+        corrected_count = saturating_increment(corrected_count);
+      end
+      if (met_double) begin
+        uncorrectable_count = saturating_increment(uncorrectable_count);
       end
 
       // Match the ways and the pending victims

@@ -107,7 +107,7 @@ module sf_bank_error_tb;
   int poisoned_answers = 0;
   int miscorrected = 0;
   int detected_uncorrectable = 0;
-  int counted_per_word = 0;
+  int several_words = 0;
   int left_in_error = 0;
 
   function automatic void fail(string reason);
@@ -341,7 +341,7 @@ module sf_bank_error_tb;
     expected.push_back(model.lookup(op, 4'(cluster), 8'(set), tag, tag[11:0] ^ {8'(set), 4'd0}, INSERT));
     labels.push_back(label);
     if ($countones(singles) > 1 || doubles > 1) begin
-      counted_per_word++;
+      several_words++;
     end
     singles &= singles - 1'b1;
     for (int way = 0; way < WAYS; way++) begin
@@ -941,8 +941,8 @@ module sf_bank_error_tb;
       $display("summary: three-bit errors %0d poisoned, %0d miscorrected", detected_uncorrectable, miscorrected);
     end
     if (test == "two_ways") begin
-      $display("summary: %0d lookups counted each erroneous word, and %0d corrected words were left in error for the next lookup",
-               counted_per_word, left_in_error);
+      $display("summary: %0d lookups met several erroneous words, and %0d corrected words were left in error for the next lookup",
+               several_words, left_in_error);
     end
     $display("BENCH PASS");
     $finish;
