@@ -13,7 +13,19 @@ OWN_BENCHES = {
         {"top": "sf_bank_saturation_tb", "files": ["tb/sf_bank_saturation_tb.sv"], "plusargs": ["+start_below=3"]},
         {"top": "sf_bank_error_tb", "files": ["model/sf_bank_model.sv", "tb/sf_bank_error_tb.sv"],
          "plusargs": ["+test=single +seed=1", "+test=double +seed=2", "+test=triple +seed=3",
-                      "+test=two_ways +seed=4", "+test=history +seed=5"]},
+                      "+test=two_ways +seed=4", "+test=history +seed=5", "+test=count_once +seed=6"]},
+    ],
+}
+
+# Runs of the own benches that show an erratum of the design as built. Each
+# must fail at the check whose words are given, and make errata-LEVEL passes
+# only while every one of them does.
+ERRATA = {
+    "sf_bank": [
+        {"top": "sf_bank_error_tb", "plusargs": "+test=write_back_all +seed=7",
+         "check": "after the lookup that corrected it, not the corrected word"},
+        {"top": "sf_bank_error_tb", "plusargs": "+test=history_expiry +seed=8",
+         "check": "the lookup after the strike reported no correction"},
     ],
 }
 
@@ -80,6 +92,18 @@ def main():
         listing.write("".join(line + "\n" for line in own_runs))
     if own_runs:
         print(f"{len(own_runs)} runs of the project's own benches")
+
+    # List each erratum run with the words of its failing check, tab separated
+    tops = {own["top"] for own in OWN_BENCHES.get(level, [])}
+    errata = []
+    for erratum in ERRATA.get(level, []):
+        if erratum["top"] not in tops:
+            raise SystemExit(f"FAIL: erratum run of {erratum['top']}, which is not an own bench of {level}")
+        errata.append(f"{erratum['top']}\t{erratum['plusargs']} +period_ns={period}\t{erratum['check']}")
+    with open(f"{out}/errata.txt", "w") as listing:
+        listing.write("".join(line + "\n" for line in errata))
+    if errata:
+        print(f"{len(errata)} erratum runs")
 
 
 if __name__ == "__main__":

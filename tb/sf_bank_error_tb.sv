@@ -100,6 +100,10 @@ module sf_bank_error_tb;
   int              spare_cluster = 0;
   int              sets_taken = 0;
 
+  // Write back every corrected word of a lookup, as section Error handling
+  // says, where the bank writes back only the lowest way's
+  bit              write_back_all = 1'b0;
+
   // Tallies for the closing summary
   int lookups = 0;
   int strikes = 0;
@@ -344,6 +348,9 @@ module sf_bank_error_tb;
       several_words++;
     end
     singles &= singles - 1'b1;
+    if (write_back_all) begin
+      singles = '0;
+    end
     for (int way = 0; way < WAYS; way++) begin
       if (singles[way]) begin
         model.entry_error[set][way] = ERROR_SINGLE;
@@ -912,6 +919,217 @@ module sf_bank_error_tb;
     end
   endtask
 
+  // Find the corrected words that the bank left in error, one a lookup
+  task automatic clear_left(int set, string label);
+    bit any;
+    do begin
+      any = 1'b0;
+      for (int way = 0; way < WAYS; way++) begin
+        any |= model.entry_error[set][way] != ERROR_NONE;
+      end
+      if (any) begin
+        lookup(BOP_QUERY, 0, set, new_tag(set), {label, ", lookup of a word left in error"});
+        settle();
+      end
+    end while (any);
+  endtask
+
+  // Check the rise of both counts over one lookup
+  task automatic check_counts(bit [15:0] corrected, bit [15:0] uncorrectable, int corrected_rise,
+                              int uncorrectable_rise, string label);
+    int corrected_seen;
+    int uncorrectable_seen;
+    corrected_seen = int'(cfg_err_corrected) - int'(corrected);
+    uncorrectable_seen = int'(cfg_err_uncorrectable) - int'(uncorrectable);
+    if (corrected_seen != corrected_rise || uncorrectable_seen != uncorrectable_rise) begin
+      fail($sformatf("%s: counts rose by %0d corrected and %0d uncorrectable, expected %0d and %0d", label,
+                     corrected_seen, uncorrectable_seen, corrected_rise, uncorrectable_rise));
+    end
+  endtask
+
+  // One lookup meets several erroneous words of one kind or of both, and
+  // each count goes up by one for it
+  task automatic count_case(int singles, int doubles, int first, int number);
+    int              set;
+    int              way;
+    int              flipped;
+    bit [15:0]       corrected;
+    bit [15:0]       uncorrectable;
+    sf_bank_result_t answer;
+    string           label;
+    fresh_set(set);
+    label = $sformatf("%0d single and %0d double errors from way %0d of set %0d", singles, doubles, first, set);
+    flush_history();
+    for (int i = 0; i < singles + doubles; i++) begin
+      way = (first + 5 * i) % WAYS;
+      flipped = (i < singles) ? 1 : 2;
+      strike(way, set, error_mask(flipped, way, number + i));
+      expect_error(way, set, flipped);
+    end
+    corrected = cfg_err_corrected;
+    uncorrectable = cfg_err_uncorrectable;
+    lookup(BOP_QUERY, number % CLUSTERS, set, model.entry_tag[set][first], {label, ", one lookup"});
+    drain();
+    answer = observed[$];
+    check_counts(corrected, uncorrectable, (singles > 0) ? 1 : 0, (doubles > 0) ? 1 : 0,
+                 {label, ", one lookup"});
+    if (answer.status[ST_BIT_CORRECTED] != (singles > 0)) begin
+      fail($sformatf("%s: status %h after one lookup", label, answer.status));
+    end
+    check_results();
+    release_victims();
+    clear_left(set, label);
+    sweep(set, label);
+  endtask
+
+  // Several words of one set in error when one lookup reads it: two to all
+  // sixteen single errors, as many double errors, and mixes of both
+  task automatic run_count_once();
+    int singles [16] = '{2, 3, 4, 8, 16, 0, 0, 0, 0, 0, 1, 2, 1, 2, 5, 8};
+    int doubles [16] = '{0, 0, 0, 0, 0, 2, 3, 4, 8, 16, 1, 1, 2, 2, 3, 8};
+    int number;
+    number = 0;
+    for (int round = 0; round < 4; round++) begin
+      foreach (singles[i]) begin
+        count_case(singles[i], doubles[i], (5 * i + 4 * round) % WAYS, number);
+        number++;
+      end
+      $display("cycle %0d: round %0d, every mix of errors counted once a lookup", cycle, round);
+    end
+  endtask
+
+  // Two or three corrected words of one set: the lookup that corrects them
+  // writes every one back, so the macros hold the corrected words and the
+  // next lookup of the set finds nothing
+  task automatic run_write_back_all();
+    int              set;
+    int              ways [3];
+    logic [63:0]     original [3];
+    int              count;
+    int              stride;
+    int              position;
+    bit [15:0]       corrected;
+    bit [15:0]       uncorrectable;
+    sf_bank_result_t answer;
+    string           label;
+    write_back_all = 1'b1;
+    for (int number = 0; number < 2 * WAYS; number++) begin
+      count = (number < WAYS) ? 2 : 3;
+      stride = 3 + number % 5;
+      fresh_set(set);
+      label = $sformatf("single errors in %0d ways of set %0d", count, set);
+      flush_history();
+      for (int i = 0; i < count; i++) begin
+        ways[i] = (number + stride * i) % WAYS;
+        position = (7 * ways[i] + 11 * number + 13 * i) % ENTRY_W;
+        original[i] = stored_word(ways[i], set);
+        strike(ways[i], set, ENTRY_W'(1) << position);
+        expect_error(ways[i], set, 1);
+        label = {label, $sformatf(", bit %0d of way %0d", position, ways[i])};
+      end
+      lookup(BOP_QUERY, number % CLUSTERS, set, model.entry_tag[set][ways[0]], {label, ", query"});
+      drain();
+      for (int i = 0; i < count; i++) begin
+        if (stored_word(ways[i], set) !== original[i]) begin
+          fail($sformatf("%s: way %0d stores %h after the lookup that corrected it, not the corrected word %h", label,
+                         ways[i], stored_word(ways[i], set), original[i]));
+        end
+      end
+      check_results();
+      release_victims();
+
+      // Read the set again
+      corrected = cfg_err_corrected;
+      uncorrectable = cfg_err_uncorrectable;
+      lookup(BOP_QUERY, (number + 8) % CLUSTERS, set, model.entry_tag[set][ways[1]], {label, ", next lookup"});
+      drain();
+      answer = observed[$];
+      if (answer.status[ST_BIT_CORRECTED]) begin
+        fail($sformatf("%s: the next lookup of the set reported a correction, status %h", label, answer.status));
+      end
+      check_counts(corrected, uncorrectable, 0, 0, {label, ", next lookup"});
+      check_results();
+      release_victims();
+      sweep(set, label);
+      if ((number + 1) % 8 == 0) begin
+        $display("cycle %0d: %0d sets with corrected words all written back", cycle, number + 1);
+      end
+    end
+  endtask
+
+  // A writing lookup updates one way, and a single error strikes that word
+  // some cycles after the update's macro write, with nothing written since.
+  // The next lookup of the set must report, count and write back the error.
+  task automatic expiry_case(int set, int way, int delay, int number);
+    logic [63:0]     previous;
+    logic [63:0]     written;
+    int              waited;
+    int              cluster;
+    int              position;
+    bit [15:0]       corrected;
+    bit [15:0]       uncorrectable;
+    sf_bank_result_t answer;
+    string           label;
+    position = (7 * way + 3 * number) % ENTRY_W;
+    label = $sformatf("single error in bit %0d of way %0d, set %0d, %0d cycles after the macro write of its update",
+                      position, way, set, delay);
+    flush_history();
+    cluster = lowest_absent(model.entry_presence[set][way]);
+    if (cluster < 0) begin
+      fail($sformatf("%s: bench error, every cluster is present", label));
+    end
+    previous = stored_word(way, set);
+    lookup(BOP_READ_SHARED, cluster, set, model.entry_tag[set][way], {label, ", update"});
+
+    // Wait for the update's macro write
+    waited = 0;
+    while (stored_word(way, set) === previous) begin
+      pause(1);
+      waited++;
+      if (waited > IDLE_LIMIT) begin
+        fail($sformatf("%s: bench error, the update never reached the macro", label));
+      end
+    end
+    written = stored_word(way, set);
+    pause(delay);
+
+    // Strike and read the set
+    strike(way, set, ENTRY_W'(1) << position);
+    expect_error(way, set, 1);
+    corrected = cfg_err_corrected;
+    uncorrectable = cfg_err_uncorrectable;
+    lookup(BOP_QUERY, (cluster + 1) % CLUSTERS, set, model.entry_tag[set][(way + 5) % WAYS], {label, ", next lookup"});
+    drain();
+    answer = observed[$];
+    if (!answer.status[ST_BIT_CORRECTED]) begin
+      fail($sformatf("%s: the lookup after the strike reported no correction, status %h", label, answer.status));
+    end
+    check_counts(corrected, uncorrectable, 1, 0, {label, ", next lookup"});
+    if (stored_word(way, set) !== written) begin
+      fail($sformatf("%s: way %0d stores %h after the lookup that corrected it, not the corrected word %h", label, way,
+                     stored_word(way, set), written));
+    end
+    check_results();
+    release_victims();
+    check_words(set, label);
+  endtask
+
+  // Strikes on each way 3, 4 and 9 cycles after an update's macro write
+  task automatic run_history_expiry();
+    int set;
+    int delays [3] = '{3, 4, 9};
+    int number;
+    number = 0;
+    for (int way = 0; way < WAYS; way++) begin
+      fresh_set(set);
+      foreach (delays[i]) begin
+        expiry_case(set, way, delays[i], number);
+        number++;
+      end
+      $display("cycle %0d: way %0d struck after the macro write of its update", cycle, way);
+    end
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test)) begin
       test = "single";
@@ -931,6 +1149,9 @@ module sf_bank_error_tb;
       "triple": run_triple();
       "two_ways": run_two_ways();
       "history": run_history();
+      "count_once": run_count_once();
+      "write_back_all": run_write_back_all();
+      "history_expiry": run_history_expiry();
       default: fail($sformatf("unknown test %s", test));
     endcase
 
@@ -940,7 +1161,7 @@ module sf_bank_error_tb;
     if (test == "triple") begin
       $display("summary: three-bit errors %0d poisoned, %0d miscorrected", detected_uncorrectable, miscorrected);
     end
-    if (test == "two_ways") begin
+    if (test == "two_ways" || test == "count_once") begin
       $display("summary: %0d lookups met several erroneous words, and %0d corrected words were left in error for the next lookup",
                several_words, left_in_error);
     end
