@@ -50,6 +50,27 @@ define simulate
 	exit $$failed
 endef
 
+# run_errata LEVEL: each run that shows an erratum of the level, its log and its
+# exit status in build/LEVEL/errata, where the check script judges them. A run
+# is stopped after ERRATA_SECONDS, which the script reads as a time-out.
+ERRATA_SECONDS = 300
+define run_errata
+	rm -rf build/$(1)/errata
+	mkdir -p build/$(1)/errata
+	$(PYTHON) scripts/bench_runs.py $(1) build/$(1)/errata
+	@number=0; \
+	while IFS=$$'\t' read -r bench plusargs check; do \
+	  number=$$((number + 1)); \
+	  log=build/$(1)/errata/run$$number.log; \
+	  echo "erratum run $$number: $$bench $$plusargs, expected to fail at: $$check"; \
+	  status=0; \
+	  timeout $(ERRATA_SECONDS) $(POPPY) sim --threads $(THREADS) --build-threads $(THREADS) -f build/$(1)/errata/$$bench.f \
+	    --top $$bench --seed 1 $$plusargs > $$log 2>&1 || status=$$?; \
+	  echo $$status > build/$(1)/errata/run$$number.status; \
+	done < build/$(1)/errata/errata.txt
+	$(PYTHON) scripts/errata_check.py build/$(1)/errata
+endef
+
 # gate_sim FILES TOP LOG PLUSARGS: a gate-level bench without timing, from
 # unknown state; the file list sets the include folders
 define gate_sim
