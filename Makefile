@@ -70,7 +70,7 @@ synth: $(foreach level,$(LEVELS),synth-$(level))
 help:
 	@echo "synth-LEVEL floorplan-LEVEL place-LEVEL cts-LEVEL route-LEVEL final-LEVEL, LEVEL one of $(LEVELS)"
 	@echo "equiv-LEVEL checks-LEVEL early-LEVEL sim-LEVEL clock-LEVEL clock-fast-LEVEL route-check-LEVEL spare-check-LEVEL route-fill-LEVEL layout-compare-LEVEL"
-	@echo "scan-LEVEL resetx-LEVEL flat-timing scan-enable-timing handoff model bench-mutants signoff clean"
+	@echo "scan-LEVEL resetx-LEVEL flat-timing scan-enable-timing handoff model bench-mutants errata-sf_bank signoff clean"
 	@echo "scan-LEVEL and resetx-LEVEL take NETLIST_LEVEL for another netlist than the level's last"
 
 # Rewrite a stamp only when the content of its inputs or its settings
@@ -425,7 +425,7 @@ handoff: $(foreach level,$(LEVELS),build/$(level)/final/$(level).def build/$(lev
 	$(PYTHON) scripts/pin_table_check.py --notes doc/integration.rst --pins $(HANDOFF)/sf_pred/sf_pred_pins.csv \
 	  --title 'Predictor pin order on the west edge, north to south'
 
-.PHONY: model signoff clean bench-mutants
+.PHONY: model signoff clean bench-mutants errata-sf_bank
 model:
 	$(MAKE) -C model/murphi all
 
@@ -433,6 +433,11 @@ model:
 # written for, each applied to a copy of the checkout, and the clean copy
 bench-mutants:
 	$(PYTHON) scripts/bench_mutants.py --threads $(THREADS) --work build/sf_bank/mutants
+
+# The soft error bench's runs that show the bank's errata, each of which must
+# fail at the check listed for it in scripts/bench_runs.py
+errata-sf_bank:
+	$(call run_errata,sf_bank)
 
 # Every level from a clean build to GDS, then sign-off and the project's own
 # checks. The partitions are signed off side by side first, since the slice's
