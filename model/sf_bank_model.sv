@@ -125,7 +125,6 @@ package sf_bank_model_pkg;
       bit        sampler_write;
       bit        sampled;
       bit        set_poisoned;
-      bit        met_single;
       bit        met_double;
       bit        allocating;
       bit        freed;
@@ -148,12 +147,10 @@ package sf_bank_model_pkg;
       last_way = -1;
 
       // Check and correct every enabled way
-      met_single = 1'b0;
       met_double = 1'b0;
       for (int w = 0; w < WAYS; w++) begin
         if (way_enabled(w) && entry_error[set][w] == ERROR_SINGLE) begin
           result.status[ST_BIT_CORRECTED] = 1'b1;
-          met_single = 1'b1;
           entry_error[set][w] = ERROR_NONE;
           tag_write[w] = 1'b1;
         end
@@ -167,8 +164,10 @@ package sf_bank_model_pkg;
         end
       end
 
-      // Count one of each kind for the lookup, however many words it met
-      if (met_single) begin
+      // Count one of each kind for the lookup, however many words it met.
+      // The corrected count follows status bit 4, because Verilator 5.046
+      // dropped a separate flag set in the same branch.
+      if (result.status[ST_BIT_CORRECTED]) begin
         corrected_count = saturating_increment(corrected_count);
       end
       if (met_double) begin
