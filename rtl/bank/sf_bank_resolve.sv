@@ -458,7 +458,7 @@ module sf_bank_resolve
     b4_poisoned_set <= poisoned_set;
     b4_corrected <= |single_ways;
     b4_single_count <= single_count;
-    b4_poison_count <= {poison_count[WAY_W:3], poison_count > 3, poison_count[1:0]};
+    b4_poison_count <= {poison_count[WAY_W:3], |poison_count[WAY_W:2], poison_count[1:0]};
     b4_scrub <= scrub;
     b4_scrub_select <= scrub & ~central;
     b4_scrub_loop <= |(scrub & loop_primary);
