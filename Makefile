@@ -464,7 +464,7 @@ signoff:
 	tail -n 2 $(SIGNOFF_LOGS)/$(TOP).log; \
 	for level in $(LEVELS); do \
 	  $(MAKE) checks-$$level equiv-$$level || failed=1; \
-	  $(MAKE) route-check-$$level spare-check-$$level clock-$$level clock-fast-$$level || failed=1; \
+	  $(MAKE) route-check-$$level spare-check-$$level layout-compare-$$level clock-$$level clock-fast-$$level || failed=1; \
 	  $(MAKE) scan-$$level || failed=1; \
 	  $(MAKE) resetx-$$level || failed=1; \
 	done; \

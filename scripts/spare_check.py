@@ -61,7 +61,8 @@ def read_changes(path):
             fields = line.split("\t")
             if len(fields) != 3:
                 raise SystemExit(f"FAIL: {path} line {number} is not instance, pin and net: {line!r}")
-            changes.append(tuple(fields))
+            # The layout database escapes brackets in instance names, the netlist does not
+            changes.append((fields[0].replace("\\", ""), fields[1], fields[2]))
     return changes
 
 

@@ -90,6 +90,19 @@ foreach net_name [lsort [dict keys $touched]] {
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
+# Hold every other net's wires as they are while the touched nets route
+set held {}
+foreach net [$block getNets] {
+  if { [dict exists $touched [$net getName]] || [$net getSigType] in {POWER GROUND} } {
+    continue
+  }
+  if { [$net getWire] != "NULL" && [$net getWireType] eq "ROUTED" } {
+    $net setWireType FIXED
+    lappend held $net
+  }
+}
+utl::info FLW 984 "[llength $held] routed nets held fixed."
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 foreach { variable option } {
   OR_SEED -or_seed
@@ -102,6 +115,9 @@ foreach { variable option } {
   }
 }
 detailed_route {*}$route_args
+foreach net $held {
+  $net setWireType ROUTED
+}
 
 # Check that the change stayed in metal and vias
 set faults 0
@@ -124,6 +140,9 @@ foreach name [dict keys $cells_before] {
 }
 if { $faults > 0 } {
   utl::error FLW 981 "The change moved, resized, added or removed $faults cells."
+}
+if { [file size $::env(REPORTS_DIR)/eco_route_drc.rpt] > 0 } {
+  utl::error FLW 985 "Detailed routing left violations in $::env(REPORTS_DIR)/eco_route_drc.rpt."
 }
 if { ![design_is_routed] } {
   utl::error FLW 982 "The layout has unrouted nets after the change."
