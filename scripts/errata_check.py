@@ -8,7 +8,7 @@ import sys
 TIME_OUT = 124
 
 
-def pending_keys(path):
+def errata_keys(path):
     keys = set()
     with open(path) as source:
         for line in source:
@@ -47,7 +47,7 @@ def judge(status_path, log_path, check):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", help="folder with errata.txt and each run's log and status")
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--errata", default="tb/errata")
     options = parser.parse_args()
 
     listing = os.path.join(options.folder, "errata.txt")
@@ -59,7 +59,7 @@ def main():
     if not runs:
         print("FAIL: no erratum run listed, so there is nothing to check")
         return 1
-    keys = pending_keys(options.pending) if os.path.exists(options.pending) else set()
+    keys = errata_keys(options.errata) if os.path.exists(options.errata) else set()
 
     problems = []
     for number, run in enumerate(runs, start=1):
@@ -72,7 +72,7 @@ def main():
         problem = judge(os.path.join(options.folder, f"run{number}.status"),
                         os.path.join(options.folder, f"run{number}.log"), check)
         if name not in keys:
-            problem = problem or f"no row {name} in {options.pending}"
+            problem = problem or f"no row {name} in {options.errata}"
         if problem:
             print(f"run {number}: {name}: {problem}")
             problems.append(f"{name}: {problem}")
