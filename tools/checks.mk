@@ -14,6 +14,8 @@ define prove
 	EQUIV_FILE_LIST=$(or $(3),designs/$(1).f) \
 	EQUIV_STAGES=$(or $(4),build/$(1)/synth/stages) \
 	EQUIV_WORK=$(or $(5),build/$(1)/equiv) \
+	EQUIV_RESET=$(EQUIV_RESET_$(1)) \
+	EQUIV_RESET_CYCLES=$(EQUIV_RESET_CYCLES) \
 	EQUIV_LIBS='$(SLOW_CELL_LIBS) $(call macro_libs,$(1))' \
 	EQUIV_BLACKBOXES='$(BLOCKS_$(1))' \
 	EQUIV_THREADS=$(THREADS) \
@@ -21,6 +23,10 @@ define prove
 	tclsh tools/equiv.tcl
 endef
 EQUIV_WALL_S = 3600
+# Where registers are not paired one to one, as after a metal change, the
+# proof starts from the level's reset held for the shortest time allowed
+EQUIV_RESET_sf_bank = rst_n
+EQUIV_RESET_CYCLES = 4
 
 # simulate LEVEL: every run of the level's bench and of its own benches, a log each,
 # in build/LEVEL/sim. A run passes when its last line, before the simulator's closing
@@ -75,4 +81,27 @@ endef
 # unknown state; the file list sets the include folders
 define gate_sim
 $(POPPY) sim -nospecify --timescale 1ns/1ps --threads $(THREADS) --build-threads $(THREADS) -f $(1) --top $(2) --seed 1 $(4) > $(3) 2>&1
+endef
+
+# gate_runs FILES RUNS BENCH FOLDER: each run of BENCH that the RUNS list
+# gives, on a netlist in the simulator from unknown state, a log each in FOLDER.
+# A run passes when its last line, before the simulator's closing messages, is
+# BENCH PASS and no line says BENCH FAIL.
+define gate_runs
+	@failed=0; number=0; \
+	while read -r bench plusargs; do \
+	  [ "$$bench" = $(3) ] || continue; \
+	  number=$$((number + 1)); \
+	  log=$(4)/run$$number.log; \
+	  echo "gate-level run $$number: $$bench $$plusargs"; \
+	  timeout $(GATE_SIM_SECONDS) $(call gate_sim,$(1),$(3),$$log,$$plusargs) \
+	    || { echo "  simulator exit $$?, see $$log"; failed=1; continue; }; \
+	  if [ "$$(grep -v '^poppy: ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "  passed"; \
+	  else \
+	    echo "  failed, see $$log"; failed=1; \
+	  fi; \
+	done < $(2); \
+	[ $$number -gt 0 ] || { echo "no run of $(3) in $(2)"; failed=1; }; \
+	exit $$failed
 endef

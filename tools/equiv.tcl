@@ -95,6 +95,10 @@ puts $job "coarse_cells: true"
 puts $job "clock: \['clk'\]"
 puts $job "constants: {scan_en: 0}"
 puts $job "hints: \['in/stages'\]"
+if {[info exists ::env(EQUIV_RESET)] && $::env(EQUIV_RESET) ne ""} {
+  puts $job "reset: {$::env(EQUIV_RESET): 0}"
+  puts $job "reset_cycles: $::env(EQUIV_RESET_CYCLES)"
+}
 puts $job "report_json: report.json"
 puts $job "log_file: eqcheck.log"
 puts $job "threads: $threads"
