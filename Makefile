@@ -434,6 +434,19 @@ model:
 bench-mutants:
 	$(PYTHON) scripts/bench_mutants.py --threads $(THREADS) --work build/sf_bank/mutants
 
+# The soft error bench's own runs on the bank's final netlist, or on
+# GATE_ERROR_NETLIST, with the tag macros under their netlist names
+GATE_ERROR = build/sf_bank/gates_error
+GATE_ERROR_NETLIST ?= build/sf_bank/final/sf_bank.v
+.PHONY: gates-error-sf_bank
+gates-error-sf_bank: $(GATE_CELLS)
+	rm -rf $(GATE_ERROR)
+	mkdir -p $(GATE_ERROR)
+	$(PYTHON) scripts/bench_runs.py sf_bank $(GATE_ERROR)
+	{ echo +incdir+tb; echo +define+GATE_LEVEL; printf '%s\n' $(GATE_MODELS) rtl/sf_pkg.sv $(GATE_CELLS) \
+	  $(GATE_ERROR_NETLIST) model/sf_bank_model.sv tb/sf_bank_error_tb.sv; } > $(GATE_ERROR)/files.f
+	$(call gate_runs,$(GATE_ERROR)/files.f,$(GATE_ERROR)/own_runs.txt,sf_bank_error_tb,$(GATE_ERROR))
+
 # The soft error bench's runs that show the bank's errata, each of which must
 # fail at the check listed for it in scripts/bench_runs.py
 errata-sf_bank:
@@ -468,6 +481,7 @@ signoff:
 	  $(MAKE) scan-$$level || failed=1; \
 	  $(MAKE) resetx-$$level || failed=1; \
 	done; \
+	$(MAKE) gates-error-sf_bank || failed=1; \
 	$(MAKE) flat-timing || failed=1; \
 	$(MAKE) scan-enable-timing || failed=1; \
 	$(MAKE) macro-pin-width-$(TOP) || failed=1; \

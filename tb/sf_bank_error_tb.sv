@@ -175,6 +175,62 @@ module sf_bank_error_tb;
     return random_state;
   endfunction
 
+`ifdef GATE_LEVEL
+  // Stored words of the tag macros, by their names in the netlist
+  function automatic logic [63:0] stored_word(int way, int set);
+    case (way)
+      0: return dut.\g_way[0].u_tag.u_macro .mem[set];
+      1: return dut.\g_way[1].u_tag.u_macro .mem[set];
+      2: return dut.\g_way[2].u_tag.u_macro .mem[set];
+      3: return dut.\g_way[3].u_tag.u_macro .mem[set];
+      4: return dut.\g_way[4].u_tag.u_macro .mem[set];
+      5: return dut.\g_way[5].u_tag.u_macro .mem[set];
+      6: return dut.\g_way[6].u_tag.u_macro .mem[set];
+      7: return dut.\g_way[7].u_tag.u_macro .mem[set];
+      8: return dut.\g_way[8].u_tag.u_macro .mem[set];
+      9: return dut.\g_way[9].u_tag.u_macro .mem[set];
+      10: return dut.\g_way[10].u_tag.u_macro .mem[set];
+      11: return dut.\g_way[11].u_tag.u_macro .mem[set];
+      12: return dut.\g_way[12].u_tag.u_macro .mem[set];
+      13: return dut.\g_way[13].u_tag.u_macro .mem[set];
+      14: return dut.\g_way[14].u_tag.u_macro .mem[set];
+      default: return dut.\g_way[15].u_tag.u_macro .mem[set];
+    endcase
+  endfunction
+
+  task automatic store_word(int way, int set, logic [63:0] word);
+    case (way)
+      0: dut.\g_way[0].u_tag.u_macro .mem[set] = word;
+      1: dut.\g_way[1].u_tag.u_macro .mem[set] = word;
+      2: dut.\g_way[2].u_tag.u_macro .mem[set] = word;
+      3: dut.\g_way[3].u_tag.u_macro .mem[set] = word;
+      4: dut.\g_way[4].u_tag.u_macro .mem[set] = word;
+      5: dut.\g_way[5].u_tag.u_macro .mem[set] = word;
+      6: dut.\g_way[6].u_tag.u_macro .mem[set] = word;
+      7: dut.\g_way[7].u_tag.u_macro .mem[set] = word;
+      8: dut.\g_way[8].u_tag.u_macro .mem[set] = word;
+      9: dut.\g_way[9].u_tag.u_macro .mem[set] = word;
+      10: dut.\g_way[10].u_tag.u_macro .mem[set] = word;
+      11: dut.\g_way[11].u_tag.u_macro .mem[set] = word;
+      12: dut.\g_way[12].u_tag.u_macro .mem[set] = word;
+      13: dut.\g_way[13].u_tag.u_macro .mem[set] = word;
+      14: dut.\g_way[14].u_tag.u_macro .mem[set] = word;
+      default: dut.\g_way[15].u_tag.u_macro .mem[set] = word;
+    endcase
+  endtask
+
+  // Flip stored bits of one word, as a particle strike would, while no write
+  // to that word is waiting
+  task automatic strike(int way, int set, logic [ENTRY_W-1:0] mask);
+    store_word(way, set, stored_word(way, set) ^ {{(64 - ENTRY_W){1'b0}}, mask});
+    strikes++;
+  endtask
+
+  // Tell the model what the next lookup of the set will find in the word
+  function automatic void expect_error(int way, int set, int flipped);
+    model.entry_error[set][way] = (flipped == 1) ? ERROR_SINGLE : ERROR_DOUBLE;
+  endfunction
+`else
   // Stored words of the tag macros. A generate scope takes only a constant
   // index, so each way has its own branch.
   function automatic logic [63:0] stored_word(int way, int set);
@@ -230,6 +286,7 @@ module sf_bank_error_tb;
   function automatic void expect_error(int way, int set, int flipped);
     model.entry_error[set][way] = (flipped == 1) ? ERROR_SINGLE : ERROR_DOUBLE;
   endfunction
+`endif
 
   function automatic string bits_text(logic [ENTRY_W-1:0] mask);
     string text;
