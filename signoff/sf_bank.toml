@@ -69,5 +69,4 @@ reason = "bi_reason has two codes, 0 for a shared victim and 1 for an exclusive 
 [frozen]
 start = "build/sf_bank/base/sf_bank.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "V1", "V2", "V3", "V4", "V5"]
 reason = "the change list of flow/eco/sf_bank.tsv reconnects spare cells, ties and existing nets, and only the nets that it touches are routed again"
