@@ -7,7 +7,7 @@ sf_bank,exceptions,6
 sf_bank,hold_slack_ns,0.007553
 sf_bank,period_ns,0.952
 sf_bank,power_mw,103.981
-sf_bank,setup_slack_ns,0.103666
+sf_bank,setup_slack_ns,0.047441
 sf_bank,synth_cells,29926
 sf_bank,timed_endpoints,49866
 sf_bank,wire_length_um,510266
