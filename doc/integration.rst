@@ -223,7 +223,7 @@ from the output register to the pin. The hold side of the functional ports is he
 clock around the slice's mean (section Clock) and most of the 5% derate on the mesh
 stop's own insertion, which reaches 16 ps at the fast corner. The slice's flat
 timing times the ports against the mesh stop's clock at both ends of the window
-with that derate, and found no miss (runs r10, r11, r13 and r17).
+with that derate, and found no miss (runs r10, r11, r13, r17 and r19).
 
 Clock
 =====
@@ -243,7 +243,7 @@ corner and at both ends of its window, and derates the mesh stop's insertion by 
 early and late as it does the slice's own clock paths. It fails when the slice's
 own mean at either corner leaves the window.
 
-.. list-table:: Clock figures at the slice pin (run r17, ``make clock-sf_slice`` and ``make clock-fast-sf_slice``)
+.. list-table:: Clock figures at the slice pin (run r19, ``make clock-sf_slice`` and ``make clock-fast-sf_slice``)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -273,7 +273,7 @@ slice specification*, section Clocking). Insertion limits hold at the slow corne
 where the trees are slowest. Skew, the predictor's match to the banks and the port
 registers' window hold at both corners.
 
-.. list-table:: Clock insertion budgets by partition (run r17)
+.. list-table:: Clock insertion budgets by partition (run r19)
    :header-rows: 1
    :widths: 28 28 22 22
 
@@ -368,7 +368,7 @@ level set these figures.
 
 The worst port slack of each partition on the release layout is below, in ``func``
 (``capture`` gives the same), with the partition timed alone against its budgets
-and flat inside the slice with both levels' extracted parasitics (run r17, ``make
+and flat inside the slice with both levels' extracted parasitics (run r19, ``make
 flat-timing``). Flat slack is larger where the real top path is shorter than its
 budget, and smaller where the top's clock reaches a register early.
 
@@ -382,24 +382,24 @@ budget, and smaller where the top's clock reaches a register early.
      - Setup, fast
      - Hold, fast
    * - bank inputs, alone
-     - 128.0
-     - 10.0
-     - 228.4
-     - 6.3
+     - 128.5
+     - 10.6
+     - 228.2
+     - 6.0
    * - bank inputs, flat (worst bank)
-     - 135.8
-     - 83.5
+     - 135.9
+     - 83.6
      - 319.8
      - 29.8
    * - bank outputs, alone
-     - 108.9
-     - 78.6
-     - 259.1
-     - 33.1
+     - 116.5
+     - 79.3
+     - 258.8
+     - 35.9
    * - bank outputs, flat (worst bank)
-     - 101.7
+     - 100.5
      - 59.5
-     - 275.9
+     - 278.4
      - 29.8
    * - predictor inputs, alone
      - 118.5
@@ -417,10 +417,10 @@ budget, and smaller where the top's clock reaches a register early.
      - 308.7
      - 31.8
    * - predictor outputs, flat
-     - 127.2
+     - 131.1
      - 146.9
-     - 297.9
-     - 57.0
+     - 300.4
+     - 59.5
 
 The ``shift`` constraints of every level, the hand-off's ``LEVEL_shift.sdc``
 among them, hold ``scan_en`` at 1, so no path from it is timed there. ``make
@@ -430,7 +430,7 @@ partition pin, to the scan enable of every scan flop and the test enable of ever
 clock gate. Setup is checked against the next edge of the 10 ns shift clock, and hold
 against the same edge. The slice is timed flat across both levels with each level's
 final netlist and parasitics, and each partition alone from its own pin. The figures
-below are from the release 1.1 layout (run r17, commit 839ecc6). The delay is the longest from the
+below are from the release 1.2 layout (run r19, commit f606f96). The delay is the longest from the
 ``scan_en`` pin to an enable pin at the slow corner.
 
 .. list-table:: Scan enable in shift (ps)
@@ -446,18 +446,18 @@ below are from the release 1.1 layout (run r17, commit 839ecc6). The delay is th
      - Hold, fast
    * - slice pin, flat
      - 39,136
-     - 789.1
-     - 6,063.2
-     - 103.6
-     - 6,390.0
+     - 788.9
+     - 6,063.7
+     - 103.7
+     - 6,390.2
      - 61.0
    * - bank pin, bank alone
      - 7,569
-     - 614.7
-     - 5,272.8
-     - 46.5
+     - 614.4
+     - 5,273.7
+     - 47.0
      - 5,526.8
-     - 32.4
+     - 32.2
    * - predictor pin, predictor alone
      - 931
      - 378.8
@@ -744,7 +744,12 @@ has no spares yet.
 Using spares in a metal-only fix
 --------------------------------
 
-Make the fix on the final database of the level, in a session of its own:
+Release 1.2 makes its fix this way, as a stage of the flow:
+``flow/scripts/eco_metal.tcl`` reads the routed release 1.1 database of the level
+and the change list (``flow/eco/LEVEL.tsv``, one pin and the net that it moves to on
+each line), makes the edits, and routes only the nets that they touch while every
+other routed net is held fixed. To make a fix by hand, work on the final database of
+the level, in a session of its own:
 
 1. Choose the group nearest to the logic that changes, from the list or with
    ``get_cells spare_*``.
@@ -770,6 +775,41 @@ Make the fix on the final database of the level, in a session of its own:
    connections or routing changed with the metal and via layers that changed, and
    their union, which is the list of masks that the fix needs.
 
-Note that ``make spare-check-LEVEL`` fails on a spare that a fix has used, because
-its inputs are no longer tied. Remove the used cells from the fix's copy of the
-list, and give the check that copy.
+``make spare-check-LEVEL`` takes the spares that a fix uses, and the pins that it
+moves onto tie nets, from the level's change list: each listed pin must be on its
+listed net, and every other spare must still be tied and open.
+
+.. list-table:: Spares used by release 1.2 and left
+   :header-rows: 1
+   :widths: 14 18 17 17 17 17
+
+   * - Level
+     - ``INVx2``
+     - ``NAND2x1``
+     - ``NOR2x1``
+     - ``AO22x1``
+     - ``SDFHx1``
+   * - ``sf_bank``, used
+     - 2 (groups 1, 36)
+     - 4 (groups 1, 2, 26, 36)
+     - 4 (groups 1, 2, 26, 36)
+     - 0
+     - 0
+   * - ``sf_bank``, left
+     - 98
+     - 46
+     - 46
+     - 50
+     - 50
+   * - ``sf_pred`` and ``sf_slice``
+     - none used
+     - none used
+     - none used
+     - none used
+     - none used
+
+The tie net of group 1, ``spare_1_low``, also holds four adder inputs of the
+bank's error counts at zero, and the inverter ``spare_1_inv1``, whose input stays
+on that net, drives the four that must be held at one (``eco_high``). Every tie
+cell stays in place. No spare flop is used, so the clock tree and the scan chains
+are as in release 1.1.

@@ -910,10 +910,17 @@ channel that the re-reference array and the sampler share is 9 um, not the 6 um 
 the other pin channels, which made the bank 3 um wider than its first placed
 layout.
 
-The only RTL change after freeze arms the RTL's assertions once the reset has been
+The first RTL change after freeze arms the RTL's assertions once the reset has been
 low for four cycles. It adds no logic to the netlists. From a random start, the
 slice's gate-level runs fired the bank's request check at time 0, because the
 reset pipeline gave a short pulse before the top was reset (run r11).
+
+The second, in release 1.2, makes each error count step by one for each lookup
+that meets its kind of error, as section Error handling says, where the bank had
+added the number of ways (section Release 1.2). The soft error bench's
+``two_ways`` and ``count_once`` runs show the difference. The bank's B4 copy of
+the uncorrectable count now holds bits 0 and 1 of the count and, in bit 2, whether
+bits 2 and up are set, which is the form that the metal change builds.
 
 Outline of release 1.1
 ----------------------
@@ -962,6 +969,95 @@ routing channel, as the pin channels between the macros are. Its rail vias lie o
 the M4 tracks. Each level's global router keeps back the kit's 25% of a layer's
 tracks only where detailed routing was not seen to fill more of them; the shares are
 in the levels' flow settings and the record of run r16.
+
+Release 1.2
+-----------
+
+Release 1.2 brings the bank's error counts to section Error handling by a change in
+metal and vias alone. Each count now steps by one for each lookup that meets its
+kind of error, however many of the set's words the lookup corrects or poisons.
+Every other level and every base layer stays as in release 1.1. The layouts,
+constraints and hand-off views are built from commit f606f96 (run r19).
+
+The bank's base layers are synthesized from release 1.1's RTL
+(``designs/sf_bank_base.f``, which takes release 1.1's B4 and B5 stages from
+``rtl/base``) and laid out by the flow of release 1.1. Before the change, the flow
+checks that each level's rebuilt final DEF and netlist equal those of run r17 by
+checksum (``flow/base``), and stops where one does not. A stage after the final
+routed stage (``flow/scripts/eco_metal.tcl``) then applies the change list
+``flow/eco/sf_bank.tsv`` to the routed bank. It moves 40 pins to existing nets,
+tie nets and the outputs of 10 spare cells, and routes only the 27 nets that they
+touch, 10 of them new, while every other routed net is held fixed. No cell is
+added, removed, resized, renamed or moved, and the power grid, the pins and the
+bank's LEF are as in release 1.1. The slice lays out against the bank's release
+1.1 views and comes out as in release 1.1, merges the changed bank's GDS, and is
+timed with the bank's new views.
+
+.. list-table:: The metal change in the bank
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Count
+     - Release 1.1
+     - Release 1.2
+   * - Corrected
+     - adds the B4 count of corrected ways, 0 to 16
+     - adds 1 when that count is not 0: two NOR2 and two NAND2 spares beside the
+       adder form the OR of its five bits at the adder's bit 0, and its bits 1 to
+       4 are held at zero from the tie net of group 1 and a spare inverter on it
+   * - Uncorrectable
+     - adds the B4 count of poisoned ways, 0 to 16
+     - adds 1 when bits 0 to 2 of that B4 copy are not all 0: bit 2 of the copy now
+       holds whether bits 2 and up of the count are set (an inverter, a NOR2 and a
+       NAND2 beside the count's register), and a NAND2 and a NOR2 beside the adder
+       form the OR at its bit 0; its bits 1 to 4 are held at zero
+
+The change uses no spare flop, so the clock tree and the scan chains stay as they
+are. The masks that it needs are M1 to M6 and V1 to V5, the layers of the changed
+nets (``make layout-compare-sf_bank``); the predictor and the slice change on no
+mask. The spares used and left are in *Snoop filter slice integration notes*,
+section Spare cells. In trial builds a first form of the change, with the OR of all
+five bits of each count at the adder, missed setup by 27.3 ps in the flow's final
+report, because the latest count bits reach the adder at its last stage and the OR
+put them at its first; a second, with the OR of four count bits before the B4
+register, missed by 8.1 ps there. The third, above, met with 42.9 ps.
+
+Errata of release 1.2
+~~~~~~~~~~~~~~~~~~~~~
+
+The two other departures of section Verification plan stay in release 1.2, in the
+RTL as in the layout, so that the netlist and the RTL stay equivalent.
+
+- E1. A lookup writes back only the lowest way's corrected word. Another corrected
+  word of the set stays in error, and the next lookup corrects, counts and reports
+  it again. A fix needs a stored corrected word for each way that a lookup corrects:
+  one more 48-bit word in each of the write queue's 6 slots and in its write
+  register is already 336 flops, with a multiplexer for each bit, for a second word
+  alone, against 50 spare flops in the whole bank. The spares cannot carry it by
+  count, and it needs new base layers.
+- E2. The history keeps the two newest written updates until later writes push them
+  out, so an error struck into such a word within that time is neither reported nor
+  written back until the update has left. A fix needs three registers (the macro
+  write of each of the last three cycles) and a count of written updates taken from
+  them in the write queue, which also lowers the queue's count of stored entries
+  when the oldest expires, some 20 gates by a first estimate. By count the spares
+  hold it (50 flops, and 46 NAND2, 46 NOR2, 50 AO22 and 98 inverters left), but the
+  change was not designed or verified for release 1.2: its flops would need a leaf
+  of the free-running clock and a place in a scan chain, and its logic reaches the
+  queue's count, head and alive flags. It is left for a later release, in metal with
+  spare flops or in new base layers.
+
+The soft error bench's ``write_back_all`` and ``history_expiry`` runs show both
+errata (section Verification plan).
+
+One ``make signoff`` from a clean checkout of f606f96 signed off both partitions
+and gave SIGNOFF OPEN at the slice, on the same drc rule as release 1.1 (below);
+every project check passed (run r19), and ``make handoff`` in the same checkout
+wrote the views that the integration notes describe, the bank's written again
+from the changed layout. Open in release 1.2 are errata E1 and E2, the slice's
+drc row, which sign-off 1.6d still judges without the memories' pins, and release
+1.1's thin clock margin and 3 tracks of overflow at the slice, which the change
+leaves as they were.
 
 Release 1.1
 -----------
@@ -1016,6 +1112,21 @@ built from commit e333195, tagged ``v1.0`` on the commit that records its runs.
 One ``make signoff`` from a clean checkout of e333195 signed off all three levels
 (run r13), and ``make handoff`` in the same checkout wrote the views that the
 integration notes describe.
+
+Erratum of the release 1.0 hand-off: the slice's GDS holds shapes that its layout
+does not. The GDS merge of release 1.0 read each library into the slice's layout,
+and a cell that was already there took the new file's shapes as well as its own. In
+the slice's GDS, rebuilt from a clean checkout of e333195 for this erratum (run
+r19), 186 cells of the standard-cell libraries and vias carry each of their shapes
+more than once: 76 twice and 110 three times, 177 standard cells and 9 vias. Each
+such cell holds its library drawing repeated exactly, shape on shape, so its metal
+and devices are those of the DEF, but the file is not a true drawing of the layout.
+No cell of release 1.0's file is drawn differently by two sources, so the union of
+enclosures that release 1.1's first merge gave ``VIA_VIA45_1_2_58_58`` is not in it.
+Sign-off's drc and lvs at the slice passed on this file in run r13, and nothing in
+that run compared the GDS's cells with their libraries. Release 1.1 draws every
+library cell of the slice as in its library and checks it
+(``flow/scripts/gds_libraries.py``).
 
 Clocking
 ========
@@ -1440,6 +1551,17 @@ bank, and ``make sim-sf_bank`` runs it after the saturation bench.
    * - ``history``
      - a single or double error in each way while the set's other writes sit at
        every depth of the write queue and the history
+   * - ``count_once``
+     - 2 to 16 corrected words in one set, as many uncorrectable ones, and mixes,
+       found by one lookup, which must add exactly one to each count that it meets
+   * - ``write_back_all``
+     - single errors in two or three ways of a set; after the lookup that finds
+       them every stored word must be the corrected word, and the next lookup must
+       report and count nothing (an erratum run, below)
+   * - ``history_expiry``
+     - a single error struck 3, 4 or 9 cycles after the macro write of its way's
+       update, which the next lookup must report, count and write back (an erratum
+       run, below)
 
 The specification gives no outcome for a three-bit error. SEC-DED detects every
 three-bit error but may correct it into another word, so the bench accepts either
@@ -1447,21 +1569,30 @@ outcome. The way is poisoned and counted as uncorrectable, or the error is count
 as corrected and the word is written back one bit away from what was stored, and
 the answer must then follow from that outcome.
 
-In three points the bank departs from section Error handling, and only a soft error
-shows them. The bench follows the bank as built in these points, and they are open:
+In three points release 1.1's bank departs from section Error handling, and only a
+soft error shows them:
 
-- A lookup that meets several erroneous words counts each of them, where that
-  section counts one for the lookup. The reference model also counts each word.
+- A lookup that met several erroneous words counted each of them, where that
+  section counts one for the lookup. Release 1.2 fixes this in metal (section
+  Release 1.2), and the reference model counts one for each lookup and kind.
 - A lookup writes back one corrected word, that of the lowest way. Another corrected
   word of the set stays in error, and the next lookup of the set corrects it again,
-  counts it again and sets status bit 4.
+  counts it again and sets status bit 4. This is erratum E1 of release 1.2.
 - The history keeps the two newest written updates until later writes push them
   out, not only until three cycles after their macro write. A lookup takes a way's
   entry and error flags from the history while it holds them, so an error in such
   a word is neither reported nor written back until the update has left. The
-  answers stay right, because they come from the history's copy. The bench
-  therefore pushes earlier updates out with two writes to a spare set before each
-  strike.
+  answers stay right, because they come from the history's copy. This is erratum
+  E2 of release 1.2.
+
+The bench's model follows the bank as built in the last two points, and its other
+runs push earlier updates out with two writes to a spare set before each strike. The
+runs ``write_back_all`` and ``history_expiry`` check the section's own outcome in
+those two points and fail on the bank, each at a listed check: ``make
+errata-sf_bank`` passes only when each fails exactly there (``tb/errata``), so that
+a run that starts to pass or fails elsewhere is seen. ``make gates-error-sf_bank``
+runs ``single`` to ``count_once`` on the bank's final netlist, with the tag macros
+under their netlist names.
 
 Each reset is tested alone, in mid-traffic, and with an access in the first cycle
 after initialization ends. The protocol and pipeline models run outside CI (``make
