@@ -194,3 +194,37 @@ Each check that the project writes was run once on a bad input, and failed.
        keyword", "ends inside NETS", LAYOUT COMPARE FAILED; the DEF against itself
        passes with an empty mask list, and the changed route passes with
        ``bi_valid`` listed, layers M2 and M4 and the mask list M2 M4
+   * - Spare check against the change list (``make spare-check-sf_bank``, with
+       ``--changes flow/eco/sf_bank.tsv``)
+     - release 1.1's final netlist of the bank, which the change list has not been
+       applied to
+     - exit 1: "_46231_/B is not on eco_poison_none" and four more named, "FAIL: 37
+       of the change list's 37 pins off their listed net", SPARE CHECK FAILED (a
+       first change list of 37 pins; the committed one has 40)
+   * - Base layout checksum (``flow/base/LEVEL.sha256`` in ``make final-LEVEL``)
+     - a copy of the bank's base folder holding release 1.2's final DEF in place of
+       release 1.1's
+     - "build/sf_bank/base/sf_bank.def: FAILED", "the rebuilt base layout of sf_bank
+       is not release 1.1's", exit 1
+   * - Metal change stage (``flow/scripts/eco_metal.tcl``)
+     - a change list naming an instance that the layout does not hold
+     - "[ERROR FLW-0972] No instance no_such_cell in the layout.", exit 1, and no
+       changed database written
+   * - Soft error bench on the bank's final netlist (``make gates-error-sf_bank``)
+     - release 1.1's final netlist of the bank (``GATE_ERROR_NETLIST``)
+     - ``two_ways`` and ``count_once`` fail: "error counts corrected 3 uncorrectable
+       0, expected 2 and 0" and "counts rose by 2 corrected and 0 uncorrectable,
+       expected 1 and 0"; make exits 2 with the other four runs passing
+   * - Erratum check (``make errata-sf_bank``, ``scripts/errata_check.py``)
+     - ``write_back_all`` forced to print BENCH PASS, ``history_expiry`` made to
+       fail at a bench error, a time-out of 0.05 s, and an empty erratum list
+     - exit 2 each: "passed, so the erratum is no longer shown and the list is
+       stale", "failed at another check: BENCH FAIL bench error", "timed out", "no
+       erratum run listed, so there is nothing to check"
+   * - Equivalence of the changed bank against release 1.1's RTL (``make
+       equiv-base-sf_bank``)
+     - the bank's release 1.2 final netlist against ``designs/sf_bank_base.f``
+     - "Verdict: NOT-EQUIVALENT (exit 1)", "the designs differ at
+       cfg_err_corrected[2] in frame 22", FAIL; against release 1.2's RTL the same
+       netlist passes
+

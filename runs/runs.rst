@@ -356,3 +356,43 @@ read. The record of each run is in the file named in the last column.
      - 6,170 markers of M4.W.3 (pending, ``tool:``)
      - 34,870
      - ``r17_release_1_1.rst``
+   * - r18
+     - sf_bank
+     - metal change, sign-off (record failed)
+     - +47.4
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 40,065
+     - ``r19_release_1_2.rst``
+   * - r19
+     - sf_bank
+     - metal change, sign-off
+     - +47.4
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 40,065
+     - ``r19_release_1_2.rst``
+   * - r19
+     - sf_pred
+     - final, sign-off
+     - +117.0
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 7,491
+     - ``r19_release_1_2.rst``
+   * - r19
+     - sf_slice
+     - final, sign-off
+     - +30.4
+     - 0
+     - +4.1
+     - 3
+     - 6,170 markers of M4.W.3 (pending, ``tool:``)
+     - 34,870
+     - ``r19_release_1_2.rst``
