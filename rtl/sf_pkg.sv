@@ -89,5 +89,7 @@ package sf_pkg;
   localparam int BI_QUEUE_DEPTH = 12;
   localparam int VICTIM_DEPTH = 8;
   localparam int WRITE_QUEUE_DEPTH = 6;
+  localparam int SCRUB_DEPTH = 4;
+  localparam int SCRUB_INDEX_W = $clog2(SCRUB_DEPTH);
 
 endpackage

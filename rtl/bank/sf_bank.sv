@@ -116,10 +116,8 @@ module sf_bank
   logic [WAYS-1:0]               way_double;
   logic [WAYS-1:0][CLUSTERS+2:0]     hit_chain;
   logic [WAYS-1:0][ENTRY_DATA_W-1:0] entry_chain;
-  logic [WAYS-1:0][ENTRY_DATA_W-1:0] scrub_chain;
   logic [CLUSTERS+2:0]               row_hit;
   logic [ENTRY_DATA_W-1:0]           row_entry;
-  logic [ENTRY_DATA_W-1:0]           row_scrub;
   logic [SET_W-1:0]              tag_address;
   logic [ENTRY_CHECK_W-1:0]      poison_check;
   logic [ENTRY_W-1:0]            poison_word;
@@ -177,13 +175,12 @@ module sf_bank
   logic [CLUSTERS-1:0]    evicted_presence;
   logic                   b4_poisoned_set;
   logic                   b4_corrected;
-  logic [WAY_W:0]         b4_single_count;
-  logic [WAY_W:0]         b4_poison_count;
+  logic                   b4_uncorrectable;
   logic [WAYS-1:0]        b4_primary;
   logic [1:0]             b4_new_state;
   logic [CLUSTERS-1:0]    b4_new_presence;
   logic [WAYS-1:0]        b4_scrub;
-  logic [WAYS-1:0]        b4_scrub_select;
+  logic [WAYS-1:0]        b4_scrub_central;
   logic                   b4_scrub_loop;
   logic [SLOTS:0]         b4_scrub_stage;
   logic                   b4_scrub_poison;
@@ -204,7 +201,7 @@ module sf_bank
   logic [WAYS-1:0]        entry_primary;
   logic [ENTRY_W-1:0]     entry_primary_word;
   logic [WAYS-1:0]        entry_scrub;
-  logic [ENTRY_DATA_W-1:0] entry_scrub_data;
+  logic [ENTRY_DATA_W-1:0] central_scrub_data;
   logic                   entry_sampler;
   logic [ROW_W-1:0]       entry_row;
   logic                   entry_inject;
@@ -214,7 +211,8 @@ module sf_bank
   logic [WAYS-1:0]        write_primary;
   logic [ENTRY_W-1:0]     write_primary_word;
   logic [WAYS-1:0]        write_scrub;
-  logic [ENTRY_W-1:0]     write_scrub_word;
+  logic [SCRUB_INDEX_W-1:0] push_index;
+  logic [SCRUB_INDEX_W-1:0] pop_index;
   logic [WAYS-1:0]        write_poison;
   logic                   write_inject;
   logic [WAY_W-1:0]       write_inject_way;
@@ -406,16 +404,13 @@ module sf_bank
     logic [63:0]                 write_word;
     logic [CLUSTERS+2:0]         hit_in;
     logic [ENTRY_DATA_W-1:0]     entry_in;
-    logic [ENTRY_DATA_W-1:0]     scrub_in;
 
     if (FIRST) begin : g_outer
       assign hit_in = '0;
       assign entry_in = '0;
-      assign scrub_in = '0;
     end else begin : g_inner
       assign hit_in = hit_chain[OUTER];
       assign entry_in = entry_chain[OUTER];
-      assign scrub_in = scrub_chain[OUTER];
     end
 
     assign read = b0_valid && way_enable[w];
@@ -453,15 +448,16 @@ module sf_bank
       .entry_select   (b4_entry_select[w]),
       .entry_in       (entry_in),
       .entry_out      (entry_chain[w]),
-      .scrub_select   (b4_scrub_select[w]),
-      .scrub_in       (scrub_in),
-      .scrub_out      (scrub_chain[w]),
+      .scrub_push     (b4_valid && entry_scrub[w]),
+      .scrub_central  (b4_scrub_central[w]),
+      .central_data   (central_scrub_data),
+      .push_index     (push_index),
+      .pop_index      (pop_index),
       .write_primary  (write_primary[w]),
       .write_scrub    (write_scrub[w]),
       .inject_single  (inject_ways[w] && !write_inject_double),
       .inject_double  (inject_ways[w] && write_inject_double),
       .primary_word   (write_primary_word),
-      .scrub_word     (write_scrub_word),
       .poison_word    (poison_word),
       .write_word     (write_word)
     );
@@ -470,7 +466,6 @@ module sf_bank
   // Join the two halves of the row at the centre
   assign row_hit = hit_chain[WAYS/2 - 1] | hit_chain[WAYS/2];
   assign row_entry = entry_chain[WAYS/2 - 1] | entry_chain[WAYS/2];
-  assign row_scrub = scrub_chain[WAYS/2 - 1] | scrub_chain[WAYS/2];
 
   // Read RRPVs a cycle after the tags, and write them from the B4 register.
   // Reading late leaves only the two newest updates to patch in the history.
@@ -618,10 +613,9 @@ module sf_bank
     .b4_entry_stage    (b4_entry_stage),
     .b4_poisoned_set   (b4_poisoned_set),
     .b4_corrected      (b4_corrected),
-    .b4_single_count   (b4_single_count),
-    .b4_poison_count   (b4_poison_count),
+    .b4_uncorrectable  (b4_uncorrectable),
     .b4_scrub          (b4_scrub),
-    .b4_scrub_select   (b4_scrub_select),
+    .b4_scrub_central  (b4_scrub_central),
     .b4_scrub_loop     (b4_scrub_loop),
     .b4_scrub_stage    (b4_scrub_stage),
     .b4_scrub_poison   (b4_scrub_poison),
@@ -654,8 +648,7 @@ module sf_bank
     .b4_victim_live      (b4_victim_live),
     .b4_poisoned_set     (b4_poisoned_set),
     .b4_corrected        (b4_corrected),
-    .b4_single_count     (b4_single_count),
-    .b4_poison_count     (b4_poison_count),
+    .b4_uncorrectable    (b4_uncorrectable),
     .b4_primary          (b4_primary),
     .b4_new_state        (b4_new_state),
     .b4_new_presence     (b4_new_presence),
@@ -669,7 +662,6 @@ module sf_bank
     .b4_poison           (b4_poison),
     .b4_row              (b4_row),
     .row_entry           (row_entry),
-    .row_scrub           (row_scrub),
     .stage_entry         (stage_entry),
     .evicted_tag         (evicted_tag),
     .evicted_presence    (evicted_presence),
@@ -687,7 +679,7 @@ module sf_bank
     .entry_primary       (entry_primary),
     .entry_primary_word  (entry_primary_word),
     .entry_scrub         (entry_scrub),
-    .entry_scrub_data    (entry_scrub_data),
+    .central_scrub_data  (central_scrub_data),
     .entry_sampler       (entry_sampler),
     .entry_row           (entry_row),
     .entry_inject        (entry_inject),
@@ -721,7 +713,6 @@ module sf_bank
     .in_primary           (entry_primary),
     .in_primary_word      (entry_primary_word),
     .in_scrub             (entry_scrub),
-    .in_scrub_data        (entry_scrub_data),
     .in_poison            (b4_poison),
     .in_sampler           (entry_sampler),
     .in_row               (entry_row),
@@ -734,11 +725,12 @@ module sf_bank
     .write_primary        (write_primary),
     .write_primary_word   (write_primary_word),
     .write_scrub          (write_scrub),
-    .write_scrub_word     (write_scrub_word),
     .write_poison         (write_poison),
     .write_inject         (write_inject),
     .write_inject_way     (write_inject_way),
     .write_inject_double  (write_inject_double),
+    .push_index           (push_index),
+    .pop_index            (pop_index),
     .sampler_write_valid  (sampler_write_valid),
     .sampler_write_address(sampler_write_address),
     .sampler_write_row    (sampler_write_row),

@@ -75,10 +75,9 @@ module sf_bank_resolve
   output logic [SLOTS:0]                   b4_entry_stage,
   output logic                             b4_poisoned_set,
   output logic                             b4_corrected,
-  output logic [WAY_W:0]                   b4_single_count,
-  output logic [WAY_W:0]                   b4_poison_count,
+  output logic                             b4_uncorrectable,
   output logic [WAYS-1:0]                  b4_scrub,
-  output logic [WAYS-1:0]                  b4_scrub_select,
+  output logic [WAYS-1:0]                  b4_scrub_central,
   output logic                             b4_scrub_loop,
   output logic [SLOTS:0]                   b4_scrub_stage,
   output logic                             b4_scrub_poison,
@@ -156,9 +155,9 @@ module sf_bank_resolve
   logic [2*WAYS-1:0]   new_rrpv;
   logic                rrpv_write;
   logic [WAYS-1:0]     single_ways;
-  logic [WAY_W:0]      single_count;
-  logic [WAY_W:0]      poison_count;
   logic [WAYS-1:0]     scrub;
+  logic [WAYS-1:0]     central_single;
+  logic [WAYS-1:0]     scrub_central;
   logic [SLOTS:0]      scrub_stage;
 
   // Merge the previous lookup's update and the history over what the ways
@@ -366,31 +365,27 @@ module sf_bank_resolve
     end
   end
 
-  // Count the corrected and the uncorrectable ways for the error counters.
-  // Bit 2 of the uncorrectable count's B4 copy holds whether four or more ways
-  // were poisoned, since the counter needs only whether there was any.
-  always_comb begin
-    single_count = '0;
-    poison_count = '0;
-    for (int way = 0; way < WAYS; way++) begin
-      single_count = single_count + (WAY_W + 1)'(single_ways[way]);
-      poison_count = poison_count + (WAY_W + 1)'(way_enable[way] && double[way]);
-    end
-  end
-
-  // Pick one corrected way to write back, and find where its entry is in B5
+  // Write back every corrected way. A way whose newest entry is still in
+  // the centre holds a single error only from an armed injection, and at
+  // most one such way can be met, since the next injection is armed only
+  // once the bank is idle. Its word is taken from the B4 register or the
+  // queue stage that holds it.
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
       single_ways[way] = way_enable[way] && single[way] && !double[way];
     end
   end
 
-  sf_bank_first_one #(.WIDTH(WAYS)) u_first_scrub (.request(single_ways), .first(scrub));
+  assign central_single = single_ways & central;
+
+  sf_bank_first_one #(.WIDTH(WAYS)) u_first_scrub (.request(central_single), .first(scrub_central));
+
+  assign scrub = (single_ways & ~central) | scrub_central;
 
   always_comb begin
     scrub_stage = '0;
     for (int way = 0; way < WAYS; way++) begin
-      scrub_stage = scrub_stage | ((scrub[way] && staged[way]) ? forward_stage[way] : '0);
+      scrub_stage = scrub_stage | ((scrub_central[way] && staged[way]) ? forward_stage[way] : '0);
     end
   end
 
@@ -457,13 +452,12 @@ module sf_bank_resolve
     b4_entry_stage <= entry_stage;
     b4_poisoned_set <= poisoned_set;
     b4_corrected <= |single_ways;
-    b4_single_count <= single_count;
-    b4_poison_count <= {poison_count[WAY_W:3], |poison_count[WAY_W:2], poison_count[1:0]};
+    b4_uncorrectable <= |(way_enable & double);
     b4_scrub <= scrub;
-    b4_scrub_select <= scrub & ~central;
-    b4_scrub_loop <= |(scrub & loop_primary);
+    b4_scrub_central <= scrub_central;
+    b4_scrub_loop <= |(scrub_central & loop_primary);
     b4_scrub_stage <= scrub_stage;
-    b4_scrub_poison <= |(scrub & (loop_poison | (forward_data & forward_poison)));
+    b4_scrub_poison <= |(scrub_central & (loop_poison | (forward_data & forward_poison)));
     b4_queue_moved <= enqueue;
     b4_primary <= primary;
     b4_new_state <= new_state;

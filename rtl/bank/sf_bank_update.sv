@@ -25,8 +25,7 @@ module sf_bank_update
   input  logic                      b4_victim_live,
   input  logic                      b4_poisoned_set,
   input  logic                      b4_corrected,
-  input  logic [WAY_W:0]            b4_single_count,
-  input  logic [WAY_W:0]            b4_poison_count,
+  input  logic                      b4_uncorrectable,
   input  logic [WAYS-1:0]           b4_primary,
   input  logic [1:0]                b4_new_state,
   input  logic [CLUSTERS-1:0]       b4_new_presence,
@@ -40,9 +39,8 @@ module sf_bank_update
   input  logic [WAYS-1:0]           b4_poison,
   input  logic [ROW_W-1:0]          b4_row,
 
-  // Hit or victim entry and scrubbed entry from the row, and the queue stages
+  // Hit or victim entry from the row, and the queue stages
   input  logic [ENTRY_DATA_W-1:0]   row_entry,
-  input  logic [ENTRY_DATA_W-1:0]   row_scrub,
   input  logic [SLOTS+1:0][ENTRY_DATA_W-1:0] stage_entry,
   output logic [TAG_W-1:0]          evicted_tag,
   output logic [CLUSTERS-1:0]       evicted_presence,
@@ -66,7 +64,7 @@ module sf_bank_update
   output logic [WAYS-1:0]           entry_primary,
   output logic [ENTRY_W-1:0]        entry_primary_word,
   output logic [WAYS-1:0]           entry_scrub,
-  output logic [ENTRY_DATA_W-1:0]   entry_scrub_data,
+  output logic [ENTRY_DATA_W-1:0]   central_scrub_data,
   output logic                      entry_sampler,
   output logic [ROW_W-1:0]              entry_row,
   output logic                      entry_inject,
@@ -133,8 +131,8 @@ module sf_bank_update
   logic [16:0]              corrected_sum;
   logic [16:0]              uncorrectable_sum;
 
-  // Find the hit or victim entry and the scrubbed entry where the centre
-  // holds them: the previous lookup's at stage 0, the history's one stage
+  // Find the hit or victim entry, and the scrubbed entry that the centre
+  // holds, where they are: the previous lookup's at stage 0, the history's one stage
   // deeper if the queue moved
   assign entry_position = (b4_queue_moved ? {b4_entry_stage, 1'b0} : {1'b0, b4_entry_stage}) | (SLOTS + 2)'(b4_entry_loop);
   assign scrub_position = (b4_queue_moved ? {b4_scrub_stage, 1'b0} : {1'b0, b4_scrub_stage}) | (SLOTS + 2)'(b4_scrub_loop);
@@ -152,13 +150,7 @@ module sf_bank_update
     hit_presence = entry[15:0];
     evicted_tag = entry[45:16];
     evicted_presence = entry[15:0];
-    if (b4_scrub_poison) begin
-      scrub_data = POISON_DATA;
-    end else if (|scrub_position) begin
-      scrub_data = staged_scrub;
-    end else begin
-      scrub_data = row_scrub;
-    end
+    scrub_data = b4_scrub_poison ? POISON_DATA : staged_scrub;
   end
 
   assign cluster_bit = CLUSTERS'(1) << b4_cluster;
@@ -284,7 +276,7 @@ module sf_bank_update
   assign entry_primary = b4_primary;
   assign entry_primary_word = {primary_check, primary_data};
   assign entry_scrub = b4_scrub & ~b4_primary;
-  assign entry_scrub_data = scrub_data;
+  assign central_scrub_data = scrub_data;
   assign entry_sampler = sampler_write;
   assign enqueue = b4_valid && ((|b4_primary) || (|b4_scrub) || (|b4_poison) || sampler_write);
 
@@ -350,8 +342,8 @@ module sf_bank_update
 
   // Add one to each count that this lookup's kind of error meets, however
   // many of the set's ways it corrects or poisons
-  assign corrected_sum = {1'b0, err_corrected} + 17'(b4_single_count != '0);
-  assign uncorrectable_sum = {1'b0, err_uncorrectable} + 17'(b4_poison_count[2:0] != '0);
+  assign corrected_sum = {1'b0, err_corrected} + 17'(b4_corrected);
+  assign uncorrectable_sum = {1'b0, err_uncorrectable} + 17'(b4_uncorrectable);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -28,14 +28,19 @@ module sf_bank_way
   input  logic [CLUSTERS+2:0]     hit_in,
   output logic [CLUSTERS+2:0]     hit_out,
 
-  // Hit or victim entry and scrubbed entry gathered a cycle later
+  // Hit or victim entry gathered a cycle later
   input  logic                    advance,
   input  logic                    entry_select,
   input  logic [ENTRY_DATA_W-1:0] entry_in,
   output logic [ENTRY_DATA_W-1:0] entry_out,
-  input  logic                    scrub_select,
-  input  logic [ENTRY_DATA_W-1:0] scrub_in,
-  output logic [ENTRY_DATA_W-1:0] scrub_out,
+
+  // Corrected word of this way kept for its write-back, taken from the
+  // centre when the way's newest entry is still queued
+  input  logic                    scrub_push,
+  input  logic                    scrub_central,
+  input  logic [ENTRY_DATA_W-1:0] central_data,
+  input  logic [SCRUB_INDEX_W-1:0] push_index,
+  input  logic [SCRUB_INDEX_W-1:0] pop_index,
 
   // Write side
   input  logic                    write_primary,
@@ -43,7 +48,6 @@ module sf_bank_way
   input  logic                    inject_single,
   input  logic                    inject_double,
   input  logic [ENTRY_W-1:0]      primary_word,
-  input  logic [ENTRY_W-1:0]      scrub_word,
   input  logic [ENTRY_W-1:0]      poison_word,
   output logic [63:0]             write_word
 );
@@ -74,6 +78,10 @@ module sf_bank_way
   logic                     view_double;
   logic                     live;
   logic                     hit;
+  logic [ENTRY_DATA_W-1:0]  scrub_data;
+  logic [ENTRY_CHECK_W-1:0] scrub_check;
+  logic [ENTRY_W-1:0]       scrub_store [SCRUB_DEPTH];
+  logic [ENTRY_W-1:0]       scrub_word;
   logic [ENTRY_W-1:0]       selected;
   logic [ENTRY_W-1:0]       flipped;
   logic [63:ENTRY_W]        unused_read_bits;
@@ -174,7 +182,36 @@ module sf_bank_way
   end
 
   assign entry_out = entry_in | (entry_select ? held_entry : '0);
-  assign scrub_out = scrub_in | (scrub_select ? held_entry : '0);
+
+  // Store the corrected word until its entry's write slot. The stores of
+  // all ways are numbered by the queue's entries, so each way reads the
+  // slot of the entry being written.
+  assign scrub_data = scrub_central ? central_data : held_entry;
+
+  sf_bank_ecc_encode u_scrub_check (
+    .data (scrub_data),
+    .check(scrub_check)
+  );
+
+  for (genvar index = 0; index < SCRUB_DEPTH; index++) begin : g_store
+    logic               store_clk;
+    logic [ENTRY_W-1:0] word;
+
+    sf_clock_gate u_store_gate (
+      .clk        (clk),
+      .enable     (scrub_push && (push_index == SCRUB_INDEX_W'(index))),
+      .test_enable(scan_en),
+      .gated_clk  (store_clk)
+    );
+
+    always_ff @(posedge store_clk) begin
+      word <= {scrub_check, scrub_data};
+    end
+
+    assign scrub_store[index] = word;
+  end
+
+  assign scrub_word = scrub_store[pop_index];
 
   // Select the write word and apply an armed error injection
   always_comb begin

@@ -17,7 +17,6 @@ module sf_bank_write_queue
   input  logic [WAYS-1:0]                   in_primary,
   input  logic [ENTRY_W-1:0]                in_primary_word,
   input  logic [WAYS-1:0]                   in_scrub,
-  input  logic [ENTRY_DATA_W-1:0]           in_scrub_data,
   input  logic [WAYS-1:0]                   in_poison,
   input  logic                              in_sampler,
   input  logic [ROW_W-1:0]                      in_row,
@@ -32,7 +31,6 @@ module sf_bank_write_queue
   output logic [WAYS-1:0]                   write_primary,
   output logic [ENTRY_W-1:0]                write_primary_word,
   output logic [WAYS-1:0]                   write_scrub,
-  output logic [ENTRY_W-1:0]                write_scrub_word,
   output logic [WAYS-1:0]                   write_poison,
   output logic                              write_inject,
   output logic [WAY_W-1:0]                  write_inject_way,
@@ -42,6 +40,10 @@ module sf_bank_write_queue
   output logic                              sampler_write_valid,
   output logic [5:0]                        sampler_write_address,
   output logic [ROW_W-1:0]                      sampler_write_row,
+
+  // Scrub store slots of the entry queued at this edge and of the head
+  output logic [SCRUB_INDEX_W-1:0]          push_index,
+  output logic [SCRUB_INDEX_W-1:0]          pop_index,
 
   // Every stored entry, newest at slot 0
   output logic [SLOTS-1:0]                  slot_alive,
@@ -68,10 +70,9 @@ module sf_bank_write_queue
 
   logic                               entry_clk;
   logic [COUNT_W-1:0]                 count;
-  logic [1:0]                         written;
+  logic [1:0]                         written_cycles;
   logic                               any_waiting;
   logic [INDEX_W-1:0]                 head;
-  logic [2:0]                         written_after_issue;
   logic                               drop;
   logic [COUNT_W-1:0]                 count_after_drop;
   logic [COUNT_W-1:0]                 count_next;
@@ -86,7 +87,6 @@ module sf_bank_write_queue
   logic                               sampler_first_valid;
   logic [INDEX_W-1:0]                 sampler_first_slot;
   logic                               sampler_second_valid;
-  logic [SLOTS-1:0][ENTRY_DATA_W-1:0] slot_scrub_data;
   logic [INDEX_W-1:0]                 older;
   logic                               load_older;
   logic                               load_new;
@@ -95,9 +95,6 @@ module sf_bank_write_queue
   logic [WAYS-1:0]                    next_primary;
   logic [ENTRY_W-1:0]                 next_primary_word;
   logic [WAYS-1:0]                    next_scrub;
-  logic [ENTRY_DATA_W-1:0]            next_scrub_data;
-  logic [ENTRY_DATA_W-1:0]            write_scrub_data;
-  logic [ENTRY_CHECK_W-1:0]           write_scrub_check;
   logic [WAYS-1:0]                    next_poison;
   logic                               next_inject;
   logic [WAY_W-1:0]                   next_inject_way;
@@ -118,7 +115,6 @@ module sf_bank_write_queue
     slot_primary[0] <= in_primary;
     slot_primary_word[0] <= in_primary_word;
     slot_scrub[0] <= in_scrub;
-    slot_scrub_data[0] <= in_scrub_data;
     slot_poison[0] <= in_poison;
     slot_sampler[0] <= in_sampler;
     slot_row[0] <= in_row;
@@ -130,7 +126,6 @@ module sf_bank_write_queue
       slot_primary[index] <= slot_primary[index - 1];
       slot_primary_word[index] <= slot_primary_word[index - 1];
       slot_scrub[index] <= slot_scrub[index - 1];
-      slot_scrub_data[index] <= slot_scrub_data[index - 1];
       slot_poison[index] <= slot_poison[index - 1];
       slot_sampler[index] <= slot_sampler[index - 1];
       slot_row[index] <= slot_row[index - 1];
@@ -155,13 +150,15 @@ module sf_bank_write_queue
   // Issue the head entry into a free slot
   assign write_valid = any_waiting && slot_free;
 
-  // Keep the two newest written entries for forwarding. A lookup reads the
-  // sampler two edges after the tags, so a written entry must stay visible that long.
-  assign written_after_issue = {1'b0, written} + {2'b00, write_valid};
-  assign drop = written_after_issue == 3'd3;
+  // Keep each written entry for the two cycles after its macro write, then
+  // drop it. A lookup that read the tags before the write finds it there
+  // until the lookup's sampler row is forwarded, two edges after its tag
+  // read. A lookup that read the tags after the write must see the stored
+  // word and any error struck into it since, so it gets nothing from here.
+  assign drop = written_cycles[1];
   assign count_after_drop = count - COUNT_W'(drop);
 
-  assign written_next = drop ? 2'd2 : written_after_issue[1:0];
+  assign written_next = {1'b0, written_cycles[0]} + {1'b0, write_valid};
   assign waiting_now = count_after_drop - COUNT_W'(written_next);
 
   // Work out the next count and head for both values of a late enqueue
@@ -171,13 +168,13 @@ module sf_bank_write_queue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
-      written <= '0;
+      written_cycles <= '0;
       any_waiting <= 1'b0;
       last_enqueue_sampler <= 1'b0;
     end else begin
       count <= count_next;
       any_waiting <= enqueue || (waiting_now != '0);
-      written <= written_next;
+      written_cycles <= {written_cycles[0], write_valid};
       last_enqueue_sampler <= enqueue & in_sampler;
     end
   end
@@ -205,6 +202,7 @@ module sf_bank_write_queue
   always_ff @(posedge clk) begin
     if (checks_armed && rst_n && !test_mode) begin
       assert (!(enqueue && (count_after_drop == COUNT_W'(SLOTS))));
+      assert (!(enqueue && (waiting_now >= COUNT_W'(SCRUB_DEPTH))));
     end
   end
 
@@ -225,7 +223,6 @@ module sf_bank_write_queue
     next_primary = in_primary;
     next_primary_word = in_primary_word;
     next_scrub = in_scrub;
-    next_scrub_data = in_scrub_data;
     next_poison = in_poison;
     next_inject = in_inject;
     next_inject_way = in_inject_way;
@@ -237,7 +234,6 @@ module sf_bank_write_queue
         next_primary = slot_primary[index];
         next_primary_word = slot_primary_word[index];
         next_scrub = slot_scrub[index];
-        next_scrub_data = slot_scrub_data[index];
         next_poison = slot_poison[index];
         next_inject = slot_inject[index];
         next_inject_way = slot_inject_way[index];
@@ -259,7 +255,6 @@ module sf_bank_write_queue
     write_primary <= next_primary;
     write_primary_word <= next_primary_word;
     write_scrub <= next_scrub;
-    write_scrub_data <= next_scrub_data;
     write_poison <= next_poison;
     write_inject <= next_inject;
     write_inject_way <= next_inject_way;
@@ -267,13 +262,22 @@ module sf_bank_write_queue
     head_sampler <= next_sampler;
   end
 
-  // Encode the scrubbed entry on its way to the macros
-  sf_bank_ecc_encode u_scrub_encode (
-    .data (write_scrub_data),
-    .check(write_scrub_check)
-  );
-
-  assign write_scrub_word = {write_scrub_check, write_scrub_data};
+  // Number the entries into the ways' scrub stores. An entry keeps its
+  // store slot until it is written, and the queue never holds more waiting
+  // entries than the stores have slots.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_index <= '0;
+      pop_index <= '0;
+    end else begin
+      if (enqueue) begin
+        push_index <= (push_index == SCRUB_INDEX_W'(SCRUB_DEPTH - 1)) ? '0 : push_index + SCRUB_INDEX_W'(1);
+      end
+      if (write_valid) begin
+        pop_index <= (pop_index == SCRUB_INDEX_W'(SCRUB_DEPTH - 1)) ? '0 : pop_index + SCRUB_INDEX_W'(1);
+      end
+    end
+  end
 
   // Follow the entry to its sampler write two edges later
   always_ff @(posedge clk) begin
