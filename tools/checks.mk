@@ -23,9 +23,10 @@ define prove
 	tclsh tools/equiv.tcl
 endef
 EQUIV_WALL_S = 3600
-# Where registers are not paired one to one, as after a metal change, the
-# proof starts from the level's reset held for the shortest time allowed
-EQUIV_RESET_sf_bank = rst_n
+# Where registers are not paired one to one, as after a metal change, set
+# EQUIV_RESET_LEVEL to the level's reset port: the proof then starts from
+# that reset held for the shortest time allowed. Without it the proof starts
+# from free states.
 EQUIV_RESET_CYCLES = 4
 
 # simulate LEVEL: every run of the level's bench and of its own benches, a log each,
