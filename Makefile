@@ -52,12 +52,12 @@ TOP_LAYER_sf_slice = M7
 list_sources = $(shell sed -e 's://.*::' $(1))
 sources = $(call list_sources,designs/$(1).f)
 
-# Release 1.2 changes the bank in metal alone: its base layers are synthesized
-# from release 1.1's RTL and laid out as in release 1.1, and a scripted stage
-# then applies the change list to the routed layout. Sign-off compares the
-# result with the RTL of designs/sf_bank.f, synthesized again.
-SYNTH_LIST_sf_bank = designs/sf_bank_base.f
-ECO_sf_bank = flow/eco/sf_bank.tsv
+# A change in metal alone sets ECO_LEVEL to its change list and
+# SYNTH_LIST_LEVEL to the file list of the release that it starts from. The
+# base layers are then synthesized from that RTL and laid out as in that
+# release, and a scripted stage applies the change list to the routed
+# layout. Sign-off compares the result with the RTL of designs/LEVEL.f,
+# synthesized again. Release 1.3 has no metal change.
 synth_list = $(or $(SYNTH_LIST_$(1)),designs/$(1).f)
 
 include tools/tools.mk
@@ -211,8 +211,8 @@ build/$(1)/route/$(1).def: build/$(1)/stamps/route
 
 final-$(1): build/$(1)/final/$(1).def
 build/$(1)/stamps/final: build/$(1)/route/$(1).def FORCE
-	$$(call stamp,$$(call stage_results,$(1))/5_route.odb $$(call stage_files,$(1),final) flow/base/$(1).sha256 \
-	  $(if $(ECO_$(1)),$(ECO_$(1)) flow/scripts/eco_metal.tcl) \
+	$$(call stamp,$$(call stage_results,$(1))/5_route.odb $$(call stage_files,$(1),final) \
+	  $(if $(ECO_$(1)),flow/base/$(1).sha256 $(ECO_$(1)) flow/scripts/eco_metal.tcl) \
 	  $(if $(BLOCKS_$(1)),flow/scripts/gds_libraries.py $(foreach block,$(BLOCKS_$(1)),build/$(block)/final/$(block).gds)),$$(flow_settings))
 build/$(1)/final/$(1).def: build/$(1)/stamps/final
 	$$(call clear_from,6,$(1))
@@ -334,14 +334,15 @@ define abstracts
 	  $(call results,$(1))/$(1)_typ.lib $(2)/
 endef
 
-# The layout of release 1.1 that the flow has just rebuilt: its DEF and
-# netlist must equal those of release 1.1's run by checksum
+# The routed layout before any metal change, which the layout compare takes
+# as its base. Under a metal change its DEF and netlist must equal those of
+# the release that the change starts from, by the checksums in flow/base.
 define base_layout
 	rm -rf build/$(1)/base
 	mkdir -p build/$(1)/base
 	for kind in odb v sdc spef def gds; do cp $(call results,$(1))/6_final.$$kind build/$(1)/base/$(1).$$kind; done
-	sha256sum --check --strict flow/base/$(1).sha256 \
-	  || { echo "the rebuilt base layout of $(1) is not release 1.1's"; exit 1; }
+	$(if $(ECO_$(1)),sha256sum --check --strict flow/base/$(1).sha256 \
+	  || { echo "the rebuilt base layout of $(1) is not that of the release in flow/base"; exit 1; })
 endef
 
 # The metal change on the routed base layout: the release 1.1 views stay in

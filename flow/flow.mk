@@ -161,7 +161,7 @@ define spare_check_rules
 spare-check-$(1): build/$(1)/final/$(1).def
 	$(PYTHON) scripts/spare_check.py --level $(1) --list $$(call results,$(1))/5_1_grt_spares.tsv \
 	  --netlist build/$(1)/final/$(1).v --summary build/$(1)/synth/summary.txt --lef $(CELL_LEFS) \
-	  $(if $(ECO_$(1)),--changes $(ECO_$(1)))
+	  --groups '$$(call flow_variable,$(1),SPARE_GROUPS)' $(if $(ECO_$(1)),--changes $(ECO_$(1)))
 
 endef
 

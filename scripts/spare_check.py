@@ -113,10 +113,15 @@ def check(args):
     # The list against the synthesized count and the share
     verdict(base == synthesized, f"base of {base} cells equals the synthesized count {synthesized} in {args.summary}")
     per_group = spares / groups
-    expected = max(1, round(share * synthesized / per_group))
+    if args.groups:
+        expected = int(args.groups)
+        rule = "set in the level's flow settings"
+    else:
+        expected = max(1, round(share * synthesized / per_group))
+        rule = f"for {100.0 * share:g}%"
     verdict(groups == expected and len({row["group"] for row in rows}) == groups,
             f"{groups} groups of {per_group:g} spares, {spares} spares or {100.0 * spares / synthesized:.2f}% "
-            f"of {synthesized} cells, against {expected} groups for {100.0 * share:g}%")
+            f"of {synthesized} cells, against {expected} groups {rule}")
     compositions = {}
     for row in rows:
         compositions.setdefault(row["group"], []).append(row["kind"])
@@ -212,6 +217,7 @@ def main():
     parser.add_argument("--list", required=True, help="spare list that placement wrote")
     parser.add_argument("--netlist", required=True, help="final netlist of the level")
     parser.add_argument("--summary", required=True, help="cell summary of the synthesized netlist")
+    parser.add_argument("--groups", default="", help="number of groups that the level sets, if any")
     parser.add_argument("--lef", nargs="+", required=True, help="cell LEFs")
     parser.add_argument("--changes", help="metal change list whose spares and pins are in use")
     args = parser.parse_args()

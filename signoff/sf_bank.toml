@@ -2,7 +2,7 @@ include = "signoff/sf_bank.limits.toml"
 design = "designs/sf_bank.json"
 
 [files]
-synth = "build/sf_bank/resynth/sf_bank.v"
+synth = "build/sf_bank/synth/sf_bank.v"
 def = "build/sf_bank/final/sf_bank.def"
 gds = "build/sf_bank/final/sf_bank.gds"
 
@@ -64,9 +64,3 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 what = "constant_output"
 names = ["bi_reason[1]"]
 reason = "bi_reason has two codes, 0 for a shared victim and 1 for an exclusive one; bit 1 is reserved and held at 0"
-
-# Release 1.2 changes release 1.1's routed layout in metal and vias alone
-[frozen]
-start = "build/sf_bank/base/sf_bank.def"
-keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "the change list of flow/eco/sf_bank.tsv reconnects spare cells, ties and existing nets, and only the nets that it touches are routed again"

@@ -48,6 +48,11 @@ while { [gets $netlist line] >= 0 } {
 close $netlist
 set per_group [expr { [llength $spare_kinds] / 3 }]
 set group_count [expr { max(1, round($spare_share * $synthesized / $per_group)) }]
+
+# Keep a level's set number of groups where it gives one
+if { [info exists ::env(SPARE_GROUPS)] && $::env(SPARE_GROUPS) ne "" } {
+  set group_count $::env(SPARE_GROUPS)
+}
 utl::info FLW 952 "$synthesized synthesized standard cells: $group_count spare groups of $per_group cells."
 
 # Measure a group in one row, the shortest row piece that takes spares

@@ -116,5 +116,7 @@ export PORT_MAX_TRANSITION = 320
 export HOLD_SLACK_MARGIN = 10
 export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_L
 
-# Spare cells, placed after the clock tree
+# Spare cells, placed after the clock tree. The bank keeps the 50 groups of
+# release 1.1, whose RTL had 1% of its cells in them.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS_DIR)/spare_cells.tcl
+export SPARE_GROUPS = 50
