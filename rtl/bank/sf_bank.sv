@@ -152,7 +152,7 @@ module sf_bank
   logic [WAYS-1:0]               forward_double;
   logic [WAYS-1:0][SLOTS:0]      forward_stage;
   logic [2*WAYS-1:0]             forward_rrpv;
-  logic [SLOTS+1:0][ENTRY_DATA_W-1:0] stage_entry;
+  logic [SLOTS+1:0][ENTRY_W-1:0] stage_entry;
 
   // B4 register
   logic                   b4_valid;
@@ -201,7 +201,7 @@ module sf_bank
   logic [WAYS-1:0]        entry_primary;
   logic [ENTRY_W-1:0]     entry_primary_word;
   logic [WAYS-1:0]        entry_scrub;
-  logic [ENTRY_DATA_W-1:0] central_scrub_data;
+  logic [ENTRY_W-1:0]     central_scrub_word;
   logic                   entry_sampler;
   logic [ROW_W-1:0]       entry_row;
   logic                   entry_inject;
@@ -450,7 +450,7 @@ module sf_bank
       .entry_out      (entry_chain[w]),
       .scrub_push     (b4_valid && entry_scrub[w]),
       .scrub_central  (b4_scrub_central[w]),
-      .central_data   (central_scrub_data),
+      .central_word   (central_scrub_word),
       .push_index     (push_index),
       .pop_index      (pop_index),
       .write_primary  (write_primary[w]),
@@ -663,6 +663,7 @@ module sf_bank
     .b4_row              (b4_row),
     .row_entry           (row_entry),
     .stage_entry         (stage_entry),
+    .poison_word         (poison_word),
     .evicted_tag         (evicted_tag),
     .evicted_presence    (evicted_presence),
     .victim_presence     (victim_presence),
@@ -679,7 +680,7 @@ module sf_bank
     .entry_primary       (entry_primary),
     .entry_primary_word  (entry_primary_word),
     .entry_scrub         (entry_scrub),
-    .central_scrub_data  (central_scrub_data),
+    .central_scrub_word  (central_scrub_word),
     .entry_sampler       (entry_sampler),
     .entry_row           (entry_row),
     .entry_inject        (entry_inject),

@@ -44,7 +44,7 @@ module sf_bank_resolve
   input  logic [WAYS-1:0]                  forward_double,
   input  logic [WAYS-1:0][SLOTS:0]         forward_stage,
   input  logic [2*WAYS-1:0]                forward_rrpv,
-  input  logic [SLOTS:0][ENTRY_DATA_W-1:0] stage_entry,
+  input  logic [SLOTS:0][ENTRY_W-1:0]      stage_entry,
 
   // The B4 register's update is queued at this edge
   input  logic                             enqueue,

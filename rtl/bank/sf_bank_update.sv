@@ -41,7 +41,8 @@ module sf_bank_update
 
   // Hit or victim entry from the row, and the queue stages
   input  logic [ENTRY_DATA_W-1:0]   row_entry,
-  input  logic [SLOTS+1:0][ENTRY_DATA_W-1:0] stage_entry,
+  input  logic [SLOTS+1:0][ENTRY_W-1:0] stage_entry,
+  input  logic [ENTRY_W-1:0]        poison_word,
   output logic [TAG_W-1:0]          evicted_tag,
   output logic [CLUSTERS-1:0]       evicted_presence,
 
@@ -64,7 +65,7 @@ module sf_bank_update
   output logic [WAYS-1:0]           entry_primary,
   output logic [ENTRY_W-1:0]        entry_primary_word,
   output logic [WAYS-1:0]           entry_scrub,
-  output logic [ENTRY_DATA_W-1:0]   central_scrub_data,
+  output logic [ENTRY_W-1:0]        central_scrub_word,
   output logic                      entry_sampler,
   output logic [ROW_W-1:0]              entry_row,
   output logic                      entry_inject,
@@ -92,13 +93,11 @@ module sf_bank_update
 );
 
   localparam int FIELD_W = SIG_W + 2;
-  localparam logic [ENTRY_DATA_W-1:0] POISON_DATA = {STATE_POISONED, {(ENTRY_DATA_W - 2){1'b0}}};
 
   logic [SLOTS+1:0]        entry_position;
   logic [SLOTS+1:0]        scrub_position;
   logic [ENTRY_DATA_W-1:0] staged_entry;
-  logic [ENTRY_DATA_W-1:0] staged_scrub;
-  logic [ENTRY_DATA_W-1:0] scrub_data;
+  logic [ENTRY_W-1:0]      staged_scrub;
   logic [ENTRY_DATA_W-1:0] entry;
   logic [1:0]              hit_state;
   logic [CLUSTERS-1:0]     hit_presence;
@@ -142,7 +141,7 @@ module sf_bank_update
     staged_entry = '0;
     staged_scrub = '0;
     for (int stage = 0; stage < SLOTS + 2; stage++) begin
-      staged_entry = staged_entry | (entry_position[stage] ? stage_entry[stage] : '0);
+      staged_entry = staged_entry | (entry_position[stage] ? stage_entry[stage][ENTRY_DATA_W-1:0] : '0);
       staged_scrub = staged_scrub | (scrub_position[stage] ? stage_entry[stage] : '0);
     end
     entry = (|entry_position) ? staged_entry : row_entry;
@@ -150,8 +149,11 @@ module sf_bank_update
     hit_presence = entry[15:0];
     evicted_tag = entry[45:16];
     evicted_presence = entry[15:0];
-    scrub_data = b4_scrub_poison ? POISON_DATA : staged_scrub;
   end
+
+  // Pass the centre's scrubbed word to the ways with its check bits, which the
+  // queue stages hold already
+  assign central_scrub_word = b4_scrub_poison ? poison_word : staged_scrub;
 
   assign cluster_bit = CLUSTERS'(1) << b4_cluster;
   assign read_op = (b4_op == BOP_READ_SHARED) || (b4_op == BOP_READ_UNIQUE);
@@ -276,7 +278,6 @@ module sf_bank_update
   assign entry_primary = b4_primary;
   assign entry_primary_word = {primary_check, primary_data};
   assign entry_scrub = b4_scrub & ~b4_primary;
-  assign central_scrub_data = scrub_data;
   assign entry_sampler = sampler_write;
   assign enqueue = b4_valid && ((|b4_primary) || (|b4_scrub) || (|b4_poison) || sampler_write);
 

@@ -38,7 +38,7 @@ module sf_bank_way
   // centre when the way's newest entry is still queued
   input  logic                    scrub_push,
   input  logic                    scrub_central,
-  input  logic [ENTRY_DATA_W-1:0] central_data,
+  input  logic [ENTRY_W-1:0]      central_word,
   input  logic [SCRUB_INDEX_W-1:0] push_index,
   input  logic [SCRUB_INDEX_W-1:0] pop_index,
 
@@ -78,8 +78,8 @@ module sf_bank_way
   logic                     view_double;
   logic                     live;
   logic                     hit;
-  logic [ENTRY_DATA_W-1:0]  scrub_data;
   logic [ENTRY_CHECK_W-1:0] scrub_check;
+  logic [ENTRY_W-1:0]       scrub_in;
   logic [ENTRY_W-1:0]       scrub_store [SCRUB_DEPTH];
   logic [ENTRY_W-1:0]       scrub_word;
   logic [ENTRY_W-1:0]       selected;
@@ -186,12 +186,12 @@ module sf_bank_way
   // Store the corrected word until its entry's write slot. The stores of
   // all ways are numbered by the queue's entries, so each way reads the
   // slot of the entry being written.
-  assign scrub_data = scrub_central ? central_data : held_entry;
-
   sf_bank_ecc_encode u_scrub_check (
-    .data (scrub_data),
+    .data (held_entry),
     .check(scrub_check)
   );
+
+  assign scrub_in = scrub_central ? central_word : {scrub_check, held_entry};
 
   for (genvar index = 0; index < SCRUB_DEPTH; index++) begin : g_store
     logic               store_clk;
@@ -205,7 +205,7 @@ module sf_bank_way
     );
 
     always_ff @(posedge store_clk) begin
-      word <= {scrub_check, scrub_data};
+      word <= scrub_in;
     end
 
     assign scrub_store[index] = word;

@@ -59,7 +59,7 @@ module sf_bank_write_queue
   output logic [SLOTS-1:0]                  slot_inject_double,
 
   // Primary entries, with the two last pushed out of the queue
-  output logic [SLOTS+1:0][ENTRY_DATA_W-1:0] stage_entry,
+  output logic [SLOTS+1:0][ENTRY_W-1:0]     stage_entry,
 
   output logic                              empty,
   output logic                              last_enqueue_sampler
@@ -100,7 +100,7 @@ module sf_bank_write_queue
   logic [WAY_W-1:0]                   next_inject_way;
   logic                               next_inject_double;
   logic                               next_sampler;
-  logic [1:0][ENTRY_DATA_W-1:0]       shadow_entry;
+  logic [1:0][ENTRY_W-1:0]            shadow_entry;
 
   // Store entries in a shift register that moves on every enqueue
   sf_clock_gate u_entry_gate (
@@ -133,7 +133,7 @@ module sf_bank_write_queue
       slot_inject_way[index] <= slot_inject_way[index - 1];
       slot_inject_double[index] <= slot_inject_double[index - 1];
     end
-    shadow_entry[0] <= slot_primary_word[SLOTS-1][ENTRY_DATA_W-1:0];
+    shadow_entry[0] <= slot_primary_word[SLOTS-1];
     shadow_entry[1] <= shadow_entry[0];
   end
 
@@ -141,7 +141,7 @@ module sf_bank_write_queue
   // lookup that found a written entry in the history reads it up to two
   // edges later, and a push may move it out of the queue meanwhile.
   for (genvar index = 0; index < SLOTS; index++) begin : g_stage
-    assign stage_entry[index] = slot_primary_word[index][ENTRY_DATA_W-1:0];
+    assign stage_entry[index] = slot_primary_word[index];
   end
 
   assign stage_entry[SLOTS] = shadow_entry[0];
