@@ -200,7 +200,7 @@ module sf_bank
   logic                   enqueue;
   logic [WAYS-1:0]        entry_primary;
   logic [ENTRY_W-1:0]     entry_primary_word;
-  logic [WAYS-1:0]        entry_scrub;
+  logic [WAYS-1:0]        b4_scrub_push;
   logic [ENTRY_W-1:0]     central_scrub_word;
   logic                   entry_sampler;
   logic [ROW_W-1:0]       entry_row;
@@ -448,7 +448,7 @@ module sf_bank
       .entry_select   (b4_entry_select[w]),
       .entry_in       (entry_in),
       .entry_out      (entry_chain[w]),
-      .scrub_push     (b4_valid && entry_scrub[w]),
+      .scrub_push     (b4_scrub_push[w]),
       .scrub_central  (b4_scrub_central[w]),
       .central_word   (central_scrub_word),
       .push_index     (push_index),
@@ -616,6 +616,7 @@ module sf_bank
     .b4_uncorrectable  (b4_uncorrectable),
     .b4_scrub          (b4_scrub),
     .b4_scrub_central  (b4_scrub_central),
+    .b4_scrub_push     (b4_scrub_push),
     .b4_scrub_loop     (b4_scrub_loop),
     .b4_scrub_stage    (b4_scrub_stage),
     .b4_scrub_poison   (b4_scrub_poison),
@@ -679,7 +680,6 @@ module sf_bank
     .enqueue             (enqueue),
     .entry_primary       (entry_primary),
     .entry_primary_word  (entry_primary_word),
-    .entry_scrub         (entry_scrub),
     .central_scrub_word  (central_scrub_word),
     .entry_sampler       (entry_sampler),
     .entry_row           (entry_row),
@@ -713,7 +713,7 @@ module sf_bank
     .in_set               (b4_set),
     .in_primary           (entry_primary),
     .in_primary_word      (entry_primary_word),
-    .in_scrub             (entry_scrub),
+    .in_scrub             (b4_scrub_push),
     .in_poison            (b4_poison),
     .in_sampler           (entry_sampler),
     .in_row               (entry_row),

@@ -78,6 +78,7 @@ module sf_bank_resolve
   output logic                             b4_uncorrectable,
   output logic [WAYS-1:0]                  b4_scrub,
   output logic [WAYS-1:0]                  b4_scrub_central,
+  output logic [WAYS-1:0]                  b4_scrub_push,
   output logic                             b4_scrub_loop,
   output logic [SLOTS:0]                   b4_scrub_stage,
   output logic                             b4_scrub_poison,
@@ -426,11 +427,15 @@ module sf_bank_resolve
     .gated_clk  (stage_clk)
   );
 
+  // Register the ways to write back apart from the hit or victim way, so that
+  // the loop's registers do not also drive the scrub stores along the row
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       b4_valid <= 1'b0;
+      b4_scrub_push <= '0;
     end else begin
       b4_valid <= request_valid;
+      b4_scrub_push <= request_valid ? (scrub & ~primary) : '0;
     end
   end
 

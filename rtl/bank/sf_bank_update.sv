@@ -64,7 +64,6 @@ module sf_bank_update
   output logic                      enqueue,
   output logic [WAYS-1:0]           entry_primary,
   output logic [ENTRY_W-1:0]        entry_primary_word,
-  output logic [WAYS-1:0]           entry_scrub,
   output logic [ENTRY_W-1:0]        central_scrub_word,
   output logic                      entry_sampler,
   output logic [ROW_W-1:0]              entry_row,
@@ -277,7 +276,6 @@ module sf_bank_update
 
   assign entry_primary = b4_primary;
   assign entry_primary_word = {primary_check, primary_data};
-  assign entry_scrub = b4_scrub & ~b4_primary;
   assign entry_sampler = sampler_write;
   assign enqueue = b4_valid && ((|b4_primary) || (|b4_scrub) || (|b4_poison) || sampler_write);
 
