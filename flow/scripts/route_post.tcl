@@ -52,6 +52,55 @@ proc window_miss { times mean } {
     + max(0.0, [tcl::mathfunc::max {*}$times] - $mean - $::env(CLOCK_ROUTED_WINDOW)) }]
 }
 
+# Return how a group fits the window at both corners: its total miss,
+# whether a register lies past the late end, and the largest distance of a
+# register from the mean
+proc group_fit { pins offsets means } {
+  set miss 0.0
+  set late 0
+  set distance 0.0
+  dict for { scene mean } $means {
+    set times [lmap pin $pins { expr { [clock_arrival $pin clk $scene] + [dict get $offsets $scene] } }]
+    set miss [expr { $miss + [window_miss $times $mean] }]
+    set low [expr { [tcl::mathfunc::min {*}$times] - $mean }]
+    set high [expr { [tcl::mathfunc::max {*}$times] - $mean }]
+    if { $high > $::env(CLOCK_ROUTED_WINDOW) } {
+      set late 1
+    }
+    set distance [expr { max($distance, -$low, $high) }]
+  }
+  return [list $miss $late $distance]
+}
+
+# Return the trim cell with the least miss, and of those the one that
+# leaves the group nearest the mean, or "" if none beats the limit
+# The first cell with no miss used to win, which put trimmed groups near
+# the window's late end; port 1's transaction registers behind a weak leaf
+# buffer then came out 10 ps later than the estimate, 18.9 ps after the
+# mean of all sinks at SS in run r19. A first fit on the placement estimate
+# never puts a register past the late end.
+proc best_trim_cell { buffer cells pins offsets means limit first_fit } {
+  set best ""
+  set best_miss $limit
+  set best_distance 0.0
+  foreach cell $cells {
+    replace_cell $buffer $cell
+    if { $first_fit } {
+      estimate_parasitics -placement
+    }
+    lassign [group_fit $pins $offsets $means] miss late distance
+    if { ($first_fit && $late) || $miss >= $limit } {
+      continue
+    }
+    if { $best eq "" || $miss < $best_miss - 0.05 || ($miss < $best_miss + 0.05 && $distance < $best_distance) } {
+      set best $cell
+      set best_miss $miss
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 # Measure both corners on the extraction, which timing sees only once it is
 # written and read back
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -102,22 +151,8 @@ foreach driver $early {
   }
   set buffer [insert_buffer -load_pins $pins -buffer_cell [lindex $trim_cells 0] \
     -buffer_name clock_routed_trim -net_name clock_routed_trim_net]
-  set best ""
-  set best_miss $miss_before
-  foreach cell $trim_cells {
-    replace_cell $buffer $cell
-    estimate_parasitics -placement
-    set miss 0.0
-    dict for { scene data } $routed {
-      set mean [lindex $data 1]
-      set times [lmap pin $pins { expr { [clock_arrival $pin clk $scene] + [dict get $offsets $scene] } }]
-      set miss [expr { $miss + [window_miss $times $mean] }]
-    }
-    if { $miss < $best_miss } {
-      set best $cell
-      set best_miss $miss
-    }
-  }
+  set means [dict map { scene data } $routed { lindex $data 1 }]
+  set best [best_trim_cell $buffer $trim_cells $pins $offsets $means $miss_before 1]
   if { $best eq "" } {
     remove_buffers [list $buffer]
   } else {
@@ -165,6 +200,33 @@ if { [llength $trimmed] > 0 } {
   foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
   }
+
+  # Size each trim again on the extraction of its routed nets
+  # The placement estimate misses the trims' routed wires by up to 10 ps
+  # at SS behind weak leaf buffers; a size change keeps the wires, and the
+  # nets that it changes are routed again below.
+  set means [dict create]
+  set zero [dict create]
+  dict for { scene setting } $scenes {
+    lassign $setting partition_means shift
+    dict set means $scene [lindex [routed_arrivals $scene $masters $partition_means $shift] 1]
+    dict set zero $scene 0.0
+  }
+  set resized 0
+  foreach name $trimmed {
+    set buffer [get_cells $name]
+    set before [get_property $buffer ref_name]
+    set output [get_pins -of_objects $buffer -filter "direction == output"]
+    set pins [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+    unset_dont_touch $buffer
+    set best [best_trim_cell $buffer $trim_cells $pins $zero $means 1e9 0]
+    replace_cell $buffer $best
+    set_dont_touch $buffer
+    if { [get_property $buffer ref_name] ne $before } {
+      incr resized
+    }
+  }
+  utl::info FLW 993 "Sized $resized of [llength $trimmed] trims again on the extraction."
   repair_timing_helper
   set changed {}
   foreach inst [$block getInsts] {

@@ -112,8 +112,9 @@ export CLOCK_TRUNK_MAX_SKEW = 10
 # before the latest get a delay buffer; routing spreads them about 9 ps more.
 export CLOCK_TOP_WINDOW = 12
 # Once routed, register groups that lie more than 11 ps before the mean of
-# all sinks at either corner get a buffer, sized on the extraction for the
-# best fit at both, and the changed nets are routed again. Timed flat, a
+# all sinks at either corner get a buffer, sized for the least miss at both
+# and then for the group nearest the mean, never past 11 ps after it, and
+# sized again on the extraction once its nets are routed. Timed flat, a
 # partition's pin comes 4.3 ps later at the slow corner than its view shows
 # and its sinks' mean 0.9 ps earlier than its own report gives; the fast
 # corner's shift is taken as 0.6 of that, as the trees' delays scale.
