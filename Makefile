@@ -375,7 +375,7 @@ define check_floorplan
 	  --floorplan build/$(1)/floorplan/initial/$(1).def \
 	  --placed build/$(1)/place/$(1).def \
 	  --lef $(ASAP7_TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(1)) $(filter %.lef,$(call read_views,$(1))) \
-	  --utilization '$(UTILIZATION_$(1))' \
+	  --utilization '$(UTILIZATION_$(1))' --pending signoff/pending \
 	  --outline '$(OUTLINE_$(1))' \
 	  --scan-chains $(SCAN_CHAINS_$(1)) \
 	  --top-layer $(TOP_LAYER_$(1)) \

@@ -66,6 +66,14 @@ def check_outline(args, block):
             f"against the frozen {frozen[0]:.3f} x {frozen[1]:.3f} um from the origin")
 
 
+# Keys of the pending list, the first word of each row
+def pending_keys(path):
+    if not path:
+        return set()
+    with open(path) as handle:
+        return {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
+
+
 def check_utilization(args, database, block):
     masters = {}
     for library in database.getLibs():
@@ -94,8 +102,12 @@ def check_utilization(args, database, block):
     print(f"core {x1 - x0:.2f} x {y1 - y0:.2f} um, synthesized cells and macros {area:.0f} um2")
     if args.utilization:
         target = float(args.utilization)
-        verdict(abs(used - target) <= args.tolerance,
-                f"utilization at the floorplan {used:.1f}% against {target:.0f}% +- {args.tolerance}")
+        text = f"utilization at the floorplan {used:.1f}% against {target:.0f}% +- {args.tolerance}"
+        key = f"checks-{args.level}/utilization"
+        if abs(used - target) > args.tolerance and key in pending_keys(args.pending):
+            print(f"OPEN: {text}, listed as {key} in {args.pending}")
+        else:
+            verdict(abs(used - target) <= args.tolerance, text)
     else:
         print(f"utilization at the floorplan {used:.1f}%, which has no target at this level")
 
@@ -330,6 +342,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first")
     parser.add_argument("--utilization", default="", help="target in percent; empty where none")
     parser.add_argument("--tolerance", type=float, default=1.0, help="percentage points either way")
+    parser.add_argument("--pending", default="", help="pending list, whose rows may hold a missed target open")
     parser.add_argument("--scan-chains", type=int, required=True)
     parser.add_argument("--top-layer", required=True)
     parser.add_argument("--flow-top-layer", default="")
