@@ -449,7 +449,8 @@ gates-error-sf_bank: $(GATE_CELLS)
 	$(call gate_runs,$(GATE_ERROR)/files.f,$(GATE_ERROR)/own_runs.txt,sf_bank_error_tb,$(GATE_ERROR))
 
 # The soft error bench's runs that show the bank's errata, each of which must
-# fail at the check listed for it in scripts/bench_runs.py
+# fail at the check listed for it in scripts/bench_runs.py. It fails while
+# none is listed, so CI leaves it out.
 errata-sf_bank:
 	$(call run_errata,sf_bank)
 

@@ -13,20 +13,19 @@ OWN_BENCHES = {
         {"top": "sf_bank_saturation_tb", "files": ["tb/sf_bank_saturation_tb.sv"], "plusargs": ["+start_below=3"]},
         {"top": "sf_bank_error_tb", "files": ["model/sf_bank_model.sv", "tb/sf_bank_error_tb.sv"],
          "plusargs": ["+test=single +seed=1", "+test=double +seed=2", "+test=triple +seed=3",
-                      "+test=two_ways +seed=4", "+test=history +seed=5", "+test=count_once +seed=6"]},
+                      "+test=two_ways +seed=4", "+test=history +seed=5", "+test=count_once +seed=6",
+                      "+test=write_back_all +seed=9", "+test=history_expiry +seed=10",
+                      "+test=victim_corrected +seed=11", "+test=corrected_poisoned +seed=12",
+                      "+test=many_corrected +seed=13", "+test=next_cycle +seed=14",
+                      "+test=update_stream +seed=15", "+test=corrected_stream +seed=16"]},
     ],
 }
 
 # Runs of the own benches that show an erratum of the design as built. Each
 # must fail at the check whose words are given, and make errata-LEVEL passes
-# only while every one of them does.
+# only while every one of them does. It fails when none is listed.
 ERRATA = {
-    "sf_bank": [
-        {"top": "sf_bank_error_tb", "plusargs": "+test=write_back_all +seed=7",
-         "check": "after the lookup that corrected it, not the corrected word"},
-        {"top": "sf_bank_error_tb", "plusargs": "+test=history_expiry +seed=8",
-         "check": "the lookup after the strike reported no correction"},
-    ],
+    "sf_bank": [],
 }
 
 

@@ -99,10 +99,10 @@ module sf_bank_error_tb;
   bit [29:0]       spare_tag = 30'h2aaa_5555;
   int              spare_cluster = 0;
   int              sets_taken = 0;
-
-  // Write back every corrected word of a lookup, as section Error handling
-  // says, where the bank writes back only the lowest way's
-  bit              write_back_all = 1'b0;
+  int              slot = 0;
+  int              sent_slot = 0;
+  logic [63:0]     snapshot_word [WAYS];
+  logic [ENTRY_DATA_W-1:0] snapshot_entry [WAYS];
 
   // Tallies for the closing summary
   int lookups = 0;
@@ -112,7 +112,6 @@ module sf_bank_error_tb;
   int miscorrected = 0;
   int detected_uncorrectable = 0;
   int several_words = 0;
-  int left_in_error = 0;
 
   function automatic void fail(string reason);
     if (!failed) begin
@@ -219,6 +218,29 @@ module sf_bank_error_tb;
     endcase
   endtask
 
+  // Enable, write enable and address at the pins of one way's macro, which
+  // it takes at the coming edge
+  function automatic logic [9:0] macro_pins(int way);
+    case (way)
+      0: return {dut.\g_way[0].u_tag.u_macro .ce_in, dut.\g_way[0].u_tag.u_macro .we_in, dut.\g_way[0].u_tag.u_macro .addr_in};
+      1: return {dut.\g_way[1].u_tag.u_macro .ce_in, dut.\g_way[1].u_tag.u_macro .we_in, dut.\g_way[1].u_tag.u_macro .addr_in};
+      2: return {dut.\g_way[2].u_tag.u_macro .ce_in, dut.\g_way[2].u_tag.u_macro .we_in, dut.\g_way[2].u_tag.u_macro .addr_in};
+      3: return {dut.\g_way[3].u_tag.u_macro .ce_in, dut.\g_way[3].u_tag.u_macro .we_in, dut.\g_way[3].u_tag.u_macro .addr_in};
+      4: return {dut.\g_way[4].u_tag.u_macro .ce_in, dut.\g_way[4].u_tag.u_macro .we_in, dut.\g_way[4].u_tag.u_macro .addr_in};
+      5: return {dut.\g_way[5].u_tag.u_macro .ce_in, dut.\g_way[5].u_tag.u_macro .we_in, dut.\g_way[5].u_tag.u_macro .addr_in};
+      6: return {dut.\g_way[6].u_tag.u_macro .ce_in, dut.\g_way[6].u_tag.u_macro .we_in, dut.\g_way[6].u_tag.u_macro .addr_in};
+      7: return {dut.\g_way[7].u_tag.u_macro .ce_in, dut.\g_way[7].u_tag.u_macro .we_in, dut.\g_way[7].u_tag.u_macro .addr_in};
+      8: return {dut.\g_way[8].u_tag.u_macro .ce_in, dut.\g_way[8].u_tag.u_macro .we_in, dut.\g_way[8].u_tag.u_macro .addr_in};
+      9: return {dut.\g_way[9].u_tag.u_macro .ce_in, dut.\g_way[9].u_tag.u_macro .we_in, dut.\g_way[9].u_tag.u_macro .addr_in};
+      10: return {dut.\g_way[10].u_tag.u_macro .ce_in, dut.\g_way[10].u_tag.u_macro .we_in, dut.\g_way[10].u_tag.u_macro .addr_in};
+      11: return {dut.\g_way[11].u_tag.u_macro .ce_in, dut.\g_way[11].u_tag.u_macro .we_in, dut.\g_way[11].u_tag.u_macro .addr_in};
+      12: return {dut.\g_way[12].u_tag.u_macro .ce_in, dut.\g_way[12].u_tag.u_macro .we_in, dut.\g_way[12].u_tag.u_macro .addr_in};
+      13: return {dut.\g_way[13].u_tag.u_macro .ce_in, dut.\g_way[13].u_tag.u_macro .we_in, dut.\g_way[13].u_tag.u_macro .addr_in};
+      14: return {dut.\g_way[14].u_tag.u_macro .ce_in, dut.\g_way[14].u_tag.u_macro .we_in, dut.\g_way[14].u_tag.u_macro .addr_in};
+      default: return {dut.\g_way[15].u_tag.u_macro .ce_in, dut.\g_way[15].u_tag.u_macro .we_in, dut.\g_way[15].u_tag.u_macro .addr_in};
+    endcase
+  endfunction
+
   // Flip stored bits of one word, as a particle strike would, while no write
   // to that word is waiting
   task automatic strike(int way, int set, logic [ENTRY_W-1:0] mask);
@@ -275,6 +297,29 @@ module sf_bank_error_tb;
     endcase
   endtask
 
+  // Enable, write enable and address at the pins of one way's macro, which
+  // it takes at the coming edge
+  function automatic logic [9:0] macro_pins(int way);
+    case (way)
+      0: return {dut.g_way[0].u_tag.u_macro.ce_in, dut.g_way[0].u_tag.u_macro.we_in, dut.g_way[0].u_tag.u_macro.addr_in};
+      1: return {dut.g_way[1].u_tag.u_macro.ce_in, dut.g_way[1].u_tag.u_macro.we_in, dut.g_way[1].u_tag.u_macro.addr_in};
+      2: return {dut.g_way[2].u_tag.u_macro.ce_in, dut.g_way[2].u_tag.u_macro.we_in, dut.g_way[2].u_tag.u_macro.addr_in};
+      3: return {dut.g_way[3].u_tag.u_macro.ce_in, dut.g_way[3].u_tag.u_macro.we_in, dut.g_way[3].u_tag.u_macro.addr_in};
+      4: return {dut.g_way[4].u_tag.u_macro.ce_in, dut.g_way[4].u_tag.u_macro.we_in, dut.g_way[4].u_tag.u_macro.addr_in};
+      5: return {dut.g_way[5].u_tag.u_macro.ce_in, dut.g_way[5].u_tag.u_macro.we_in, dut.g_way[5].u_tag.u_macro.addr_in};
+      6: return {dut.g_way[6].u_tag.u_macro.ce_in, dut.g_way[6].u_tag.u_macro.we_in, dut.g_way[6].u_tag.u_macro.addr_in};
+      7: return {dut.g_way[7].u_tag.u_macro.ce_in, dut.g_way[7].u_tag.u_macro.we_in, dut.g_way[7].u_tag.u_macro.addr_in};
+      8: return {dut.g_way[8].u_tag.u_macro.ce_in, dut.g_way[8].u_tag.u_macro.we_in, dut.g_way[8].u_tag.u_macro.addr_in};
+      9: return {dut.g_way[9].u_tag.u_macro.ce_in, dut.g_way[9].u_tag.u_macro.we_in, dut.g_way[9].u_tag.u_macro.addr_in};
+      10: return {dut.g_way[10].u_tag.u_macro.ce_in, dut.g_way[10].u_tag.u_macro.we_in, dut.g_way[10].u_tag.u_macro.addr_in};
+      11: return {dut.g_way[11].u_tag.u_macro.ce_in, dut.g_way[11].u_tag.u_macro.we_in, dut.g_way[11].u_tag.u_macro.addr_in};
+      12: return {dut.g_way[12].u_tag.u_macro.ce_in, dut.g_way[12].u_tag.u_macro.we_in, dut.g_way[12].u_tag.u_macro.addr_in};
+      13: return {dut.g_way[13].u_tag.u_macro.ce_in, dut.g_way[13].u_tag.u_macro.we_in, dut.g_way[13].u_tag.u_macro.addr_in};
+      14: return {dut.g_way[14].u_tag.u_macro.ce_in, dut.g_way[14].u_tag.u_macro.we_in, dut.g_way[14].u_tag.u_macro.addr_in};
+      default: return {dut.g_way[15].u_tag.u_macro.ce_in, dut.g_way[15].u_tag.u_macro.we_in, dut.g_way[15].u_tag.u_macro.addr_in};
+    endcase
+  endfunction
+
   // Flip stored bits of one word, as a particle strike would, while no write
   // to that word is waiting
   task automatic strike(int way, int set, logic [ENTRY_W-1:0] mask);
@@ -287,6 +332,13 @@ module sf_bank_error_tb;
     model.entry_error[set][way] = (flipped == 1) ? ERROR_SINGLE : ERROR_DOUBLE;
   endfunction
 `endif
+
+  // Tell whether the way's macro writes the set at the coming edge
+  function automatic bit write_coming(int way, int set);
+    logic [9:0] pins;
+    pins = macro_pins(way);
+    return pins[9] === 1'b1 && pins[8] === 1'b1 && pins[7:0] === 8'(set);
+  endfunction
 
   function automatic string bits_text(logic [ENTRY_W-1:0] mask);
     string text;
@@ -353,27 +405,28 @@ module sf_bank_error_tb;
     dues_held = {dues_held[0], req_write_due === 1'b1 && cfg_init_done === 1'b1};
   endfunction
 
+  // Start the coming cycle at the falling edge with no request
+  task automatic next_cycle();
+    @(negedge clk);
+    take_due();
+    req_valid = 1'b0;
+    slot++;
+  endtask
+
   // Leave the coming cycle without a request, which pays one owed write slot
   task automatic pause(int cycles);
     repeat (cycles) begin
-      @(negedge clk);
-      take_due();
-      req_valid = 1'b0;
+      next_cycle();
       if (owed > 0) begin
         owed--;
       end
     end
   endtask
 
-  // Drive one request in the coming cycle, after the write slots that the bank is owed
-  task automatic send(bit [2:0] op, bit [3:0] cluster, bit [7:0] set, bit [29:0] tag);
-    @(negedge clk);
-    take_due();
-    while (owed > 0) begin
-      owed--;
-      req_valid = 1'b0;
-      @(negedge clk);
-      take_due();
+  // Drive a request in the cycle just started, which must owe no write slot
+  task automatic drive(bit [2:0] op, bit [3:0] cluster, bit [7:0] set, bit [29:0] tag);
+    if (owed > 0) begin
+      fail("bench error, a request in a cycle that owes the bank a write slot");
     end
     req_valid = 1'b1;
     req_op = op;
@@ -381,39 +434,40 @@ module sf_bank_error_tb;
     req_set = set;
     req_tag = tag;
     req_sig = tag[11:0] ^ {set, 4'd0};
+    sent_slot = slot;
     lookups++;
   endtask
 
-  // Send a lookup and queue the model's answer. The bank writes back one
-  // corrected word a lookup, that of the lowest way, so a second corrected
-  // word of a QUERY stays in error until the next lookup of its set.
-  task automatic lookup(bit [2:0] op, int cluster, int set, bit [29:0] tag, string label);
-    bit [WAYS-1:0] singles;
-    int            doubles;
-    singles = '0;
+  // Drive one request in the coming cycle, after the write slots that the bank is owed
+  task automatic send(bit [2:0] op, bit [3:0] cluster, bit [7:0] set, bit [29:0] tag);
+    next_cycle();
+    while (owed > 0) begin
+      owed--;
+      next_cycle();
+    end
+    drive(op, cluster, set, tag);
+  endtask
+
+  // Queue the model's answer for a lookup
+  task automatic predict(bit [2:0] op, int cluster, int set, bit [29:0] tag, string label);
+    int singles;
+    int doubles;
+    singles = 0;
     doubles = 0;
     for (int way = 0; way < WAYS; way++) begin
-      singles[way] = model.entry_error[set][way] == ERROR_SINGLE;
+      singles += (model.entry_error[set][way] == ERROR_SINGLE) ? 1 : 0;
       doubles += (model.entry_error[set][way] == ERROR_DOUBLE) ? 1 : 0;
     end
-    if ($countones(singles) > 1 && op != BOP_QUERY) begin
-      fail($sformatf("%s: bench error, two corrected words met by a lookup that may write", label));
+    if (singles > 1 || doubles > 1) begin
+      several_words++;
     end
     expected.push_back(model.lookup(op, 4'(cluster), 8'(set), tag, tag[11:0] ^ {8'(set), 4'd0}, INSERT));
     labels.push_back(label);
-    if ($countones(singles) > 1 || doubles > 1) begin
-      several_words++;
-    end
-    singles &= singles - 1'b1;
-    if (write_back_all) begin
-      singles = '0;
-    end
-    for (int way = 0; way < WAYS; way++) begin
-      if (singles[way]) begin
-        model.entry_error[set][way] = ERROR_SINGLE;
-        left_in_error++;
-      end
-    end
+  endtask
+
+  // Send a lookup and queue the model's answer
+  task automatic lookup(bit [2:0] op, int cluster, int set, bit [29:0] tag, string label);
+    predict(op, cluster, set, tag, label);
     send(3'(op), 4'(cluster), 8'(set), tag);
   endtask
 
@@ -501,16 +555,48 @@ module sf_bank_error_tb;
     release_victims();
   endtask
 
+  function automatic logic [ENTRY_DATA_W-1:0] entry_data(int set, int way);
+    return {model.entry_state[set][way], model.entry_tag[set][way], model.entry_presence[set][way]};
+  endfunction
+
   // Check that every word of the set holds the model's entry and zeros above
   // its check bits. Its check bits are judged by the next lookup of the set.
+  // A freed entry is compared by its state alone, since no tag or presence is
+  // defined for INVALID.
   task automatic check_words(int set, string label);
     logic [63:0] word;
+    bit          same;
     for (int way = 0; way < WAYS; way++) begin
       word = stored_word(way, set);
-      if (word[63:ENTRY_W] != '0 || word[ENTRY_DATA_W-1:0] !=
-          {model.entry_state[set][way], model.entry_tag[set][way], model.entry_presence[set][way]}) begin
+      if (model.entry_state[set][way] == STATE_INVALID) begin
+        same = word[ENTRY_DATA_W-1:ENTRY_DATA_W-2] == STATE_INVALID;
+      end else begin
+        same = word[ENTRY_DATA_W-1:0] == entry_data(set, way);
+      end
+      if (word[63:ENTRY_W] != '0 || !same) begin
         fail($sformatf("%s: way %0d of set %0d stores %h, the entry is state %0d tag %h presence %h", label, way, set,
                        word, model.entry_state[set][way], model.entry_tag[set][way], model.entry_presence[set][way]));
+      end
+    end
+  endtask
+
+  // Keep every word of the set and its entry before the strikes of a case
+  task automatic take_snapshot(int set);
+    for (int way = 0; way < WAYS; way++) begin
+      snapshot_word[way] = stored_word(way, set);
+      snapshot_entry[way] = entry_data(set, way);
+    end
+  endtask
+
+  // Check every word of the set after the lookups of a case. A way whose entry
+  // they left as it was must hold its word from before the strikes, check bits
+  // included, so each corrected word must have been written back exactly.
+  task automatic check_set(int set, string label);
+    check_words(set, label);
+    for (int way = 0; way < WAYS; way++) begin
+      if (entry_data(set, way) == snapshot_entry[way] && stored_word(way, set) !== snapshot_word[way]) begin
+        fail($sformatf("%s: way %0d of set %0d stores %h after its lookups, not its word %h from before the strike",
+                       label, way, set, stored_word(way, set), snapshot_word[way]));
       end
     end
   endtask
@@ -563,11 +649,8 @@ module sf_bank_error_tb;
     fill(set);
   endtask
 
-  // Push earlier updates out of the forwarding history with two writes to the
-  // spare set. The bank keeps its two newest written updates there until
-  // later writes push them out, and a lookup takes a way's entry and error
-  // flags from the history while it holds them, so a strike on such a word
-  // would stay unseen.
+  // Write the spare set twice and let the bank go idle, so that a case starts
+  // with no write of its own set waiting or in the history
   task automatic flush_history();
     repeat (2) begin
       write_spare();
@@ -861,9 +944,9 @@ module sf_bank_error_tb;
 
   // The first word is found by the first of several writing lookups of other
   // ways, and the second strikes after the last of them has read the set and
-  // before the query of its line does, while their writes, and as many as two
-  // written earlier, are queued or held in the history. Writes to the spare
-  // set sent behind them push them deeper into the queue.
+  // before the query of its line does, while their writes are queued or held
+  // in the history, behind as many as two written earlier. Writes to the
+  // spare set sent behind them push them deeper into the queue.
   task automatic staggered_case(int set, int first, int first_flipped, int second, int second_flipped,
                                 int earlier, int writers, int behind, int gap, int number, string label);
     flush_history();
@@ -976,21 +1059,6 @@ module sf_bank_error_tb;
     end
   endtask
 
-  // Find the corrected words that the bank left in error, one a lookup
-  task automatic clear_left(int set, string label);
-    bit any;
-    do begin
-      any = 1'b0;
-      for (int way = 0; way < WAYS; way++) begin
-        any |= model.entry_error[set][way] != ERROR_NONE;
-      end
-      if (any) begin
-        lookup(BOP_QUERY, 0, set, new_tag(set), {label, ", lookup of a word left in error"});
-        settle();
-      end
-    end while (any);
-  endtask
-
   // Check the rise of both counts over one lookup
   task automatic check_counts(bit [15:0] corrected, bit [15:0] uncorrectable, int corrected_rise,
                               int uncorrectable_rise, string label);
@@ -1035,7 +1103,6 @@ module sf_bank_error_tb;
     end
     check_results();
     release_victims();
-    clear_left(set, label);
     sweep(set, label);
   endtask
 
@@ -1069,7 +1136,6 @@ module sf_bank_error_tb;
     bit [15:0]       uncorrectable;
     sf_bank_result_t answer;
     string           label;
-    write_back_all = 1'b1;
     for (int number = 0; number < 2 * WAYS; number++) begin
       count = (number < WAYS) ? 2 : 3;
       stride = 3 + number % 5;
@@ -1113,6 +1179,53 @@ module sf_bank_error_tb;
       end
     end
   endtask
+
+  // Choose a request that rewrites a way: a cluster added, a READ_UNIQUE that
+  // changes the presence, an EVICT, or an allocating miss for kind 3 and for a
+  // way that holds no line
+  task automatic writing_request(int set, int way, int kind, output bit [2:0] op, output int cluster,
+                                 output bit [29:0] tag);
+    int absent;
+    absent = lowest_absent(model.entry_presence[set][way]);
+    tag = model.entry_tag[set][way];
+    if (!live(set, way) || kind % 4 == 3) begin
+      op = BOP_READ_SHARED;
+      cluster = way;
+      tag = new_tag(set);
+    end else if (kind % 4 == 2) begin
+      op = BOP_EVICT;
+      cluster = lowest_present(model.entry_presence[set][way]);
+    end else if (kind % 4 == 0 && absent >= 0) begin
+      op = BOP_READ_SHARED;
+      cluster = absent;
+    end else begin
+      op = BOP_READ_UNIQUE;
+      cluster = (absent >= 0) ? absent : 0;
+    end
+  endtask
+
+  // Predict the way that an allocating miss of the set takes next: the lowest
+  // INVALID candidate, else the lowest candidate with the largest RRPV. A
+  // word that the lookup will find uncorrectable is poisoned first and is no
+  // candidate.
+  function automatic int victim_way(int set);
+    int chosen;
+    int largest;
+    chosen = -1;
+    largest = -1;
+    for (int way = 0; way < WAYS; way++) begin
+      if (model.entry_state[set][way] != STATE_POISONED && model.entry_error[set][way] != ERROR_DOUBLE) begin
+        if (model.entry_state[set][way] == STATE_INVALID) begin
+          return way;
+        end
+        if (int'(model.rrpv(set, way)) > largest) begin
+          largest = int'(model.rrpv(set, way));
+          chosen = way;
+        end
+      end
+    end
+    return chosen;
+  endfunction
 
   // A writing lookup updates one way, and a single error strikes that word
   // some cycles after the update's macro write, with nothing written since.
@@ -1171,10 +1284,120 @@ module sf_bank_error_tb;
     check_words(set, label);
   endtask
 
-  // Strikes on each way 3, 4 and 9 cycles after an update's macro write
+  // A writing lookup updates one way, and reads of the updated line follow in
+  // every cycle until the bank takes the write slot, so each reads the macros
+  // before the write and takes the update from the history. A single error
+  // then strikes the word at the first falling edge after the write, or at
+  // the last one before the next lookup reads the macros, 1 to 9 edges after
+  // the write. The reads before the write must not see it, and that next
+  // lookup must report, count and write it back.
+  task automatic read_after_write_case(int set, int way, int reads, bit early, int number);
+    logic [63:0]             previous;
+    logic [63:0]             written;
+    logic [ENTRY_DATA_W-1:0] updated;
+    bit [2:0]                op;
+    int                      cluster;
+    bit [29:0]               tag;
+    int                      waited;
+    int                      strike_at;
+    int                      last;
+    int                      position;
+    bit [15:0]               corrected;
+    bit [15:0]               uncorrectable;
+    sf_bank_result_t         answer;
+    string                   label;
+    position = (5 * way + 7 * number) % ENTRY_W;
+    strike_at = early ? 1 : reads;
+    label = $sformatf("single error in bit %0d of way %0d, set %0d, struck at falling edge %0d after the macro write of its update, read %0d edges after the write",
+                      position, way, set, strike_at, reads);
+    corrected = cfg_err_corrected;
+    uncorrectable = cfg_err_uncorrectable;
+    previous = stored_word(way, set);
+    writing_request(set, way, number % 2, op, cluster, tag);
+    lookup(op, cluster, set, tag, {label, ", update"});
+    updated = entry_data(set, way);
+
+    // Read the line in every cycle until the write
+    waited = 0;
+    next_cycle();
+    while (!write_coming(way, set)) begin
+      if (owed > 0) begin
+        owed--;
+      end else begin
+        predict(BOP_QUERY, (cluster + waited + 1) % CLUSTERS, set, model.entry_tag[set][way],
+                $sformatf("%s, read %0d before the write", label, waited + 1));
+        drive(BOP_QUERY, 4'((cluster + waited + 1) % CLUSTERS), 8'(set), model.entry_tag[set][way]);
+      end
+      waited++;
+      if (waited > IDLE_LIMIT) begin
+        fail($sformatf("%s: bench error, the update never reached the macro", label));
+      end
+      next_cycle();
+    end
+
+    // Strike the word and send the next lookup
+    last = (strike_at > reads - 1) ? strike_at : reads - 1;
+    for (int step = 0; step <= last; step++) begin
+      if (step > 0) begin
+        next_cycle();
+      end
+      if (step != reads - 1 && owed > 0) begin
+        owed--;
+      end
+      if (step == 1) begin
+        if (stored_word(way, set) === previous) begin
+          fail($sformatf("%s: bench error, the write shown at the macro's pins did not land", label));
+        end
+        written = stored_word(way, set);
+      end
+      if (step == strike_at) begin
+        strike(way, set, ENTRY_W'(1) << position);
+      end
+      if (step == reads - 1) begin
+        expect_error(way, set, 1);
+        case (number % 3)
+          0: begin
+            op = BOP_QUERY;
+            cluster = number % CLUSTERS;
+            tag = model.entry_tag[set][(way + 5) % WAYS];
+          end
+          1: begin
+            op = BOP_QUERY;
+            cluster = number % CLUSTERS;
+            tag = model.entry_tag[set][way];
+          end
+          default: begin
+            writing_request(set, way, 0, op, cluster, tag);
+          end
+        endcase
+        predict(op, cluster, set, tag, {label, ", next lookup"});
+        drive(op, 4'(cluster), 8'(set), tag);
+      end
+    end
+
+    // Check the answer, the counts and the word
+    drain();
+    answer = observed[$];
+    if (!answer.status[ST_BIT_CORRECTED]) begin
+      fail($sformatf("%s: the lookup after the strike reported no correction, status %h", label, answer.status));
+    end
+    check_counts(corrected, uncorrectable, 1, 0, {label, ", next lookup"});
+    if (entry_data(set, way) == updated && stored_word(way, set) !== written) begin
+      fail($sformatf("%s: way %0d stores %h after the lookup that corrected it, not the corrected word %h", label, way,
+                     stored_word(way, set), written));
+    end
+    check_results();
+    release_victims();
+    sweep(set, label);
+  endtask
+
+  // Strikes on each way 1, 2, 3, 4 and 9 cycles after an update's macro
+  // write, each read by a lookup sent after it, then strikes between the
+  // write and a lookup already sent, which reads the macros 1, 2, 3, 4 or 9
+  // edges after the write
   task automatic run_history_expiry();
     int set;
-    int delays [3] = '{3, 4, 9};
+    int delays [5] = '{1, 2, 3, 4, 9};
     int number;
     number = 0;
     for (int way = 0; way < WAYS; way++) begin
@@ -1183,7 +1406,571 @@ module sf_bank_error_tb;
         expiry_case(set, way, delays[i], number);
         number++;
       end
+      foreach (delays[i]) begin
+        read_after_write_case(set, way, delays[i], 1'b1, number);
+        number++;
+        if (delays[i] > 1) begin
+          read_after_write_case(set, way, delays[i], 1'b0, number);
+          number++;
+        end
+      end
       $display("cycle %0d: way %0d struck after the macro write of its update", cycle, way);
+    end
+  endtask
+
+  // Single errors in the way that an allocating miss takes as its victim,
+  // alone and beside up to three other corrected ways. The misses age the set,
+  // so the victims walk over every way. The victim leaves with its corrected
+  // tag and presence, its way then holds the new line, and every other
+  // corrected word is written back.
+  task automatic run_victim_corrected();
+    int        edges [8] = '{46, 47, 0, 15, 16, 45, 48, 54};
+    int        set;
+    int        victim;
+    int        way;
+    int        step;
+    int        position;
+    bit [15:0] corrected;
+    bit [15:0] uncorrectable;
+    string     label;
+    set = 0;
+    for (int number = 0; number < 64; number++) begin
+      if (number % 32 == 0) begin
+        fresh_set(set);
+      end
+      victim = victim_way(set);
+      step = 1 + 2 * (number % 7);
+      position = (number % 16 < 8) ? edges[number % 8] : (7 * number + 3 * victim) % ENTRY_W;
+      label = $sformatf("single error in bit %0d of victim way %0d, set %0d", position, victim, set);
+      take_snapshot(set);
+      strike(victim, set, ENTRY_W'(1) << position);
+      expect_error(victim, set, 1);
+      for (int i = 1; i <= number % 4; i++) begin
+        way = (victim + step * i) % WAYS;
+        position = (5 * way + number + i) % ENTRY_W;
+        strike(way, set, ENTRY_W'(1) << position);
+        expect_error(way, set, 1);
+        label = {label, $sformatf(", bit %0d of way %0d", position, way)};
+      end
+
+      // Allocate into the set
+      corrected = cfg_err_corrected;
+      uncorrectable = cfg_err_uncorrectable;
+      lookup((number % 2 == 0) ? BOP_READ_SHARED : BOP_READ_UNIQUE, number % CLUSTERS, set, new_tag(set),
+             {label, ", allocating miss"});
+      if (model.last_lookup_way() != victim) begin
+        fail($sformatf("%s: bench error, the model allocated way %0d", label, model.last_lookup_way()));
+      end
+      drain();
+      check_counts(corrected, uncorrectable, 1, 0, {label, ", allocating miss"});
+      check_results();
+      release_victims();
+      check_set(set, label);
+      sweep(set, label);
+      if ((number + 1) % 16 == 0) begin
+        $display("cycle %0d: %0d victims allocated over a corrected word", cycle, number + 1);
+      end
+    end
+  endtask
+
+  // Corrected and uncorrectable words met by one lookup, for each kind of
+  // lookup. Each corrected word is written back or rewritten by the lookup,
+  // each uncorrectable one is rewritten as POISONED, each count rises by one,
+  // and the next lookup finds no error.
+  task automatic run_corrected_poisoned();
+    int        singles_list [6] = '{1, 2, 3, 5, 8, 11};
+    int        doubles_list [4] = '{1, 2, 3, 4};
+    int        set;
+    int        singles;
+    int        doubles;
+    int        first;
+    int        way;
+    int        flipped;
+    int        corrected_way;
+    int        poisoned_way;
+    int        clean_way;
+    bit [2:0]  op;
+    int        cluster;
+    bit [29:0] tag;
+    bit [15:0] corrected;
+    bit [15:0] uncorrectable;
+    string     label;
+    string     request;
+    for (int number = 0; number < 48; number++) begin
+      singles = singles_list[number % 6];
+      doubles = doubles_list[(number / 6) % 4];
+      first = (3 * number) % WAYS;
+      fresh_set(set);
+      take_snapshot(set);
+      label = $sformatf("%0d single and %0d double errors from way %0d of set %0d", singles, doubles, first, set);
+      for (int i = 0; i < singles + doubles; i++) begin
+        way = (first + 5 * i) % WAYS;
+        flipped = (i < singles) ? 1 : 2;
+        strike(way, set, error_mask(flipped, way, number + i));
+        expect_error(way, set, flipped);
+      end
+
+      // Choose the lookup
+      corrected_way = first;
+      poisoned_way = (first + 5 * singles) % WAYS;
+      clean_way = (first + 5 * (singles + doubles)) % WAYS;
+      cluster = number % CLUSTERS;
+      case (number % 8)
+        0: begin
+          op = BOP_QUERY;
+          tag = model.entry_tag[set][corrected_way];
+          request = "query of a corrected line";
+        end
+        1: begin
+          op = BOP_QUERY;
+          tag = model.entry_tag[set][poisoned_way];
+          request = "query of the lost line";
+        end
+        2: begin
+          writing_request(set, corrected_way, 0, op, cluster, tag);
+          request = "cluster added to a corrected line";
+        end
+        3: begin
+          op = BOP_READ_SHARED;
+          tag = model.entry_tag[set][poisoned_way];
+          request = "read of the lost line";
+        end
+        4: begin
+          op = BOP_READ_UNIQUE;
+          tag = new_tag(set);
+          request = "allocating miss";
+        end
+        5: begin
+          op = BOP_EVICT;
+          cluster = lowest_present(model.entry_presence[set][corrected_way]);
+          tag = model.entry_tag[set][corrected_way];
+          request = "eviction from a corrected line";
+        end
+        6: begin
+          op = BOP_INVALIDATE;
+          tag = model.entry_tag[set][corrected_way];
+          request = "invalidation of a corrected line";
+        end
+        default: begin
+          op = BOP_READ_SHARED;
+          cluster = lowest_present(model.entry_presence[set][clean_way]);
+          tag = model.entry_tag[set][clean_way];
+          request = "read of a clean line by a present cluster";
+        end
+      endcase
+      label = {label, ", ", request};
+
+      // Look up the set and check every word
+      corrected = cfg_err_corrected;
+      uncorrectable = cfg_err_uncorrectable;
+      lookup(op, cluster, set, tag, label);
+      drain();
+      check_counts(corrected, uncorrectable, 1, 1, label);
+      check_results();
+      release_victims();
+      check_set(set, label);
+      sweep(set, label);
+      if ((number + 1) % 8 == 0) begin
+        $display("cycle %0d: %0d sets with corrected and poisoned words, every kind of lookup", cycle, number + 1);
+      end
+    end
+  endtask
+
+  // Two to sixteen corrected words in one set, met by one lookup of each
+  // kind. Every word is written back or rewritten by that lookup, and the next
+  // lookup of the set reports and counts nothing.
+  task automatic run_many_corrected();
+    int              set;
+    int              first;
+    int              way;
+    int              position;
+    bit [2:0]        op;
+    int              cluster;
+    bit [29:0]       tag;
+    bit [15:0]       corrected;
+    bit [15:0]       uncorrectable;
+    sf_bank_result_t answer;
+    string           label;
+    for (int count = 2; count <= WAYS; count++) begin
+      for (int kind = 0; kind < 7; kind++) begin
+        first = (5 * count + kind) % WAYS;
+        fresh_set(set);
+        take_snapshot(set);
+        label = $sformatf("%0d single errors from way %0d of set %0d", count, first, set);
+        for (int i = 0; i < count; i++) begin
+          way = (first + 3 * i) % WAYS;
+          position = (11 * way + 7 * count + kind + i) % ENTRY_W;
+          strike(way, set, ENTRY_W'(1) << position);
+          expect_error(way, set, 1);
+        end
+
+        // Choose the lookup
+        cluster = (count + kind) % CLUSTERS;
+        tag = model.entry_tag[set][first];
+        case (kind)
+          0: begin
+            op = BOP_QUERY;
+            label = {label, ", query of a corrected line"};
+          end
+          1: begin
+            op = BOP_QUERY;
+            tag = new_tag(set);
+            label = {label, ", query that misses"};
+          end
+          2: begin
+            op = BOP_READ_SHARED;
+            cluster = lowest_present(model.entry_presence[set][first]);
+            label = {label, ", read by a present cluster"};
+          end
+          3: begin
+            writing_request(set, first, 0, op, cluster, tag);
+            label = {label, ", cluster added"};
+          end
+          4: begin
+            writing_request(set, first, 1, op, cluster, tag);
+            label = {label, ", READ_UNIQUE"};
+          end
+          5: begin
+            op = BOP_READ_SHARED;
+            tag = new_tag(set);
+            label = {label, ", allocating miss"};
+          end
+          default: begin
+            op = BOP_EVICT;
+            cluster = lowest_present(model.entry_presence[set][first]);
+            label = {label, ", eviction"};
+          end
+        endcase
+
+        // Look up the set and check every word
+        corrected = cfg_err_corrected;
+        uncorrectable = cfg_err_uncorrectable;
+        lookup(op, cluster, set, tag, label);
+        drain();
+        answer = observed[$];
+        if (!answer.status[ST_BIT_CORRECTED]) begin
+          fail($sformatf("%s: the lookup reported no correction, status %h", label, answer.status));
+        end
+        check_counts(corrected, uncorrectable, 1, 0, label);
+        check_results();
+        release_victims();
+        check_set(set, label);
+
+        // Read the set again
+        way = (first + 3 * (count - 1)) % WAYS;
+        corrected = cfg_err_corrected;
+        uncorrectable = cfg_err_uncorrectable;
+        lookup(BOP_QUERY, count % CLUSTERS, set, live(set, way) ? model.entry_tag[set][way] : new_tag(set),
+               {label, ", next lookup"});
+        drain();
+        answer = observed[$];
+        if (answer.status[ST_BIT_CORRECTED]) begin
+          fail($sformatf("%s: the next lookup of the set reported a correction, status %h", label, answer.status));
+        end
+        check_counts(corrected, uncorrectable, 0, 0, {label, ", next lookup"});
+        check_results();
+        release_victims();
+        sweep(set, label);
+      end
+      $display("cycle %0d: %0d corrected words in a set, every one written back", cycle, count);
+    end
+  endtask
+
+  // A lookup that corrects words of a set, and the next lookup of that set in
+  // the following cycle, which takes the first one's entries by forwarding.
+  // The second must report and count nothing, and its answer must be exact.
+  task automatic run_next_cycle();
+    int              set;
+    int              count;
+    int              first;
+    int              second;
+    int              way;
+    int              first_slot;
+    bit [2:0]        op;
+    int              cluster;
+    bit [29:0]       tag;
+    bit [15:0]       corrected;
+    bit [15:0]       uncorrectable;
+    sf_bank_result_t answer;
+    string           label;
+    string           request;
+    for (int number = 0; number < 80; number++) begin
+      count = 1 + (5 * number) % WAYS;
+      first = (7 * number) % WAYS;
+      fresh_set(set);
+      take_snapshot(set);
+      label = $sformatf("%0d single errors from way %0d of set %0d", count, first, set);
+      for (int i = 0; i < count; i++) begin
+        way = (first + 3 * i) % WAYS;
+        strike(way, set, error_mask(1, way, number + i));
+        expect_error(way, set, 1);
+      end
+
+      // Send the first lookup
+      cluster = number % CLUSTERS;
+      tag = model.entry_tag[set][first];
+      case (number % 4)
+        0: begin
+          op = BOP_QUERY;
+          request = "query";
+        end
+        1: begin
+          writing_request(set, first, 0, op, cluster, tag);
+          request = "cluster added";
+        end
+        2: begin
+          op = BOP_READ_SHARED;
+          tag = new_tag(set);
+          request = "allocating miss";
+        end
+        default: begin
+          op = BOP_EVICT;
+          cluster = lowest_present(model.entry_presence[set][first]);
+          request = "eviction";
+        end
+      endcase
+      label = {label, ", ", request};
+      corrected = cfg_err_corrected;
+      uncorrectable = cfg_err_uncorrectable;
+      lookup(op, cluster, set, tag, label);
+      first_slot = sent_slot;
+
+      // Send the second in the next cycle
+      second = (first + 3 * (number % count)) % WAYS;
+      cluster = (number + 8) % CLUSTERS;
+      tag = model.entry_tag[set][second];
+      case ((number / 4) % 5)
+        0: begin
+          op = BOP_QUERY;
+          request = "query";
+        end
+        1: begin
+          writing_request(set, second, 0, op, cluster, tag);
+          request = "cluster added";
+        end
+        2: begin
+          op = BOP_READ_UNIQUE;
+          tag = new_tag(set);
+          request = "allocating miss";
+        end
+        3: begin
+          op = BOP_EVICT;
+          cluster = lowest_present(model.entry_presence[set][second]);
+          request = "eviction";
+        end
+        default: begin
+          op = BOP_INVALIDATE;
+          request = "invalidation";
+        end
+      endcase
+      label = {label, $sformatf(", then %s of way %0d in the next cycle", request, second)};
+      lookup(op, cluster, set, tag, label);
+      if (sent_slot != first_slot + 1) begin
+        fail($sformatf("%s: bench error, the second lookup left %0d cycles after the first", label,
+                       sent_slot - first_slot));
+      end
+
+      // Check both answers, the counts and every word
+      drain();
+      answer = observed[$];
+      if (answer.status[ST_BIT_CORRECTED]) begin
+        fail($sformatf("%s: the lookup in the next cycle reported a correction, status %h", label, answer.status));
+      end
+      check_counts(corrected, uncorrectable, 1, 0, label);
+      check_results();
+      release_victims();
+      check_set(set, label);
+      sweep(set, label);
+      if ((number + 1) % 20 == 0) begin
+        $display("cycle %0d: %0d pairs of lookups in consecutive cycles", cycle, number + 1);
+      end
+    end
+  endtask
+
+  // Writing lookups of one set in consecutive cycles while a word of it is in
+  // error. The word is the one that the first rewrites, one that the third
+  // rewrites, the first one's victim, or one that none of them writes, found
+  // by the first or struck while the third reads the set. Each error is found
+  // once, counted once and written back, and every update lands.
+  task automatic run_update_stream();
+    string     places [5] = '{"rewritten by the first", "rewritten by the third", "the first one's victim",
+                              "written by none", "written by none, struck as the third reads the set"};
+    int        set;
+    int        placement;
+    int        length;
+    int        error_way;
+    int        extra_way;
+    int        start;
+    int        way;
+    int        kind;
+    int        rise;
+    int        previous_slot;
+    bit        strike_now;
+    bit [2:0]  op;
+    int        cluster;
+    bit [29:0] tag;
+    bit [15:0] corrected;
+    bit [15:0] uncorrectable;
+    string     label;
+    for (int number = 0; number < 60; number++) begin
+      placement = number % 5;
+      length = 4 + (number / 5) % 5;
+      fresh_set(set);
+      take_snapshot(set);
+      error_way = (placement == 2) ? victim_way(set) : (3 * number) % WAYS;
+      case (placement)
+        0: start = error_way;
+        1: start = (error_way + WAYS - 3) % WAYS;
+        default: start = (error_way + 1) % WAYS;
+      endcase
+      label = $sformatf("%0d updates of set %0d, single error in way %0d %s", length, set, error_way,
+                        places[placement]);
+
+      // Strike before the first update
+      if (placement != 4) begin
+        strike(error_way, set, error_mask(1, error_way, number));
+        expect_error(error_way, set, 1);
+      end
+      extra_way = (error_way + 8) % WAYS;
+      if (number % 2 == 1) begin
+        strike(extra_way, set, error_mask(1, extra_way, number + 1));
+        expect_error(extra_way, set, 1);
+        label = {label, $sformatf(" and in way %0d", extra_way)};
+      end
+      rise = (placement == 4 && number % 2 == 1) ? 2 : 1;
+
+      // Send the updates in consecutive cycles. Where the word is struck as
+      // the third reads the set, none up to the third allocates, so that no
+      // write to the struck word waits.
+      corrected = cfg_err_corrected;
+      uncorrectable = cfg_err_uncorrectable;
+      strike_now = 1'b0;
+      previous_slot = 0;
+      for (int i = 0; i < length; i++) begin
+        way = (start + 3 * (i / 2)) % WAYS;
+        kind = (number + i) % 4;
+        if (placement == 2 && i == 0) begin
+          kind = 3;
+        end else if (kind == 3 && ((placement == 0 && i == 0) || (placement == 1 && i == 2) || (placement == 4 && i <= 2))) begin
+          kind = 0;
+        end
+        writing_request(set, way, kind, op, cluster, tag);
+        if (placement == 4 && i == 2) begin
+          expect_error(error_way, set, 1);
+        end
+        predict(op, cluster, set, tag, $sformatf("%s, update %0d", label, i));
+        if (placement == 2 && i == 0 && model.last_lookup_way() != error_way) begin
+          fail($sformatf("%s: bench error, the model allocated way %0d", label, model.last_lookup_way()));
+        end
+        next_cycle();
+        if (strike_now) begin
+          strike(error_way, set, error_mask(1, error_way, number));
+          strike_now = 1'b0;
+        end
+        while (owed > 0) begin
+          owed--;
+          next_cycle();
+        end
+        drive(op, 4'(cluster), 8'(set), tag);
+        if (i > 0 && sent_slot != previous_slot + 1) begin
+          fail($sformatf("%s: bench error, update %0d left %0d cycles after the one before", label, i,
+                         sent_slot - previous_slot));
+        end
+        previous_slot = sent_slot;
+        strike_now = placement == 4 && i == 2;
+      end
+
+      // Check the answers, the counts and every word
+      drain();
+      check_counts(corrected, uncorrectable, rise, 0, label);
+      check_results();
+      release_victims();
+      check_set(set, label);
+      sweep(set, label);
+      if ((number + 1) % 10 == 0) begin
+        $display("cycle %0d: %0d streams of updates over a word in error", cycle, number + 1);
+      end
+    end
+  endtask
+
+  // Lookups of twelve sets in consecutive cycles, each meeting corrected words
+  // in one way or in every way, while their entries fill the write queue. Each
+  // corrected word is written back in its own lookup's entry, or replaced by
+  // that lookup's update of the way.
+  task automatic run_corrected_stream();
+    int                      sets [12];
+    logic [63:0]             originals [12][WAYS];
+    logic [ENTRY_DATA_W-1:0] entries [12][WAYS];
+    int                      way;
+    int                      set;
+    bit [2:0]                op;
+    int                      cluster;
+    bit [29:0]               tag;
+    bit [15:0]               corrected;
+    bit [15:0]               uncorrectable;
+    string                   label;
+    foreach (sets[i]) begin
+      fresh_set(sets[i]);
+    end
+    $display("cycle %0d: %0d sets filled", cycle, $size(sets));
+    for (int number = 0; number < 32; number++) begin
+      way = number % WAYS;
+      label = $sformatf("single errors in %s of %0d sets", (number < WAYS) ? $sformatf("way %0d", way) : "every way",
+                        $size(sets));
+
+      // Strike every set
+      foreach (sets[i]) begin
+        for (int w = 0; w < WAYS; w++) begin
+          originals[i][w] = stored_word(w, sets[i]);
+          entries[i][w] = entry_data(sets[i], w);
+          if (w == way || number >= WAYS) begin
+            strike(w, sets[i], error_mask(1, w, number + i));
+            expect_error(w, sets[i], 1);
+          end
+        end
+      end
+
+      // Look up the sets in consecutive cycles
+      corrected = cfg_err_corrected;
+      uncorrectable = cfg_err_uncorrectable;
+      foreach (sets[i]) begin
+        set = sets[i];
+        case ((number + i) % 3)
+          0: begin
+            op = BOP_QUERY;
+            cluster = i;
+            tag = model.entry_tag[set][(way + i) % WAYS];
+          end
+          1: begin
+            writing_request(set, way, 0, op, cluster, tag);
+          end
+          default: begin
+            writing_request(set, (way + 5) % WAYS, 1, op, cluster, tag);
+          end
+        endcase
+        lookup(op, cluster, set, tag, $sformatf("%s, lookup of set %0d", label, set));
+      end
+
+      // Check the answers, the counts and every word
+      drain();
+      check_counts(corrected, uncorrectable, $size(sets), 0, label);
+      check_results();
+      release_victims();
+      foreach (sets[i]) begin
+        check_words(sets[i], label);
+        for (int w = 0; w < WAYS; w++) begin
+          if (entry_data(sets[i], w) == entries[i][w] && stored_word(w, sets[i]) !== originals[i][w]) begin
+            fail($sformatf("%s: way %0d of set %0d stores %h after its lookup, not its word %h from before the strike",
+                           label, w, sets[i], stored_word(w, sets[i]), originals[i][w]));
+          end
+        end
+      end
+      foreach (sets[i]) begin
+        sweep(sets[i], label);
+      end
+      if ((number + 1) % 8 == 0) begin
+        $display("cycle %0d: %0d streams over corrected words", cycle, number + 1);
+      end
     end
   endtask
 
@@ -1209,6 +1996,12 @@ module sf_bank_error_tb;
       "count_once": run_count_once();
       "write_back_all": run_write_back_all();
       "history_expiry": run_history_expiry();
+      "victim_corrected": run_victim_corrected();
+      "corrected_poisoned": run_corrected_poisoned();
+      "many_corrected": run_many_corrected();
+      "next_cycle": run_next_cycle();
+      "update_stream": run_update_stream();
+      "corrected_stream": run_corrected_stream();
       default: fail($sformatf("unknown test %s", test));
     endcase
 
@@ -1218,9 +2011,8 @@ module sf_bank_error_tb;
     if (test == "triple") begin
       $display("summary: three-bit errors %0d poisoned, %0d miscorrected", detected_uncorrectable, miscorrected);
     end
-    if (test == "two_ways" || test == "count_once") begin
-      $display("summary: %0d lookups met several erroneous words, and %0d corrected words were left in error for the next lookup",
-               several_words, left_in_error);
+    if (several_words > 0) begin
+      $display("summary: %0d lookups met several erroneous words", several_words);
     end
     $display("BENCH PASS");
     $finish;
