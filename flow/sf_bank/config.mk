@@ -111,6 +111,9 @@ export MIN_CLK_ROUTING_LAYER = M5
 # the partition's pins
 export PORT_MAX_TRANSITION = 320
 
+# Repair slew once more on the routed nets, and route what it changes
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS_DIR)/bank_route_post.tcl
+
 # Repair hold to 10 ps: at 5 one scan shift path came out 1.2 ps short at
 # the slow corner once routed and extracted
 export HOLD_SLACK_MARGIN = 10
