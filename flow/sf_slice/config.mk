@@ -136,9 +136,11 @@ export MIN_CLK_ROUTING_LAYER = M5
 export HOLD_SLACK_MARGIN = 10
 export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_L
 
-# Bring the partition pins to 250 ps with buffers at the root, which move the
-# top's registers alike and put the mean of all sinks near 510 ps at SS
-export CLOCK_LATENCY_TARGET = 250
+# Bring the partition pins to 226 ps with buffers at the root, which move the
+# top's registers alike and put the mean of all sinks near 510 ps at SS: the
+# banks' sinks lie 284 ps behind their pins on average in release 1.3 (262 ps
+# in release 1.2, when the pins were brought to 250 ps)
+export CLOCK_LATENCY_TARGET = 226
 export CLOCK_LATENCY_AT = partition_pins
 export CLOCK_DELAY_CELLS = BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L \
   BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L
