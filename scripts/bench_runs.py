@@ -18,6 +18,8 @@ OWN_BENCHES = {
                       "+test=victim_corrected +seed=11", "+test=corrected_poisoned +seed=12",
                       "+test=many_corrected +seed=13", "+test=next_cycle +seed=14",
                       "+test=update_stream +seed=15", "+test=corrected_stream +seed=16"]},
+        {"top": "sf_bank_burst_tb", "files": ["model/sf_bank_model.sv", "tb/sf_bank_burst_tb.sv"],
+         "plusargs": ["+test=stages +seed=1", "+test=clusters +seed=2", "+test=errors +seed=3", "+test=random +seed=4"]},
     ],
 }
 
