@@ -633,7 +633,9 @@ cell, so the AO22 serves as one, with its select inverted by an inverter of the
 same group. Every input of a group is tied to the group's tie cell, and every
 output is left open. The number of groups is 1% of the level's standard cells as
 synthesized (the count in ``build/LEVEL/synth/summary.txt``), divided by six and
-rounded.
+rounded, unless the level's flow settings give a number (``SPARE_GROUPS``). The bank
+keeps the 50 groups of release 1.1, whose RTL it was 1% of; in release 1.3 they are
+0.81% of its 37,140 cells.
 
 .. list-table:: Spare cells of each level
    :header-rows: 1
@@ -650,7 +652,7 @@ rounded.
      - ``TIELOx1``
      - Spares
    * - ``sf_bank``
-     - 29,926
+     - 37,140
      - 50
      - 100
      - 50
@@ -658,7 +660,7 @@ rounded.
      - 50
      - 50
      - 50
-     - 300 (1.00%)
+     - 300 (0.81%)
    * - ``sf_pred``
      - 6,512
      - 11
@@ -744,12 +746,18 @@ has no spares yet.
 Using spares in a metal-only fix
 --------------------------------
 
-Release 1.2 makes its fix this way, as a stage of the flow:
-``flow/scripts/eco_metal.tcl`` reads the routed release 1.1 database of the level
-and the change list (``flow/eco/LEVEL.tsv``, one pin and the net that it moves to on
-each line), makes the edits, and routes only the nets that they touch while every
-other routed net is held fixed. To make a fix by hand, work on the final database of
-the level, in a session of its own:
+A metal-only fix is made as a stage of the flow, as release 1.2 made its fix on
+release 1.1's bank (release 1.2's commit holds that change). The next such fix
+starts from release 1.3's routed layouts, whose final DEF and netlist checksums are
+in ``flow/base``. Set ``ECO_LEVEL`` in the Makefile to the change list
+(``flow/eco/LEVEL.tsv``, one pin and the net that it moves to on each line) and
+``SYNTH_LIST_LEVEL`` to a file list of release 1.3's RTL. The flow then rebuilds
+the base layers from that RTL, stops unless their final DEF and netlist equal
+release 1.3's by checksum, and ``flow/scripts/eco_metal.tcl`` reads the routed
+database, makes the edits and routes only the nets that they touch while every
+other routed net is held fixed. Sign-off then needs a ``[frozen]`` table in the
+level's configuration, with ``start = "build/LEVEL/base/LEVEL.def"``. To make a fix
+by hand, work on the final database of the level, in a session of its own:
 
 1. Choose the group nearest to the logic that changes, from the list or with
    ``get_cells spare_*``.
@@ -779,37 +787,8 @@ the level, in a session of its own:
 moves onto tie nets, from the level's change list: each listed pin must be on its
 listed net, and every other spare must still be tied and open.
 
-.. list-table:: Spares used by release 1.2 and left
-   :header-rows: 1
-   :widths: 14 18 17 17 17 17
-
-   * - Level
-     - ``INVx2``
-     - ``NAND2x1``
-     - ``NOR2x1``
-     - ``AO22x1``
-     - ``SDFHx1``
-   * - ``sf_bank``, used
-     - 2 (groups 1, 36)
-     - 4 (groups 1, 2, 26, 36)
-     - 4 (groups 1, 2, 26, 36)
-     - 0
-     - 0
-   * - ``sf_bank``, left
-     - 98
-     - 46
-     - 46
-     - 50
-     - 50
-   * - ``sf_pred`` and ``sf_slice``
-     - none used
-     - none used
-     - none used
-     - none used
-     - none used
-
-The tie net of group 1, ``spare_1_low``, also holds four adder inputs of the
-bank's error counts at zero, and the inverter ``spare_1_inv1``, whose input stays
-on that net, drives the four that must be held at one (``eco_high``). Every tie
-cell stays in place. No spare flop is used, so the clock tree and the scan chains
-are as in release 1.1.
+In release 1.3 every spare of every level is unused: the bank's 50 groups were
+placed again with its new base layers, and ``make spare-check-LEVEL`` holds each
+level's list with no change list. Release 1.2's metal change had used 10 spares
+of the bank (2 ``INVx2``, 4 ``NAND2x1`` and 4 ``NOR2x1``) and the tie net of group
+1, and no spare flop.

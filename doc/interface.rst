@@ -663,7 +663,10 @@ by one. The bank asserts that its write queue (6 entries) never overflows. The
 driver pulses ``bi_release`` only for a victim that the bank holds, and it sends an
 allocating request only while the bank's held victims plus those it may still create
 are fewer than 8. It sends no request before ``cfg_init_done`` and changes
-``cfg_way_disable`` and ``cfg_sample_select`` only before the first request.
+``cfg_way_disable`` and ``cfg_sample_select`` only before the first request. It
+pulses ``cfg_inject_valid`` only while ``cfg_idle`` is high, as the slice's
+configuration unit does, so that at most one armed injection is in the write queue
+or the history at a time.
 
 Predictor
 ---------

@@ -335,6 +335,12 @@ bank.
    * - Configuration packet refused or naming no register
      - CFG_REFUSED or CFG_BAD_REGISTER, no change (section Configuration)
 
+A lookup writes back every word that it corrects, in the write slot of its own
+write-queue entry, and the way that it rewrites as its hit or its victim gets that
+new entry instead. Each way keeps the corrected words of the waiting entries in a
+scrub store of four words beside its macro, which is the most entries that can wait
+under the write-due contract (section Queues and flow control).
+
 A tag word is 64 bits, ``{9'b0, check[6:0], data[47:0]}``, where the data is
 ``{state[1:0], tag[29:0], presence[15:0]}`` and the seven check bits cover the 48
 data bits. The top nine bits are written zero and ignored on read.
@@ -552,6 +558,10 @@ age-and-victim for one set and the forward to the next request take one cycle. T
 and sampler writes wait in the write queue for a free macro slot. A forwarding
 history holds each update from B4 until three cycles after its macro write, which
 covers each lookup that read the macros before that write. Two cycles are too few.
+The update leaves at the third edge after the edge of its write, so it is held in
+the two cycles between. A lookup that reads the tag macros after the write takes
+nothing from the history, so it sees the stored word and any error struck into it
+since.
 The RRPV word is written at B5 through its own port, and a read at the same edge
 returns the old word, so RRPV updates go through the history too. The sampler row,
 which has no write mask, is part of the loop and the history, so a write-back from
@@ -610,6 +620,11 @@ free slot for each tag or sampler write.
      - bank
      - 6
      - tag and sampler writes waiting for a macro slot
+   * - Scrub store, one for each tag way
+     - bank
+     - 4
+     - corrected words of waiting write-queue entries, written back in their
+       entry's slot
    * - Training queue, one for each half (``sig[11]``)
      - predictor
      - 4
@@ -922,6 +937,12 @@ added the number of ways (section Release 1.2). The soft error bench's
 the uncorrectable count now holds bits 0 and 1 of the count and, in bit 2, whether
 bits 2 and up are set, which is the form that the metal change builds.
 
+The third, in release 1.3, closes errata E1 and E2 of release 1.2, which the soft
+error bench's ``write_back_all`` and ``history_expiry`` runs show (section Release
+1.3). A lookup writes back every word that it corrects, from a scrub store beside
+each way, and the history drops each written update two cycles after its macro
+write. The B4 copies of the error counts become one flag for each kind.
+
 Outline of release 1.1
 ----------------------
 
@@ -969,6 +990,68 @@ routing channel, as the pin channels between the macros are. Its rail vias lie o
 the M4 tracks. Each level's global router keeps back the kit's 25% of a layer's
 tracks only where detailed routing was not seen to fill more of them; the shares are
 in the levels' flow settings and the record of run r16.
+
+Release 1.3
+-----------
+
+Release 1.3 is a new stepping of the bank. Its base layers are synthesized and laid
+out again from RTL that closes errata E1 and E2 of release 1.2, so that section
+Error handling holds in full, and the slice is laid out again with the new bank's
+views. The predictor is unchanged and rebuilds equal to run r19 by checksum. The
+interface, the outlines, the bank's pins and pin order, its macro places, every
+power grid, the 50 spare groups of the bank and the targets are those of release
+1.2. The layouts, constraints and hand-off views are built from the release commit
+(run r20). Release 1.2's metal change is not part of this flow; release 1.2 builds
+from its own commit.
+
+A lookup now writes back every word that it corrects (E1). Three forms were
+weighed by synthesis of the whole bank. A stored word for each way in each slot of
+the write queue needs no bound on the entries that wait, but it costs the most. The
+scrub store of four words beside each way holds only the waiting entries, which the
+write-due contract keeps to four (section Queues and flow control), and the queue
+asserts that bound. Each way encodes its own corrected word, and only the word that
+the centre holds, for a way whose newest entry is still queued, crosses the row, as
+release 1.2's one scrub word did.
+
+.. list-table:: Forms of the write-back of every corrected word (synthesis, slow corner)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Form
+     - Cells
+     - Registers
+     - Area (um\ :sup:`2`)
+     - Clock gates
+   * - Release 1.2's base layers, one scrub word for each queue slot (E1 open)
+     - 29,926
+     - 7,512
+     - 17,305
+     - 57
+   * - A word for each way in each of the 6 queue slots
+     - 39,630
+     - 12,483
+     - 19,343
+     - 153
+   * - A scrub store of 4 words for each way (release 1.3)
+     - 37,140
+     - 10,721
+     - 18,722
+     - 121
+
+The area includes the 18 memories, 13,073 um\ :sup:`2`. The chosen form adds
+7,214 cells and 3,209 registers to the bank, and the whole bank placed at
+71% of its core and routed at 74%, against 65% and 67% in release 1.2. In the first layout of this form
+the stores' check bits, encoded after the row from the centre's word, set the
+worst path (+34.3 ps in the flow's final report at the slow corner), and then the
+B4 loop, whose registers also drove every way's store (+45.2 ps). The centre's
+word now carries the check bits that its queue stage holds, and the stores' push
+mask is a B4 register of its own.
+
+The history now drops each written update two cycles after its macro write (E2),
+so that only lookups that read the tags before that write take the update from it.
+Two registers of the writes of the last two cycles replace the count of written
+entries, and the queue holds no more entries than before.
+
 
 Release 1.2
 -----------
@@ -1557,11 +1640,30 @@ bank, and ``make sim-sf_bank`` runs it after the saturation bench.
    * - ``write_back_all``
      - single errors in two or three ways of a set; after the lookup that finds
        them every stored word must be the corrected word, and the next lookup must
-       report and count nothing (an erratum run, below)
+       report and count nothing
    * - ``history_expiry``
-     - a single error struck 3, 4 or 9 cycles after the macro write of its way's
-       update, which the next lookup must report, count and write back (an erratum
-       run, below)
+     - a single error struck 1, 2, 3, 4 or 9 cycles after the macro write of its
+       way's update, and just before lookups that read the tags 1 to 9 edges after
+       that write, which must report, count and write it back; a lookup that read
+       the tags one edge before the write must take the update from the history
+   * - ``victim_corrected``
+     - a corrected word in the way that the same lookup evicts, alone and beside
+       one to three other corrected ways
+   * - ``corrected_poisoned``
+     - 1 to 11 corrected and 1 to 4 uncorrectable words in one set, met by each
+       kind of lookup, which must add one to each count
+   * - ``many_corrected``
+     - 2 to 16 corrected words in one set, met by seven kinds of lookup, every one
+       written back
+   * - ``next_cycle``
+     - a lookup of the set one cycle after the lookup that corrects it, which must
+       report and count nothing
+   * - ``update_stream``
+     - 4 to 8 writing lookups of one set in a row while a word of it is in error,
+       each error counted once and every update landing
+   * - ``corrected_stream``
+     - lookups of 12 sets in a row, each meeting corrected words in one way or in
+       all 16, while the write queue fills
 
 The specification gives no outcome for a three-bit error. SEC-DED detects every
 three-bit error but may correct it into another word, so the bench accepts either
@@ -1569,30 +1671,29 @@ outcome. The way is poisoned and counted as uncorrectable, or the error is count
 as corrected and the word is written back one bit away from what was stored, and
 the answer must then follow from that outcome.
 
-In three points release 1.1's bank departs from section Error handling, and only a
-soft error shows them:
+In three points release 1.1's bank departed from section Error handling, and only a
+soft error showed them:
 
 - A lookup that met several erroneous words counted each of them, where that
   section counts one for the lookup. Release 1.2 fixes this in metal (section
   Release 1.2), and the reference model counts one for each lookup and kind.
-- A lookup writes back one corrected word, that of the lowest way. Another corrected
-  word of the set stays in error, and the next lookup of the set corrects it again,
-  counts it again and sets status bit 4. This is erratum E1 of release 1.2.
-- The history keeps the two newest written updates until later writes push them
-  out, not only until three cycles after their macro write. A lookup takes a way's
-  entry and error flags from the history while it holds them, so an error in such
-  a word is neither reported nor written back until the update has left. The
-  answers stay right, because they come from the history's copy. This is erratum
-  E2 of release 1.2.
+- A lookup wrote back one corrected word, that of the lowest way. Another corrected
+  word of the set stayed in error, and the next lookup of the set corrected it
+  again, counted it again and set status bit 4. This was erratum E1 of release 1.2,
+  closed in release 1.3.
+- The history kept the two newest written updates until later writes pushed them
+  out, not only until three cycles after their macro write. A lookup took a way's
+  entry and error flags from the history while it held them, so an error in such a
+  word was neither reported nor written back until the update had left. This was
+  erratum E2 of release 1.2, closed in release 1.3.
 
-The bench's model follows the bank as built in the last two points, and its other
-runs push earlier updates out with two writes to a spare set before each strike. The
-runs ``write_back_all`` and ``history_expiry`` check the section's own outcome in
-those two points and fail on the bank, each at a listed check: ``make
-errata-sf_bank`` passes only when each fails exactly there (``tb/errata``), so that
-a run that starts to pass or fails elsewhere is seen. ``make gates-error-sf_bank``
-runs ``single`` to ``count_once`` on the bank's final netlist, with the tag macros
-under their netlist names.
+Every run checks the section's own outcome. On release 1.2's RTL ten of the
+fourteen runs fail, each at a line that shows E1 or E2, and on release 1.3's all
+pass (run r20). The erratum list ``tb/errata`` is empty, and ``make
+errata-sf_bank``, which passes only when each listed run fails exactly at its
+listed check, fails on an empty list, so CI prints that no erratum runs are listed
+instead. ``make gates-error-sf_bank`` runs every run on the bank's final netlist,
+with the tag macros under their netlist names.
 
 Each reset is tested alone, in mid-traffic, and with an access in the first cycle
 after initialization ends. The protocol and pipeline models run outside CI (``make
@@ -1645,6 +1746,20 @@ fails on every mutant and passes on the clean copy. CI runs it.
 The other survivors are changes that no port can show in legal use. They are listed
 here with the reason, and no test is written for them.
 
+In release 1.3 three of them sit on logic that no lookup reaches any more, and they
+leave the bank's draw at 25 caught of 30 against the 26 that sign-off asks. The
+history now drops each written update two cycles after its write, so the write
+queue's last slot and the shadow stage behind it are live only in cycles in which
+no lookup compares against the history. ``scripts/queue_reach.py`` walks every
+state of the queue's counters from reset, for any pattern of requests, with the
+bank's own assertions on the queue and the scrub stores, and finds at most six live
+entries in any cycle and five in a cycle in which a lookup compares. The forwarding
+from that slot and stage is kept, so that the history has one source for each
+queue slot, and the sign-off item stands open in ``signoff/pending``. Four more
+runs of the bank bench, the burst bench ``sf_bank_burst_tb`` at every depth that
+a lookup reaches, and a run that broke the write-due contract to reach the last
+slot, which the queue's assertions stop, each left the count at 25.
+
 .. list-table:: Mutants left without a test
    :header-rows: 1
    :widths: 10 36 54
@@ -1653,11 +1768,24 @@ here with the reason, and no test is written for them.
      - Change
      - Why no port shows it
    * - ``sf_bank``
+     - ``sf_bank_entry_update.sv`` line 20, in the update of queue stage 6:
+       cluster bit 3 held at 0
+     - A hit takes its update from stage 6 only when its entry was found in the
+       queue's last slot, which no lookup reaches in release 1.3 (above).
+   * - ``sf_bank``
+     - ``sf_bank_history.sv`` line 135: bit 1 of the forwarded state inverted, for
+       the queue's last slot
+     - As above, the last slot is never matched by a lookup.
+   * - ``sf_bank``
+     - ``sf_bank_history.sv`` line 111: way 9's double-error flag held at 1, for
+       the queue's last slot
+     - As above.
+   * - ``sf_bank``
      - ``sf_bank_resolve.sv`` line 353: the RRPVs written by every lookup
      - A lookup that neither hits with a read nor allocates writes back the RRPVs
        that it read with forwarding, which the array and the history already hold.
    * - ``sf_bank``, ``sf_slice``
-     - ``sf_bank_update.sv`` line 257: the sampler's valid bit taken as 1 for the
+     - ``sf_bank_update.sv`` line 250: the sampler's valid bit taken as 1 for the
        hit way (the bank's draw), or way 5 taken as hit (``u_bank1``)
      - It changes the sampler write only for a hit on a way whose sampler entry is
        not valid. Each allocation in a sampled set sets that bit, and only the
