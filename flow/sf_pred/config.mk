@@ -81,13 +81,14 @@ export MIN_CLK_ROUTING_LAYER = M5
 # the partition's pins
 export PORT_MAX_TRANSITION = 320
 
-# Match the registers' mean clock arrival to the bank's (285 ps at the slow
-# corner and 180 ps at the fast one behind its pin, routed) with buffers at
-# the root of the tree. The predictor's delay scales by 0.58 from the slow
-# corner to the fast one and the bank's by 0.63, so the target leaves the
-# predictor about 9 ps after the bank at the slow corner and 10 ps before it
-# at the fast one. Routing takes some 8 ps off the tree stage's figure.
-export CLOCK_LATENCY_TARGET = 302
+# Match the registers' mean clock arrival to the bank's (284 ps at the slow
+# corner and 174 ps at the fast one behind its pin, routed, as the slice's
+# clock report measures them) with buffers at the root of the tree. The
+# predictor's delay scales less from the slow corner to the fast one than the
+# bank's, so the target leaves it about 9 ps after the bank at the slow corner
+# and 5 ps before it at the fast one; a target of 302 ps gave 16.7 ps and
+# 0.1 ps.
+export CLOCK_LATENCY_TARGET = 294
 export CLOCK_DELAY_CELLS = BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 5
 export PORT_BUFFER_CELL = BUFx2_ASAP7_75t_L
