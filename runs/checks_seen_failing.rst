@@ -228,3 +228,18 @@ Each check that the project writes was run once on a bad input, and failed.
        cfg_err_corrected[2] in frame 22", FAIL; against release 1.2's RTL the same
        netlist passes
 
+   * - Spare check with a level's set number of groups (``make
+       spare-check-sf_bank``, release 1.3)
+     - the bank's release 1.3 list held to 49 groups instead of the 50 that its
+       flow settings give
+     - "FAIL: 50 groups of 6 spares, 300 spares or 0.81% of 37140 cells, against
+       49 groups set in the level's flow settings", exit 1; with 50 it passes
+   * - Floorplan check's open utilization (``make checks-sf_bank``, release 1.3)
+     - the bank's release 1.3 floorplan without the pending row
+       ``checks-sf_bank/utilization``
+     - "FAIL: utilization at the floorplan 66.8% against 62% +- 1.0", exit 1; with
+       the row it reports the target as open and passes
+   * - Soft error bench's new checks (``make sim-sf_bank``, release 1.3)
+     - release 1.2's RTL (commit 141993b)
+     - ten of the fourteen soft error runs fail, each at a line that shows E1 or
+       E2 (run r20)

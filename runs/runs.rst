@@ -396,3 +396,33 @@ read. The record of each run is in the file named in the last column.
      - 6,170 markers of M4.W.3 (pending, ``tool:``)
      - 34,870
      - ``r19_release_1_2.rst``
+   * - r20
+     - sf_bank
+     - final, sign-off
+     - +54.3
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 52,405
+     - ``r20_release_1_3.rst``
+   * - r20
+     - sf_pred
+     - final, sign-off
+     - +91.5
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 7,442
+     - ``r20_release_1_3.rst``
+   * - r20
+     - sf_slice
+     - final, sign-off
+     - +16.1
+     - 0
+     - +5.8
+     - 3
+     - 6,170 markers of M4.W.3 (pending, ``tool:``)
+     - 35,144
+     - ``r20_release_1_3.rst``
