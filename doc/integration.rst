@@ -223,7 +223,7 @@ from the output register to the pin. The hold side of the functional ports is he
 clock around the slice's mean (section Clock) and most of the 5% derate on the mesh
 stop's own insertion, which reaches 16 ps at the fast corner. The slice's flat
 timing times the ports against the mesh stop's clock at both ends of the window
-with that derate, and found no miss (runs r10, r11, r13, r17 and r19).
+with that derate, and found no miss (runs r10, r11, r13, r17, r19 and r20).
 
 Clock
 =====
@@ -243,7 +243,7 @@ corner and at both ends of its window, and derates the mesh stop's insertion by 
 early and late as it does the slice's own clock paths. It fails when the slice's
 own mean at either corner leaves the window.
 
-.. list-table:: Clock figures at the slice pin (run r19, ``make clock-sf_slice`` and ``make clock-fast-sf_slice``)
+.. list-table:: Clock figures at the slice pin (run r20, ``make clock-sf_slice`` and ``make clock-fast-sf_slice``)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -254,26 +254,26 @@ own mean at either corner leaves the window.
      - Measured, fast
    * - Mean insertion to the slice's registers
      - 510 ps, within 20 ps either way
-     - 499.7 ps
+     - 502.4 ps
      - 310 ps, within 20 ps either way
-     - 306.1 ps
+     - 306.7 ps
    * - Insertion range over all sinks
      - at most 650 ps
-     - 481.2 to 518.6 ps
+     - 483.3 to 521.7 ps
      - below the slow figure
-     - 292.5 to 321.6 ps
+     - 290.8 to 323.5 ps
    * - Skew
      - at most 120 ps
-     - 37.4 ps
+     - 38.4 ps
      - at most 120 ps
-     - 29.0 ps
+     - 32.7 ps
 
 The clock insertion budgets of each partition are these (derived in *Snoop filter
 slice specification*, section Clocking). Insertion limits hold at the slow corner,
 where the trees are slowest. Skew, the predictor's match to the banks and the port
 registers' window hold at both corners.
 
-.. list-table:: Clock insertion budgets by partition (run r19)
+.. list-table:: Clock insertion budgets by partition (run r20)
    :header-rows: 1
    :widths: 28 28 22 22
 
@@ -283,22 +283,22 @@ registers' window hold at both corners.
      - Measured, fast
    * - Top tree, slice clock pin to each partition clock pin
      - at most 270 ps, pins within 30 ps of each other
-     - 234.9 to 240.0 ps, 5.1 ps apart
-     - 144.0 to 150.1 ps, 6.1 ps apart
+     - 217.1 to 223.9 ps, 6.8 ps apart
+     - 130.2 to 137.3 ps, 7.1 ps apart
    * - Top registers, port registers included
      - within 20 ps of the slice mean
-     - 487.7 to 518.6 ps, 18.9 ps from the mean
-     - 294.7 to 310.2 ps, 11.4 ps from the mean
+     - 491.2 to 511.0 ps, 11.2 ps from the mean
+     - 296.6 to 310.6 ps, 10.1 ps from the mean
    * - ``sf_bank``, clock pin to every sink
      - at most 330 ps, skew at most 50 ps, port registers within 30 ps of the
        bank's mean
-     - 247.2 to 273.9 ps, skew 26.7 ps, port registers within 10.6 ps
-     - 151.5 to 176.0 ps, skew 24.5 ps, port registers within 11.2 ps
+     - 269.9 to 305.6 ps, skew 35.6 ps, port registers within 10.5 ps
+     - 166.7 to 192.5 ps, skew 25.7 ps, port registers within 11.7 ps
    * - ``sf_pred``, clock pin to every sink
      - mean within 20 ps of the bank's mean, port registers within 30 ps of its own
        mean
-     - mean 268.4 ps, 6.5 ps from the bank's, port registers within 26.8 ps
-     - mean 155.3 ps, 8.3 ps from the bank's, port registers within 9.2 ps
+     - mean 287.6 ps, 0.0 ps from the bank's, port registers within 26.3 ps
+     - mean 166.6 ps, 13.8 ps from the bank's, port registers within 9.3 ps
 
 Partition port budgets
 ======================
@@ -368,7 +368,7 @@ level set these figures.
 
 The worst port slack of each partition on the release layout is below, in ``func``
 (``capture`` gives the same), with the partition timed alone against its budgets
-and flat inside the slice with both levels' extracted parasitics (run r19, ``make
+and flat inside the slice with both levels' extracted parasitics (run r20, ``make
 flat-timing``). Flat slack is larger where the real top path is shorter than its
 budget, and smaller where the top's clock reaches a register early.
 
@@ -382,45 +382,45 @@ budget, and smaller where the top's clock reaches a register early.
      - Setup, fast
      - Hold, fast
    * - bank inputs, alone
-     - 128.5
-     - 10.6
-     - 228.2
-     - 6.0
+     - 47.6
+     - 28.0
+     - 173.1
+     - 21.7
    * - bank inputs, flat (worst bank)
-     - 135.9
-     - 83.6
-     - 319.8
-     - 29.8
+     - 68.5
+     - 104.0
+     - 278.2
+     - 27.7
    * - bank outputs, alone
-     - 116.5
-     - 79.3
-     - 258.8
-     - 35.9
+     - 71.5
+     - 74.0
+     - 219.5
+     - 44.3
    * - bank outputs, flat (worst bank)
-     - 100.5
-     - 59.5
-     - 278.4
-     - 29.8
+     - 78.9
+     - 50.4
+     - 265.6
+     - 28.5
    * - predictor inputs, alone
-     - 118.5
-     - 30.5
-     - 262.1
-     - 10.3
+     - 89.3
+     - 29.2
+     - 257.0
+     - 9.8
    * - predictor inputs, flat
-     - 145.1
-     - 108.6
-     - 316.6
-     - 48.8
+     - 145.8
+     - 116.4
+     - 304.2
+     - 58.5
    * - predictor outputs, alone
-     - 153.4
-     - 78.0
-     - 308.7
-     - 31.8
+     - 153.5
+     - 75.5
+     - 303.1
+     - 33.7
    * - predictor outputs, flat
-     - 131.1
-     - 146.9
-     - 300.4
-     - 59.5
+     - 115.9
+     - 134.0
+     - 295.1
+     - 56.4
 
 The ``shift`` constraints of every level, the hand-off's ``LEVEL_shift.sdc``
 among them, hold ``scan_en`` at 1, so no path from it is timed there. ``make
@@ -430,7 +430,7 @@ partition pin, to the scan enable of every scan flop and the test enable of ever
 clock gate. Setup is checked against the next edge of the 10 ns shift clock, and hold
 against the same edge. The slice is timed flat across both levels with each level's
 final netlist and parasitics, and each partition alone from its own pin. The figures
-below are from the release 1.2 layout (run r19, commit f606f96). The delay is the longest from the
+below are from the release 1.3 layout (run r20, commit a2a3d59). The delay is the longest from the
 ``scan_en`` pin to an enable pin at the slow corner.
 
 .. list-table:: Scan enable in shift (ps)
@@ -445,32 +445,32 @@ below are from the release 1.2 layout (run r19, commit f606f96). The delay is th
      - Setup, fast
      - Hold, fast
    * - slice pin, flat
-     - 39,136
-     - 788.9
-     - 6,063.7
-     - 103.7
-     - 6,390.2
-     - 61.0
+     - 52,228
+     - 828.1
+     - 6,015.5
+     - 84.2
+     - 6,359.0
+     - 63.0
    * - bank pin, bank alone
-     - 7,569
-     - 614.4
-     - 5,273.7
-     - 47.0
-     - 5,526.8
-     - 32.2
+     - 10,842
+     - 733.3
+     - 5,166.1
+     - 74.4
+     - 5,464.0
+     - 46.5
    * - predictor pin, predictor alone
      - 931
-     - 378.8
-     - 5,502.1
-     - 34.7
-     - 5,706.2
-     - 17.7
+     - 400.5
+     - 5,421.2
+     - 59.5
+     - 5,669.4
+     - 31.2
 
-The enable pins are those of 38,777 scan flops and 359 clock gates across both
-levels (7,512 and 57 in each bank, 917 and 14 in the predictor). Flat, the least
-setup margin is at a bank's error count register (``u_bank1`` at SS, ``u_bank3`` at
-FF), and the least hold margin at a response queue register of the top, 191.1 ps
-behind the slice pin at SS, and at a bank port's in-flight register at FF. Since
+The enable pins are those of 51,613 scan flops and 615 clock gates across both
+levels (10,721 and 121 in each bank, 917 and 14 in the predictor). Flat, the least
+setup margin is at a corrected-entry register of way 1 in ``u_bank3`` at both
+corners, and the least hold margin at a response queue register of the top,
+169.5 ps behind the slice pin at SS, and at a bank port's tag register at FF. Since
 release 1.1 the slice's layout times ``scan_en`` over the whole functional cycle,
 which took the longest delay from the slice pin from 1,356.1 ps (run r13) to
 789.1 ps. If you change the shift budgets, note that the partitions' 4,000 ps
@@ -486,20 +486,20 @@ partition pin.
      - Slow
      - Fast
    * - ``u_bank0/scan_en``
-     - 175.1
-     - 101.4
+     - 93.9
+     - 58.4
    * - ``u_bank1/scan_en``
-     - 189.4
-     - 114.3
+     - 116.7
+     - 78.9
    * - ``u_bank2/scan_en``
-     - 141.9
-     - 92.7
+     - 119.3
+     - 81.0
    * - ``u_bank3/scan_en``
-     - 180.0
-     - 122.5
+     - 134.7
+     - 97.9
    * - ``u_pred/scan_en``
-     - 323.2
-     - 198.5
+     - 216.0
+     - 135.5
 
 
 Power

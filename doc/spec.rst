@@ -1000,8 +1000,8 @@ Error handling holds in full, and the slice is laid out again with the new bank'
 views. The predictor is unchanged and rebuilds equal to run r19 by checksum. The
 interface, the outlines, the bank's pins and pin order, its macro places, every
 power grid, the 50 spare groups of the bank and the targets are those of release
-1.2. The layouts, constraints and hand-off views are built from the release commit
-(run r20). Release 1.2's metal change is not part of this flow; release 1.2 builds
+1.2. The layouts, constraints and hand-off views are built from commit a2a3d59
+(run r20), and the sign-off figures that they give are recorded at commit 0c6ad7f. Release 1.2's metal change is not part of this flow; release 1.2 builds
 from its own commit.
 
 A lookup now writes back every word that it corrects (E1). Three forms were
@@ -1051,6 +1051,23 @@ The history now drops each written update two cycles after its macro write (E2),
 so that only lookups that read the tags before that write take the update from it.
 Two registers of the writes of the last two cycles replace the count of written
 entries, and the queue holds no more entries than before.
+
+The bank has 10,740 clock sinks instead of 7,531, and its tree one more level, so
+the predictor's clock target and the slice's partition pins moved (section
+Clocking); the predictor's RTL is unchanged, but its layout no longer equals
+release 1.2's. One ``make signoff`` from a clean checkout of a2a3d59 (run r20)
+passed every project check and every sign-off item at the three levels but the
+following: the bank's mutants check, 25 of 30 caught against 26, open in
+``signoff/pending`` (section Verification plan); the slice's drc rule M4.W.3, the
+``tool:`` row of release 1.1; and the record check at each level, which compared
+the new layouts with release 1.2's recorded figures, with the slice's levels check
+that follows from it. With the figures recorded from that run's build, the
+partitions' sign-off on the same layouts gave SIGNOFF PASS at the predictor and
+SIGNOFF OPEN at the bank, on its mutants item alone (run r21). Errata E1 and E2 are
+closed: the soft error bench's ``write_back_all`` and ``history_expiry`` runs and
+six new runs pass on the RTL and on the bank's final netlist. Also open are the bank's utilization at the floorplan, 66.8% against
+the starting 62% in its fixed outline, the slice's flow slack of -19.7 ps under the
+layout's own constraints, and 3 tracks over capacity in the slice's global route.
 
 
 Release 1.2
@@ -1131,7 +1148,7 @@ RTL as in the layout, so that the netlist and the RTL stay equivalent.
   spare flops or in new base layers.
 
 The soft error bench's ``write_back_all`` and ``history_expiry`` runs show both
-errata (section Verification plan).
+errata (section Verification plan). Release 1.3 closes both (section Release 1.3).
 
 One ``make signoff`` from a clean checkout of f606f96 signed off both partitions
 and gave SIGNOFF OPEN at the slice, on the same drc rule as release 1.1 (below);
@@ -1286,6 +1303,16 @@ delay groups that lie early; a group that comes out late stays as it is. On the
 release 1.1 layout the latest of the top's registers are port 1's transaction
 registers behind its clock gate, 18.9 ps above the mean of all sinks at SS
 against the 20 ps allowed (run r17).
+
+In release 1.3 the bank has 10,740 clock sinks instead of 7,531, and its tree one
+more level, so its sinks lie 284 ps behind its pin on average at SS instead of
+262 ps. The partition pins are brought to 226 ps instead of 250 ps, which keeps the
+mean of all sinks near 510 ps, and the predictor's root to 294 ps instead of
+276 ps, which keeps its sinks within the 20 ps of the bank's mean at both corners.
+A routed trim now takes the buffer with the least miss and, among those, the one
+that leaves its group nearest the mean, never past the window's late end on the
+placement's estimate, and each trim is sized again on the extraction of its routed
+nets.
 
 Across a partition boundary the two registers of a path differ by at most 100 ps,
 because a top register is within 20 ps of the slice mean, a bank's mean within 50 ps
