@@ -243,3 +243,24 @@ Each check that the project writes was run once on a bad input, and failed.
      - release 1.2's RTL (commit 141993b)
      - ten of the fourteen soft error runs fail, each at a line that shows E1 or
        E2 (run r20)
+   * - Route check's open setup slack (``scripts/route_check.py`` with the
+       arguments of ``make route-check-sf_slice``, release 1.3)
+     - a copy of the slice's final metrics with the worst setup slack at -250 ps,
+       against the row ``route:sf_slice:setup`` of -19.7 ps; copies of the pending
+       list whose row gives -10.0 ps, and whose row opens with no figure; the
+       router metrics at 23 DRC violations with a row ``route:sf_slice:drc`` of 12
+     - exit 1 each: "FAIL: worst setup slack (ps) -250.0, listed as -19.7 ps under
+       route:sf_slice:setup, which is not the figure measured", the same for
+       -19.6591 against -10.0 ps, "a row of route:sf_slice:setup opens with no
+       figure in ps", and "FAIL: router DRC violations 23, listed as 12", ROUTE
+       CHECK FAILED; with the committed metrics and list the slack is reported as
+       open at -19.7 ps and the check passes, as it does with a drc row of 23
+   * - Floorplan check's open utilization (``scripts/check_floorplan.py`` with the
+       arguments of ``make checks-sf_bank``, release 1.3)
+     - copies of the pending list whose row ``checks-sf_bank/utilization`` gives
+       64.0% against the 66.8% that the floorplan measures, and whose row opens
+       with no figure
+     - exit 1 each: "FAIL: utilization at the floorplan 66.8% against 62% +- 1.0,
+       listed as 64.0% under checks-sf_bank/utilization ..., which is not the
+       figure measured" and "... opens with no figure in %"; with the committed row
+       it reports the target as open at 66.8% and passes

@@ -66,12 +66,29 @@ def check_outline(args, block):
             f"against the frozen {frozen[0]:.3f} x {frozen[1]:.3f} um from the origin")
 
 
-# Keys of the pending list, the first word of each row
-def pending_keys(path):
+# Rows of the pending list by key, the first word of each row
+def pending_rows(path):
+    rows = {}
     if not path:
-        return set()
+        return rows
     with open(path) as handle:
-        return {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
+        for line in handle:
+            if line.strip() and not line.startswith("#"):
+                key, _, text = line.strip().partition(" ")
+                rows.setdefault(key, []).append(text.strip())
+    return rows
+
+
+# A row's figure opens its text as a percentage, and holds the run's figure
+# when the two agree to the row's decimals
+def row_percent(text):
+    match = re.match(r"(-?\d+(?:\.\d+)?)\s*%(?=[\s,;:]|$)", text)
+    return match.group(1) if match else None
+
+
+def holds(written, value):
+    places = len(written.partition(".")[2])
+    return f"{value:.{places}f}" == written
 
 
 def check_utilization(args, database, block):
@@ -104,10 +121,18 @@ def check_utilization(args, database, block):
         target = float(args.utilization)
         text = f"utilization at the floorplan {used:.1f}% against {target:.0f}% +- {args.tolerance}"
         key = f"checks-{args.level}/utilization"
-        if abs(used - target) > args.tolerance and key in pending_keys(args.pending):
-            print(f"OPEN: {text}, listed as {key} in {args.pending}")
-        else:
+        rows = pending_rows(args.pending).get(key, [])
+        figures = [row_percent(row) for row in rows]
+        shown = ", ".join(f"{figure}%" if figure else "no figure" for figure in figures)
+        if abs(used - target) <= args.tolerance or not rows:
             verdict(abs(used - target) <= args.tolerance, text)
+        elif None in figures:
+            verdict(False, f"{text}, and a row of {key} in {args.pending} opens with no figure in %")
+        elif any(holds(figure, used) for figure in figures):
+            print(f"OPEN: {text}, listed as {shown} under {key} in {args.pending}")
+        else:
+            verdict(False, f"{text}, listed as {shown} under {key} in {args.pending}, "
+                    f"which is not the figure measured")
     else:
         print(f"utilization at the floorplan {used:.1f}%, which has no target at this level")
 
