@@ -54,7 +54,8 @@
    "+test=way_disable +seed=7",
    "+test=sampler +seed=8",
    "+test=reset +seed=9",
-   "+test=pipeline +seed=10"
+   "+test=pipeline +seed=10",
+   "+test=rrpv_halves +seed=11"
   ]
  },
  "spec": "doc/spec.rst",

@@ -2,8 +2,12 @@
 
 package sf_pkg;
 
-  // Sizing
+  // Sizing. A bench can build another accepted way count by SF_WAYS.
+`ifdef SF_WAYS
+  localparam int WAYS = `SF_WAYS;
+`else
   localparam int WAYS = 16;
+`endif
   localparam int BANKS = 4;
   localparam int SETS = 256;
   localparam int CLUSTERS = 16;

@@ -6,8 +6,9 @@ import json
 import os
 import sys
 
-# Benches of the project's own that deposit into the design, so they stay out of the
-# design description that the sign-off checks read
+# Benches of the project's own that deposit into the design or build it at another
+# way count, so they stay out of the design description that the sign-off checks read.
+# A bench's defines go into its own file list only.
 OWN_BENCHES = {
     "sf_bank": [
         {"top": "sf_bank_saturation_tb", "files": ["tb/sf_bank_saturation_tb.sv"], "plusargs": ["+start_below=3"]},
@@ -20,6 +21,12 @@ OWN_BENCHES = {
                       "+test=update_stream +seed=15", "+test=corrected_stream +seed=16"]},
         {"top": "sf_bank_burst_tb", "files": ["model/sf_bank_model.sv", "tb/sf_bank_burst_tb.sv"],
          "plusargs": ["+test=stages +seed=1", "+test=clusters +seed=2", "+test=errors +seed=3", "+test=random +seed=4"]},
+        {"top": "sf_bank_six_ways_tb", "defines": {"SF_WAYS": 6},
+         "files": ["model/sf_bank_model.sv", "tb/sf_bank_tb.sv", "tb/sf_bank_six_ways_tb.sv"],
+         "plusargs": ["+test=rrpv_halves +seed=1", "+test=random +seed=2", "+test=collide +seed=3",
+                      "+test=misses +seed=4", "+test=promotion +seed=5", "+test=victims +seed=6",
+                      "+test=errors +seed=7", "+test=way_disable +seed=8", "+test=sampler +seed=9",
+                      "+test=reset +seed=10", "+test=pipeline +seed=11"]},
     ],
 }
 
@@ -85,8 +92,11 @@ def main():
         for name in own_files:
             if not os.path.exists(name):
                 raise SystemExit(f"FAIL: {name} of bench {own['top']} does not exist")
+        own_words = list(words)
+        for name, value in (own.get("defines") or {}).items():
+            own_words.append(f"+define+{name}={value}")
         with open(f"{out}/{own['top']}.f", "w") as listing:
-            listing.write("\n".join(words + own_files) + "\n")
+            listing.write("\n".join(own_words + own_files) + "\n")
         for plusargs in own["plusargs"]:
             own_runs.append(f"{own['top']} {plusargs} +period_ns={period}")
     with open(f"{out}/own_runs.txt", "w") as listing:

@@ -128,6 +128,7 @@ class sf_bank_tb_engine;
         "sampler": test_sampler();
         "reset": test_reset();
         "pipeline": test_pipeline();
+        "rrpv_halves": test_rrpv_halves();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
       finish_run();

@@ -398,7 +398,7 @@
 
     // Fill one unsampled set at insertion value 2
     set = 8'((random_range(63, 0) << 2) | 1);
-    for (int w = 0; w < 16; w++) begin
+    for (int w = 0; w < WAYS; w++) begin
       tags[w] = fresh_tag();
       send(make_request(BOP_READ_SHARED, 4'(w), set, tags[w], 2'd2));
       require(model.last_lookup_way() == w, "fill went to an unexpected way");
@@ -414,7 +414,7 @@
     require(model.rrpv(set, 5) == 2'd0, "model did not promote the hit line");
 
     // Misses age the set and evict every other line before the promoted one
-    for (int i = 0; i < 15; i++) begin
+    for (int i = 0; i < WAYS - 1; i++) begin
       send(make_request(BOP_READ_SHARED, 4'd9, set, fresh_tag(), 2'd2));
       require(last_result.bi_valid && last_result.bi_tag != kept, "promoted line was chosen as victim");
     end
@@ -914,3 +914,82 @@
       end
       audit(1'b1);
     endtask
+
+  // Compare the model's RRPVs of a set with the values that the replacement rule gives
+  function void require_rrpvs(bit [7:0] set, bit [1:0] expected [16], string step);
+    for (int w = 0; w < WAYS; w++) begin
+      require(model.rrpv(set, w) == expected[w], $sformatf("%s, set %0d way %0d has RRPV %0d, expected %0d",
+                                                           step, set, w, model.rrpv(set, w), expected[w]));
+    end
+  endfunction
+
+  // Promoted lines outlive the one line left at insertion value 2, in the even and the
+  // odd set of one RRPV row. A rest of 16 cycles between steps leaves the macro as the
+  // only source of the set's RRPVs, and steps with no rest also meet the forwarding history.
+  task test_rrpv_halves();
+    bit [7:0]  sets [4];
+    int        rests [4];
+    bit [29:0] lines [16];
+    bit [1:0]  expected [16];
+    bit [7:0]  set;
+    int        last;
+    credit_delay_min = 4;
+    credit_delay_max = 10;
+    reset_bank(4, 16'h0000, 2'd0);
+    sets = '{8'h02, 8'h03, 8'h82, 8'h83};
+    rests = '{16, 16, 0, 0};
+    last = WAYS - 1;
+    foreach (sets[i]) begin
+      set = sets[i];
+
+      // Fill every way at insertion value 2
+      for (int w = 0; w < WAYS; w++) begin
+        lines[w] = fresh_tag();
+        send(make_request(BOP_READ_SHARED, 4'(w), set, lines[w], 2'd2));
+        require(!last_result.hit && model.last_lookup_way() == w, "fill went to an unexpected way");
+        expected[w] = 2'd2;
+      end
+      idle(rests[i]);
+
+      // Promote every way but the last by a hit of its own cluster
+      for (int w = 0; w < last; w++) begin
+        send(make_request(BOP_READ_SHARED, 4'(w), set, lines[w], 2'd2));
+        require(last_result.hit && !last_result.writes, "hit by the only holder was expected to write only its RRPV");
+        expected[w] = 2'd0;
+      end
+      require_rrpvs(set, expected, "after the hits");
+      idle(rests[i]);
+
+      // Age the last way from 2 to 3, so a new line takes it
+      send(make_request(BOP_READ_SHARED, 4'(WAYS), set, fresh_tag(), 2'd2));
+      require(last_result.bi_valid && last_result.bi_tag == lines[last] && model.last_lookup_way() == last,
+              "new line did not take the only way left at insertion value 2");
+      for (int w = 0; w < last; w++) begin
+        expected[w] = 2'd1;
+      end
+      require_rrpvs(set, expected, "after the first miss");
+      idle(rests[i]);
+
+      // Age the set once more, evicting the newest line before any promoted one
+      send(make_request(BOP_READ_SHARED, 4'(WAYS + 1), set, fresh_tag(), 2'd2));
+      require(last_result.bi_valid && model.last_lookup_way() == last, "second miss did not take the last way");
+      for (int w = 0; w < last; w++) begin
+        expected[w] = 2'd2;
+      end
+      require_rrpvs(set, expected, "after the second miss");
+      idle(rests[i]);
+
+      // Age every way to 3, so way 0 goes first
+      send(make_request(BOP_READ_SHARED, 4'(WAYS + 2), set, fresh_tag(), 2'd2));
+      require(last_result.bi_valid && last_result.bi_tag == lines[0] && model.last_lookup_way() == 0,
+              "third miss did not take way 0");
+      for (int w = 1; w < WAYS; w++) begin
+        expected[w] = 2'd3;
+      end
+      expected[0] = 2'd2;
+      require_rrpvs(set, expected, "after the third miss");
+      drain();
+      $display("cycle %0d: set %0d evicted its unpromoted line first, rest %0d cycles", cycle_count, set, rests[i]);
+    end
+    audit(1'b1);
+  endtask

@@ -471,7 +471,7 @@ module sf_bank
   // Reading late leaves only the two newest updates to patch in the history.
   assign rrpv_write_enable = init_active || (b4_valid && b4_rrpv_write);
   assign rrpv_write_address = init_active ? init_address[6:0] : b4_set[SET_W-1:1];
-  assign rrpv_write_row = init_active ? {64{1'b1}} : {b4_rrpv, b4_rrpv};
+  assign rrpv_write_row = init_active ? {64{1'b1}} : {32'(b4_rrpv), 32'(b4_rrpv)};
   assign rrpv_write_mask = init_active ? {64{1'b1}} : (b4_set[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}});
 
   sf_rf_128x64 u_rrpv (
