@@ -259,7 +259,7 @@ package sf_bank_model_pkg;
         end
       end else begin
         // Serve a miss
-        result.presence = pending;
+        result.presence = set_poisoned ? 16'hffff : pending;
         if (set_poisoned) begin
           result.status[ST_BIT_POISONED] = 1'b1;
           if (op != BOP_EVICT) begin

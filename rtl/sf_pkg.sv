@@ -90,7 +90,7 @@ package sf_pkg;
   // Queue sizes
   localparam int BANK_QUEUE_DEPTH = 4;
   localparam int RSP_QUEUE_DEPTH = 12;
-  localparam int BI_QUEUE_DEPTH = 12;
+  localparam int BI_QUEUE_DEPTH = 24;
   localparam int VICTIM_DEPTH = 8;
   localparam int WRITE_QUEUE_DEPTH = 6;
   localparam int SCRUB_DEPTH = 4;

@@ -106,6 +106,59 @@ module sf_slice_tb;
     end
   endfunction
 
+  // Outputs that are high or unknown, for the reset monitor
+  function automatic string high_outputs();
+    string text;
+    text = "";
+    for (int p = 0; p < 2; p++) begin
+      if (req_ready[p] !== 1'b0) begin
+        text = {text, (text == "") ? "" : ", ", $sformatf("req%0d_ready %b", p, req_ready[p])};
+      end
+      if (rsp_valid[p] !== 1'b0) begin
+        text = {text, (text == "") ? "" : ", ", $sformatf("rsp%0d_valid %b", p, rsp_valid[p])};
+      end
+    end
+    if (bi_valid !== 1'b0) begin
+      text = {text, (text == "") ? "" : ", ", $sformatf("bi_valid %b", bi_valid)};
+    end
+    return text;
+  endfunction
+
+  // Ready and every valid are low in each cycle with rst_n low from the second
+  // one. The first keeps the values registered before it (erratum E3), which
+  // only the run that shows the erratum checks.
+  function automatic void watch_reset_outputs();
+    string high;
+    high = high_outputs();
+    if (reset_edges > 1) begin
+      if (high != "") begin
+        fail($sformatf("%s in cycle %0d with rst_n low", high, reset_edges));
+      end
+      return;
+    end
+
+    // Count resets whose first cycle meets READ_SHARED on both request ports,
+    // and the requests that transfer at the edge that ends it
+    reset_count++;
+    if (req_valid[0] === 1'b1 && req_valid[1] === 1'b1 && req_opcode[0] == OP_READ_SHARED &&
+        req_opcode[1] == OP_READ_SHARED) begin
+      reset_offer_count++;
+    end
+    for (int p = 0; p < 2; p++) begin
+      if (req_valid[p] === 1'b1 && req_ready[p] === 1'b1) begin
+        first_cycle_taken++;
+      end
+    end
+
+    // Stop at the first output that is not low, with a single verdict, so that the run can
+    // stand as an erratum run. The power-up reset is left out, because no edge
+    // before it has given the registers a value.
+    if (first_cycle_check && cycle > 1 && high != "") begin
+      $display("BENCH FAIL: [%s] cycle %0d: %s in the first cycle with rst_n low", test_name, cycle, high);
+      $finish;
+    end
+  endfunction
+
   // Watch the response ports
   function automatic void watch_responses();
     int unsigned txn;
@@ -156,6 +209,7 @@ module sf_slice_tb;
         clear_traffic();
       end
       reset_edges++;
+      watch_reset_outputs();
       if (reset_edges > RESET_GRACE) begin
         check_quiet("reset");
       end

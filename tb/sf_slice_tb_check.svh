@@ -269,6 +269,9 @@
       fail($sformatf("%s: eviction notice snoops %h", describe(r), snoop));
     end
     conservative = status[ST_BIT_POISONED] && !hit;
+    if (status[ST_BIT_POISONED] && presence != 16'hffff) begin
+      fail($sformatf("%s: poisoned set answered with presence %h", describe(r), presence));
+    end
     if (!conservative && (snoop & ~presence) != '0) begin
       fail($sformatf("%s: snoop %h outside presence %h", describe(r), snoop, presence));
     end
@@ -419,6 +422,9 @@
           latency_max[r.bank] = lat;
         end
         latency_samples[r.bank]++;
+        if (stream_record) begin
+          stream_latency.push_back(lat);
+        end
       end
     endcase
     pending.delete(txn);

@@ -161,10 +161,11 @@
 
   // Hits spread over the banks from both ports
   task automatic run_peak();
-    int  window [$];
-    int  sum;
-    int  best;
-    int  sets [$];
+    int        window [$];
+    int        sum;
+    int        best;
+    int        sets [$];
+    bit [45:0] lines [2][$];
     lock_mode = LOCK_SET;
     start_slice(1'b1);
 
@@ -197,6 +198,101 @@
     end
     $display("FIGURE peak_lookups_per_cycle %0.3f", real'(best) / 32.0);
     wait_idle();
+
+    // READ_SHARED hits alone, two lines a port in each bank, in sets of their
+    // own. Port 1 runs two banks behind port 0, so the ports never meet at a bank.
+    for (int i = 0; i < 8; i++) begin
+      lines[0].push_back(make_line(i % 4, 8'h0d, 30'h0044_0000 + 30'(i)));
+      lines[1].push_back(make_line((i + 2) % 4, 8'h4e, 30'h0045_0000 + 30'(i)));
+    end
+    check_read_shared_hits(lines, 800, 1.99, "READ_SHARED hits from both ports over the four banks");
+  endtask
+
+  // Repeated READ_SHARED of lines that the port's own cluster holds alone. Each
+  // line is read twice first, so that it is present in state E and no later
+  // read changes it. Each port then offers one of its lines every cycle, round
+  // robin, and must take every one after the first responses, at the latency
+  // of an idle slice. A core that holds the line drops it silently before it
+  // reads again, because the cores of a cluster take turns.
+  task automatic check_read_shared_hits(bit [45:0] lines [2][$], int cycles, real least, string what);
+    int        cluster [2];
+    int        issued [2];
+    int        core;
+    int        quarter;
+    int        first_worst;
+    int        last_worst;
+    int        worst;
+    longint    start_count;
+    real       rate;
+    bit [45:0] line;
+    cluster = '{1, 2};
+    issued = '{0, 0};
+
+    // Allocate every line, then hit it once
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int p = 0; p < 2; p++) begin
+        foreach (lines[p][i]) begin
+          send(p, OP_READ_SHARED, lines[p][i], 8 * cluster[p] + pass);
+        end
+      end
+      wait_idle();
+    end
+
+    // Offer a hit on each port every cycle
+    stream_latency.delete();
+    stream_record = 1'b1;
+    start_count = 0;
+    for (int c = 0; c < cycles; c++) begin
+      for (int p = 0; p < 2; p++) begin
+        while (lines[p].size() > 0 && script_queue[p].size() < 2) begin
+          line = lines[p][issued[p] % lines[p].size()];
+          core = 8 * cluster[p] + (2 + issued[p] / lines[p].size()) % 8;
+          issued[p]++;
+          if (holders_of(line)[core] && may_drop(line, core)) begin
+            drop_core(line, core);
+          end
+          if (!may_read(line, core, 1'b0)) begin
+            fail($sformatf("bench: core %0d may not read %h again", core, line));
+          end
+          send(p, OP_READ_SHARED, line, core);
+        end
+      end
+      if (c == 32) begin
+        start_count = port_accepted[0] + port_accepted[1];
+      end
+      wait_cycles(1);
+    end
+    rate = real'(port_accepted[0] + port_accepted[1] - start_count) / real'(cycles - 32);
+    wait_idle();
+    stream_record = 1'b0;
+
+    // Compare the latency of the first responses with the last quarter
+    quarter = stream_latency.size() / 4;
+    first_worst = 0;
+    last_worst = 0;
+    worst = 0;
+    foreach (stream_latency[i]) begin
+      if (i < 16 && stream_latency[i] > first_worst) begin
+        first_worst = stream_latency[i];
+      end
+      if (i >= stream_latency.size() - quarter && stream_latency[i] > last_worst) begin
+        last_worst = stream_latency[i];
+      end
+      if (stream_latency[i] > worst) begin
+        worst = stream_latency[i];
+      end
+    end
+    $display("[%s] %s: %0.3f lookups a cycle over %0d cycles, largest latency %0d cycles in the first 16 responses and %0d in the last quarter",
+             test_name, what, rate, cycles - 32, first_worst, last_worst);
+    if (rate < least) begin
+      fail($sformatf("%s run at %0.3f a cycle, expected at least %0.2f", what, rate, least));
+    end
+    if (last_worst > first_worst) begin
+      fail($sformatf("%s: latency climbs from %0d to %0d cycles", what, first_worst, last_worst));
+    end
+    if (worst > LATENCY_BOUND) begin
+      fail($sformatf("%s: latency %0d cycles, above the bound of %0d", what, worst, LATENCY_BOUND));
+    end
   endtask
 
   // One request at a time at every bank
@@ -304,6 +400,80 @@
     end
     run_traffic(600);
     wait_idle();
+  endtask
+
+  // Mid-traffic resets, each driven low right after an edge at which both ports
+  // offer READ_SHARED. The first cycle with rst_n low then meets a request on
+  // each port while responses and back-invalidations are in flight. A request
+  // that transfers at the edge that ends it must never be answered.
+  task automatic run_reset_offers();
+    int waited;
+    int sets [$];
+    int first_count;
+    int first_offers;
+    int first_taken;
+    lock_mode = LOCK_SET;
+    start_slice(1'b1);
+    first_count = reset_count;
+    first_offers = reset_offer_count;
+    first_taken = first_cycle_taken;
+
+    // Two sets a bank, so that misses soon evict
+    sets = '{8'h25, 8'h66};
+    make_pool(sets, 2 * WAYS);
+    weight[CHOICE_READ_SHARED] = 70;
+    weight[CHOICE_READ_UNIQUE] = 10;
+    weight[CHOICE_EVICT] = 10;
+    weight[CHOICE_QUERY] = 8;
+    weight[CHOICE_INVALIDATE] = 2;
+    credit_delay_min = 2;
+    credit_delay_max = 12;
+    for (int round = 0; round < 5; round++) begin
+      traffic_on[0] = 1'b1;
+      traffic_on[1] = 1'b1;
+      wait_cycles(200 + 41 * round);
+
+      // Wait for READ_SHARED on both ports
+      waited = 0;
+      while (!(offer_valid[0] && offer_valid[1] && pending[offer_txn[0]].opcode == OP_READ_SHARED &&
+               pending[offer_txn[1]].opcode == OP_READ_SHARED)) begin
+        @(tick_done);
+        waited++;
+        if (waited > 500) begin
+          fail("no cycle with READ_SHARED offered on both ports");
+          break;
+        end
+      end
+      $display("[%s] cycle %0d: reset with READ_SHARED offered on both ports, %0d requests outstanding, %0d credits owed",
+               test_name, cycle, outstanding_count(), credit_queue.size());
+      rst_n <= 1'b0;
+      wait_cycles(6);
+      stop_traffic();
+      rst_n <= 1'b1;
+
+      // Restore exact thresholds once the ports open
+      wait_cycles(2);
+      config_write(REG_THRESHOLDS, 32'h0000_00f8);
+      while (in_reset || init_wait) begin
+        @(tick_done);
+      end
+      wait_idle();
+    end
+    run_traffic(400);
+    wait_idle();
+    $display("[%s] %0d of %0d mid-traffic resets began with READ_SHARED offered on both ports, %0d requests taken in their first cycle",
+             test_name, reset_offer_count - first_offers, reset_count - first_count,
+             first_cycle_taken - first_taken);
+    if (reset_count - first_count != 5 || reset_offer_count - first_offers != 5) begin
+      fail($sformatf("%0d of %0d mid-traffic resets began with READ_SHARED offered on both ports, expected 5 of 5",
+                     reset_offer_count - first_offers, reset_count - first_count));
+    end
+  endtask
+
+  // The same resets with the outputs also held low in the first cycle
+  task automatic run_reset_edge();
+    first_cycle_check = 1'b1;
+    run_reset_offers();
   endtask
 
   // Register reads, reset values and refused writes
@@ -627,15 +797,82 @@
     wait_idle();
     send(0, OP_QUERY, line, 24);
     wait_idle();
-    expect_response(0, "lookup that finds a double error", 1'b0, 16'h0000, 16'hffff, 8'h20);
+    expect_response(0, "lookup that finds a double error", 1'b0, 16'hffff, 16'hffff, 8'h20);
     absent = make_line(bank, set, 30'h0032_0000);
     other = make_line(bank, 8'hf0, 30'h0033_0000 + 30'(way));
     for (int k = 0; k < 4; k++) begin
       send(0, OP_QUERY, absent, 32);
       wait_idle();
-      expect_response(0, "query of an absent line in a poisoned set", 1'b0, 16'h0000, 16'hffff, 8'h20);
+      expect_response(0, "query of an absent line in a poisoned set", 1'b0, 16'hffff, 16'hffff, 8'h20);
       send(1, (k % 2) ? OP_EVICT : OP_READ_SHARED, other, 40);
       wait_idle();
+    end
+  endtask
+
+  // Way of the model that holds a line, else -1
+  function automatic int model_way(bit [45:0] line);
+    int        bank;
+    bit [7:0]  set;
+    bank = bank_of(line);
+    set = set_of(line);
+    for (int w = 0; w < WAYS; w++) begin
+      if (model.bank_model[bank].entry_valid(set, w) &&
+          model.bank_model[bank].entry_tag[set][w] == sf_slice_model::tag_of(line)) begin
+        return w;
+      end
+    end
+    return -1;
+  endfunction
+
+  // A line shared by clusters 1 and 2 takes a double error when cluster 3 joins
+  // it. The lookup that finds the error and a later miss in the set then answer
+  // with presence 16'hFFFF, so that no READ_SHARED is granted exclusive beside
+  // the lost holders. A query afterwards shows whether the miss allocated.
+  task automatic check_poisoned_answers(int bank, bit [7:0] set, bit [3:0] opcode, bit allocates);
+    bit [45:0] line;
+    bit [45:0] other;
+    int        way;
+    string     name;
+    name = op_name(opcode);
+    line = make_line(bank, set, 30'h0041_0000 + 30'(opcode));
+    other = make_line(bank, set, 30'h0042_0000 + 30'(opcode));
+
+    // Share the line between clusters 1 and 2
+    send(0, OP_READ_SHARED, line, 8);
+    wait_idle();
+    send(0, OP_READ_SHARED, line, 16);
+    wait_idle();
+    expect_response(0, "second cluster reading the line", 1'b1, 16'h0002, 16'h0002, 8'h00);
+
+    // Arm a double error on its way, which the next write of the way takes
+    way = model_way(line);
+    if (way < 0) begin
+      fail($sformatf("bench: line %h not in the model", line));
+      return;
+    end
+    config_write(REG_ERR_INJECT, 32'(bank) | 32'(way << 4) | 32'h100);
+    wait_idle();
+    send(1, OP_READ_SHARED, line, 24);
+    wait_idle();
+    expect_response(1, "third cluster reading the line", 1'b1, 16'h0006, 16'h0000, 8'h00);
+
+    // The lookup that finds the error, then a miss of another line
+    send(1, opcode, line, 32);
+    wait_idle();
+    expect_response(1, $sformatf("%s that finds a double error in bank %0d", name, bank), 1'b0, 16'hffff, 16'hffff,
+                    8'h20);
+    send(0, opcode, other, 40);
+    wait_idle();
+    expect_response(0, $sformatf("%s missing in a poisoned set of bank %0d", name, bank), 1'b0, 16'hffff, 16'hffff,
+                    8'h20);
+    send(1, OP_QUERY, other, 48);
+    wait_idle();
+    if (allocates) begin
+      expect_response(1, $sformatf("query of the line that %s allocated in a poisoned set", name), 1'b1, 16'hffff,
+                      16'hffff, 8'h00);
+    end else begin
+      expect_response(1, $sformatf("query of the line after %s allocated nothing", name), 1'b0, 16'hffff, 16'hffff,
+                      8'h20);
     end
   endtask
 
@@ -645,6 +882,8 @@
     bit [45:0] line [6];
     int        set;
     bit [31:0] all_ways_mask;
+    bit [3:0]  opcodes [4];
+    bit [7:0]  unsampled [4];
     all_ways_mask = 32'((longint'(1) << WAYS) - 1);
     lock_mode = LOCK_BANK;
     max_cycles = 30000;
@@ -691,7 +930,7 @@
         wait_idle();
         send(1, OP_READ_SHARED, line[1], 32);
         wait_idle();
-        expect_response(1, "lookup that finds a double error", 1'b0, 16'h0000, 16'hffff, 8'h20);
+        expect_response(1, "lookup that finds a double error", 1'b0, 16'hffff, 16'hffff, 8'h20);
         send(0, OP_QUERY, line[2], 33);
         wait_idle();
       end else begin
@@ -702,7 +941,7 @@
         send(0, OP_QUERY, line[2], 33);
         wait_idle();
       end
-      expect_response(0, "query of an absent line in a poisoned set", 1'b0, 16'h0000, 16'hffff, 8'h20);
+      expect_response(0, "query of an absent line in a poisoned set", 1'b0, 16'hffff, 16'hffff, 8'h20);
       send(0, OP_READ_SHARED, line[3], 40);
       send(0, OP_INVALIDATE, line[4], 41);
       wait_idle();
@@ -761,6 +1000,20 @@
       end
       $display("[%s] cycle %0d: bank %0d answered for a poisoned word in each way", test_name, cycle, b);
     end
+
+    // Poisoned answers with the thresholds at their reset values. Bank 2 keeps
+    // one way, so that its poisoned sets have no way left to allocate.
+    reset_slice(8);
+    config_write(REG_WAY_DISABLE2, all_ways_mask & ~32'h1);
+    wait_idle();
+    opcodes = '{OP_READ_SHARED, OP_READ_UNIQUE, OP_QUERY, OP_INVALIDATE};
+    unsampled = '{8'h01, 8'h02, 8'h03, 8'h05};
+    foreach (opcodes[i]) begin
+      check_poisoned_answers(1, 8'hb0 + unsampled[i], opcodes[i], opcodes[i] == OP_READ_SHARED ||
+                             opcodes[i] == OP_READ_UNIQUE);
+      check_poisoned_answers(2, 8'hc0 + unsampled[i], opcodes[i], 1'b0);
+    end
+    $display("[%s] cycle %0d: poisoned answers gave presence ffff for every opcode", test_name, cycle);
   endtask
 
   // Address and opcode errors among exact traffic
@@ -1145,8 +1398,9 @@
 
   // Misses streamed into one bank from both ports
   task automatic run_single_bank();
-    longint start_count;
-    real    rate;
+    longint    start_count;
+    real       rate;
+    bit [45:0] lines [2][$];
     lock_mode = LOCK_SET;
     start_slice(1'b1);
 
@@ -1210,6 +1464,12 @@
       fail($sformatf("hits that change nothing run at %0.3f a cycle, as if each took a write slot", rate));
     end
     wait_idle();
+
+    // READ_SHARED hits alone from port 0, eight lines in two sets of bank 3
+    for (int i = 0; i < 8; i++) begin
+      lines[0].push_back(make_line(3, 8'h35 + 8'(i / 4), 30'h0046_0000 + 30'(i)));
+    end
+    check_read_shared_hits(lines, 800, 0.99, "READ_SHARED hits from port 0 in bank 3");
 
     // Hits that change nothing right behind a sampler write still take no slot
     for (int b = 0; b < BANKS; b++) begin
@@ -1290,7 +1550,11 @@
       "workload": run_workload();
       "peak": run_peak();
       "latency": run_latency();
-      "reset": run_reset();
+      "reset": begin
+        run_reset();
+        run_reset_offers();
+      end
+      "reset_edge": run_reset_edge();
       "config": run_config();
       "config_drain": run_config_drain();
       "credits": run_credits();

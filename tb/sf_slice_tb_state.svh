@@ -7,6 +7,7 @@
   localparam int ERROR_LIMIT = 20;
   localparam int CONFIG_DRAIN_LIMIT = 48;
   localparam int PRED_CLEAR_LIMIT = 180;
+  localparam int LATENCY_BOUND = 11;
 
   // Conflict rules for presenting lookups on both ports. Exact runs keep each
   // bank (LOCK_BANK) or each set (LOCK_SET) on one port at a time, so the model
@@ -149,6 +150,10 @@
   longint port_open_cycle [2];
   bit     first_access_check;
   int     first_access_count;
+  int     reset_count;
+  int     reset_offer_count;
+  int     first_cycle_taken;
+  bit     first_cycle_check;
 
   // Statistics
   longint accepted_count;
@@ -166,6 +171,8 @@
   int     latency_samples [BANKS];
   int     config_latency_max;
   bit [45:0] last_bi_addr;
+  bit     stream_record;
+  int     stream_latency [$];
 
   // Predictor counters as the lookups of a burst read them
   bit       predict_from_snapshot;
@@ -197,6 +204,10 @@
     first_ready_cycle = 0;
     first_access_check = 1'b0;
     first_access_count = 0;
+    reset_count = 0;
+    reset_offer_count = 0;
+    first_cycle_taken = 0;
+    first_cycle_check = 1'b0;
     accepted_count = 0;
     response_count = 0;
     bi_count = 0;
@@ -208,6 +219,8 @@
     accepted_this_cycle = 0;
     config_latency_max = 0;
     last_bi_addr = '0;
+    stream_record = 1'b0;
+    stream_latency.delete();
     bi_credits = BI_CREDITS;
     credit_driven = 1'b0;
     credit_hold = 1'b0;

@@ -328,7 +328,7 @@ module sf_bank_update
 
   always_ff @(posedge clk) begin
     rsp_hit <= b4_hit;
-    rsp_presence <= (b4_hit ? hit_presence : '0) | victim_presence;
+    rsp_presence <= poisoned_miss ? {CLUSTERS{1'b1}} : ((b4_hit ? hit_presence : '0) | victim_presence);
     rsp_snoop <= snoop;
     rsp_status <= status;
     bi_set <= b4_set;

@@ -217,6 +217,7 @@ module sf_slice_bank_port (
 
   // Count victim reservations and victims held by the bank
   logic [3:0] victims_q;
+  logic [3:0] victims_next;
   logic       victim_add;
   logic       victim_free;
   logic       victim_release;
@@ -224,15 +225,48 @@ module sf_slice_bank_port (
   assign victim_add = issue && issue_allocating;
   assign victim_free = ret_valid && ret_allocating && !ret_bi_valid;
   assign victim_release = bi_release;
-  assign victim_room = (victims_q < 4'(sf_pkg::VICTIM_DEPTH));
+  assign victims_next = victims_q + 4'(victim_add) - 4'(victim_free) - 4'(victim_release);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       victims_q <= 4'd0;
     end else begin
-      victims_q <= victims_q + 4'(victim_add) - 4'(victim_free) - 4'(victim_release);
+      victims_q <= victims_next;
     end
   end
+
+  // Follow each request's allocating flag down the bank's fixed latency, so
+  // that the flag is known in the cycle before its result returns
+  localparam int RETURN_CYCLES = 7;
+
+  logic [RETURN_CYCLES-1:0] allocating_pipe_q;
+  logic                     free_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      allocating_pipe_q <= '0;
+    end else begin
+      allocating_pipe_q <= {allocating_pipe_q[RETURN_CYCLES-2:0], victim_add};
+    end
+  end
+
+  assign free_next = live && rsp_valid && !bi_valid && allocating_pipe_q[RETURN_CYCLES-1];
+
+  // Count a reservation whose result returns without a victim as free in that
+  // cycle already, so that a reservation lasts the eight cycles from issue to
+  // return and a bank can take an allocating request every cycle. The room is
+  // a register, because it feeds every bank's arbiter across the strip.
+  logic room_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room_q <= 1'b1;
+    end else begin
+      room_q <= (victims_next < 4'(sf_pkg::VICTIM_DEPTH)) || free_next;
+    end
+  end
+
+  assign victim_room = room_q;
 
   // Arm the checks once the reset has been low for four cycles, the shortest
   // reset allowed. From an arbitrary start the reset pipeline can give a
@@ -254,6 +288,8 @@ module sf_slice_bank_port (
       assert (!(ret_valid && !inflight_valid)) else $error("bank answered with no request in flight");
       assert (!(ret_bi_valid && !(ret_valid && ret_allocating))) else $error("back-invalidation without an allocating request");
       assert (owed_total < 5'd15) else $error("owed write slots overflow");
+      assert (room_q == ((victims_q < 4'(sf_pkg::VICTIM_DEPTH)) || victim_free))
+        else $error("victim room register disagrees with the reservation count");
     end
   end
 
