@@ -70,7 +70,7 @@ synth: $(foreach level,$(LEVELS),synth-$(level))
 help:
 	@echo "synth-LEVEL floorplan-LEVEL place-LEVEL cts-LEVEL route-LEVEL final-LEVEL, LEVEL one of $(LEVELS)"
 	@echo "equiv-LEVEL checks-LEVEL early-LEVEL sim-LEVEL clock-LEVEL clock-fast-LEVEL route-check-LEVEL spare-check-LEVEL route-fill-LEVEL layout-compare-LEVEL"
-	@echo "scan-LEVEL resetx-LEVEL flat-timing scan-enable-timing handoff model bench-mutants errata-sf_bank signoff clean"
+	@echo "scan-LEVEL resetx-LEVEL flat-timing scan-enable-timing handoff model bench-mutants errata-sf_bank errata-sf_slice signoff clean"
 	@echo "scan-LEVEL and resetx-LEVEL take NETLIST_LEVEL for another netlist than the level's last"
 
 # Rewrite a stamp only when the content of its inputs or its settings
@@ -426,7 +426,7 @@ handoff: $(foreach level,$(LEVELS),build/$(level)/final/$(level).def build/$(lev
 	$(PYTHON) scripts/pin_table_check.py --notes doc/integration.rst --pins $(HANDOFF)/sf_pred/sf_pred_pins.csv \
 	  --title 'Predictor pin order on the west edge, north to south'
 
-.PHONY: model signoff clean bench-mutants errata-sf_bank
+.PHONY: model signoff clean bench-mutants errata-sf_bank errata-sf_slice
 model:
 	$(MAKE) -C model/murphi all
 
@@ -453,6 +453,10 @@ gates-error-sf_bank: $(GATE_CELLS)
 # none is listed, so CI leaves it out.
 errata-sf_bank:
 	$(call run_errata,sf_bank)
+
+# The slice bench's runs that show the slice's errata, judged alike
+errata-sf_slice:
+	$(call run_errata,sf_slice)
 
 # Every level from a clean build to GDS, then sign-off and the project's own
 # checks. The partitions are signed off side by side first, since the slice's
@@ -484,6 +488,7 @@ signoff:
 	  $(MAKE) resetx-$$level || failed=1; \
 	done; \
 	$(MAKE) gates-error-sf_bank || failed=1; \
+	$(MAKE) errata-sf_slice || failed=1; \
 	$(MAKE) flat-timing || failed=1; \
 	$(MAKE) scan-enable-timing || failed=1; \
 	$(MAKE) macro-pin-width-$(TOP) || failed=1; \

@@ -30,11 +30,15 @@ OWN_BENCHES = {
     ],
 }
 
-# Runs of the own benches that show an erratum of the design as built. Each
-# must fail at the check whose words are given, and make errata-LEVEL passes
-# only while every one of them does. It fails when none is listed.
+# Runs of the level's bench or its own benches that show an erratum of the
+# design as built. Each must fail at the check whose words are given, and make
+# errata-LEVEL passes only while every one of them does. It fails when none is
+# listed.
 ERRATA = {
     "sf_bank": [],
+    "sf_slice": [
+        {"top": "sf_slice_tb", "plusargs": "+test=reset_edge", "check": "in the first cycle with rst_n low"},
+    ],
 }
 
 
@@ -78,6 +82,8 @@ def main():
     runs = bench.get("plusargs") or [""]
     with open(f"{out}/files.f", "w") as listing:
         listing.write("\n".join(words + files) + "\n")
+    with open(f"{out}/{bench['top']}.f", "w") as listing:
+        listing.write("\n".join(words + files) + "\n")
     with open(f"{out}/top.txt", "w") as top:
         top.write(bench["top"] + "\n")
     with open(f"{out}/runs.txt", "w") as listing:
@@ -105,11 +111,11 @@ def main():
         print(f"{len(own_runs)} runs of the project's own benches")
 
     # List each erratum run with the words of its failing check, tab separated
-    tops = {own["top"] for own in OWN_BENCHES.get(level, [])}
+    tops = {own["top"] for own in OWN_BENCHES.get(level, [])} | {bench["top"]}
     errata = []
     for erratum in ERRATA.get(level, []):
         if erratum["top"] not in tops:
-            raise SystemExit(f"FAIL: erratum run of {erratum['top']}, which is not an own bench of {level}")
+            raise SystemExit(f"FAIL: erratum run of {erratum['top']}, which is no bench of {level}")
         errata.append(f"{erratum['top']}\t{erratum['plusargs']} +period_ns={period}\t{erratum['check']}")
     with open(f"{out}/errata.txt", "w") as listing:
         listing.write("".join(line + "\n" for line in errata))
