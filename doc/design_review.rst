@@ -6,8 +6,10 @@ The plan of the slice was reviewed before design work, by reviewers who had no p
 in it and worked from the requirements and the plan alone. They worked concrete
 cases through it and reported only faults that they could show with a failing case.
 The plan was then fixed. A second round of review of the changed plan found six
-more failing cases. The tables keep each finding, its fix and the test or run that
-checks it.
+more failing cases. A third round reviewed the reservation rule, the answer of a
+poisoned set and the reset of the ports as release 1.4 changes them, and found three.
+The tables keep each finding, its fix or the reason for none, and the test or run
+that checks it.
 
 Runs of a testbench are named as ``bench +test=NAME``. The message and pipeline
 models are those of *Protocol and pipeline model checking*.
@@ -194,3 +196,53 @@ Second review
        the error too.
      - ``sf_bank_tb +test=errors`` (double error, then a lookup of the lost line),
        ``sf_slice_tb +test=ecc``
+
+Third review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - T1
+     - The ports are to be closed in the first cycle in which ``rst_n`` is low.
+       Only a path from the ``rst_n`` pin to the five output pins can do that, and
+       it must take at most 112 ps at the slow corner (380 ps in, 430 ps out,
+       30 ps of uncertainty) and at least 68 ps at the fast corner (the 30 ps hold
+       side at each end and 8 ps of uncertainty). With 5% derates that is at most
+       106.7 ps and at least 71.6 ps, while the kit's buffers and AND gates are
+       1.7 to 1.9 times slower at the slow corner, so no path meets both. A
+       register samples ``rst_n`` at the end of that cycle at the earliest.
+     - high
+     - None within the port budgets. The outputs stay driven by their registers
+       and go low in the second cycle, listed as erratum E3, and the integration
+       notes tell the mesh stop to offer no request in the first cycle of a reset.
+     - ``sf_slice_tb +test=reset_edge`` (listed in ``tb/errata``), trial layout
+       r22 with the gated form (setup -209 ps, hold -98 ps in the flow)
+   * - T2
+     - A READ_UNIQUE miss in a poisoned set snoops every cluster, the requester's
+       own too. If the mesh stop lets that snoop drop the requester's own pending
+       fill, a set with no candidate way left answers every retry the same way and
+       the requester never gets the line.
+     - medium
+     - None in release 1.4, which mends only the presence of a poisoned set's
+       answers. Leaving the requester's bit out of the snoop of a poisoned miss is
+       a change to the specification's section Error handling, and it stays open.
+     - none yet
+   * - T3
+     - A bank's 8 victim reservations cover exactly the 8 cycles from issue to
+       return. A flop stage added on the route to the bank or back, which the
+       latency bound allows, leaves one allocating request in 9 cycles, and each
+       held victim takes one reservation until its credit returns.
+     - medium
+     - The specification's section Queues and flow control states that the count
+       covers the 8 cycles exactly and that one a cycle holds while the bank holds
+       no victim. The floorplan adds no such stage.
+     - ``sf_slice_tb +test=single_bank`` and ``+test=peak`` (streams of
+       READ_SHARED hits), the top's assertion that the registered room equals the
+       reservation count

@@ -225,6 +225,17 @@ stop's own insertion, which reaches 16 ps at the fast corner. The slice's flat
 timing times the ports against the mesh stop's clock at both ends of the window
 with that derate, and found no miss (runs r10, r11, r13, r17, r19 and r20).
 
+No path runs from an input pin to an output pin. A path from ``rst_n`` to
+``req*_ready``, ``rsp*_valid`` or ``bi_valid`` would have to take at most
+952 - 30 - 380 - 430 = 112 ps at the slow corner for setup and at least
+30 + 30 + 8 = 68 ps at the fast corner for hold, before derates, and the slow
+corner's cells take 1.7 to 1.9 times as long as the fast corner's, so no such path
+meets both. These five outputs therefore go low in the second cycle in which
+``rst_n`` is low, not the first (erratum E3, *Snoop filter slice specification*,
+section Reset and initialization). Offer no request in the first cycle in which you
+drive ``rst_n`` low, or count one that transfers then among the requests that the
+reset drops.
+
 Clock
 =====
 
@@ -545,25 +556,24 @@ The slice relies on the mesh stop for these rules.
   others still need.
 - Match responses by transaction ID, because responses of different banks come back
   in any order.
-- Snoop every cluster in ``rsp*_snoop`` before the request completes. A response
-  with status bit 5 names all 16 clusters.
+- Snoop every cluster in ``rsp*_snoop`` before the request completes.
 - Send each further request to a line on the port of that line's unanswered
   requests, and use either port only when none is unanswered (an address bit can
   choose the port). Responses on the two ports are not ordered against each other,
   and the snoops that they carry must act in lookup order.
 - Apply responses and back-invalidations to the clusters in the order in which they
   leave the slice.
-- Grant a READ_SHARED requester the line exclusive only when ``rsp*_presence`` names
-  no cluster other than its own. A held victim in the answer forces a shared grant,
-  because the victim's holders keep their copies until the back-invalidation.
+- Grant a READ_SHARED requester E or S by the grant rule of *Snoop filter slice
+  ports and registers*, section Status.
 - Hold a snoop that finds a fill pending at its target, and apply it when the fill
   lands. An invalidating snoop drops the fill, and a downgrading one makes it land
   shared.
 - For each back-invalidation, invalidate the line at every core of every cluster in
-  ``bi_presence``, with a write-back where ``bi_reason`` is 1, and only then return
-  one credit. Return credits in the order in which the back-invalidations were sent.
-  The slice releases its record of a victim when the credit returns, so a credit
-  returned early lets a later lookup report a held line absent.
+  ``bi_presence`` and write back every modified copy, whatever ``bi_reason`` says
+  (1 says only that one may exist), and only then return one credit. Return
+  credits in the order in which the back-invalidations were sent. The slice
+  releases its record of a victim when the credit returns, so a credit returned
+  early lets a later lookup report a held line absent.
 - Apply a back-invalidation to the copy that a cluster holds when it arrives, and
   leave a pending fill alone. A back-invalidation may name a cluster that no longer
   holds the line, or arrive after a later grant of the line. In each case act on

@@ -95,8 +95,7 @@ Slice ports
    * - ``bi_reason``
      - out
      - 2
-     - 0 when the victim was SHARED, 1 when it was EXCLUSIVE and a holder may have
-       to write back (2 and 3 are never sent)
+     - the victim's state (section Back-invalidation)
    * - ``bi_credit``
      - in
      - 1
@@ -124,9 +123,10 @@ are full, and on both ports while a configuration packet drains. Do not make
 
 A response transfers at an edge at which ``rsp*_valid`` and ``rsp*_ready`` are both
 high. Once ``rsp*_valid`` is high it stays high, with its fields unchanged, until
-that edge. ``rsp*_ready`` may be held low for any time. The slice then stops issuing
-requests whose response would go to that port once its reserved slots run out, and
-back-pressure reaches ``req*_ready`` when the queues fill.
+that edge or a reset (section Reset and initialization). ``rsp*_ready`` may be held
+low for any time. The slice then stops issuing requests whose response would go to
+that port once its reserved slots run out, and back-pressure reaches ``req*_ready``
+when the queues fill.
 
 A back-invalidation has no ready. It leaves in each cycle in which ``bi_valid`` is
 high, and it leaves only with a credit. The slice has 8 credits after reset, uses one
@@ -198,7 +198,8 @@ Responses
    * - ``presence``
      - the entry's presence as the lookup found it, before its own update, OR the
        presence of the held victims of the line (``vp``), and ``vp`` alone on a
-       miss
+       miss. A miss in a poisoned set gives 16'hFFFF, because the lost line may be
+       held anywhere.
    * - ``snoop``
      - the clusters to snoop, by opcode (section Outcomes)
    * - ``txn``
@@ -241,11 +242,12 @@ Status
      - 0
      -
 
-An error response has ``hit``, ``presence`` and ``snoop`` zero. A READ_SHARED
-requester may be granted the line exclusive only when ``presence`` names no cluster
-other than its own, so a held victim in the answer makes the grant shared. A set is
-poisoned when one of its enabled ways is POISONED or is found uncorrectable by this
-lookup.
+An error response has ``hit``, ``presence`` and ``snoop`` zero. A set is poisoned
+when one of its enabled ways is POISONED or is found uncorrectable by this lookup.
+
+By the grant rule, a READ_SHARED requester is granted the line exclusive (E) only
+when ``presence`` names no cluster other than the requester's own, so a held victim
+of another cluster forces a shared grant (S).
 
 Outcomes
 ========
@@ -253,7 +255,8 @@ Outcomes
 In this section *bit* is the requester's cluster bit, *E* and *S* the states
 EXCLUSIVE and SHARED, and ``vp`` the presence of the held victims of the line. The
 presence and state columns give the entry after the lookup. Where ``presence`` is
-named in an expression it is the entry's presence before the lookup.
+named in an expression it is the entry's presence before the lookup. The response's
+``presence`` is given in section Responses.
 
 .. list-table:: Hits
    :header-rows: 1
@@ -273,7 +276,7 @@ named in an expression it is the entry's presence before the lookup.
      - 0
    * - EVICT
      - 0
-     - presence & ~bit, freed (INVALID) when that is 0
+     - presence & ~bit, state unchanged, freed (INVALID) when that is 0
      - unchanged
    * - QUERY
      - (state is E ? presence : 0) | vp
@@ -319,10 +322,8 @@ named in an expression it is the entry's presence before the lookup.
      - 0
      - none, status bit 5
 
-``presence`` is the entry's presence before the lookup, OR ``vp``, for every opcode.
-A miss in a poisoned set reports only ``vp`` in ``presence``, and its snoop targets
-cover the lost line. The lookup that finds a word uncorrectable is answered this way
-too, when it misses.
+The lookup that finds a word uncorrectable is answered as a miss in a poisoned set
+when it misses.
 
 Allocation takes a way and may evict a victim as the specification's section
 Replacement states. A victim whose presence is not zero is sent as a
@@ -350,7 +351,7 @@ Back-invalidation
    * - ``bi_presence``
      - the victim's presence
    * - ``bi_reason``
-     - 0 for a SHARED victim, 1 for an EXCLUSIVE one
+     - 0 for a SHARED victim, 1 for an EXCLUSIVE one (2 and 3 are never sent)
 
 A back-invalidation leaves only after every response that its bank produced before
 it has left. Back-invalidations of one bank leave in the order in which the bank
@@ -415,7 +416,7 @@ bits 15:0 in ``snoop``, and a status code. A write returns zero data.
    * - 0x0C
      - ERR_INJECT
      - write, reads 0
-     - ``[1:0]`` bank, ``[7:4]`` way, ``[8]`` double error
+     - ``[1:0]`` bank, ``[7:4]`` way, below ``WAYS``, ``[8]`` double error
 
 Unlisted bits read as zero, and writing them has no effect. A packet that names any
 other register gets CFG_BAD_REGISTER. These writes get CFG_REFUSED and change
@@ -433,18 +434,23 @@ a double error. The next lookup that reads that set then finds the error.
 
 A packet is applied after everything accepted before it and before everything
 accepted at its edge or later, on either port. Both ports are closed from the edge
-that accepts it until it has been answered. With
-responses accepted at once and credits available, the response to a packet leaves at
-most 48 cycles after the packet was accepted, and the response to a PRED_CLEAR write
-at most 180 cycles after.
+that accepts it until its answer is queued for port 0, which can be before the
+answer leaves while ``rsp0_ready`` is low. With responses accepted at once and
+credits available, the response to a packet leaves at most 48 cycles after the
+packet was accepted, and the response to a PRED_CLEAR write at most 180 cycles
+after.
 
 Reset and initialization
 ========================
 
-While ``rst_n`` is low, and until the slice has written every entry, RRPV, sampler
-row and counter (about 260 cycles after ``rst_n`` rises), ``req0_ready`` and
-``req1_ready`` stay low, ``rsp0_valid``, ``rsp1_valid`` and ``bi_valid`` stay low,
-and ``bi_credit`` is ignored. Hold ``rst_n`` low for at least four cycles.
+``req0_ready``, ``req1_ready``, ``rsp0_valid``, ``rsp1_valid`` and ``bi_valid``
+are low in every cycle in which ``rst_n`` is low except the first. In the first
+they keep the values registered at the edge before it (erratum E3, *Snoop filter
+slice specification*, section Reset and initialization), so a request can transfer
+at the edge that ends it and is then dropped by the reset without a response, and a
+response or back-invalidation can leave. After ``rst_n`` rises they stay low until the slice has written every entry, RRPV, sampler
+row and counter (about 260 cycles), and ``bi_credit`` is ignored from the reset
+until then. Hold ``rst_n`` low for at least four cycles.
 
 A reset in mid-traffic drops every request in flight without a response, forgets
 every line and victim, and restores 8 credits and the registers' reset values. The
@@ -475,9 +481,9 @@ Without contention means the bank queues are empty, no write slot is owed at the
 bank, ``rsp*_ready`` is high, and for an allocating request a credit and a victim
 reservation are free. The bound of the requirements is 11 cycles.
 
-Both ports can transfer a request in the same cycle. A bank takes one lookup a
-cycle, or one in two cycles when each lookup writes its tag way or sampler row. The
-slice sustains 1.5 lookups a cycle on hashed addresses and reaches 2.0 at peak.
+Both ports can transfer a request in the same cycle. The rates of a bank and of
+the slice are given in *Snoop filter slice specification*, section Pipeline and
+latency.
 
 Requests that meet
 ==================
@@ -514,10 +520,14 @@ and the results must equal those of one of the orders applied one after another.
        Outcomes). An allocating miss allocates a new entry and leaves the victim
        held. The back-invalidation is still sent with its own presence, and its
        order against this request's response is free. When it reaches a cluster
-       after a new grant of the line, the cluster drops the line and the filter
-       keeps a presence bit too many, which is safe.
+       after a new grant of the line, the cluster drops the line, writing it back
+       if it was modified, and the filter keeps a presence bit too many, which is
+       safe.
    * - An EVICT and a pending back-invalidation of its line
      - the victim is unchanged, and its back-invalidation still names the cluster
+   * - A credit and lookups of its victim's line
+     - a lookup accepted after the credit's edge does not see the victim, and an
+       earlier one may
    * - A back-invalidation and the response that granted the line
      - the response leaves first
    * - A back-invalidation and the response produced in the same cycle
@@ -528,11 +538,11 @@ and the results must equal those of one of the orders applied one after another.
      - the packet is applied first, and the port 1 request is issued after it
    * - A configuration packet amid traffic
      - everything accepted before it is finished first, and both ports are closed
-       until it is answered. An ERR_COUNT read counts every lookup accepted before
-       the packet and none after.
+       meanwhile (section Configuration). An ERR_COUNT read counts every lookup
+       accepted before the packet and none after.
    * - A THRESHOLDS write or a PRED_CLEAR and the requests after it
      - every request ordered after the packet, a port 1 request at its edge
-       included, reads the predictor after the packet is answered and uses the new
+       included, reads the predictor once the ports reopen and uses the new
        thresholds and counters
    * - A way-disable or sample-select write and the first lookup
      - a lookup accepted at an earlier edge makes the write refused, and a port 1

@@ -99,8 +99,8 @@ Left out
 
 The model is cut down to run in five minutes. It leaves out the following:
 
-* Sizes. The queues of the design (4 per port and bank, 10 or more response slots,
-  12 back-invalidation slots, 8 victims, 8 credits) hold 1 or 2 entries here.
+* Sizes. The queues of the design (specification, section Queues and flow
+  control) hold 1 or 2 entries here.
   Requests, responses and victims still meet in every order, because a second
   request can wait behind the first at every queue.
 * Outstanding requests. A cluster has one request outstanding at a time. An
@@ -230,7 +230,7 @@ testbench turns it into a directed run.
      - single writer: an INVALIDATE frees the entry, a read on the other port
        misses and gets E, and leaves before the INVALIDATE's snoop
      - ``murphi_line_on_one_port.txt``
-   * - READ_SHARED granted E only when its response presence is its own bit
+   * - READ_SHARED granted E only by the grant rule
      - single writer: a read that matches a pending victim snoops the victim's
        holder, which keeps S, and is granted E
      - ``murphi_grant_by_presence.txt``
@@ -248,8 +248,8 @@ testbench turns it into a directed run.
 Rules for the specification
 ===========================
 
-The models rest on the following rules. The specification and the integration
-notes must state each of them.
+The models rest on the following rules, and the documents of the slice state each
+of them.
 
 #. A victim stays in the victim buffer until the credit of its back-invalidation
    returns, and credits return in send order after every target cluster has
@@ -264,9 +264,10 @@ notes must state each of them.
    request to that line on the same port (an address bit can choose the port).
    Responses on different ports can leave in any order, and the snoops that they
    carry must act in lookup order.
-#. A READ_SHARED requester is granted E only when the response presence is its own
-   cluster bit alone. A pending victim's presence in the response forces S,
-   because that victim's holders keep their copies until the back-invalidation.
+#. A READ_SHARED requester is granted E or S by the grant rule of *Snoop filter
+   slice ports and registers*, section Status, in which a pending victim's
+   presence counts because that victim's holders keep their copies until the
+   back-invalidation.
 #. A snoop that finds a fill pending at its target is held and applied when the
    fill lands. An invalidating snoop drops the fill, and a downgrading snoop makes
    it land in S.

@@ -190,7 +190,7 @@ Outcomes.
 A hit by a cluster that is already present, which changes neither presence nor
 state, on a line whose sampler entry needs no change, writes no tag way and no
 sampler row. Its RRPV still goes to 0 where the opcode promotes. Such hits take no
-write slot, which keeps a stream of repeated reads at one lookup a cycle.
+write slot (section Queues and flow control gives the rate that they run at).
 
 Replacement
 ===========
@@ -347,10 +347,13 @@ data bits. The top nine bits are written zero and ignored on read.
 
 A poisoned way has lost the address and presence of the line it held, and any
 cluster may still hold that line. A miss in a poisoned set is therefore answered with
-all 16 clusters as snoop targets, and an allocating miss there allocates with all
-clusters present and state EXCLUSIVE. The lookup that finds the double error gives
-that answer itself, so the lost line is never reported absent, even once. A hit in
-a poisoned set is answered normally, because a line occupies one way only.
+every cluster in its presence (16'hFFFF) and, except for an EVICT, in its snoop
+targets, and an allocating miss there allocates with all clusters present and state
+EXCLUSIVE. Presence thus keeps its meaning, the clusters that may hold the line, and
+a READ_SHARED there is granted S by the grant rule (*Snoop filter slice ports and
+registers*, section Status). The lookup that finds the double error gives that
+answer itself, so the lost line is never reported absent, even once. A hit in a
+poisoned set is answered normally, because a line occupies one way only.
 
 Each count goes up by one for each lookup that meets that kind of error, however
 many of the set's words it corrects or poisons. Both counts are 16 bits wide,
@@ -375,15 +378,15 @@ predictor, read the error counts and arm error injection. The packet format and 
 register map are in *Snoop filter slice ports and registers*, section Configuration.
 
 A packet is applied only when everything accepted before it has finished, so that no
-lookup sees half a change. From the edge that accepts the packet until it has been
-answered, both ``req0_ready`` and ``req1_ready`` are low. A port 1 request accepted
-at the same edge waits in its port register and is issued after the packet. Once
-each bank queue ahead of the packet, each bank pipeline and write queue
+lookup sees half a change. Both request ports are closed meanwhile, and a port 1
+request accepted at the same edge waits in its port register and is issued after the
+packet. Once each bank queue ahead of the packet, each bank pipeline and write queue
 (``cfg_idle``) and the training path to the predictor are empty, the packet is
-applied and answered on response port 0, and both ports reopen. With responses accepted
-at once and credits available, the drain takes about 25 cycles and the answer leaves
-at most 48 cycles after the packet was accepted. A PRED_CLEAR write is answered when
-its sweep of 128 rows has ended, at most 180 cycles after it was accepted.
+applied, its answer is queued for response port 0, and the ports reopen. A
+PRED_CLEAR write is answered when its sweep of 128 rows has ended. With responses
+accepted at once and credits available, the drain takes about 25 cycles, and the
+bounds on the answers are in *Snoop filter slice ports and registers*, section
+Configuration.
 
 The way-disable masks and SAMPLE_SELECT can be written only before the first lookup
 after reset. The first lookup is the first accepted request that is not a
@@ -410,11 +413,21 @@ bits to each way of all 256 sets, RRPV 3 to each way and zero to each sampler ro
 and the predictor writes 1 to all counters of both copies. This takes about 260
 cycles, 256 for the sets and a few for the reset pipeline.
 
-No port accepts a transfer while the logic behind it is in reset or initializing.
-Until all four banks report ``cfg_init_done`` and the predictor is no longer busy,
-``req0_ready`` and ``req1_ready`` stay low, no response or back-invalidation leaves,
-``bi_credit`` is ignored, and the top sends no request to a bank and no lookup to the
-predictor.
+No port accepts a transfer while the logic behind it is in reset or initializing,
+except in the first cycle in which ``rst_n`` is low. ``req0_ready``,
+``req1_ready``, ``rsp0_valid``, ``rsp1_valid`` and ``bi_valid`` come from
+registers that the edge which samples ``rst_n`` low clears, so they are low from the
+second such cycle. In the first they keep their values, and a request that
+transfers at the edge that ends it is dropped without a response (erratum E3). The
+specification asks for all five to be low in that cycle too, which only a path from
+the ``rst_n`` pin to the five output pins can give. No such path meets the port
+budgets at both corners (*Snoop filter slice integration notes*, section Port timing
+at the slice boundary). Gated so, trial layout r22 missed setup by 209 ps and hold
+by 98 ps in the flow's last report, so the outputs stay ungated and E3 is open. The
+slice bench's ``reset_edge`` run shows it and is listed in ``tb/errata``. After
+``rst_n`` rises they stay low until all four banks report
+``cfg_init_done`` and the predictor is no longer busy. Until then ``bi_credit`` is
+ignored, and the top sends no request to a bank and no lookup to the predictor.
 
 The first request accepted in the first ready cycle is served normally and sees an
 empty filter. A READ_SHARED then misses with presence and snoop zero and status OK,
@@ -451,8 +464,8 @@ These rules hold at the ports whatever the timing inside the slice.
   so two clusters end up owning the line.
 - The mesh stop applies responses and back-invalidations to the clusters in the
   order in which they leave the slice.
-- A READ_SHARED requester is granted E only when the response's presence names no
-  cluster other than its own. A held victim's presence in the response forces S,
+- A READ_SHARED requester is granted E or S by the grant rule of *Snoop filter
+  slice ports and registers*, section Status. A held victim's presence counts
   because the victim's holders keep their copies until the back-invalidation
   reaches them. The entry may still say EXCLUSIVE, which only causes a spare snoop
   later.
@@ -572,9 +585,10 @@ lookup ahead of it without forwarding.
 Peak throughput is two accepted requests a cycle, one on each port, and a bank issues
 at most one lookup a cycle. A bank whose lookups all write takes one lookup in two
 cycles, because each write needs a free macro slot. On hashed addresses the slice
-sustains 1.5 lookups a cycle. A queue model of 2 ports, 4 banks and 4-entry queues at
-that write rate gives 1.75 a cycle. The back-invalidation port carries one message a
-cycle, which also limits lookups that evict a present line to one a cycle.
+sustains 1.5 lookups a cycle at ``WAYS`` = 16, the built size. A queue model of 2
+ports, 4 banks and 4-entry queues at that write rate gives 1.75 a cycle. The
+back-invalidation port carries one message a cycle, which also limits lookups that
+evict a present line to one a cycle.
 
 Queues and flow control
 =======================
@@ -606,7 +620,7 @@ free slot for each tag or sampler write.
      - a slot is reserved at issue and used when the result returns
    * - Back-invalidation queue
      - top
-     - 12
+     - 24
      - a slot is reserved at the issue of an allocating request
    * - Credit counter
      - top
@@ -615,7 +629,8 @@ free slot for each tag or sampler write.
    * - Victim buffer, one for each bank
      - bank
      - 8
-     - victims held until their credit returns
+     - victims held until their credit returns, counted at the top with the
+       bank's victim reservations
    * - Write queue, one for each bank
      - bank
      - 6
@@ -635,14 +650,29 @@ both hold a request, and issues at most one request a cycle. It issues a request
 when all of these hold:
 
 - a slot in the response queue of the request's port is reserved for it,
-- for an allocating opcode, a slot in the back-invalidation queue is reserved and
-  the bank's victim reservations plus its held victims are fewer than 8,
+- for an allocating opcode (READ_SHARED, READ_UNIQUE), a victim reservation of its
+  bank and a slot in the back-invalidation queue are reserved for it too, because
+  the top cannot know at issue whether the lookup will hit,
 - the bank is owed no write slot (see below),
 - no configuration packet accepted earlier is waiting to be applied.
 
-Reservations last from issue until the result reaches the top, about 8 cycles. The
-response queues of 12 and the back-invalidation queue of 12 cover that at the full
-issue rate with room to spare.
+A response slot is held from issue until the response enters the port's output
+register, 8 cycles when ``rsp*_ready`` is high, and one slot of each port is kept
+for a response from the port register (an error or a configuration answer), so the
+queue of 12 covers one request a cycle on its port with room to spare. A bank
+has 8 victim reservations, as many as its victim buffer has entries, and each held
+victim takes one. A reservation lasts from issue until the lookup's result reaches
+the top's return register, 8 cycles, and it is counted free in the cycle in which it
+returns, so one bank can take an allocating request every cycle while it holds no
+victim. The 8 reservations cover those 8 cycles exactly, so a flop stage added on
+the route to the bank or back would need a ninth. When the lookup
+evicts a line with a non-zero presence, the reservation stays held by that victim
+until the credit of its back-invalidation returns. A back-invalidation slot is held
+from issue until two cycles after the result returns, about 10 cycles, or, when the
+lookup sends a back-invalidation, until that message leaves the queue. Two allocating
+requests a cycle, one from each port, therefore need 20 slots, and the queue of 24
+leaves room. A stream of READ_SHARED hits that change nothing thus runs at one
+lookup a cycle at a bank and two a cycle for the slice, as QUERY does.
 
 The write-due contract keeps the write queue bounded. The bank pulses
 ``req_write_due`` once for each write-queue entry that it creates, in the cycle of
@@ -1527,6 +1557,11 @@ to check are listed in *Snoop filter slice design review*.
      - writing lookups to one set at every pair of gaps, and lines whose last write
        sits in the oldest stages of a full write queue, evicted or read again by
        each cluster
+   * -
+     - ``rrpv_halves``
+     - the even and the odd set of one RRPV row filled, every way but the last
+       promoted, then three misses, with exact victims and RRPVs, with and without
+       rests between the steps
    * - ``sf_pred_tb``
      - ``random``
      - mixed lookups and training with merges on hot rows
@@ -1558,13 +1593,18 @@ to check are listed in *Snoop filter slice design review*.
      - the workload above, with the sustained figure and the activity for power
    * -
      - ``peak``
-     - hits spread over the banks from both ports, with the peak figure
+     - hits spread over the banks from both ports, with the peak figure, then
+       READ_SHARED hits that change nothing from both ports over the four banks at
+       2 a cycle or more
    * -
      - ``latency``
      - one request at a time at each bank, with the latency figures
    * -
      - ``reset``
-     - resets in mid-traffic and an access in the first cycle after each
+     - resets in mid-traffic and an access in the first cycle after each, then
+       five resets begun right after both ports offer READ_SHARED, with every
+       output quiet from the second cycle of each and no answer to a request taken
+       in the first
    * -
      - ``config``
      - register reads, reset values and refused writes
@@ -1578,7 +1618,10 @@ to check are listed in *Snoop filter slice design review*.
      - ``ecc``
      - single and double tag errors through ERR_INJECT, with ERR_COUNT reads, and
        one poisoned way alone in its set for each way of each bank, looked up
-       while its write is queued, one write deeper and in its macro
+       while its write is queued, one write deeper and in its macro, then the
+       lookup that finds a double error and a later miss of the set for each
+       lookup opcode, with presence 16'hFFFF, in a set with candidates and in one
+       with none
    * -
      - ``errors``
      - refused opcodes on both ports and each high address bit alone
@@ -1591,12 +1634,19 @@ to check are listed in *Snoop filter slice design review*.
    * -
      - ``single_bank``
      - a stream of misses to one bank, and hits that write nothing, alone and
-       right behind sampler writes in each way
+       right behind sampler writes in each way, then READ_SHARED hits that change
+       nothing at one bank at 1 a cycle or more
    * -
      - ``directed``
      - the counterexamples of the protocol model as directed cases, a line read
        by a second cluster in each way of a set, then traffic
 
+
+The slice bench's ``reset_edge`` run makes the same resets as the second half of
+``reset`` and also holds the five outputs low in the first cycle of each. It fails
+there on the design as built (erratum E3, section Reset and initialization), so it
+is left out of the sign-off list and listed in ``tb/errata``, and ``make
+errata-sf_slice`` passes only while it fails at that check.
 
 The slice bench prints these lines, which the sign-off goals read:
 
@@ -1608,7 +1658,7 @@ The slice bench prints these lines, which the sign-off goals read:
      - Goal
      - Run
    * - ``FIGURE sustained_lookups_per_cycle X``
-     - at least 1.5
+     - at least 1.5, at ``WAYS`` = 16, the built size
      - workload
    * - ``FIGURE peak_lookups_per_cycle X``
      - at least 2.0
@@ -1638,6 +1688,12 @@ words stored in the tag macros and checks every answer, back-invalidation, train
 event and write-due pulse and both counts against the bank's reference model, and
 every word of the set after the lookups that followed. It also reaches inside the
 bank, and ``make sim-sf_bank`` runs it after the saturation bench.
+
+The benches above build the design at ``WAYS`` = 16. The project's own bench
+``sf_bank_six_ways_tb`` builds the bank bench at six ways (``SF_WAYS``, the
+package's define) and runs ``rrpv_halves`` and the bank bench's ten other runs,
+so that the odd sets' half of the RRPV row is checked at a way count below 16.
+``make sim-sf_bank`` runs it too.
 
 .. list-table:: Runs of the soft error bench
    :header-rows: 1
