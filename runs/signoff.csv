@@ -1,16 +1,16 @@
 name,figure,value
-sf_bank,cell_area_um2,7970.43
+sf_bank,cell_area_um2,7816.73
 sf_bank,core_area_um2,11598.7
 sf_bank,die_area_um2,28924.7
 sf_bank,excepted_endpoints,0
 sf_bank,exceptions,6
-sf_bank,hold_slack_ns,0.00517
+sf_bank,hold_slack_ns,0.007745
 sf_bank,period_ns,0.952
-sf_bank,power_mw,106.274
-sf_bank,setup_slack_ns,0.054309
-sf_bank,synth_cells,37140
+sf_bank,power_mw,105.395
+sf_bank,setup_slack_ns,0.093758
+sf_bank,synth_cells,36706
 sf_bank,timed_endpoints,69312
-sf_bank,wire_length_um,606446
+sf_bank,wire_length_um,579236
 sf_pred,cell_area_um2,992.956
 sf_pred,core_area_um2,1362.24
 sf_pred,die_area_um2,3247.67
@@ -28,16 +28,16 @@ sf_slice,bench_bank1_latency_cycles,10
 sf_slice,bench_bank2_latency_cycles,10
 sf_slice,bench_bank3_latency_cycles,10
 sf_slice,bench_peak_lookups_per_cycle,2
-sf_slice,bench_sustained_lookups_per_cycle,1.625
-sf_slice,cell_area_um2,5610.89
+sf_slice,bench_sustained_lookups_per_cycle,1.633
+sf_slice,cell_area_um2,6579.84
 sf_slice,core_area_um2,16211
 sf_slice,die_area_um2,136151
 sf_slice,excepted_endpoints,0
 sf_slice,exceptions,7
-sf_slice,hold_slack_ns,0.005847
+sf_slice,hold_slack_ns,0.006378
 sf_slice,period_ns,0.952
-sf_slice,power_mw,464.685
-sf_slice,setup_slack_ns,0.016111
-sf_slice,synth_cells,21865
-sf_slice,timed_endpoints,49293
-sf_slice,wire_length_um,358897
+sf_slice,power_mw,463.115
+sf_slice,setup_slack_ns,0.032233
+sf_slice,synth_cells,25620
+sf_slice,timed_endpoints,54849
+sf_slice,wire_length_um,409840
