@@ -1772,10 +1772,10 @@ soft error showed them:
 
 Every run checks the section's own outcome. On release 1.2's RTL ten of the
 fourteen runs fail, each at a line that shows E1 or E2, and on release 1.3's all
-pass (run r20). The erratum list ``tb/errata`` is empty, and ``make
-errata-sf_bank``, which passes only when each listed run fails exactly at its
-listed check, fails on an empty list, so CI prints that no erratum runs are listed
-instead. ``make gates-error-sf_bank`` runs every run on the bank's final netlist,
+pass (run r20). The erratum list ``tb/errata`` holds no run of the bank, and
+``make errata-sf_bank``, which passes only when each listed run fails exactly at
+its listed check, fails on an empty list, so CI prints that no erratum runs of the
+bank are listed instead. ``make gates-error-sf_bank`` runs every run on the bank's final netlist,
 with the tag macros under their netlist names.
 
 Each reset is tested alone, in mid-traffic, and with an access in the first cycle
@@ -1795,11 +1795,16 @@ benches on the RTL, of the flow and of sign-off are kept in the run records unde
 Mutants that the ports cannot show
 ----------------------------------
 
-Three survivors of the sign-off command's mutants check change the answers only for
-errors that ERR_INJECT cannot make, and the soft error bench catches them. Each is
-kept as a patch in ``tests/cases``. ``make bench-mutants`` applies each to a copy of
-the checkout, runs ``make sim-sf_bank`` there, and fails unless the soft error bench
-fails on every mutant and passes on the clean copy. CI runs it.
+Six survivors of the sign-off command's mutants checks in release 1.4 (run r24)
+change the answers only for tag errors that the check's own runs do not make. Two
+come from the bank's draw and four from the slice's. The soft error bench catches
+each of them, and the bank bench's ``errors`` run also fails on the two that change
+a scrub write-back. Each is kept as a patch in ``tests/cases``. A slice mutant
+changes one way of one bank instance, and its patch makes the same change at that
+way of the bank, which is the nearest change that the bank's benches can run.
+``make bench-mutants`` applies each patch to a copy of the checkout, runs ``make
+sim-sf_bank`` there, and fails unless the soft error bench fails on every mutant
+and passes on the clean copy. CI runs it.
 
 .. list-table:: Mutants caught by the soft error bench
    :header-rows: 1
@@ -1821,15 +1826,30 @@ fails on every mutant and passes on the clean copy. CI runs it.
        bits away from what was stored
    * - ``sf_slice``
      - ``sf_bank_history.sv`` line 142, ``u_bank0`` way 7: error flags taken from
-       any newer write to the set
-     - ``two_ways`` and ``history``: an error in way 7 that a lookup must find while
-       a newer write to another way of the set is queued or in the history goes
-       unreported
+       the B4 register whenever it holds a write to the set
+     - ``two_ways``, ``history``, ``history_expiry`` and ``update_stream``: an
+       error in way 7 that a lookup must find while the B4 register holds a write
+       of another way of the set goes unreported
+   * - ``sf_slice``
+     - ``sf_bank_way.sv`` line 207, ``u_bank2`` way 7: bit 9 of scrub store 0
+       inverted at its output
+     - ``single``, ``write_back_all`` and nine more: a corrected entry of way 7
+       that is written back from store 0 carries a new error in bit 9
+   * - ``sf_slice``
+     - ``sf_bank_ecc_encode.sv`` line 30, ``u_bank0`` way 14: check bit 0 of the
+       scrub store's encoder inverted
+     - Every run but ``double``: a corrected entry of way 14 is written back with
+       check bit 0 inverted, so its next read reports a correction again
+   * - ``sf_slice``
+     - ``sf_bank_history.sv`` line 138, ``u_bank3`` way 9: a poison write in queue
+       slot 1 forwarded as SHARED
+     - ``double``: a lookup that reaches the set while the poison write of way 9
+       waits in slot 1 misses instead of answering a poisoned set
 
 The other survivors are changes that no port can show in legal use. They are listed
 here with the reason, and no test is written for them.
 
-In release 1.3 three of them sit on logic that no lookup reaches any more, and they
+In release 1.4 three of them sit on logic that no lookup reaches any more, and they
 leave the bank's draw at 25 caught of 30 against the 26 that sign-off asks. The
 history now drops each written update two cycles after its write, so the write
 queue's last slot and the shadow stage behind it are live only in cycles in which
@@ -1854,7 +1874,7 @@ slot, which the queue's assertions stop, each left the count at 25.
      - ``sf_bank_entry_update.sv`` line 20, in the update of queue stage 6:
        cluster bit 3 held at 0
      - A hit takes its update from stage 6 only when its entry was found in the
-       queue's last slot, which no lookup reaches in release 1.3 (above).
+       queue's last slot, which no lookup reaches (above).
    * - ``sf_bank``
      - ``sf_bank_history.sv`` line 135: bit 1 of the forwarded state inverted, for
        the queue's last slot
@@ -1878,13 +1898,19 @@ slot, which the queue's assertions stop, each left the count at 25.
      - It adds reads whose data nothing takes, because a lookup or a training read
        takes the output only in the cycle after its own read. Only power changes.
    * - ``sf_slice``
-     - ``sf_bank.sv`` line 358, ``u_bank1``: B1 to B3 valid flags without reset
-     - A lookup in B1 to B3 when the reset starts still stops at B4, whose flag is
-       reset, because the reset lasts at least four cycles (section Reset and
-       initialization). The bank bench, whose resets may last one cycle, fails on
-       the same change.
+     - ``sf_slice_bank_port.sv`` line 247, bank 0: allocating-flag pipeline
+       without reset
+     - Only issued allocating requests shift into the seven stages, and none
+       issues from the top's reset until the banks have initialized, about 260
+       cycles after rst_n rises. The pipeline holds zeros long before then, and
+       its output counts only while the slice is live.
    * - ``sf_slice``
-     - ``sf_bank.sv`` line 426, ``u_bank3`` way 2: tag macro enable held high
+     - ``sf_bank.sv`` line 356, ``u_bank1``: B3 valid flag without reset
+     - B3 takes the flag of B2, which is reset, so the flag is clear from the
+       second cycle of the reset, and the reset lasts at least four cycles
+       (section Reset and initialization). B4's flag is reset as well.
+   * - ``sf_slice``
+     - ``sf_bank.sv`` line 421, ``u_bank3`` way 2: tag macro enable held high
      - It adds reads of a macro whose output is captured only after a lookup's own
        read. Only power changes.
    * - ``sf_slice``
@@ -1896,5 +1922,5 @@ slot, which the queue's assertions stop, each left the count at 25.
      - ``sf_slice_issue.sv`` line 76: room for a third back-invalidation
        reservation in one cycle never seen
      - A third allocating lookup of one cycle waits a cycle. Issue timing under
-       contention is free, and the workload's sustained figure goes from 1.625 to
-       1.610 lookups a cycle.
+       contention is free, and the workload's sustained figure is 1.634 lookups
+       a cycle with the change against 1.633 without it.

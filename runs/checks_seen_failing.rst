@@ -152,9 +152,23 @@ Each check that the project writes was run once on a bad input, and failed.
        hit 1 presence 0102 snoop 0000 status 10 writes 1", in the simulator and in
        Verilator; the history run fails on every one of the seven variants, the
        two_ways run on sources 0 to 5
+   * - Bank soft error bench, ``+test=two_ways``, ``history``, ``double`` and the
+       write-back runs (release 1.4's draw at the slice, run r24)
+     - the four patches ``mutant_bank_history_flags_b4_way7``,
+       ``mutant_bank_history_poison_state_way9``, ``mutant_bank_scrub_check_bit0_way14``
+       and ``mutant_bank_scrub_store_bit9_way7`` in ``tests/cases``
+     - BENCH FAIL "single and single errors, staggered, in ways 8 and 7 of set 178,
+       query after the strike: ... status 00 ..., expected ... status 10";
+       "double error in bits 7,52 of way 9, set 218, query of the poison word's
+       tag: hit 0 presence 0000 ..., expected hit 0 presence ffff snoop ffff status
+       20"; "single error in data bit 0 of way 14, set 61: written back as
+       0048a6db3a784000, stored before the strike as 0049a6db3a784000"; "single
+       error in data bit 1 of way 7, set 3: written back as 00456502f10d4280,
+       stored before the strike as 00456502f10d4080"
    * - Bank benches (``make sim-sf_bank``), as CI's bank step runs them
-     - each of the three mutants above applied to a copy of the checkout
-     - make exit 2, with the other 11 runs passing, so CI's step fails
+     - each of the seven mutant patches in ``tests/cases`` applied to a copy of the
+       checkout
+     - make exit 2 on each, so CI's step fails (run r24's draw: "make sim-sf_bank" exited 2 on every mutant and 0 on the clean copy)
    * - Mutant replay (``make bench-mutants``)
      - a scratch copy of the checkout with a fourth patch that only rewords a comment
      - exit 1: "FAIL: mutant_bank_noop: sf_bank_error_tb did not catch it" and
