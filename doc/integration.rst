@@ -61,7 +61,7 @@ target checks the table below against that file.
    * - 7
      - ``clk``
      - 1
-     - just north of the predictor, at 231.4 um
+     - just north of the predictor, at 221.0 um
    * - 8
      - ``req1_*``
      - 82
@@ -223,7 +223,7 @@ from the output register to the pin. The hold side of the functional ports is he
 clock around the slice's mean (section Clock) and most of the 5% derate on the mesh
 stop's own insertion, which reaches 16 ps at the fast corner. The slice's flat
 timing times the ports against the mesh stop's clock at both ends of the window
-with that derate, and found no miss (runs r10, r11, r13, r17, r19 and r20).
+with that derate, and found no miss (runs r10, r11, r13, r17, r19, r20 and r24).
 
 No path runs from an input pin to an output pin. A path from ``rst_n`` to
 ``req*_ready``, ``rsp*_valid`` or ``bi_valid`` would have to take at most
@@ -254,7 +254,7 @@ corner and at both ends of its window, and derates the mesh stop's insertion by 
 early and late as it does the slice's own clock paths. It fails when the slice's
 own mean at either corner leaves the window.
 
-.. list-table:: Clock figures at the slice pin (run r20, ``make clock-sf_slice`` and ``make clock-fast-sf_slice``)
+.. list-table:: Clock figures at the slice pin (run r24, ``make clock-sf_slice`` and ``make clock-fast-sf_slice``)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -265,26 +265,26 @@ own mean at either corner leaves the window.
      - Measured, fast
    * - Mean insertion to the slice's registers
      - 510 ps, within 20 ps either way
-     - 502.4 ps
+     - 498.8 ps
      - 310 ps, within 20 ps either way
-     - 306.7 ps
+     - 307.3 ps
    * - Insertion range over all sinks
      - at most 650 ps
-     - 483.3 to 521.7 ps
+     - 474.5 to 523.0 ps
      - below the slow figure
-     - 290.8 to 323.5 ps
+     - 290.5 to 326.3 ps
    * - Skew
      - at most 120 ps
-     - 38.4 ps
+     - 48.4 ps
      - at most 120 ps
-     - 32.7 ps
+     - 35.8 ps
 
 The clock insertion budgets of each partition are these (derived in *Snoop filter
 slice specification*, section Clocking). Insertion limits hold at the slow corner,
 where the trees are slowest. Skew, the predictor's match to the banks and the port
 registers' window hold at both corners.
 
-.. list-table:: Clock insertion budgets by partition (run r20)
+.. list-table:: Clock insertion budgets by partition (run r24)
    :header-rows: 1
    :widths: 28 28 22 22
 
@@ -294,22 +294,22 @@ registers' window hold at both corners.
      - Measured, fast
    * - Top tree, slice clock pin to each partition clock pin
      - at most 270 ps, pins within 30 ps of each other
-     - 217.1 to 223.9 ps, 6.8 ps apart
-     - 130.2 to 137.3 ps, 7.1 ps apart
+     - 208.6 to 222.2 ps, 13.6 ps apart
+     - 130.8 to 141.2 ps, 10.4 ps apart
    * - Top registers, port registers included
      - within 20 ps of the slice mean
-     - 491.2 to 511.0 ps, 11.2 ps from the mean
-     - 296.6 to 310.6 ps, 10.1 ps from the mean
+     - 486.8 to 507.0 ps, 12.1 ps from the mean
+     - 296.5 to 312.4 ps, 10.7 ps from the mean
    * - ``sf_bank``, clock pin to every sink
      - at most 330 ps, skew at most 50 ps, port registers within 30 ps of the
        bank's mean
-     - 269.9 to 305.6 ps, skew 35.6 ps, port registers within 10.5 ps
-     - 166.7 to 192.5 ps, skew 25.7 ps, port registers within 11.7 ps
+     - 265.3 to 302.9 ps, skew 37.5 ps, port registers within 12.8 ps
+     - 159.9 to 189.5 ps, skew 29.6 ps, port registers within 10.8 ps
    * - ``sf_pred``, clock pin to every sink
      - mean within 20 ps of the bank's mean, port registers within 30 ps of its own
        mean
-     - mean 287.6 ps, 0.0 ps from the bank's, port registers within 26.3 ps
-     - mean 166.6 ps, 13.8 ps from the bank's, port registers within 9.3 ps
+     - mean 287.6 ps, 7.2 ps from the bank's, port registers within 26.3 ps
+     - mean 166.6 ps, 6.0 ps from the bank's, port registers within 9.3 ps
 
 Partition port budgets
 ======================
@@ -378,8 +378,9 @@ pins and up to 1 ns across the top, and 5,970 ps inside. ``scan_en`` and
 level set these figures.
 
 The worst port slack of each partition on the release layout is below, in ``func``
-(``capture`` gives the same), with the partition timed alone against its budgets
-and flat inside the slice with both levels' extracted parasitics (run r20, ``make
+(``capture`` gives the same, but for the predictor's inputs alone, with 97.2 ps of
+setup at SS and 264.1 ps at FF), with the partition timed alone against its budgets
+and flat inside the slice with both levels' extracted parasitics (run r24, ``make
 flat-timing``). Flat slack is larger where the real top path is shorter than its
 budget, and smaller where the top's clock reaches a register early.
 
@@ -393,45 +394,45 @@ budget, and smaller where the top's clock reaches a register early.
      - Setup, fast
      - Hold, fast
    * - bank inputs, alone
-     - 47.6
-     - 28.0
-     - 173.1
-     - 21.7
+     - 123.7
+     - 32.1
+     - 223.4
+     - 14.6
    * - bank inputs, flat (worst bank)
-     - 68.5
-     - 104.0
-     - 278.2
-     - 27.7
+     - 89.0
+     - 103.6
+     - 314.0
+     - 31.9
    * - bank outputs, alone
-     - 71.5
-     - 74.0
-     - 219.5
-     - 44.3
+     - 67.7
+     - 62.9
+     - 236.2
+     - 29.5
    * - bank outputs, flat (worst bank)
-     - 78.9
-     - 50.4
-     - 265.6
-     - 28.5
+     - 96.6
+     - 51.7
+     - 266.5
+     - 26.7
    * - predictor inputs, alone
      - 89.3
      - 29.2
      - 257.0
      - 9.8
    * - predictor inputs, flat
-     - 145.8
-     - 116.4
-     - 304.2
-     - 58.5
+     - 68.9
+     - 124.3
+     - 300.2
+     - 60.5
    * - predictor outputs, alone
      - 153.5
      - 75.5
      - 303.1
      - 33.7
    * - predictor outputs, flat
-     - 115.9
-     - 134.0
-     - 295.1
-     - 56.4
+     - 124.3
+     - 138.1
+     - 289.5
+     - 53.7
 
 The ``shift`` constraints of every level, the hand-off's ``LEVEL_shift.sdc``
 among them, hold ``scan_en`` at 1, so no path from it is timed there. ``make
@@ -441,7 +442,7 @@ partition pin, to the scan enable of every scan flop and the test enable of ever
 clock gate. Setup is checked against the next edge of the 10 ns shift clock, and hold
 against the same edge. The slice is timed flat across both levels with each level's
 final netlist and parasitics, and each partition alone from its own pin. The figures
-below are from the release 1.3 layout (run r20, commit a2a3d59). The delay is the longest from the
+below are from the release 1.4 layout (run r24, commit 44c6f59). The delay is the longest from the
 ``scan_en`` pin to an enable pin at the slow corner.
 
 .. list-table:: Scan enable in shift (ps)
@@ -456,19 +457,19 @@ below are from the release 1.3 layout (run r20, commit a2a3d59). The delay is th
      - Setup, fast
      - Hold, fast
    * - slice pin, flat
-     - 52,228
-     - 828.1
-     - 6,015.5
-     - 84.2
-     - 6,359.0
-     - 63.0
+     - 53,160
+     - 775.6
+     - 6,044.6
+     - 102.7
+     - 6,407.7
+     - 55.5
    * - bank pin, bank alone
      - 10,842
-     - 733.3
-     - 5,166.1
-     - 74.4
-     - 5,464.0
-     - 46.5
+     - 641.1
+     - 5,219.6
+     - 56.1
+     - 5,532.0
+     - 25.6
    * - predictor pin, predictor alone
      - 931
      - 400.5
@@ -477,17 +478,17 @@ below are from the release 1.3 layout (run r20, commit a2a3d59). The delay is th
      - 5,669.4
      - 31.2
 
-The enable pins are those of 51,613 scan flops and 615 clock gates across both
+The enable pins are those of 52,533 scan flops and 627 clock gates across both
 levels (10,721 and 121 in each bank, 917 and 14 in the predictor). Flat, the least
-setup margin is at a corrected-entry register of way 1 in ``u_bank3`` at both
-corners, and the least hold margin at a response queue register of the top,
-169.5 ps behind the slice pin at SS, and at a bank port's tag register at FF. Since
-release 1.1 the slice's layout times ``scan_en`` over the whole functional cycle,
-which took the longest delay from the slice pin from 1,356.1 ps (run r13) to
-789.1 ps. If you change the shift budgets, note that the partitions' 4,000 ps
-assume that the top takes at most 1,000 ps from the slice pin to each partition pin.
-The flat run holds the top to that, measured at the first cell behind each
-partition pin.
+setup margin is at a clock gate in ``u_pred`` at SS and at the capture clock gate of
+way 1 in ``u_bank3`` at FF, and the least hold margin at a response queue register
+of the top, 195.4 ps behind the slice pin at SS, and at a register of the top's
+in-flight FIFO for ``u_bank0`` at FF. Since release 1.1 the slice's layout times
+``scan_en`` over the whole functional cycle, which took the longest delay from the
+slice pin from 1,356.1 ps (run r13) to 789.1 ps. If you change the shift budgets,
+note that the partitions' 4,000 ps assume that the top takes at most 1,000 ps
+from the slice pin to each partition pin. The flat run holds the top to that,
+measured at the first cell behind each partition pin.
 
 .. list-table:: Scan enable from the slice pin to each partition pin (ps, at most 1,000)
    :header-rows: 1
@@ -497,20 +498,20 @@ partition pin.
      - Slow
      - Fast
    * - ``u_bank0/scan_en``
-     - 93.9
-     - 58.4
+     - 140.5
+     - 83.1
    * - ``u_bank1/scan_en``
-     - 116.7
-     - 78.9
+     - 139.2
+     - 94.2
    * - ``u_bank2/scan_en``
-     - 119.3
-     - 81.0
+     - 136.4
+     - 93.3
    * - ``u_bank3/scan_en``
-     - 134.7
-     - 97.9
+     - 155.6
+     - 114.6
    * - ``u_pred/scan_en``
-     - 216.0
-     - 135.5
+     - 342.5
+     - 196.1
 
 
 Power
@@ -644,8 +645,8 @@ same group. Every input of a group is tied to the group's tie cell, and every
 output is left open. The number of groups is 1% of the level's standard cells as
 synthesized (the count in ``build/LEVEL/synth/summary.txt``), divided by six and
 rounded, unless the level's flow settings give a number (``SPARE_GROUPS``). The bank
-keeps the 50 groups of release 1.1, whose RTL it was 1% of; in release 1.3 they are
-0.81% of its 37,140 cells.
+keeps the 50 groups of release 1.1, whose RTL it was 1% of; in release 1.4 they are
+0.82% of its 36,706 cells.
 
 .. list-table:: Spare cells of each level
    :header-rows: 1
@@ -662,7 +663,7 @@ keeps the 50 groups of release 1.1, whose RTL it was 1% of; in release 1.3 they 
      - ``TIELOx1``
      - Spares
    * - ``sf_bank``
-     - 37,140
+     - 36,706
      - 50
      - 100
      - 50
@@ -670,7 +671,7 @@ keeps the 50 groups of release 1.1, whose RTL it was 1% of; in release 1.3 they 
      - 50
      - 50
      - 50
-     - 300 (0.81%)
+     - 300 (0.82%)
    * - ``sf_pred``
      - 6,512
      - 11
@@ -682,15 +683,15 @@ keeps the 50 groups of release 1.1, whose RTL it was 1% of; in release 1.3 they 
      - 11
      - 66 (1.01%)
    * - ``sf_slice``
-     - 21,865
-     - 36
-     - 72
-     - 36
-     - 36
-     - 36
-     - 36
-     - 36
-     - 216 (0.99%)
+     - 25,620
+     - 43
+     - 86
+     - 43
+     - 43
+     - 43
+     - 43
+     - 43
+     - 258 (1.01%)
 
 The groups are placed after the clock tree is built, before global routing. They
 stand on a square lattice over the level's rows. A lattice point takes a group
@@ -757,13 +758,13 @@ Using spares in a metal-only fix
 --------------------------------
 
 A metal-only fix is made as a stage of the flow, as release 1.2 made its fix on
-release 1.1's bank (release 1.2's commit holds that change). The next such fix
-starts from release 1.3's routed layouts, whose final DEF and netlist checksums are
+release 1.1's bank (commit f606f96 holds that change list and runs it). The next such fix
+starts from release 1.4's routed layouts, whose final DEF and netlist checksums are
 in ``flow/base``. Set ``ECO_LEVEL`` in the Makefile to the change list
 (``flow/eco/LEVEL.tsv``, one pin and the net that it moves to on each line) and
-``SYNTH_LIST_LEVEL`` to a file list of release 1.3's RTL. The flow then rebuilds
+``SYNTH_LIST_LEVEL`` to a file list of release 1.4's RTL. The flow then rebuilds
 the base layers from that RTL, stops unless their final DEF and netlist equal
-release 1.3's by checksum, and ``flow/scripts/eco_metal.tcl`` reads the routed
+release 1.4's by checksum, and ``flow/scripts/eco_metal.tcl`` reads the routed
 database, makes the edits and routes only the nets that they touch while every
 other routed net is held fixed. Sign-off then needs a ``[frozen]`` table in the
 level's configuration, with ``start = "build/LEVEL/base/LEVEL.def"``. To make a fix
@@ -797,8 +798,8 @@ by hand, work on the final database of the level, in a session of its own:
 moves onto tie nets, from the level's change list: each listed pin must be on its
 listed net, and every other spare must still be tied and open.
 
-In release 1.3 every spare of every level is unused: the bank's 50 groups were
-placed again with its new base layers, and ``make spare-check-LEVEL`` holds each
+In release 1.4 every spare of every level is unused: the bank's 50 groups were
+placed again with its base layers, and ``make spare-check-LEVEL`` holds each
 level's list with no change list. Release 1.2's metal change had used 10 spares
 of the bank (2 ``INVx2``, 4 ``NAND2x1`` and 4 ``NOR2x1``) and the tie net of group
 1, and no spare flop.

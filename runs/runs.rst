@@ -426,3 +426,63 @@ read. The record of each run is in the file named in the last column.
      - 6,170 markers of M4.W.3 (pending, ``tool:``)
      - 35,144
      - ``r20_release_1_3.rst``
+   * - r22
+     - sf_slice
+     - final (flow)
+     - -209.2
+     - -0.94
+     - -98.0
+     - not read
+     - 0
+     - 25,627 synthesized
+     - ``r22_reset_gating_trial.rst``
+   * - r23
+     - sf_bank
+     - final (flow)
+     - +66.8
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 36,706 synthesized
+     - ``r24_release_1_4.rst``
+   * - r23
+     - sf_slice
+     - final (flow)
+     - -1.0
+     - -0.001
+     - +7.3
+     - 2
+     - 0
+     - 25,620 synthesized
+     - ``r24_release_1_4.rst``
+   * - r24
+     - sf_bank
+     - final, sign-off
+     - +93.8
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 52,696 final
+     - ``r24_release_1_4.rst``
+   * - r24
+     - sf_pred
+     - final, sign-off
+     - +91.5
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 7,850 final
+     - ``r24_release_1_4.rst``
+   * - r24
+     - sf_slice
+     - final, sign-off
+     - +32.2
+     - 0
+     - +6.4
+     - 2
+     - 5,942 markers of M4.W.3 (pending, ``tool:``)
+     - 45,652 final
+     - ``r24_release_1_4.rst``
