@@ -19,27 +19,13 @@ these RTL files in place. The slice bench passed every run with the gated form.
 Results
 =======
 
-Synthesis estimated the slice 66 ps short of the clock, on the new paths alone:
-
-.. code-block:: text
-
-   Path from rst_n to rsp1_valid: starts at 203.345, arrives at 305.282, is needed at 239.047, slack -66.235
-   Path from rst_n to bi_valid: starts at 203.345, arrives at 305.280, is needed at 240.014, slack -65.266
-
-The routed slice missed both setup and hold on them in the flow's last report, and
-the route check failed on hold:
-
-.. code-block:: text
-
-   Startpoint: rst_n (input port clocked by clk)
-   Endpoint: bi_valid (output port clocked by clk)
-                               -209.22   slack (VIOLATED)     (max)
-   Startpoint: rst_n (input port clocked by clk)
-   Endpoint: req0_ready (output port clocked by clk)
-                                -98.00   slack (VIOLATED)     (min)
-   Startpoint: g_bank[3].u_bank_port.ret_bi_valid$_SDFF_PP0_
-   Endpoint: g_bank[3].u_bank_port.req_tag[21]$_DFF_P_
-                                -10.30   slack (VIOLATED)     (max, register to register)
+Synthesis estimated the slice 66 ps short of the clock, on the paths from
+``rst_n`` to ``rsp1_valid`` and ``bi_valid`` alone. The routed slice then missed
+setup by 209.22 ps (``rst_n`` to ``bi_valid``) and hold by 98.00 ps (``rst_n`` to
+``req0_ready``) in the flow's last report, with a total negative slack of 0.94 ns,
+and its route check failed on hold. A register path, from bank 3's
+``ret_bi_valid`` return register to its launch register ``req_tag[21]``, missed
+setup by 10.30 ps. The excerpts are in ``tools/logs/r22_reset_gating.txt``.
 
 Diagnosis
 =========
