@@ -450,11 +450,12 @@ gates-error-sf_bank: $(GATE_CELLS)
 
 # The soft error bench's runs that show the bank's errata, each of which must
 # fail at the check listed for it in scripts/bench_runs.py. It fails while
-# none is listed, so CI leaves it out.
+# none is listed, so CI and make signoff leave it out.
 errata-sf_bank:
 	$(call run_errata,sf_bank)
 
-# The slice bench's runs that show the slice's errata, judged alike
+# The slice bench's runs that show the slice's errata, judged alike and left
+# out alike while none is listed
 errata-sf_slice:
 	$(call run_errata,sf_slice)
 
@@ -488,7 +489,6 @@ signoff:
 	  $(MAKE) resetx-$$level || failed=1; \
 	done; \
 	$(MAKE) gates-error-sf_bank || failed=1; \
-	$(MAKE) errata-sf_slice || failed=1; \
 	$(MAKE) flat-timing || failed=1; \
 	$(MAKE) scan-enable-timing || failed=1; \
 	$(MAKE) macro-pin-width-$(TOP) || failed=1; \

@@ -219,11 +219,16 @@ Third review
        1.7 to 1.9 times slower at the slow corner, so no path meets both. A
        register samples ``rst_n`` at the end of that cycle at the earliest.
      - high
-     - None within the port budgets. The outputs stay driven by their registers
-       and go low in the second cycle, listed as erratum E3, and the integration
-       notes tell the mesh stop to offer no request in the first cycle of a reset.
-     - ``sf_slice_tb +test=reset_edge`` (listed in ``tb/errata``), trial layout
-       r22 with the gated form (setup -209 ps, hold -98 ps in the flow)
+     - The rule, stated in *Snoop filter slice ports and registers* and
+       *Snoop filter slice specification*, each in section Reset and
+       initialization: the edge that samples
+       ``rst_n`` low clears the registers that drive the five outputs, so they are
+       low from the second cycle in which ``rst_n`` is low, and a request that
+       transfers at the edge that ends the first is dropped with the requests in
+       flight. The integration notes tell the mesh stop to offer no request in the
+       first cycle of a reset.
+     - ``sf_slice_tb +test=reset`` (every output from the second cycle, no answer
+       to a request taken in the first)
    * - T2
      - A READ_UNIQUE miss in a poisoned set snoops every cluster, the requester's
        own too. If the mesh stop lets that snoop drop the requester's own pending

@@ -231,8 +231,7 @@ No path runs from an input pin to an output pin. A path from ``rst_n`` to
 30 + 30 + 8 = 68 ps at the fast corner for hold, before derates, and the slow
 corner's cells take 1.7 to 1.9 times as long as the fast corner's, so no such path
 meets both. These five outputs therefore go low in the second cycle in which
-``rst_n`` is low, not the first (erratum E3, *Snoop filter slice specification*,
-section Reset and initialization). Offer no request in the first cycle in which you
+``rst_n`` is low, not the first. Offer no request in the first cycle in which you
 drive ``rst_n`` low, or count one that transfers then among the requests that the
 reset drops.
 

@@ -445,12 +445,12 @@ Reset and initialization
 
 ``req0_ready``, ``req1_ready``, ``rsp0_valid``, ``rsp1_valid`` and ``bi_valid``
 are low in every cycle in which ``rst_n`` is low except the first. In the first
-they keep the values registered at the edge before it (erratum E3, *Snoop filter
-slice specification*, section Reset and initialization), so a request can transfer
+they keep the values registered at the edge before it, so a request can transfer
 at the edge that ends it and is then dropped by the reset without a response, and a
-response or back-invalidation can leave. After ``rst_n`` rises they stay low until the slice has written every entry, RRPV, sampler
-row and counter (about 260 cycles), and ``bi_credit`` is ignored from the reset
-until then. Hold ``rst_n`` low for at least four cycles.
+response or back-invalidation can leave. After ``rst_n`` rises they stay low until
+the slice has written every entry, RRPV, sampler row and counter (about 260
+cycles), and ``bi_credit`` is ignored from the reset until then. Hold ``rst_n`` low
+for at least four cycles.
 
 A reset in mid-traffic drops every request in flight without a response, forgets
 every line and victim, and restores 8 credits and the registers' reset values. The

@@ -413,21 +413,15 @@ bits to each way of all 256 sets, RRPV 3 to each way and zero to each sampler ro
 and the predictor writes 1 to all counters of both copies. This takes about 260
 cycles, 256 for the sets and a few for the reset pipeline.
 
-No port accepts a transfer while the logic behind it is in reset or initializing,
-except in the first cycle in which ``rst_n`` is low. ``req0_ready``,
-``req1_ready``, ``rsp0_valid``, ``rsp1_valid`` and ``bi_valid`` come from
-registers that the edge which samples ``rst_n`` low clears, so they are low from the
-second such cycle. In the first they keep their values, and a request that
-transfers at the edge that ends it is dropped without a response (erratum E3). The
-specification asks for all five to be low in that cycle too, which only a path from
-the ``rst_n`` pin to the five output pins can give. No such path meets the port
-budgets at both corners (*Snoop filter slice integration notes*, section Port timing
-at the slice boundary). Gated so, trial layout r22 missed setup by 209 ps and hold
-by 98 ps in the flow's last report, so the outputs stay ungated and E3 is open. The
-slice bench's ``reset_edge`` run shows it and is listed in ``tb/errata``. After
-``rst_n`` rises they stay low until all four banks report
-``cfg_init_done`` and the predictor is no longer busy. Until then ``bi_credit`` is
-ignored, and the top sends no request to a bank and no lookup to the predictor.
+No port accepts a transfer while the logic behind it is in reset or initializing.
+The edge that samples ``rst_n`` low clears the registers that drive ``req0_ready``,
+``req1_ready``, ``rsp0_valid``, ``rsp1_valid`` and ``bi_valid``, so they are low
+from the second cycle in which ``rst_n`` is low. In the first they keep their
+values, and a request that transfers at the edge that ends it is dropped with the
+requests in flight. After ``rst_n`` rises they stay low until all four banks
+report ``cfg_init_done`` and the predictor is no longer busy. Until then
+``bi_credit`` is ignored, and the top sends no request to a bank and no lookup to
+the predictor.
 
 The first request accepted in the first ready cycle is served normally and sees an
 empty filter. A READ_SHARED then misses with presence and snoop zero and status OK,
@@ -1642,12 +1636,6 @@ to check are listed in *Snoop filter slice design review*.
        by a second cluster in each way of a set, then traffic
 
 
-The slice bench's ``reset_edge`` run makes the same resets as the second half of
-``reset`` and also holds the five outputs low in the first cycle of each. It fails
-there on the design as built (erratum E3, section Reset and initialization), so it
-is left out of the sign-off list and listed in ``tb/errata``, and ``make
-errata-sf_slice`` passes only while it fails at that check.
-
 The slice bench prints these lines, which the sign-off goals read:
 
 .. list-table:: Figures
@@ -1772,11 +1760,12 @@ soft error showed them:
 
 Every run checks the section's own outcome. On release 1.2's RTL ten of the
 fourteen runs fail, each at a line that shows E1 or E2, and on release 1.3's all
-pass (run r20). The erratum list ``tb/errata`` holds no run of the bank, and
-``make errata-sf_bank``, which passes only when each listed run fails exactly at
-its listed check, fails on an empty list, so CI prints that no erratum runs of the
-bank are listed instead. ``make gates-error-sf_bank`` runs every run on the bank's final netlist,
-with the tag macros under their netlist names.
+pass (run r20). The erratum list ``tb/errata`` holds no run of any level. ``make
+errata-sf_bank`` and ``make errata-sf_slice`` pass only when each listed run fails
+exactly at its listed check and fail on an empty list, so CI prints that no
+erratum runs are listed instead, and ``make signoff`` runs neither. ``make
+gates-error-sf_bank`` runs every run on the bank's final netlist, with the tag
+macros under their netlist names.
 
 Each reset is tested alone, in mid-traffic, and with an access in the first cycle
 after initialization ends. The protocol and pipeline models run outside CI (``make

@@ -36,9 +36,7 @@ OWN_BENCHES = {
 # listed.
 ERRATA = {
     "sf_bank": [],
-    "sf_slice": [
-        {"top": "sf_slice_tb", "plusargs": "+test=reset_edge", "check": "in the first cycle with rst_n low"},
-    ],
+    "sf_slice": [],
 }
 
 

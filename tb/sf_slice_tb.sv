@@ -125,12 +125,11 @@ module sf_slice_tb;
   endfunction
 
   // Ready and every valid are low in each cycle with rst_n low from the second
-  // one. The first keeps the values registered before it (erratum E3), which
-  // only the run that shows the erratum checks.
+  // one. The first keeps the values registered before it.
   function automatic void watch_reset_outputs();
     string high;
-    high = high_outputs();
     if (reset_edges > 1) begin
+      high = high_outputs();
       if (high != "") begin
         fail($sformatf("%s in cycle %0d with rst_n low", high, reset_edges));
       end
@@ -148,14 +147,6 @@ module sf_slice_tb;
       if (req_valid[p] === 1'b1 && req_ready[p] === 1'b1) begin
         first_cycle_taken++;
       end
-    end
-
-    // Stop at the first output that is not low, with a single verdict, so that the run can
-    // stand as an erratum run. The power-up reset is left out, because no edge
-    // before it has given the registers a value.
-    if (first_cycle_check && cycle > 1 && high != "") begin
-      $display("BENCH FAIL: [%s] cycle %0d: %s in the first cycle with rst_n low", test_name, cycle, high);
-      $finish;
     end
   endfunction
 

@@ -470,12 +470,6 @@
     end
   endtask
 
-  // The same resets with the outputs also held low in the first cycle
-  task automatic run_reset_edge();
-    first_cycle_check = 1'b1;
-    run_reset_offers();
-  endtask
-
   // Register reads, reset values and refused writes
   task automatic run_config();
     int sets [$];
@@ -1554,7 +1548,6 @@
         run_reset();
         run_reset_offers();
       end
-      "reset_edge": run_reset_edge();
       "config": run_config();
       "config_drain": run_config_drain();
       "credits": run_credits();

@@ -153,7 +153,6 @@
   int     reset_count;
   int     reset_offer_count;
   int     first_cycle_taken;
-  bit     first_cycle_check;
 
   // Statistics
   longint accepted_count;
@@ -207,7 +206,6 @@
     reset_count = 0;
     reset_offer_count = 0;
     first_cycle_taken = 0;
-    first_cycle_check = 1'b0;
     accepted_count = 0;
     response_count = 0;
     bi_count = 0;
