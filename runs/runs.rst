@@ -486,3 +486,33 @@ read. The record of each run is in the file named in the last column.
      - 5,942 markers of M4.W.3 (pending, ``tool:``)
      - 45,652 final
      - ``r24_release_1_4.rst``
+   * - r25
+     - sf_bank
+     - final, sign-off
+     - +93.8
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 52,696 final
+     - ``r25_reset_rule.rst``
+   * - r25
+     - sf_pred
+     - final, sign-off
+     - +91.5
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 7,850 final
+     - ``r25_reset_rule.rst``
+   * - r25
+     - sf_slice
+     - final, sign-off
+     - +32.2
+     - 0
+     - +6.4
+     - 2
+     - 5,942 markers of M4.W.3 (pending, ``tool:``)
+     - 45,652 final
+     - ``r25_reset_rule.rst``
